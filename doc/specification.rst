@@ -1,0 +1,672 @@
+.. ----------------------------------------------------------------------------
+.. specification.rst    Banyoles-TWC chip specification
+.. ----------------------------------------------------------------------------
+
+==========================================
+Banyoles-TWC Time-Walk Correction Chip
+==========================================
+
+1. Design
+=========
+
+Banyoles-TWC corrects the arrival time of detector hits for time walk and
+for clock-phase drift. Three hit ports receive 32-bit hits from the front-end
+ASIC on one forwarded link clock. A merger picks one hit per core cycle for a
+single correction lane. The lane reads the channel's walk coefficients and
+calibration word from eight SRAMs, evaluates the walk polynomial by Horner's
+rule and subtracts the polynomial, the channel offset and the drift term
+(gain times the tracked phase of the channel's group). Corrected hits leave
+through an output FIFO as 24-bit words on a forwarded clock. A serial register
+ring loads coefficients while hits flow, reads status and counters, and runs
+the memory built-in self-test (BIST).
+
+The chip is flat, in IHP SG13G2, with a 77-pad ring. The core clock runs at
+115 MHz. The design has about 30,000 cells and eight SRAM macros.
+
+2. Ports and Pads
+=================
+
+2.1 Ports
+---------
+
+The following table lists the ports of the chip. Every input is an
+sg13g2_IOPadIn and every output an sg13g2_IOPadOut30mA.
+
+==================== ===== ====== ========== =================================================
+Port                 Dir   Width  Clock      Function
+==================== ===== ====== ========== =================================================
+hit0_data            in    8      link_clk   beats of port 0, scan inputs 0 to 7 in test mode
+hit1_data            in    8      link_clk   beats of port 1
+hit2_data            in    8      link_clk   beats of port 2
+hit0_frame           in    1      link_clk   high on the first beat of a hit, port 0
+hit1_frame           in    1      link_clk   the same, port 1
+hit2_frame           in    1      link_clk   the same, port 2
+link_clk             in    1      \-         100 MHz forwarded link clock
+core_clk             in    1      \-         115 MHz core clock, 25 MHz scan clock in test mode
+ring_clk             in    1      \-         10 MHz register ring clock
+ring_in              in    1      ring_clk   command frames
+ring_out             out   1      ring_clk   response frames
+out_data             out   24     out_clk    corrected hit, scan outputs 0 to 7 on bits 7 to 0
+out_valid            out   1      out_clk    out_data holds a hit
+out_clk              out   1      \-         forwarded 100 MHz output clock
+core_rst_n           in    1      async      core domain reset, active low
+link_rst_n           in    1      async      link domain reset, active low
+ring_rst_n           in    1      async      ring domain reset, active low
+scan_en              in    1      core_clk   scan shift enable
+test_mode            in    1      static     scan test mode
+==================== ===== ====== ========== =================================================
+
+In test mode, scan chain i (0 to 7) enters at hit0_data[i] and leaves at
+out_data[i].
+
+2.2 Pad Map
+-----------
+
+The ring holds 63 signal pads, five VDD, five VSS, two IOVDD and two IOVSS
+pads. Inputs are placed on the west and south sides, outputs on the east and
+north sides, and core supplies on every side. The following table gives the
+order on each side, north to south on the west and east sides and west to east
+on the south and north sides.
+
+====== ================================================================================================ =====
+Side   Pads                                                                                             Count
+====== ================================================================================================ =====
+West   VDD, VSS, test_mode, scan_en, ring_rst_n, ring_clk, ring_in, core_rst_n, core_clk, link_rst_n,   20
+       hit0_frame, hit0_data[7:0], link_clk
+South  hit1_frame, hit1_data[7:0], VDD, VSS, hit2_frame, hit2_data[7:0]                                  20
+East   out_data[11:0], out_clk, out_valid, VDD, VDD, VSS, VSS, IOVDD, IOVSS                             20
+North  VDD, VSS, IOVDD, IOVSS, ring_out, out_data[23:12]                                                17
+====== ================================================================================================ =====
+
+Bus bits are placed from bit 7 (or 11, or 23) down to bit 0 in the order given.
+The pads next to the northwest keep-out carry supplies and static or slow
+signals only. link_clk sits at the southwest corner between the three hit
+ports, so the receive clock tree stays short.
+
+3. Hit Input
+============
+
+3.1 Beats and Frames
+--------------------
+
+Each hit port carries one hit as four 8-bit beats, most significant byte first,
+sampled on the rising edge of link_clk. The frame bit is high on the first beat
+and low on the other three. A hit is the 32-bit word below.
+
+=========== ======= ===================================================
+Field       Bits    Meaning
+=========== ======= ===================================================
+channel     31:22   channel number, 0 to 1023
+time        21:9    arrival time, unsigned, one arrival LSB per count
+tot         8:0     time over threshold; tot[8] selects the segment
+=========== ======= ===================================================
+
+A beat with the frame bit low while no hit is being assembled is idle and is
+ignored. A frame bit that is high on the second, third or fourth beat of a hit
+ends that hit as malformed: the partial hit is discarded, the port's
+RX_MALFORMED counter is incremented, and the beat starts a new hit. A port
+carries at most one hit every four link cycles, which is 25 Mhit/s.
+
+3.2 Receive FIFO
+----------------
+
+Each port writes its hits into its own receive FIFO of RX_DEPTH entries. The
+write takes place at the fourth rising link edge after the edge that samples
+the first beat at the pins. RX_DEPTH is a parameter of 8, 16 or 32 entries,
+and elaboration fails for any other value, because only a power of two keeps
+one bit change per pointer step across the wrap. The chip is built with the
+depth chosen at first synthesis (section 15).
+
+A hit that finds its FIFO full is dropped, and the port's RX_DROPPED counter is
+incremented. A hit that finds its FIFO held in reset by the core side
+(section 11) is refused and counted in the same way.
+
+4. Output Port
+==============
+
+Each corrected hit leaves as one 24-bit word on out_data, with out_valid high
+for exactly one out_clk cycle. The word is {channel[9:0], time[13:0]}, where
+time is the corrected time in half arrival LSBs, modulo 2^14. out_data and
+out_valid are launched by the rising edge of the transmit clock, and out_clk is
+driven from the same clock and edge. A receiver captures each word with the
+next rising edge of out_clk. Words leave in the order in which the lane wrote
+them into the output FIFO, at most one per link cycle.
+
+At the pins, out_data and out_valid change between 1.05 ns and 5.7 ns after the
+rising edge of out_clk, over both corners, into 8 pF. The receiver therefore
+sees 4.0 ns of setup before the next edge and 1.0 ns of hold after the launch
+edge. A designed delay of five dlygate4sd3_1 cells between each output register
+and its pad sets this lag (section 14.3).
+
+5. Correction
+=============
+
+5.1 Number Formats
+------------------
+
+The following table gives every stored and computed quantity. Q m.n is a
+two's complement number with m integer bits including the sign and n fraction
+bits. All times are in arrival LSBs.
+
+============ ======= ========== ========================================================
+Quantity     Bits    Format     Source
+============ ======= ========== ========================================================
+x            8       Q0.8 u     tot[7:0], unsigned fraction of one
+c3 c2 c1 c0  16      Q8.8       coefficient word of the hit's segment
+offset       16      Q13.3      parameter word
+gain         11      Q2.9       parameter word, dimensionless
+group        4       unsigned   parameter word, phase group 0 to 15
+reference    1       \-         parameter word, the channel is a reference channel
+phase        16      Q8.8       one register per group, reset to zero
+k            3       unsigned   CONTROL.track_shift, tracker loop gain 2^-k
+============ ======= ========== ========================================================
+
+5.2 Arithmetic
+--------------
+
+The lane computes the following, where >>> is an arithmetic right shift (floor
+division by a power of two) and every sum and product is exact.
+
+.. code-block:: text
+
+   a1    = ((c3 * x) >>> 8) + c2
+   a2    = ((a1 * x) >>> 8) + c1
+   walk  = ((a2 * x) >>> 8) + c0                          (Q.8, |walk| < 2^18)
+   base  = (time * 256 - walk - offset * 32) mod 2^21     (Q13.8, unsigned)
+   drift = (gain * phase[group]) >>> 9                    (Q.8)
+   t21   = (base - drift) mod 2^21
+   out   = ((t21 + 64) >> 7) mod 2^14                     (half LSBs)
+
+No intermediate value overflows: |a1| < 2^16, |a2| < 2^17 and |walk| < 2^18.
+The result is rounded to the nearest half LSB, with a tie rounded up, and
+wraps modulo 2^14 half LSBs (8,192 arrival LSBs), as the arrival time wraps.
+
+A memory holding zeros gives the identity correction: out = 2 * time.
+
+5.3 Phase Tracking
+------------------
+
+Each of the 16 groups has a phase register. A hit from a channel whose
+reference bit is set is a reference hit. Reference pulses are expected at
+multiples of 256 arrival LSBs, so the low 16 bits of a reference hit's base,
+read as a signed Q8.8 number e, are its phase error. The hit updates its
+group's phase as follows.
+
+.. code-block:: text
+
+   r            = e - phase[group]
+   phase[group] = phase[group] + (r >>> k)
+
+The new phase lies between the old phase and e, so it never overflows. The
+phase is read and written in one pipeline stage (section 9). Every hit
+therefore uses the phase left by every reference hit picked before it, and a
+reference hit corrects its own time with the phase before its own update. A
+change of CONTROL.track_shift takes effect between two picks.
+
+6. Memories
+===========
+
+6.1 Banks
+---------
+
+The following table lists the eight banks. Both kinds are interleaved by
+ch[1:0], so a hit reads exactly one coefficient bank and one parameter bank,
+both with index ch[1:0].
+
+======================= ====================================== ======= =================================
+Bank                    Macro                                  Word    Address
+======================= ====================================== ======= =================================
+coef0 to coef3          RM_IHPSG13_1P_512x64_c2_bm_bist        64      {ch[9:2], segment}
+param0 to param3        RM_IHPSG13_1P_256x32_c2_bm_bist        32      ch[9:2]
+======================= ====================================== ======= =================================
+
+The coefficient word is {c3, c2, c1, c0}, c3 in bits 63:48. The parameter word
+is {offset[15:0], gain[10:0], group[3:0], reference}, offset in bits 31:16.
+
+6.2 Access Rules
+----------------
+
+A hit is picked in cycle 0 and reads both of its words at the end of that
+cycle. A_MEN of a bank is high only in a cycle that reads or writes it, and
+A_REN or A_WEN is high with it. A_BM, A_BIST_BM and A_DLY are tied high, and
+A_BIST_CLK is on the same gated clock net as A_CLK. Memory contents are not
+reset. After power-up they are unknown until written or tested.
+
+6.3 Updates
+-----------
+
+A coefficient update writes segment 0 and then segment 1 of one channel, in two
+consecutive cycles. A parameter write writes one word. Each write locks the
+bank index ch[1:0] of its channel, for both kinds of bank, as the following
+table shows. Cycle W is the cycle of the first write.
+
+=================== ==================== ======================================
+Command             Locked cycles        Writes
+=================== ==================== ======================================
+COEF_UPDATE         W-1, W, W+1          segment 0 in W, segment 1 in W+1
+PARAM_WRITE         W-1, W               the parameter word in W
+=================== ==================== ======================================
+
+The merger picks no hit whose channel has a locked bank index. A port whose
+head hit targets a locked index waits, and the other ports proceed. Every hit
+picked before cycle W-1 reads only old words, and every hit picked after the
+last write reads only new ones. A hit never reads a mix of old and new words
+of one update, and hits of one port stay in their order.
+
+The update engine copies the command and the staged coefficient words into
+its own registers before W-1 and always completes both writes, even if a core
+reset is requested meanwhile (section 11.3).
+
+7. Merger
+=========
+
+A port is eligible in a cycle when its head hit is valid, its bank index is not
+locked, output credit is available and no BIST request is pending. Each of
+these is read from a register. The merger picks one eligible port per cycle,
+round robin: the search starts at the port after the one picked last. The pick
+pops the port's receive FIFO and drives the bank enables and addresses in the
+same cycle. When two ports target the same bank in one cycle, the round-robin
+order decides and the other port waits one cycle.
+
+Output credit counts the hits in the lane and the words in the output FIFO. The
+merger picks only while that sum is below 16, the depth of the output FIFO, so
+no corrected hit is ever refused by a running output FIFO.
+
+8. Register Ring
+================
+
+8.1 Frames
+----------
+
+The ring runs at 10 MHz. ring_in is sampled and ring_out is launched on the
+rising edge of ring_clk. Both idle at 0. The host sends a command frame and
+the chip answers with a response frame once the command has completed. The
+host sends the next command frame only after the start bit of the previous
+response has appeared on ring_out. The chip does not look at ring_in from the
+end of a command frame until the start bit of its response, so a frame sent
+earlier is not seen as a command. Both frames are sent most significant bit
+first, as the following tables show.
+
+=========== ====== =======================================================
+Field       Bits   Command frame, 49 bits
+=========== ====== =======================================================
+start       1      always 1
+opcode      4      command
+address     12     register address, or the channel in bits 9:0
+data        32     write data, or the parameter word
+=========== ====== =======================================================
+
+=========== ====== =======================================================
+Field       Bits   Response frame, 37 bits
+=========== ====== =======================================================
+start       1      always 1
+status      4      0 done, 1 error, 2 aborted
+data        32     read data, else zero
+=========== ====== =======================================================
+
+8.2 Commands
+------------
+
+The following table lists the commands.
+
+====== ============== ==============================================================
+Code   Command        Action
+====== ============== ==============================================================
+0x1    READ           returns the register at the address
+0x2    WRITE          writes data into the register at the address
+0x3    COEF_UPDATE    writes the staged segment words of the channel in address[9:0]
+0x4    PARAM_WRITE    writes data as the parameter word of the channel in address[9:0]
+====== ============== ==============================================================
+
+Any other opcode, an address outside the register map, a write to a read-only
+register and a memory command with address[11:10] not zero returns status 1
+and has no effect. A memory command that arrives while BIST runs is held until
+BIST has ended and is then executed. Register reads and writes proceed while
+BIST runs. Status 2 means that the core was reset while the command was in
+flight, so the command may or may not have taken effect.
+
+8.3 Register Map
+----------------
+
+The following table lists the registers. Every register is 32 bits wide and
+unused bits read as zero.
+
+=========== ================ ==== ====== ==========================================================
+Address     Name             Acc  Reset  Content
+=========== ================ ==== ====== ==========================================================
+0x000       ID               RO   \-     0x54574301
+0x001       STATUS           RO   0      [0] BIST running, [1] BIST done, [2] BIST failed,
+                                         [3] identity: banks zeroed by BIST and not written since
+0x002       CONTROL          RW   4      [2:0] track_shift k
+0x003       BIST_START       WO   \-     writing 1 to bit 0 starts BIST, reads zero
+0x004       COEF_STAGE0      RW   0      segment 0 word, bits 63:32
+0x005       COEF_STAGE1      RW   0      segment 0 word, bits 31:0
+0x006       COEF_STAGE2      RW   0      segment 1 word, bits 63:32
+0x007       COEF_STAGE3      RW   0      segment 1 word, bits 31:0
+0x010-012   RX_MALFORMED0-2  RO   0      [7:0] malformed frames of port 0 to 2, saturating at 255
+0x014-016   RX_DROPPED0-2    RO   0      [7:0] hits dropped or refused at port 0 to 2, saturating
+0x018       OUT_DROPPED      RO   0      [15:0] corrected hits refused by a resetting output FIFO
+0x019       HIT_COUNT        RO   0      hits picked, wrapping at 2^32
+0x020-02F   PHASE0-15        RO   0      phase of group 0 to 15, sign-extended from 16 bits
+0x030-037   BIST_RESULT0-7   RO   0      [31] failed, [8:0] first failing address; banks coef0
+                                         to coef3, then param0 to param3
+=========== ================ ==== ====== ==========================================================
+
+RX_MALFORMED and RX_DROPPED belong to the link domain and are cleared only by
+link_rst_n. A read returns a value that the counter held between the arrival
+of the command and the start of the response. All other registers belong to
+the core domain and are cleared by core_rst_n.
+
+9. Pipeline and Latency
+=======================
+
+The following table gives the lane pipeline. Cycle 0 is the pick.
+
+===== ==========================================================================
+Cycle Work
+===== ==========================================================================
+0     pick, receive FIFO pop, bank enables and addresses, hit fields registered
+1     SRAM access, read data captured in the bank's channel at the end of the cycle
+2     bank select and transfer to the lane
+3     a1
+4     a2
+5     walk
+6     base, group phase read, reference update of the group phase
+7     drift and final time, written into the output FIFO at the end of the cycle
+===== ==========================================================================
+
+Latency is counted from the receive FIFO write to the output FIFO write. The
+write pointer crosses in two core flops, the head register takes one more
+cycle, and the lane takes eight, so a hit that meets no contention is written
+into the output FIFO 11 or, when the first synchronizer flop samples late, 12
+core cycles after its receive FIFO write. The limit is 12 cycles, so no stage
+can be added unless the head register is removed.
+
+Between the pins, the hit is written into the receive FIFO at the fourth link
+edge after the edge that samples its first beat. On the output side, the write
+pointer crosses in two transmit-clock flops and out_valid is launched at the
+next edge, the third or fourth link edge after the output FIFO write. An
+isolated hit therefore leaves 16 to 19 link cycles after its first beat is
+sampled (40 ns + 11 to 12 core cycles + 30 to 40 ns is 155.6 to 184.3 ns).
+
+10. Clocks and Crossings
+========================
+
+10.1 Clocks
+-----------
+
+The three input clocks are mutually asynchronous. The following table lists
+the clocks as the constraints name them.
+
+=========== =============== ========= ============= ===================================================
+Clock       Source          Period    Uncertainty   Loads
+=========== =============== ========= ============= ===================================================
+core_clk    pad core_clk    8.695 ns  0.261 / 0.05  merger, banks, lane, tracker, FIFO core halves,
+                                                    update engine, BIST
+link_clk    pad link_clk    10.0 ns   0.300 / 0.05  receive tree and transmit tree
+out_clk     port out_clk    10.0 ns   0.300 / 0.05  forwarded from the transmit tree, same edge
+ring_clk    pad ring_clk    100.0 ns  3.000 / 0.05  ring node and ring half of the mailbox
+=========== =============== ========= ============= ===================================================
+
+Setup uncertainty is 3% of each period and hold uncertainty is 50 ps. link_clk
+feeds two trees from two clock muxes: the receive tree near the southwest
+(link_rx and the receive FIFO write halves) and the transmit tree near the
+northeast (output FIFO read half and the output registers). The two share no
+timing path.
+
+10.2 Crossings
+--------------
+
+Every crossing uses one of the schemes in the following table, and no other
+signal crosses between clock domains.
+
+=================================================== =========================================
+Crossing                                            Scheme
+=================================================== =========================================
+receive FIFO write pointer to core, read to link    Gray code, two-flop synchronizer
+receive FIFO words to core                          qualified by the synchronized write pointer
+RX_MALFORMED and RX_DROPPED to core                 Gray code, saturating, two-flop synchronizer
+output FIFO write pointer to link, read to core     Gray code, two-flop synchronizer
+output FIFO words to link                           qualified
+mailbox request toggle to core, acknowledge to ring two-flop synchronizer
+mailbox command, data and response                  qualified, held until acknowledged
+reset handshake levels (section 11.2)               two-flop synchronizer
+reset pads                                          reset synchronizers
+test_mode                                           static
+=================================================== =========================================
+
+Every crossing path is bounded by set_max_delay -datapath_only of 8.0 ns at
+most, with a false hold path.
+
+11. Resets
+==========
+
+11.1 Domain Resets
+------------------
+
+Each domain has its own reset pad. A reset pad is sampled by a two-flop
+synchronizer in its own domain, which gives the domain's reset request. The
+link and ring domains clear their own logic from the request. The core domain
+first quiesces (section 11.3). Each clock must run while its reset is low.
+
+11.2 Shared Blocks
+------------------
+
+Each receive FIFO, the output FIFO and the mailbox are shared between two
+domains. Each half of a shared block follows the handshake below, in its own
+clock, with the other half's levels read through two-flop synchronizers.
+
+========= ==================================================================================
+State     Behaviour
+========= ==================================================================================
+RUN       normal transfers. Leaves for STOP when its own domain or the other domain
+          requests a reset.
+STOP      valid and toggle outputs low, no transfer accepted, the other half's pointers
+          and toggles ignored. Leaves for CLEAR when the other half is in STOP or CLEAR.
+CLEAR     pointers, toggles and synchronizers cleared. Leaves for RUN when neither domain
+          requests a reset and the other half is in CLEAR or has returned to RUN.
+========= ==================================================================================
+
+A half therefore clears its pointers only after the other half has stopped
+looking at them, and resumes only after the other half has cleared. A reset of
+one domain flushes every shared block that it touches, and no port accepts a
+transfer while the logic behind it is in reset. Held data and response
+registers of the mailbox are not reset, so a half that samples them sees
+stable values.
+
+11.3 Core Reset
+---------------
+
+core_rst_n is asserted and released synchronously to core_clk. When the
+synchronized request rises, the core quiesces: the merger stops picking, the
+update engine starts no new command, a started coefficient update completes
+its second write, BIST stops its march, and every A_MEN is low for one cycle.
+The core logic is then cleared, at most six core cycles after the request. The
+lane, the output FIFO core half and every core register are cleared, and no
+SRAM word other than those of a started update is written.
+
+11.4 Effects at the Ports
+-------------------------
+
+The following table gives what each reset alone does.
+
+============== =========================================================================================
+Reset          Effect
+============== =========================================================================================
+core_rst_n     hits in the receive FIFOs and the lane are lost, the output FIFO is flushed and every
+               core register cleared. Hits that arrive at the pins meanwhile are refused and counted in
+               RX_DROPPED. A command in flight ends with status 2. The phases return to zero.
+link_rst_n     link_rx, the receive FIFOs and the output FIFO are flushed and RX_MALFORMED and
+               RX_DROPPED cleared. out_valid is low. Hits still in the lane are refused by the output
+               FIFO and counted in OUT_DROPPED. Output credit returns in full once the lane is empty.
+ring_rst_n     a command frame being received is lost and a response being sent is cut. A command
+               already passed to the core is still executed, and its response is lost.
+============== =========================================================================================
+
+11.5 Minimum Length and First Access
+------------------------------------
+
+Each reset pin must stay low for at least 1.0 us, which is ten ring cycles. The
+longest sequence that a reset starts is the shared-block handshake with the
+ring half of the mailbox: two ring cycles to see the request, two to return its
+STOP state, and two more for its CLEAR state, six ring cycles in all. A reset
+shorter than 1.0 us may leave a shared block in STOP until the handshake
+completes, but it still completes.
+
+After a reset pin rises, the following rules give the first accepted access.
+
+============== ==============================================================================
+Reset          First access
+============== ==============================================================================
+link_rst_n     link_rx ignores the pins up to the third link edge after the rise, so a hit
+               whose first beat comes earlier is lost and not counted. Hits that start at or
+               after the eighth link edge are accepted.
+core_rst_n     hits refused while the receive FIFO is in STOP or CLEAR are counted. A hit
+               that starts at or after the eighth link edge after the rise is accepted.
+               A command frame that starts at or after the 40th ring edge after the rise
+               is executed.
+ring_rst_n     a command frame that starts at or after the fourth ring edge after the rise
+               is received. Its response may be status 2 if the mailbox is still in CLEAR.
+============== ==============================================================================
+
+12. Modes
+=========
+
+12.1 Timing Modes
+-----------------
+
+Three timing modes are signed off, each with its own constraint file.
+
+======== ============================== ================================================
+Mode     Clocks                         Case analysis
+======== ============================== ================================================
+func     core_clk, link_clk, out_clk,   test_mode = 0, scan_en = 0, BIST enable = 0
+         ring_clk
+shift    core_clk at 40 ns              test_mode = 1, scan_en timed as an input
+bist     as func                        test_mode = 0, scan_en = 0, BIST enable = 1
+======== ============================== ================================================
+
+12.2 Scan
+---------
+
+Every flop is a mux-D scan flop (sg13g2_sdfrbpq_1) in one of eight chains
+balanced within one flop. Chain i enters at hit0_data[i] and leaves at
+out_data[i]. In test mode every flop is clocked from core_clk through one clock
+mux per domain, the reset synchronizers are bypassed so that each reset pad
+acts directly, and every clock gate is open while scan_en is high. No chain
+ends on the first stage of a synchronizer.
+
+12.3 Memory BIST
+----------------
+
+Writing 1 to BIST_START starts BIST. BIST is a drained mode. The request stops
+the merger and holds memory commands. A_BIST_EN rises only when the lane is
+empty, no update is in progress and every A_MEN has been low for one cycle.
+BIST then runs the following march on all eight banks in parallel, one
+operation per cycle, over 512 addresses (the parameter banks take the first
+256).
+
+.. code-block:: text
+
+   up(w0)  up(r0, w1)  up(r1, w0)  down(r0, w1)  down(r1, w0)
+
+Each read is compared in the bank's channel. The first failing address of each
+bank is kept in BIST_RESULT. Leaving mirrors entering: every BIST A_MEN is low
+for one cycle, A_BIST_EN falls, and the merger resumes one cycle later. The
+last element writes zeros, so the banks give the identity correction until
+reloaded, and STATUS.identity says so until the next memory write. Hits that
+arrive during BIST wait in the receive FIFOs, which overflow at line rate.
+
+13. Clock Gating and Power
+==========================
+
+Clock gates are sg13g2_slgcp_1 cells with the test enable on scan_en. Gating
+is hierarchical: one gate per unit near the clock root, and below it one gate
+per register group (each FIFO entry, each pipeline stage, each capture row, the
+tracker phases). At least 90% of flops are behind a clock gate. A unit gate's
+enable comes from a register, so no gate enable hangs on the pick logic.
+
+Power is measured on the final netlist with parasitics, on three workloads.
+Full load is all three ports at line rate over all banks, with coefficient
+updates at the ring's full rate. Idle power must stay below 15% and one port at
+line rate below 50% of full-load standard-cell power.
+
+14. Floorplan and Clocking
+==========================
+
+14.1 Outline
+------------
+
+Utilization is standard-cell plus macro area over the core area without the
+keep-out. With about 0.55 mm2 of cells and 0.798 mm2 of macros
+(4 x 784.48 x 191.34 um plus 4 x 416.64 x 118.78 um), a square core at 50%
+utilization needs (1.348 / 0.5 + 0.09) mm2, a side of about 1,670 um. The pad
+cells are 180 um deep, so the die side is near 2,150 um. The northwest corner
+of the core holds a 300 x 300 um keep-out for the process monitor, with
+placement and routing blockages on every layer.
+
+14.2 Macro Column
+-----------------
+
+The SRAM signal pins lie on one long edge, on Metal2, and the macros block
+Metal1 to Metal4. The eight macros therefore form one column across the middle
+of the core, in R0 or MX only, in pairs whose pin edges face a shared channel.
+Data flows west to east across the column.
+
+================================ =========================================================
+Region                           Contents
+================================ =========================================================
+west, x < 420 um                 link_rx, receive FIFOs, merger, ring node, reset and test logic
+column, x 430 to 1,275 um        from south: coef0 (MX), channel A, coef1 (R0), coef2 (MX),
+                                 channel B, coef3 (R0), param0 and param1 (MX), channel C,
+                                 param2 and param3 (R0)
+channels A, B, C, 80 to 120 um   capture registers, bank select, write data, address drivers,
+                                 BIST pattern fan-out and compare, SRAM input hold delays
+east, x > 1,285 um               lane, tracker, update engine, output FIFO, output registers
+north band                       output path to the north pads, BIST controller
+================================ =========================================================
+
+The two banks of a channel are selected inside it, so 64 bits leave channels A
+and B and 32 leave channel C.
+
+14.3 Clock Trees
+----------------
+
+core_clk feeds its unit gates, the register gates below them and the eight SRAM
+clock pins. link_clk feeds the receive tree and the transmit tree, each behind
+its own test clock mux. out_clk is driven from the transmit tree next to its
+pad, so the output registers and out_clk share the tree's last branch. Each
+output register drives its pad through five dlygate4sd3_1 cells, 1.65 ns at the
+fast corner and 3.65 ns at the slow one.
+
+14.4 Power Grid
+---------------
+
+Standard-cell rails are on Metal1. The core grid uses TopMetal1 vertical and
+TopMetal2 horizontal straps, with a core ring of both inside the pad ring.
+Metal5 stripes cross each macro's Metal4 supply pins and join TopMetal1.
+Signals use Metal1 to Metal5 only. TopMetal2 lines wider than 5 um keep 5 um
+apart where they run side by side for over 50 um. The static drop limit is 2%
+per rail at 1.25 times full-load power, fed only from the five VDD and five VSS
+pads, which is 1.6% at full-load power.
+
+15. Budgets
+===========
+
+The following table gives the planned budgets. Measured figures are in the
+README and the run records.
+
+=================== ========================================================================
+Item                Budget
+=================== ========================================================================
+cells               30,000 planned, 60,000 ceiling
+flops               about 4,500, of which the receive FIFOs hold 1,536 at depth 16
+throughput          3 ports x 25 Mhit/s = 0.652 hits per core cycle, sustained, no loss
+latency             receive FIFO write to output FIFO write at most 12 core cycles
+SRAM read path      8.695 - 6.7 access - 0.261 uncertainty leaves about 1.2 ns to the capture
+hit input           4.5 ns max, 0.8 ns min after link_clk at the pins
+output              4.0 ns setup before and 1.0 ns hold after out_clk, 8 pF
+ring                45 ns in and out, 8 pF
+scan shift ports    10 ns in and out of a 40 ns period
+IR drop             1.6% per rail at full load
+=================== ========================================================================
