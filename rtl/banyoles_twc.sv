@@ -1,0 +1,194 @@
+// ----------------------------------------------------------------------------
+// banyoles_twc.sv    Chip top with the pad ring
+// ----------------------------------------------------------------------------
+
+module banyoles_twc (
+  input  wire  [7:0]  hit0_data,
+  input  wire  [7:0]  hit1_data,
+  input  wire  [7:0]  hit2_data,
+  input  wire         hit0_frame,
+  input  wire         hit1_frame,
+  input  wire         hit2_frame,
+  input  wire         link_clk,
+  input  wire         core_clk,
+  input  wire         ring_clk,
+  input  wire         ring_in,
+  output wire         ring_out,
+  output wire  [23:0] out_data,
+  output wire         out_valid,
+  output wire         out_clk,
+  input  wire         core_rst_n,
+  input  wire         link_rst_n,
+  input  wire         ring_rst_n,
+  input  wire         scan_en,
+  input  wire         test_mode
+);
+
+  // ==========================================================================
+  // Core side of the pads
+  // ==========================================================================
+
+  logic [2:0][7:0] hit_data_core;
+  logic [2:0]      hit_frame_core;
+  logic            link_clk_core;
+  logic            core_clk_core;
+  logic            ring_clk_core;
+  logic            ring_in_core;
+  logic            ring_out_core;
+  logic            core_rst_n_core;
+  logic            link_rst_n_core;
+  logic            ring_rst_n_core;
+  logic            scan_en_core;
+  logic            test_mode_core;
+  logic [23:0]     out_data_core;
+  logic            out_valid_core;
+  logic            out_clk_core;
+  logic [7:0]      scan_out_core;
+  logic [23:0]     out_data_delayed;
+  logic            out_valid_delayed;
+  logic [23:0]     out_data_pad;
+
+  // ==========================================================================
+  // Core
+  // ==========================================================================
+
+  twc_core u_core (
+    .core_clk   (core_clk_core),
+    .link_clk   (link_clk_core),
+    .ring_clk   (ring_clk_core),
+    .core_rst_n (core_rst_n_core),
+    .link_rst_n (link_rst_n_core),
+    .ring_rst_n (ring_rst_n_core),
+    .test_mode  (test_mode_core),
+    .scan_en    (scan_en_core),
+    .hit_data   (hit_data_core),
+    .hit_frame  (hit_frame_core),
+    .ring_in    (ring_in_core),
+    .ring_out   (ring_out_core),
+    .out_data   (out_data_core),
+    .out_valid  (out_valid_core),
+    .out_clk    (out_clk_core),
+    .scan_out   (scan_out_core)
+  );
+
+  // ==========================================================================
+  // Output delays and scan outputs
+  // ==========================================================================
+
+  for (genvar i = 0; i < 24; i++) begin : g_out_data_delay
+    output_delay u_delay (
+      .data_in  (out_data_core[i]),
+      .data_out (out_data_delayed[i])
+    );
+  end
+
+  output_delay u_out_valid_delay (
+    .data_in  (out_valid_core),
+    .data_out (out_valid_delayed)
+  );
+
+  scan_output_mux #(
+    .WIDTH (8)
+  ) u_scan_output_mux (
+    .functional_data (out_data_delayed[7:0]),
+    .scan_data       (scan_out_core),
+    .test_mode       (test_mode_core),
+    .pad_data        (out_data_pad[7:0])
+  );
+
+  assign out_data_pad[23:8] = out_data_delayed[23:8];
+
+  // ==========================================================================
+  // Pads
+  // ==========================================================================
+
+  // Supply pins of the pads are joined by the layout's global connections.
+  /* verilator lint_off PINCONNECTEMPTY */
+
+  // West side, north to south
+  (* keep *) sg13g2_IOPadVdd   u_pad_vdd_west         (.iovdd (), .iovss (), .vdd (), .vss ());
+  (* keep *) sg13g2_IOPadVss   u_pad_vss_west         (.iovdd (), .iovss (), .vdd (), .vss ());
+  sg13g2_IOPadIn      u_pad_test_mode            (.iovdd (), .iovss (), .vdd (), .vss (), .pad (test_mode), .p2c (test_mode_core));
+  sg13g2_IOPadIn      u_pad_scan_en              (.iovdd (), .iovss (), .vdd (), .vss (), .pad (scan_en), .p2c (scan_en_core));
+  sg13g2_IOPadIn      u_pad_ring_rst_n           (.iovdd (), .iovss (), .vdd (), .vss (), .pad (ring_rst_n), .p2c (ring_rst_n_core));
+  sg13g2_IOPadIn      u_pad_ring_clk             (.iovdd (), .iovss (), .vdd (), .vss (), .pad (ring_clk), .p2c (ring_clk_core));
+  sg13g2_IOPadIn      u_pad_ring_in              (.iovdd (), .iovss (), .vdd (), .vss (), .pad (ring_in), .p2c (ring_in_core));
+  sg13g2_IOPadIn      u_pad_core_rst_n           (.iovdd (), .iovss (), .vdd (), .vss (), .pad (core_rst_n), .p2c (core_rst_n_core));
+  sg13g2_IOPadIn      u_pad_core_clk             (.iovdd (), .iovss (), .vdd (), .vss (), .pad (core_clk), .p2c (core_clk_core));
+  sg13g2_IOPadIn      u_pad_link_rst_n           (.iovdd (), .iovss (), .vdd (), .vss (), .pad (link_rst_n), .p2c (link_rst_n_core));
+  sg13g2_IOPadIn      u_pad_hit0_frame           (.iovdd (), .iovss (), .vdd (), .vss (), .pad (hit0_frame), .p2c (hit_frame_core[0]));
+  sg13g2_IOPadIn      u_pad_hit0_data_7          (.iovdd (), .iovss (), .vdd (), .vss (), .pad (hit0_data[7]), .p2c (hit_data_core[0][7]));
+  sg13g2_IOPadIn      u_pad_hit0_data_6          (.iovdd (), .iovss (), .vdd (), .vss (), .pad (hit0_data[6]), .p2c (hit_data_core[0][6]));
+  sg13g2_IOPadIn      u_pad_hit0_data_5          (.iovdd (), .iovss (), .vdd (), .vss (), .pad (hit0_data[5]), .p2c (hit_data_core[0][5]));
+  sg13g2_IOPadIn      u_pad_hit0_data_4          (.iovdd (), .iovss (), .vdd (), .vss (), .pad (hit0_data[4]), .p2c (hit_data_core[0][4]));
+  sg13g2_IOPadIn      u_pad_hit0_data_3          (.iovdd (), .iovss (), .vdd (), .vss (), .pad (hit0_data[3]), .p2c (hit_data_core[0][3]));
+  sg13g2_IOPadIn      u_pad_hit0_data_2          (.iovdd (), .iovss (), .vdd (), .vss (), .pad (hit0_data[2]), .p2c (hit_data_core[0][2]));
+  sg13g2_IOPadIn      u_pad_hit0_data_1          (.iovdd (), .iovss (), .vdd (), .vss (), .pad (hit0_data[1]), .p2c (hit_data_core[0][1]));
+  sg13g2_IOPadIn      u_pad_hit0_data_0          (.iovdd (), .iovss (), .vdd (), .vss (), .pad (hit0_data[0]), .p2c (hit_data_core[0][0]));
+  sg13g2_IOPadIn      u_pad_link_clk             (.iovdd (), .iovss (), .vdd (), .vss (), .pad (link_clk), .p2c (link_clk_core));
+
+  // South side, west to east
+  sg13g2_IOPadIn      u_pad_hit1_frame           (.iovdd (), .iovss (), .vdd (), .vss (), .pad (hit1_frame), .p2c (hit_frame_core[1]));
+  sg13g2_IOPadIn      u_pad_hit1_data_7          (.iovdd (), .iovss (), .vdd (), .vss (), .pad (hit1_data[7]), .p2c (hit_data_core[1][7]));
+  sg13g2_IOPadIn      u_pad_hit1_data_6          (.iovdd (), .iovss (), .vdd (), .vss (), .pad (hit1_data[6]), .p2c (hit_data_core[1][6]));
+  sg13g2_IOPadIn      u_pad_hit1_data_5          (.iovdd (), .iovss (), .vdd (), .vss (), .pad (hit1_data[5]), .p2c (hit_data_core[1][5]));
+  sg13g2_IOPadIn      u_pad_hit1_data_4          (.iovdd (), .iovss (), .vdd (), .vss (), .pad (hit1_data[4]), .p2c (hit_data_core[1][4]));
+  sg13g2_IOPadIn      u_pad_hit1_data_3          (.iovdd (), .iovss (), .vdd (), .vss (), .pad (hit1_data[3]), .p2c (hit_data_core[1][3]));
+  sg13g2_IOPadIn      u_pad_hit1_data_2          (.iovdd (), .iovss (), .vdd (), .vss (), .pad (hit1_data[2]), .p2c (hit_data_core[1][2]));
+  sg13g2_IOPadIn      u_pad_hit1_data_1          (.iovdd (), .iovss (), .vdd (), .vss (), .pad (hit1_data[1]), .p2c (hit_data_core[1][1]));
+  sg13g2_IOPadIn      u_pad_hit1_data_0          (.iovdd (), .iovss (), .vdd (), .vss (), .pad (hit1_data[0]), .p2c (hit_data_core[1][0]));
+  (* keep *) sg13g2_IOPadVdd   u_pad_vdd_south        (.iovdd (), .iovss (), .vdd (), .vss ());
+  (* keep *) sg13g2_IOPadVss   u_pad_vss_south        (.iovdd (), .iovss (), .vdd (), .vss ());
+  sg13g2_IOPadIn      u_pad_hit2_frame           (.iovdd (), .iovss (), .vdd (), .vss (), .pad (hit2_frame), .p2c (hit_frame_core[2]));
+  sg13g2_IOPadIn      u_pad_hit2_data_7          (.iovdd (), .iovss (), .vdd (), .vss (), .pad (hit2_data[7]), .p2c (hit_data_core[2][7]));
+  sg13g2_IOPadIn      u_pad_hit2_data_6          (.iovdd (), .iovss (), .vdd (), .vss (), .pad (hit2_data[6]), .p2c (hit_data_core[2][6]));
+  sg13g2_IOPadIn      u_pad_hit2_data_5          (.iovdd (), .iovss (), .vdd (), .vss (), .pad (hit2_data[5]), .p2c (hit_data_core[2][5]));
+  sg13g2_IOPadIn      u_pad_hit2_data_4          (.iovdd (), .iovss (), .vdd (), .vss (), .pad (hit2_data[4]), .p2c (hit_data_core[2][4]));
+  sg13g2_IOPadIn      u_pad_hit2_data_3          (.iovdd (), .iovss (), .vdd (), .vss (), .pad (hit2_data[3]), .p2c (hit_data_core[2][3]));
+  sg13g2_IOPadIn      u_pad_hit2_data_2          (.iovdd (), .iovss (), .vdd (), .vss (), .pad (hit2_data[2]), .p2c (hit_data_core[2][2]));
+  sg13g2_IOPadIn      u_pad_hit2_data_1          (.iovdd (), .iovss (), .vdd (), .vss (), .pad (hit2_data[1]), .p2c (hit_data_core[2][1]));
+  sg13g2_IOPadIn      u_pad_hit2_data_0          (.iovdd (), .iovss (), .vdd (), .vss (), .pad (hit2_data[0]), .p2c (hit_data_core[2][0]));
+
+  // East side, north to south
+  sg13g2_IOPadOut30mA u_pad_out_data_11          (.iovdd (), .iovss (), .vdd (), .vss (), .pad (out_data[11]), .c2p (out_data_pad[11]));
+  sg13g2_IOPadOut30mA u_pad_out_data_10          (.iovdd (), .iovss (), .vdd (), .vss (), .pad (out_data[10]), .c2p (out_data_pad[10]));
+  sg13g2_IOPadOut30mA u_pad_out_data_9           (.iovdd (), .iovss (), .vdd (), .vss (), .pad (out_data[9]), .c2p (out_data_pad[9]));
+  sg13g2_IOPadOut30mA u_pad_out_data_8           (.iovdd (), .iovss (), .vdd (), .vss (), .pad (out_data[8]), .c2p (out_data_pad[8]));
+  sg13g2_IOPadOut30mA u_pad_out_data_7           (.iovdd (), .iovss (), .vdd (), .vss (), .pad (out_data[7]), .c2p (out_data_pad[7]));
+  sg13g2_IOPadOut30mA u_pad_out_data_6           (.iovdd (), .iovss (), .vdd (), .vss (), .pad (out_data[6]), .c2p (out_data_pad[6]));
+  sg13g2_IOPadOut30mA u_pad_out_data_5           (.iovdd (), .iovss (), .vdd (), .vss (), .pad (out_data[5]), .c2p (out_data_pad[5]));
+  sg13g2_IOPadOut30mA u_pad_out_data_4           (.iovdd (), .iovss (), .vdd (), .vss (), .pad (out_data[4]), .c2p (out_data_pad[4]));
+  sg13g2_IOPadOut30mA u_pad_out_data_3           (.iovdd (), .iovss (), .vdd (), .vss (), .pad (out_data[3]), .c2p (out_data_pad[3]));
+  sg13g2_IOPadOut30mA u_pad_out_data_2           (.iovdd (), .iovss (), .vdd (), .vss (), .pad (out_data[2]), .c2p (out_data_pad[2]));
+  sg13g2_IOPadOut30mA u_pad_out_data_1           (.iovdd (), .iovss (), .vdd (), .vss (), .pad (out_data[1]), .c2p (out_data_pad[1]));
+  sg13g2_IOPadOut30mA u_pad_out_data_0           (.iovdd (), .iovss (), .vdd (), .vss (), .pad (out_data[0]), .c2p (out_data_pad[0]));
+  sg13g2_IOPadOut30mA u_pad_out_clk              (.iovdd (), .iovss (), .vdd (), .vss (), .pad (out_clk), .c2p (out_clk_core));
+  sg13g2_IOPadOut30mA u_pad_out_valid            (.iovdd (), .iovss (), .vdd (), .vss (), .pad (out_valid), .c2p (out_valid_delayed));
+  (* keep *) sg13g2_IOPadVdd   u_pad_vdd_east_0       (.iovdd (), .iovss (), .vdd (), .vss ());
+  (* keep *) sg13g2_IOPadVdd   u_pad_vdd_east_1       (.iovdd (), .iovss (), .vdd (), .vss ());
+  (* keep *) sg13g2_IOPadVss   u_pad_vss_east_0       (.iovdd (), .iovss (), .vdd (), .vss ());
+  (* keep *) sg13g2_IOPadVss   u_pad_vss_east_1       (.iovdd (), .iovss (), .vdd (), .vss ());
+  (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_east       (.iovdd (), .iovss (), .vdd (), .vss ());
+  (* keep *) sg13g2_IOPadIOVss u_pad_iovss_east       (.iovdd (), .iovss (), .vdd (), .vss ());
+
+  // North side, west to east
+  (* keep *) sg13g2_IOPadVdd   u_pad_vdd_north        (.iovdd (), .iovss (), .vdd (), .vss ());
+  (* keep *) sg13g2_IOPadVss   u_pad_vss_north        (.iovdd (), .iovss (), .vdd (), .vss ());
+  (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_north      (.iovdd (), .iovss (), .vdd (), .vss ());
+  (* keep *) sg13g2_IOPadIOVss u_pad_iovss_north      (.iovdd (), .iovss (), .vdd (), .vss ());
+  sg13g2_IOPadOut30mA u_pad_ring_out             (.iovdd (), .iovss (), .vdd (), .vss (), .pad (ring_out), .c2p (ring_out_core));
+  sg13g2_IOPadOut30mA u_pad_out_data_23          (.iovdd (), .iovss (), .vdd (), .vss (), .pad (out_data[23]), .c2p (out_data_pad[23]));
+  sg13g2_IOPadOut30mA u_pad_out_data_22          (.iovdd (), .iovss (), .vdd (), .vss (), .pad (out_data[22]), .c2p (out_data_pad[22]));
+  sg13g2_IOPadOut30mA u_pad_out_data_21          (.iovdd (), .iovss (), .vdd (), .vss (), .pad (out_data[21]), .c2p (out_data_pad[21]));
+  sg13g2_IOPadOut30mA u_pad_out_data_20          (.iovdd (), .iovss (), .vdd (), .vss (), .pad (out_data[20]), .c2p (out_data_pad[20]));
+  sg13g2_IOPadOut30mA u_pad_out_data_19          (.iovdd (), .iovss (), .vdd (), .vss (), .pad (out_data[19]), .c2p (out_data_pad[19]));
+  sg13g2_IOPadOut30mA u_pad_out_data_18          (.iovdd (), .iovss (), .vdd (), .vss (), .pad (out_data[18]), .c2p (out_data_pad[18]));
+  sg13g2_IOPadOut30mA u_pad_out_data_17          (.iovdd (), .iovss (), .vdd (), .vss (), .pad (out_data[17]), .c2p (out_data_pad[17]));
+  sg13g2_IOPadOut30mA u_pad_out_data_16          (.iovdd (), .iovss (), .vdd (), .vss (), .pad (out_data[16]), .c2p (out_data_pad[16]));
+  sg13g2_IOPadOut30mA u_pad_out_data_15          (.iovdd (), .iovss (), .vdd (), .vss (), .pad (out_data[15]), .c2p (out_data_pad[15]));
+  sg13g2_IOPadOut30mA u_pad_out_data_14          (.iovdd (), .iovss (), .vdd (), .vss (), .pad (out_data[14]), .c2p (out_data_pad[14]));
+  sg13g2_IOPadOut30mA u_pad_out_data_13          (.iovdd (), .iovss (), .vdd (), .vss (), .pad (out_data[13]), .c2p (out_data_pad[13]));
+  sg13g2_IOPadOut30mA u_pad_out_data_12          (.iovdd (), .iovss (), .vdd (), .vss (), .pad (out_data[12]), .c2p (out_data_pad[12]));
+  /* verilator lint_on PINCONNECTEMPTY */
+
+endmodule

@@ -1,0 +1,109 @@
+// ----------------------------------------------------------------------------
+// link_rx.sv    Beat capture and hit assembly of one port
+// ----------------------------------------------------------------------------
+
+module link_rx (
+  input  logic        clock,
+  input  logic        reset_n,
+  input  logic        scan_enable,
+  input  logic [7:0]  beat_data,
+  input  logic        beat_frame,
+  output logic        hit_valid,
+  output logic [31:0] hit_word,
+  output logic        malformed,
+  output logic        assembling
+);
+
+  // ==========================================================================
+  // Pin capture
+  // ==========================================================================
+
+  logic [7:0] data_q;
+  logic       frame_q;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      data_q  <= '0;
+      frame_q <= 1'b0;
+    end else begin
+      data_q  <= beat_data;
+      frame_q <= beat_frame;
+    end
+  end
+
+  // ==========================================================================
+  // Beat counting
+  // ==========================================================================
+
+  logic       active;
+  logic [1:0] beats;
+  logic       last_beat;
+
+  assign last_beat = active && !frame_q && (beats == 2'd3);
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      active <= 1'b0;
+      beats  <= '0;
+    end else if (frame_q) begin
+      active <= 1'b1;
+      beats  <= 2'd1;
+    end else if (last_beat) begin
+      active <= 1'b0;
+      beats  <= '0;
+    end else if (active) begin
+      beats <= beats + 2'd1;
+    end
+  end
+
+  // ==========================================================================
+  // Byte registers
+  // ==========================================================================
+
+  logic        unit_clock;
+  logic [2:0]  byte_enable;
+  logic [2:0]  byte_clock;
+  logic [23:0] bytes_q;
+
+  clock_gate u_unit_gate (
+    .clock       (clock),
+    .enable      (frame_q || active),
+    .scan_enable (scan_enable),
+    .gated_clock (unit_clock)
+  );
+
+  assign byte_enable[0] = frame_q;
+  assign byte_enable[1] = active && !frame_q && (beats == 2'd1);
+  assign byte_enable[2] = active && !frame_q && (beats == 2'd2);
+
+  for (genvar i = 0; i < 3; i++) begin : g_byte
+    clock_gate u_gate (
+      .clock       (unit_clock),
+      .enable      (byte_enable[i]),
+      .scan_enable (scan_enable),
+      .gated_clock (byte_clock[i])
+    );
+
+    logic [7:0] value;
+
+    always_ff @(posedge byte_clock[i] or negedge reset_n) begin
+      if (!reset_n) begin
+        value <= '0;
+      end else begin
+        value <= data_q;
+      end
+    end
+
+    assign bytes_q[23-8*i -: 8] = value;
+  end
+
+  // ==========================================================================
+  // Outputs
+  // ==========================================================================
+
+  assign hit_valid  = last_beat;
+  assign hit_word   = {bytes_q, data_q};
+  assign malformed  = active && frame_q;
+  assign assembling = active;
+
+endmodule

@@ -1,0 +1,198 @@
+// ----------------------------------------------------------------------------
+// out_fifo.sv    Output FIFO from core clock to transmit clock
+// ----------------------------------------------------------------------------
+
+module out_fifo (
+  input  logic        scan_enable,
+
+  input  logic        core_clock,
+  input  logic        core_reset_n,
+  input  logic        lane_exit,
+  input  logic        out_write,
+  input  logic [23:0] out_word,
+  output logic [4:0]  out_level,
+  output logic [15:0] out_dropped,
+
+  input  logic        link_clock,
+  input  logic        link_reset_n,
+  output logic        read_valid,
+  output logic [23:0] read_word,
+  input  logic        read
+);
+
+  localparam int DEPTH = 16;
+  localparam int AW    = 4;
+
+  function automatic logic [AW:0] gray_to_binary(input logic [AW:0] gray);
+    logic [AW:0] binary;
+    binary[AW] = gray[AW];
+    for (int i = AW - 1; i >= 0; i--) begin
+      binary[i] = binary[i+1] ^ gray[i];
+    end
+    return binary;
+  endfunction
+
+  function automatic logic [AW:0] binary_to_gray(input logic [AW:0] binary);
+    return binary ^ (binary >> 1);
+  endfunction
+
+  // ==========================================================================
+  // Handshake
+  // ==========================================================================
+
+  logic [2:0] core_levels;
+  logic [2:0] link_levels;
+  logic       core_run;
+  logic       core_run_next;
+  logic       core_clearing;
+  logic       link_run;
+  logic       link_clearing;
+
+  // Handshake outputs this block does not need
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic       core_own_clearing;
+  logic       core_other_running;
+  logic       link_run_next;
+  logic       link_own_clearing;
+  logic       link_other_running;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  reset_bridge u_core_bridge (
+    .clock         (core_clock),
+    .reset_n       (core_reset_n),
+    .other_levels  (link_levels),
+    .own_levels    (core_levels),
+    .run           (core_run),
+    .run_next      (core_run_next),
+    .clearing      (core_clearing),
+    .own_clearing  (core_own_clearing),
+    .other_running (core_other_running)
+  );
+
+  reset_bridge u_link_bridge (
+    .clock         (link_clock),
+    .reset_n       (link_reset_n),
+    .other_levels  (core_levels),
+    .own_levels    (link_levels),
+    .run           (link_run),
+    .run_next      (link_run_next),
+    .clearing      (link_clearing),
+    .own_clearing  (link_own_clearing),
+    .other_running (link_other_running)
+  );
+
+  // ==========================================================================
+  // Core half: write
+  // ==========================================================================
+
+  logic [AW:0] write_gray;
+  logic [AW:0] write_binary;
+  logic [AW:0] write_binary_next;
+  logic [AW:0] read_gray;
+  logic [AW:0] read_gray_core;
+  logic [AW:0] read_binary_core;
+  logic        full;
+  logic        write;
+
+  synchronizer #(
+    .WIDTH (AW + 1)
+  ) u_read_sync (
+    .clock    (core_clock),
+    .reset_n  (core_reset_n),
+    .data_in  (read_gray),
+    .data_out (read_gray_core)
+  );
+
+  assign write_binary      = gray_to_binary(write_gray);
+  assign read_binary_core  = gray_to_binary(read_gray_core);
+  assign full              = (write_gray == {~read_gray_core[AW:AW-1], read_gray_core[AW-2:0]});
+  assign write             = out_write && core_run && !full;
+  assign write_binary_next = write ? write_binary + 1'b1 : write_binary;
+
+  always_ff @(posedge core_clock) begin
+    if (core_clearing) begin
+      write_gray <= '0;
+    end else if (write) begin
+      write_gray <= binary_to_gray(write_binary_next);
+    end
+  end
+
+  // The level includes this cycle's write, so credit never counts a word
+  // twice or not at all.
+  always_ff @(posedge core_clock or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      out_level <= '0;
+    end else if (!core_run_next) begin
+      out_level <= '0;
+    end else begin
+      out_level <= write_binary_next - read_binary_core;
+    end
+  end
+
+  // Refused words
+  always_ff @(posedge core_clock or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      out_dropped <= '0;
+    end else if (out_write && !write && (out_dropped != 16'hFFFF)) begin
+      out_dropped <= out_dropped + 16'd1;
+    end
+  end
+
+  // Entries
+  logic             unit_clock;
+  logic [DEPTH-1:0] entry_clock;
+  logic [23:0]      entry [DEPTH];
+
+  clock_gate u_unit_gate (
+    .clock       (core_clock),
+    .enable      (lane_exit),
+    .scan_enable (scan_enable),
+    .gated_clock (unit_clock)
+  );
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic [23:0] value;
+
+    clock_gate u_gate (
+      .clock       (unit_clock),
+      .enable      (write && (write_binary[AW-1:0] == i[AW-1:0])),
+      .scan_enable (scan_enable),
+      .gated_clock (entry_clock[i])
+    );
+
+    always_ff @(posedge entry_clock[i]) begin
+      value <= out_word;
+    end
+
+    assign entry[i] = value;
+  end
+
+  // ==========================================================================
+  // Link half: read
+  // ==========================================================================
+
+  logic [AW:0] read_binary;
+  logic [AW:0] write_gray_link;
+
+  synchronizer #(
+    .WIDTH (AW + 1)
+  ) u_write_sync (
+    .clock    (link_clock),
+    .reset_n  (link_reset_n),
+    .data_in  (write_gray),
+    .data_out (write_gray_link)
+  );
+
+  assign read_binary = gray_to_binary(read_gray);
+  assign read_valid  = link_run && (read_gray != write_gray_link);
+  assign read_word   = entry[read_binary[AW-1:0]];
+
+  always_ff @(posedge link_clock) begin
+    if (link_clearing) begin
+      read_gray <= '0;
+    end else if (read && read_valid) begin
+      read_gray <= binary_to_gray(read_binary + 1'b1);
+    end
+  end
+
+endmodule

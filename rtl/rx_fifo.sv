@@ -1,0 +1,294 @@
+// ----------------------------------------------------------------------------
+// rx_fifo.sv    Receive FIFO from link clock to core clock
+// ----------------------------------------------------------------------------
+
+module rx_fifo #(
+  parameter int RX_DEPTH = 16
+) (
+  input  logic        scan_enable,
+
+  input  logic        link_clock,
+  input  logic        link_reset_n,
+  input  logic        hit_valid,
+  input  logic [31:0] hit_word,
+  input  logic        malformed,
+  input  logic        assembling,
+
+  input  logic        core_clock,
+  input  logic        core_reset_n,
+  output logic        head_valid,
+  output logic [31:0] head_hit,
+  input  logic        pop,
+  output logic [7:0]  rx_malformed,
+  output logic [7:0]  rx_dropped
+);
+
+  // ==========================================================================
+  // Depth check
+  // ==========================================================================
+
+  // Only a power of two keeps one bit change per Gray step across the wrap.
+  // Any other depth instantiates a module that does not exist.
+  if ((RX_DEPTH != 8) && (RX_DEPTH != 16) && (RX_DEPTH != 32)) begin : g_depth_check
+    rx_depth_must_be_8_16_or_32 u_unsupported_depth ();
+  end
+
+  localparam int AW = $clog2(RX_DEPTH);
+
+  function automatic logic [AW:0] gray_to_binary(input logic [AW:0] gray);
+    logic [AW:0] binary;
+    binary[AW] = gray[AW];
+    for (int i = AW - 1; i >= 0; i--) begin
+      binary[i] = binary[i+1] ^ gray[i];
+    end
+    return binary;
+  endfunction
+
+  function automatic logic [AW:0] binary_to_gray(input logic [AW:0] binary);
+    return binary ^ (binary >> 1);
+  endfunction
+
+  function automatic logic [7:0] count_to_binary(input logic [7:0] gray);
+    logic [7:0] binary;
+    binary[7] = gray[7];
+    for (int i = 6; i >= 0; i--) begin
+      binary[i] = binary[i+1] ^ gray[i];
+    end
+    return binary;
+  endfunction
+
+  // Saturates at 255 (Gray 8'h80)
+  function automatic logic [7:0] count_increment(input logic [7:0] gray);
+    logic [7:0] binary;
+    binary = count_to_binary(gray);
+    if (binary == 8'hFF) begin
+      return gray;
+    end
+    binary = binary + 8'd1;
+    return binary ^ (binary >> 1);
+  endfunction
+
+  // ==========================================================================
+  // Handshake
+  // ==========================================================================
+
+  logic [2:0] link_levels;
+  logic [2:0] core_levels;
+  logic       link_run;
+  logic       link_clearing;
+  logic       link_own_clearing;
+  logic       core_run;
+  logic       core_run_next;
+  logic       core_clearing;
+  logic       core_other_running;
+
+  // Handshake outputs this block does not need
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic       link_run_next;
+  logic       link_other_running;
+  logic       core_own_clearing;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  reset_bridge u_link_bridge (
+    .clock         (link_clock),
+    .reset_n       (link_reset_n),
+    .other_levels  (core_levels),
+    .own_levels    (link_levels),
+    .run           (link_run),
+    .run_next      (link_run_next),
+    .clearing      (link_clearing),
+    .own_clearing  (link_own_clearing),
+    .other_running (link_other_running)
+  );
+
+  reset_bridge u_core_bridge (
+    .clock         (core_clock),
+    .reset_n       (core_reset_n),
+    .other_levels  (link_levels),
+    .own_levels    (core_levels),
+    .run           (core_run),
+    .run_next      (core_run_next),
+    .clearing      (core_clearing),
+    .own_clearing  (core_own_clearing),
+    .other_running (core_other_running)
+  );
+
+  // ==========================================================================
+  // Link half: write
+  // ==========================================================================
+
+  logic [AW:0] write_gray;
+  logic [AW:0] write_binary;
+  logic [AW:0] read_gray;
+  logic [AW:0] read_gray_link;
+  logic        full;
+  logic        write;
+  logic        refuse;
+
+  synchronizer #(
+    .WIDTH (AW + 1)
+  ) u_read_sync (
+    .clock    (link_clock),
+    .reset_n  (link_reset_n),
+    .data_in  (read_gray),
+    .data_out (read_gray_link)
+  );
+
+  assign write_binary = gray_to_binary(write_gray);
+  assign full         = (write_gray == {~read_gray_link[AW:AW-1], read_gray_link[AW-2:0]});
+  assign write        = hit_valid && link_run && !full;
+  assign refuse       = hit_valid && !write;
+
+  always_ff @(posedge link_clock) begin
+    if (link_clearing) begin
+      write_gray <= '0;
+    end else if (write) begin
+      write_gray <= binary_to_gray(write_binary + 1'b1);
+    end
+  end
+
+  // Entries
+  logic                unit_clock;
+  logic [RX_DEPTH-1:0] entry_clock;
+  logic [31:0]         entry [RX_DEPTH];
+
+  clock_gate u_unit_gate (
+    .clock       (link_clock),
+    .enable      (assembling),
+    .scan_enable (scan_enable),
+    .gated_clock (unit_clock)
+  );
+
+  for (genvar i = 0; i < RX_DEPTH; i++) begin : g_entry
+    clock_gate u_gate (
+      .clock       (unit_clock),
+      .enable      (write && (write_binary[AW-1:0] == i[AW-1:0])),
+      .scan_enable (scan_enable),
+      .gated_clock (entry_clock[i])
+    );
+
+    logic [31:0] value;
+
+    always_ff @(posedge entry_clock[i]) begin
+      value <= hit_word;
+    end
+
+    assign entry[i] = value;
+  end
+
+  // Counters
+  logic [7:0] malformed_gray;
+  logic [7:0] dropped_gray;
+  logic       count_clock;
+
+  clock_gate u_count_gate (
+    .clock       (link_clock),
+    .enable      (malformed || refuse || link_own_clearing),
+    .scan_enable (scan_enable),
+    .gated_clock (count_clock)
+  );
+
+  // Cleared only when the link domain itself was reset, never by the core.
+  always_ff @(posedge count_clock) begin
+    if (link_own_clearing) begin
+      malformed_gray <= '0;
+      dropped_gray   <= '0;
+    end else begin
+      if (malformed) begin
+        malformed_gray <= count_increment(malformed_gray);
+      end
+      if (refuse) begin
+        dropped_gray <= count_increment(dropped_gray);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Core half: read and head register
+  // ==========================================================================
+
+  logic [AW:0] read_binary;
+  logic [AW:0] write_gray_core;
+  logic        more;
+  logic        load;
+  logic        head_clock;
+
+  synchronizer #(
+    .WIDTH (AW + 1)
+  ) u_write_sync (
+    .clock    (core_clock),
+    .reset_n  (core_reset_n),
+    .data_in  (write_gray),
+    .data_out (write_gray_core)
+  );
+
+  assign read_binary = gray_to_binary(read_gray);
+  assign more        = core_run && (read_gray != write_gray_core);
+  assign load        = more && (!head_valid || pop);
+
+  always_ff @(posedge core_clock) begin
+    if (core_clearing) begin
+      read_gray <= '0;
+    end else if (load) begin
+      read_gray <= binary_to_gray(read_binary + 1'b1);
+    end
+  end
+
+  always_ff @(posedge core_clock or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      head_valid <= 1'b0;
+    end else if (!core_run_next) begin
+      head_valid <= 1'b0;
+    end else if (!head_valid || pop) begin
+      head_valid <= more;
+    end
+  end
+
+  // The gate enable leaves out pop, which comes late from the pick.
+  clock_gate u_head_gate (
+    .clock       (core_clock),
+    .enable      (more),
+    .scan_enable (scan_enable),
+    .gated_clock (head_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    if (load) begin
+      head_hit <= entry[read_binary[AW-1:0]];
+    end
+  end
+
+  // ==========================================================================
+  // Core half: counters
+  // ==========================================================================
+
+  logic [15:0] counts_core;
+  logic [15:0] counts_held;
+  logic        held_clock;
+
+  synchronizer #(
+    .WIDTH (16)
+  ) u_count_sync (
+    .clock    (core_clock),
+    .reset_n  (core_reset_n),
+    .data_in  ({malformed_gray, dropped_gray}),
+    .data_out (counts_core)
+  );
+
+  // Held while either half is not running, so a clear in the link half is
+  // never sampled part way.
+  clock_gate u_held_gate (
+    .clock       (core_clock),
+    .enable      (core_run && core_other_running && (counts_core != counts_held)),
+    .scan_enable (scan_enable),
+    .gated_clock (held_clock)
+  );
+
+  always_ff @(posedge held_clock) begin
+    counts_held <= counts_core;
+  end
+
+  assign rx_malformed = count_to_binary(counts_held[15:8]);
+  assign rx_dropped   = count_to_binary(counts_held[7:0]);
+
+endmodule
