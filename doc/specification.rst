@@ -345,7 +345,8 @@ Address     Name             Acc  Reset  Content
 0x007       COEF_STAGE3      RW   0      segment 1 word, bits 31:0
 0x010-012   RX_MALFORMED0-2  RO   0      [7:0] malformed frames of port 0 to 2, saturating at 255
 0x014-016   RX_DROPPED0-2    RO   0      [7:0] hits dropped or refused at port 0 to 2, saturating
-0x018       OUT_DROPPED      RO   0      [15:0] corrected hits refused by a resetting output FIFO
+0x018       OUT_DROPPED      RO   0      [15:0] corrected hits refused by a resetting output FIFO,
+                                         saturating
 0x019       HIT_COUNT        RO   0      hits picked, wrapping at 2^32
 0x020-02F   PHASE0-15        RO   0      phase of group 0 to 15, sign-extended from 16 bits
 0x030-037   BIST_RESULT0-7   RO   0      [31] failed, [8:0] first failing address; banks coef0
@@ -454,25 +455,31 @@ first quiesces (section 11.3). Each clock must run while its reset is low.
 
 Each receive FIFO, the output FIFO and the mailbox are shared between two
 domains. Each half of a shared block follows the handshake below, in its own
-clock, with the other half's levels read through two-flop synchronizers.
+clock. A half sends the other its state, as two levels that change one bit per
+step, and its reset request, and reads the other half's through two-flop
+synchronizers.
 
 ========= ==================================================================================
 State     Behaviour
 ========= ==================================================================================
-RUN       normal transfers. Leaves for STOP when its own domain or the other domain
-          requests a reset.
-STOP      valid and toggle outputs low, no transfer accepted, the other half's pointers
-          and toggles ignored. Leaves for CLEAR when the other half is in STOP or CLEAR.
-CLEAR     pointers, toggles and synchronizers cleared. Leaves for RUN when neither domain
-          requests a reset and the other half is in CLEAR or has returned to RUN.
+RUN       Normal transfers. Leaves for STOP when the other half requests a reset or is in
+          STOP. The half's own domain reset puts it in STOP at once.
+STOP      Valid outputs low, no transfer accepted, toggles held, and the other half's
+          pointers and toggles ignored. Stays while the half's own domain is in reset.
+          Leaves for CLEAR when the other half is in STOP or CLEAR.
+CLEAR     Pointers, toggles and the synchronizers that read the other half cleared. Leaves
+          for LEAVE when the other half neither requests a reset nor is in STOP.
+LEAVE     One cycle on the way back to RUN, so that each step changes one level.
 ========= ==================================================================================
 
 A half therefore clears its pointers only after the other half has stopped
-looking at them, and resumes only after the other half has cleared. A reset of
-one domain flushes every shared block that it touches, and no port accepts a
-transfer while the logic behind it is in reset. Held data and response
-registers of the mailbox are not reset, so a half that samples them sees
-stable values.
+looking at them, and resumes only after the other half has cleared. Toggles are
+held, not dropped, in STOP, because a falling toggle would read as a new request
+or acknowledge on the other side. A reset of one domain flushes every shared
+block that it touches, and no port accepts a transfer while the logic behind it
+is in reset. Held command and response registers of the mailbox are not reset,
+so a half that samples them sees stable values. The mailbox core half copies no
+new command until the update engine has answered the previous one.
 
 11.3 Core Reset
 ---------------

@@ -6,6 +6,7 @@ module correction_lane (
   input  logic              clock,
   input  logic              reset_n,
   input  logic              scan_enable,
+  input  logic              head_pending,
   input  logic              pick_valid,
   input  logic [31:0]       pick_hit,
   input  logic [63:0]       coef_word,
@@ -79,9 +80,11 @@ module correction_lane (
   end
 
   // Stage gates
+  // The stage-1 gate opens on any registered head hit rather than on the
+  // pick, so no gate enable hangs on the arbitration logic.
   clock_gate u_stage1_gate (
     .clock       (clock),
-    .enable      (pick_valid),
+    .enable      (head_pending),
     .scan_enable (scan_enable),
     .gated_clock (stage1_clock)
   );

@@ -247,6 +247,7 @@ module twc_core #(
     .clock       (core_clock),
     .reset_n     (core_reset_n),
     .scan_enable (scan_en),
+    .head_pending (|head_valid),
     .pick_valid  (pick_valid),
     .pick_hit    (pick_hit),
     .coef_word   (coef_word),

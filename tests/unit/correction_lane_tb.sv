@@ -23,6 +23,7 @@ module correction_lane_tb;
     .clock       (clock),
     .reset_n     (reset_n),
     .scan_enable (scan_enable),
+    .head_pending (pick_valid),
     .pick_valid  (pick_valid),
     .pick_hit    (pick_hit),
     .coef_word   (coef_word),
