@@ -3,14 +3,17 @@
   "files": [
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
+    "rtl/test_mux.sv",
     "rtl/synchronizer.sv",
     "rtl/reset_synchronizer.sv",
     "rtl/core_reset.sv",
     "rtl/reset_bridge.sv",
     "rtl/output_delay.sv",
+    "rtl/scan_output_mux.sv",
     "rtl/link_rx.sv",
     "rtl/rx_fifo.sv",
     "rtl/hit_merger.sv",
+    "rtl/horner_step.sv",
     "rtl/sram_coef.sv",
     "rtl/sram_param.sv",
     "rtl/bank_channel.sv",
@@ -29,29 +32,72 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 8.695, "target_ns": 8.695},
-    {"port": "link_clk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "ring_clk", "period_ns": 100.0, "target_ns": 100.0}
+    {
+      "port": "core_clk",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    },
+    {
+      "port": "link_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 100.0,
+      "target_ns": 100.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "link_rst_n", "active": "low", "sync": false},
-    {"port": "ring_rst_n", "active": "low", "sync": false}
+    {
+      "port": "link_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "banyoles_twc_tb",
-    "files": ["model/twc_reference_pkg.sv", "tb/banyoles_twc_tb.sv"],
+    "files": [
+      "model/twc_reference_pkg.sv",
+      "tb/banyoles_twc_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=full_load"]
+    "plusargs": [
+      "+test=full_load"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/twc_reference_pkg.sv",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_hits_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_hits_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -60,6 +60,12 @@ module core_reset (
   // ==========================================================================
 
   assign core_quiesce = test_mode ? 1'b0 : quiesce_q;
-  assign reset_n      = test_mode ? pad_reset_n : reset_n_q;
+
+  test_mux u_bypass (
+    .functional_value (reset_n_q),
+    .test_value       (pad_reset_n),
+    .test_mode        (test_mode),
+    .value            (reset_n)
+  );
 
 endmodule

@@ -132,6 +132,12 @@ module register_file (
   // Read multiplexer
   // ==========================================================================
 
+  logic [3:0][7:0] malformed_by_port;
+  logic [3:0][7:0] dropped_by_port;
+
+  assign malformed_by_port = {8'd0, rx_malformed};
+  assign dropped_by_port   = {8'd0, rx_dropped};
+
   always_comb begin
     register_read_data = '0;
     case (register_address[5:4])
@@ -153,9 +159,9 @@ module register_file (
         end else if (register_address == ADDRESS_HIT_COUNT) begin
           register_read_data = hit_count;
         end else if (register_address[3:2] == 2'd0 && register_address[1:0] != 2'd3) begin
-          register_read_data = {24'd0, rx_malformed[register_address[1:0]]};
+          register_read_data = {24'd0, malformed_by_port[register_address[1:0]]};
         end else if (register_address[3:2] == 2'd1 && register_address[1:0] != 2'd3) begin
-          register_read_data = {24'd0, rx_dropped[register_address[1:0]]};
+          register_read_data = {24'd0, dropped_by_port[register_address[1:0]]};
         end
       end
       2'd2 : register_read_data = {{16{phase[register_address[3:0]][15]}}, phase[register_address[3:0]]};

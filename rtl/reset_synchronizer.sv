@@ -23,6 +23,11 @@ module reset_synchronizer (
   );
 
   // Test bypass
-  assign reset_n = test_mode ? pad_reset_n : synchronized;
+  test_mux u_bypass (
+    .functional_value (synchronized),
+    .test_value       (pad_reset_n),
+    .test_mode        (test_mode),
+    .value            (reset_n)
+  );
 
 endmodule
