@@ -1,0 +1,21 @@
+# ------------------------------------------------------------------------------
+# bist.sdc    Memory BIST mode constraints
+# ------------------------------------------------------------------------------
+
+source constraints/clocks.sdc
+
+# ==============================================================================
+# Mode
+# ==============================================================================
+
+# Test mode and scan shift are off in normal operation, so every clock mux
+# passes its functional clock and the reset synchronizers are in use.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# The BIST enable register is held high, so the bank inputs follow the march
+# at the core clock while the merger and the update engine are drained.
+set_case_analysis 1 [get_pins {u_core.u_mbist.bist_enable$*/Q}]
+
+source constraints/ports.sdc
+source constraints/crossings.sdc

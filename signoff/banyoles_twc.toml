@@ -1,0 +1,130 @@
+# ------------------------------------------------------------------------------
+# banyoles_twc.toml    Sign-off configuration of the Banyoles-TWC chip
+# ------------------------------------------------------------------------------
+
+include = "signoff/banyoles_twc.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/synth/banyoles_twc.v"
+def   = "build/flow/banyoles_twc.def"
+gds   = "build/flow/banyoles_twc.gds"
+
+# ------------------------------------------------------------------------------
+# Corners, with the pad library beside the cells
+# ------------------------------------------------------------------------------
+
+[[corner]]
+name      = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name      = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name      = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# ------------------------------------------------------------------------------
+# Timing modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/bist.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# ------------------------------------------------------------------------------
+# Output pads
+# ------------------------------------------------------------------------------
+
+[[timing.macro_pin]]
+name   = ["u_pad_out_data_*/pad", "u_pad_out_valid/pad", "u_pad_out_clk/pad", "u_pad_ring_out/pad"]
+reason = "the 8 pF board load lies above the pad's Liberty limits of 2.63 pF and 1.2 ns but inside its characterized tables"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+stage  = "layout"
+reason = "scan flops, chains and the test enables of inferred clock gates are added in the layout; only test mode routes the chains to out_data[7:0]"
+
+# ------------------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.g_port[*].u_rx_fifo.write_gray", "u_core.g_port[*].u_rx_fifo.read_gray",
+          "u_core.u_out_fifo.write_gray", "u_core.u_out_fifo.read_gray"]
+reason = "FIFO pointers in Gray code, so one bit changes per step and a sample is the old or the new pointer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.g_port[*].u_rx_fifo.malformed_gray", "u_core.g_port[*].u_rx_fifo.dropped_gray"]
+reason = "link-side counters in Gray code that saturate, so a sample is the old or the new count"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_mailbox.request_toggle", "u_core.u_mailbox.acknowledge_toggle"]
+reason = "mailbox request and acknowledge toggles, one level change per command"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.g_port[*].u_rx_fifo.u_link_bridge.state", "u_core.g_port[*].u_rx_fifo.u_link_bridge.request",
+          "u_core.g_port[*].u_rx_fifo.u_core_bridge.state", "u_core.g_port[*].u_rx_fifo.u_core_bridge.request",
+          "u_core.u_out_fifo.u_link_bridge.state", "u_core.u_out_fifo.u_link_bridge.request",
+          "u_core.u_out_fifo.u_core_bridge.state", "u_core.u_out_fifo.u_core_bridge.request",
+          "u_core.u_mailbox.u_ring_bridge.state", "u_core.u_mailbox.u_ring_bridge.request",
+          "u_core.u_mailbox.u_core_bridge.state", "u_core.u_mailbox.u_core_bridge.request"]
+reason = "reset handshake levels of the shared blocks, coded so that each step of the handshake changes one bit"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.g_port[*].u_rx_fifo.g_entry[*].value"]
+to     = ["u_core.g_port[*].u_rx_fifo.head_hit"]
+reason = "receive FIFO words, written before the write pointer that exposes them and read behind its synchronized copy"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_out_fifo.g_entry[*].value"]
+to     = ["u_core.u_link_tx.out_data"]
+reason = "output FIFO words, written before the write pointer that exposes them and read behind its synchronized copy"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_ring_node.command_frame"]
+to     = ["u_core.u_mailbox.command_opcode", "u_core.u_mailbox.command_address", "u_core.u_mailbox.command_data"]
+reason = "command held by the ring until acknowledged, taken when the synchronized request toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_mailbox.held_status", "u_core.u_mailbox.held_data"]
+to     = ["u_core.u_ring_node.transmit_shift"]
+reason = "response held by the core until the next command, taken when the synchronized acknowledge toggle changes"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "link_rst_n", "ring_rst_n"]
+modes  = ["func", "bist"]
+reason = "outside pins, each sampled by the two-flop reset synchronizer of its own domain"
