@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module twc_core #(
-  parameter int RX_DEPTH = 16
+  parameter int RX_DEPTH = 32
 ) (
   input  logic            core_clk,
   input  logic            link_clk,
