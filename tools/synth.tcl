@@ -69,8 +69,10 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_dlygate4sd3_
 # Synthesis
 # ==============================================================================
 
+# The Horner steps, the drift product and the tracker update each fill most
+# of a core cycle, and the balanced goal builds ripple adders there.
 file mkdir $out
-synthesize -stages $out/stages
+synthesize -goal speed -stages $out/stages
 
 # ==============================================================================
 # Results
