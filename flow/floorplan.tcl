@@ -1,0 +1,263 @@
+# ------------------------------------------------------------------------------
+# floorplan.tcl    Outline, pad ring, keep-out and macro column
+# ------------------------------------------------------------------------------
+
+source flow/open.tcl
+
+proc snap_up {value grid} {
+  return [expr {ceil($value / $grid - 1e-9) * $grid}]
+}
+
+proc master_area {master} {
+  return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+
+# ==============================================================================
+# Core and die size
+# ==============================================================================
+
+# Flops are counted at the size of the scan flop that replaces them.
+set scan_area  [master_area [[ord::get_db] findMaster $scan_flop_cell]]
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isPad] || [$master isCover]} {
+    continue
+  }
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [master_area $master]}]
+  } elseif {[string match $plain_flop_pattern [$master getName]]} {
+    set cell_area [expr {$cell_area + $scan_area}]
+  } else {
+    set cell_area [expr {$cell_area + [master_area $master]}]
+  }
+}
+
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite $core_site]
+  if {$site ne "NULL"} {
+    break
+  }
+}
+set site_width [microns [$site getWidth]]
+set row_height [microns [$site getHeight]]
+
+set keepout_area [expr {$keepout_side * $keepout_side}]
+set core_side    [expr {sqrt(($cell_area + $macro_area) / $target_utilization + $keepout_area)}]
+set core_width   [snap_up $core_side $site_width]
+set core_height  [snap_up $core_side $row_height]
+set core_offset  [expr {$pad_row_offset + $pad_depth + $core_to_pad}]
+set core_x0      [snap_up $core_offset $site_width]
+set core_y0      [snap_up $core_offset $row_height]
+
+# The die also has to hold the longest side of the pad ring.
+set longest_side 0
+foreach side {west south east north} {
+  set count 0
+  foreach token $pad_map($side) {
+    if {[regexp {\[(\d+):(\d+)\]$} $token -> msb lsb]} {
+      incr count [expr {abs($msb - $lsb) + 1}]
+    } else {
+      incr count
+    }
+  }
+  set longest_side [expr {max($longest_side, $count)}]
+}
+set ring_side [expr {($longest_side + 1) * $pad_width + 2 * ($pad_depth + $pad_row_offset)}]
+set die_side  [expr {max(ceil(max($core_x0 + $core_width, $core_y0 + $core_height) + $core_offset), ceil($ring_side))}]
+
+puts [format "cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.0f um" \
+  $cell_area $macro_area $core_width $core_height $die_side]
+
+initialize_floorplan \
+  -die_area  [list 0 0 $die_side $die_side] \
+  -core_area [list $core_x0 $core_y0 [expr {$core_x0 + $core_width}] [expr {$core_y0 + $core_height}]] \
+  -site      $core_site
+
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_pitch [lindex $track_pitch 0] -y_pitch [lindex $track_pitch 1] -x_offset 0 -y_offset 0
+}
+make_tracks TopMetal1
+make_tracks TopMetal2
+
+set_routing_layers -signal [join $signal_layers -]
+
+set core [$block getCoreArea]
+set core_x0 [microns [$core xMin]]
+set core_y0 [microns [$core yMin]]
+set core_x1 [microns [$core xMax]]
+set core_y1 [microns [$core yMax]]
+
+# ==============================================================================
+# Supply nets
+# ==============================================================================
+
+add_global_connection -net VDD   -pin_pattern {^VDD$}       -power
+add_global_connection -net VDD   -pin_pattern {^VDD!$}
+add_global_connection -net VDD   -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VDD   -pin_pattern {^vdd$}
+add_global_connection -net VSS   -pin_pattern {^VSS$}       -ground
+add_global_connection -net VSS   -pin_pattern {^VSS!$}
+add_global_connection -net VSS   -pin_pattern {^vss$}
+add_global_connection -net IOVDD -pin_pattern {^iovdd$}     -power
+add_global_connection -net IOVSS -pin_pattern {^iovss$}     -ground
+global_connect
+
+# ==============================================================================
+# Pad ring
+# ==============================================================================
+
+# Supply pads of one kind are interchangeable; a pad whose name gives the side
+# is taken there first.
+foreach kind [array names supply_pad_cells] {
+  set free_pads($kind) [instances_of $supply_pad_cells($kind)]
+}
+
+make_io_sites \
+  -horizontal_site sg13g2_ioSite \
+  -vertical_site   sg13g2_ioSite \
+  -corner_site     sg13g2_cornerSite \
+  -offset          $pad_row_offset
+
+set all_pads {}
+foreach side {west south east north} {
+  set pads {}
+  foreach token $pad_map($side) {
+    if {[info exists free_pads($token)]} {
+      if {[llength $free_pads($token)] == 0} {
+        error "no $token pad left for the $side side"
+      }
+      set index [lsearch -glob $free_pads($token) *$side*]
+      set index [expr {$index < 0 ? 0 : $index}]
+      lappend pads [lindex $free_pads($token) $index]
+      set free_pads($token) [lreplace $free_pads($token) $index $index]
+    } elseif {[regexp {^(\w+)\[(\d+):(\d+)\]$} $token -> port msb lsb]} {
+      set step [expr {$msb >= $lsb ? -1 : 1}]
+      for {set bit $msb} {$bit != $lsb + $step} {incr bit $step} {
+        lappend pads [[pad_of_port "$port\[$bit\]"] getName]
+      }
+    } else {
+      lappend pads [[pad_of_port $token] getName]
+    }
+  }
+
+  # The rows run south to north and west to east.
+  if {$side in {west east}} {
+    set pads [lreverse $pads]
+  }
+  place_pads -row IO_[string toupper $side] {*}$pads
+  lappend all_pads {*}$pads
+}
+
+foreach kind [array names free_pads] {
+  if {[llength $free_pads($kind)] > 0} {
+    error "$kind pads left over: $free_pads($kind)"
+  }
+}
+
+place_corners $corner_cell
+foreach side {NORTH SOUTH EAST WEST} {
+  place_io_fill -row IO_$side {*}$io_filler_cells
+}
+connect_by_abutment
+place_bondpad -bond $bondpad_cell -offset $bondpad_offset $all_pads
+remove_io_rows
+
+# ==============================================================================
+# Keep-out
+# ==============================================================================
+
+# The keep-out takes whole rows, so it may come out a row taller than its side.
+set keep_x0 $core_x0
+set keep_x1 [expr {$core_x0 + [snap_up $keepout_side $site_width]}]
+set keep_y1 $core_y1
+set keep_y0 [expr {$core_y1 - [snap_up $keepout_side $row_height]}]
+set keepout [list $keep_x0 $keep_y0 $keep_x1 $keep_y1]
+create_blockage -region $keepout
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    odb::dbObstruction_create $block $layer [dbu $keep_x0] [dbu $keep_y0] [dbu $keep_x1] [dbu $keep_y1]
+  }
+}
+
+# Rows are shortened to start east of the keep-out, so no rail runs inside it.
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= [dbu $keep_y0] || [$box xMin] >= [dbu $keep_x1]} {
+    continue
+  }
+  set name      [$row getName]
+  set row_site  [$row getSite]
+  set orient    [$row getOrient]
+  set step      [$row_site getWidth]
+  set skipped   [expr {int(ceil(([dbu $keep_x1] - [$box xMin]) / double($step)))}]
+  set sites     [expr {[$row getSiteCount] - $skipped}]
+  set origin_x  [expr {[$box xMin] + $skipped * $step}]
+  set origin_y  [$box yMin]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $row_site $origin_x $origin_y $orient HORIZONTAL $sites $step
+}
+
+# ==============================================================================
+# Macro column
+# ==============================================================================
+
+# Banks sort by name, so the two banks of one channel come one after the other.
+set coef_banks  [instances_of $coef_cell]
+set param_banks [instances_of $param_cell]
+if {[llength $coef_banks] != 4 || [llength $param_banks] != 4} {
+  error "expected four banks of each kind, found [llength $coef_banks] and [llength $param_banks]"
+}
+
+set coef_master  [[ord::get_db] findMaster $coef_cell]
+set param_master [[ord::get_db] findMaster $param_cell]
+set coef_width   [microns [$coef_master getWidth]]
+set coef_height  [microns [$coef_master getHeight]]
+set param_width  [microns [$param_master getWidth]]
+set param_height [microns [$param_master getHeight]]
+
+proc place_bank {name x y orient} {
+  set x [expr {$::core_x0 + [snap_up $x $::site_width]}]
+  set y [expr {$::core_y0 + [snap_up $y $::row_height]}]
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+  [$::block findInst $name] setPlacementStatus FIRM
+}
+
+# MX banks face their pins north and R0 banks south, so each pair shares one channel.
+set coef_x        [expr {$column_x + ($column_width - $coef_width) / 2}]
+set param_west_x  $column_x
+set param_east_x  [expr {$column_x + $column_width - $param_width}]
+
+set y $column_y
+place_bank [lindex $coef_banks 0] $coef_x $y MX
+set y [snap_up [expr {$y + $coef_height + $channel_height}] $row_height]
+place_bank [lindex $coef_banks 1] $coef_x $y R0
+set y [snap_up [expr {$y + $coef_height + $back_gap}] $row_height]
+place_bank [lindex $coef_banks 2] $coef_x $y MX
+set y [snap_up [expr {$y + $coef_height + $channel_height}] $row_height]
+place_bank [lindex $coef_banks 3] $coef_x $y R0
+set y [snap_up [expr {$y + $coef_height + $back_gap}] $row_height]
+place_bank [lindex $param_banks 0] $param_west_x $y MX
+place_bank [lindex $param_banks 1] $param_east_x $y MX
+set y [snap_up [expr {$y + $param_height + $channel_height}] $row_height]
+place_bank [lindex $param_banks 2] $param_west_x $y R0
+place_bank [lindex $param_banks 3] $param_east_x $y R0
+
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 10
+
+# ==============================================================================
+# Report and save
+# ==============================================================================
+
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [microns [$box dx]] * [microns [$box dy]]}]
+}
+set free_area [expr {$core_width * $core_height - $keepout_area}]
+puts [format "utilization %.1f%% of the core without the keep-out, rows %.0f um2" \
+  [expr {100 * ($cell_area + $macro_area) / $free_area}] $row_area]
+
+write_db  $::env(FLOW_OUT).odb
+write_def $::env(FLOW_OUT).def

@@ -1,0 +1,146 @@
+# ------------------------------------------------------------------------------
+# settings.tcl    Layout settings by stage
+# ------------------------------------------------------------------------------
+
+set design_top banyoles_twc
+
+# ==============================================================================
+# Setup
+# ==============================================================================
+
+set kit_dir      [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref]
+set platform_dir [file join $::env(FLOW_HOME) platforms ihp-sg13g2]
+
+set macro_cells {
+  RM_IHPSG13_1P_512x64_c2_bm_bist
+  RM_IHPSG13_1P_256x32_c2_bm_bist
+}
+
+set lef_files [list \
+  $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef \
+  $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $kit_dir/sg13g2_io/lef/sg13g2_io.lef \
+  $platform_dir/lef/bondpad_70x70.lef]
+foreach cell $macro_cells {
+  lappend lef_files $kit_dir/sg13g2_sram/lef/$cell.lef
+}
+
+set liberty_files(slow) [list \
+  $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $kit_dir/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
+set liberty_files(fast) [list \
+  $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $kit_dir/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
+foreach cell $macro_cells {
+  lappend liberty_files(slow) $kit_dir/sg13g2_sram/lib/${cell}_slow_1p08V_125C.lib
+  lappend liberty_files(fast) $kit_dir/sg13g2_sram/lib/${cell}_fast_1p32V_m55C.lib
+}
+
+set dont_use_cells {
+  sg13g2_IOPad*
+  sg13g2_sighold
+  sg13g2_lgcp_1
+  sg13g2_slgcp_1
+  sg13g2_dfrbp_2
+}
+
+# The cells that the wrappers instantiate (clock gates, clock muxes, scan
+# output muxes, output delays) all end in u_cell. They are kept, because
+# timing-driven placement would otherwise drop the delay chains as buffers.
+set keep_instances   {*u_cell}
+set fixed_delay_cell sg13g2_dlygate4sd3_1
+
+# Metal1 carries only the cell pins and rails.
+set signal_layers    {Metal2 Metal5}
+
+# ==============================================================================
+# Floorplan
+# ==============================================================================
+
+set target_utilization 0.50
+set core_site          CoreSite
+set keepout_side       300.0
+set track_pitch        {0.48 0.42}
+
+set pad_depth          180.0
+set pad_row_offset     140.0
+set core_to_pad        60.0
+set pad_width          80.0
+set bondpad_cell       bondpad_70x70
+set bondpad_offset     {5.0 -70.0}
+set corner_cell        sg13g2_Corner
+set io_filler_cells    {
+  sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000
+  sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200
+}
+
+set supply_pad_cells(VDD)   sg13g2_IOPadVdd
+set supply_pad_cells(VSS)   sg13g2_IOPadVss
+set supply_pad_cells(IOVDD) sg13g2_IOPadIOVdd
+set supply_pad_cells(IOVSS) sg13g2_IOPadIOVss
+
+# Pad order north to south on west and east, west to east on south and north
+set pad_map(west)  {VDD VSS test_mode scan_en ring_rst_n ring_clk ring_in core_rst_n core_clk link_rst_n
+                    hit0_frame hit0_data[7:0] link_clk}
+set pad_map(south) {hit1_frame hit1_data[7:0] VDD VSS hit2_frame hit2_data[7:0]}
+set pad_map(east)  {out_data[11:0] out_clk out_valid VDD VDD VSS VSS IOVDD IOVSS}
+set pad_map(north) {VDD VSS IOVDD IOVSS ring_out out_data[23:12]}
+
+# Macro column, from the core's west and south edges
+set column_x           430.0
+set column_width       845.0
+set column_y           100.0
+set channel_height     100.0
+set back_gap           10.0
+set macro_halo         2.0
+set coef_cell          RM_IHPSG13_1P_512x64_c2_bm_bist
+set param_cell         RM_IHPSG13_1P_256x32_c2_bm_bist
+
+# ==============================================================================
+# Scan
+# ==============================================================================
+
+set scan_flop_cell      sg13g2_sdfrbpq_1
+set plain_flop_pattern  {sg13g2_dfrbp*}
+set scan_chain_count    8
+set scan_in_port        hit0_data
+set scan_out_port       out_data
+set scan_enable_port    scan_en
+set clock_gate_pattern  {sg13g2_slgcp_*}
+set scan_column_width   60.0
+
+# A chain must not end on the first flop of a synchronizer, or the crossing
+# check sees that flop drive an output.
+set sync_first_stage    {*sync.stage1*}
+
+# ==============================================================================
+# Power grid
+# ==============================================================================
+
+# TopMetal2 lines over 5 um wide must keep 5 um apart along a run of over
+# 50 um, so the ring lines stand exactly that far apart.
+set rail_width          0.44
+set ring_width          10.0
+set ring_spacing        5.0
+set ring_core_offset    8.0
+set strap_width         10.0
+set strap_pitch         100.0
+set strap_offset        50.0
+
+set macro_stripe_width  2.0
+set macro_stripe_pitch  40.0
+set macro_stripe_offset 10.0
+
+# ==============================================================================
+# Placement
+# ==============================================================================
+
+set place_density 0.50
+set max_fanout    16
+
+# ==============================================================================
+# Timing
+# ==============================================================================
+
+set derate_early 0.95
+set derate_late  1.05
