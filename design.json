@@ -69,14 +69,25 @@
     "top": "banyoles_twc_tb",
     "files": [
       "model/twc_reference_pkg.sv",
+      "tb/twc_bench_pkg.sv",
       "tb/banyoles_twc_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=full_load"
+      "+test=full_load",
+      "+test=idle",
+      "+test=one_port",
+      "+test=updates",
+      "+test=resets",
+      "+test=bist",
+      "+test=errors",
+      "+test=latency",
+      "+test=random +seed=11"
     ]
   },
   "spec": "doc/specification.rst",
@@ -87,7 +98,7 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/settings.tcl",
     "sdc": [
       "constraints/func.sdc"
     ]

@@ -1,0 +1,68 @@
+# ------------------------------------------------------------------------------
+# Makefile    Build, test and sign-off of the Banyoles-TWC chip
+# ------------------------------------------------------------------------------
+
+SHELL := /bin/bash
+
+include tools/synthesis.mk
+include tools/layout.mk
+include flow/flow.mk
+
+SIGNOFF_CONFIG := signoff/banyoles_twc.toml
+SIGNOFF_OUT    := build/signoff
+
+# ==============================================================================
+# Everything
+# ==============================================================================
+
+.PHONY: all test model unit rx-depth function early signoff images clean
+
+all: synth flow-place flow-timing images
+
+# The README's picture, reduced from the placed chip's
+images: doc/images/placed.png
+
+doc/images/placed.png: $(FLOW_BUILD)/placed.png
+	convert $< -resize 480x480 $@
+
+# ==============================================================================
+# Tests run on every landing
+# ==============================================================================
+
+# Steps of 'make test', in order; each is a make target of its own.
+TEST_STEPS := unit rx-depth function synth flow-place flow-gate flow-check equivalence-placed early
+
+test:
+	@bash scripts/run_tests.sh $(TEST_STEPS)
+
+unit:
+	sh tests/unit/run.sh
+
+rx-depth:
+	sh tests/elaboration/rx_depth.sh
+
+# Function checks of the sign-off command on the RTL and bench
+FUNCTION_CHECKS := lock,design,bench
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function
+
+early: $(FLOW_BUILD)/5_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/5_place.def --out $(SIGNOFF_OUT)/early
+
+# ==============================================================================
+# Protocol models, outside CI
+# ==============================================================================
+
+model:
+	sh model/murphi/run.sh
+
+# ==============================================================================
+# Sign-off
+# ==============================================================================
+
+signoff:
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/banyoles_twc
+
+clean:
+	rm -rf build/synth build/flow build/signoff build/unit build/tests build/murphi

@@ -1,0 +1,115 @@
+.. ----------------------------------------------------------------------------
+.. interface.rst    Behaviour at the ports and registers
+.. ----------------------------------------------------------------------------
+
+=======================================
+Banyoles-TWC Port and Register Behaviour
+=======================================
+
+1. Hit Ports
+============
+
+A hit port is sampled on the rising edge of link_clk. A hit is four beats,
+most significant byte first, with the frame bit high on the first beat only.
+The word is {channel[9:0], time[12:0], tot[8:0]}. Idle beats have the frame bit
+low. The following table gives the outcome of each input pattern.
+
+=============================================== =============================================================
+Input                                           Outcome
+=============================================== =============================================================
+frame high, then three beats with frame low     one hit, written into the receive FIFO at the fourth link edge
+                                                after the first beat is sampled
+frame high on beat 2, 3 or 4 of a hit           partial hit discarded, RX_MALFORMED + 1, the beat starts a new
+                                                hit
+frame low while no hit is in progress           ignored
+hit while the receive FIFO is full              hit dropped, RX_DROPPED + 1
+hit while the receive FIFO is in reset          hit refused, RX_DROPPED + 1
+(core reset)
+beats while link_rst_n is low or in the first   ignored, not counted
+two link edges after it rises
+=============================================== =============================================================
+
+Counters saturate at 255. A port may send one hit every four link cycles, back
+to back. The chip sustains all three ports at that rate without loss.
+
+2. Output Port
+==============
+
+Each corrected hit appears once on out_data as {channel[9:0], time[13:0]}
+with out_valid high for one out_clk cycle. The receiver captures on the rising
+edge of out_clk that follows the launch edge. Words leave at most one per
+cycle. Corrected time is computed as the specification's correction section
+gives, in half arrival LSBs modulo 2^14.
+
+Words of one input port leave in the order in which that port delivered them.
+Words of different ports leave in the order in which the merger picked them,
+which is round robin among the ports that are eligible in each cycle. That
+order is not otherwise specified.
+
+3. Ring
+=======
+
+A command frame is {1, opcode[3:0], address[11:0], data[31:0]} on ring_in,
+and its response {1, status[3:0], data[31:0]} on ring_out, both most
+significant bit first on rising ring_clk edges. The host waits for the start
+bit of a response before it sends the next command. Status 0 is done, 1 is an
+error without effect, and 2 means that the core was reset while the command was
+in flight.
+
+A response is sent only after its command has taken effect: after the register
+write, after both writes of a coefficient update, after the parameter write,
+or with the register value of a read.
+
+4. Contention
+=============
+
+The following table gives the outcome wherever two requests meet on one
+address or resource.
+
+============================================ ======================================================================
+Requests                                     Outcome
+============================================ ======================================================================
+pick against a coefficient update of the     The merger skips a port whose head hit has the locked bank index,
+same bank index                              from the cycle before the first write to the second write. A hit
+                                             picked before the lock reads both old words of the channel, a hit
+                                             picked after it reads both new ones. No hit reads a mix. Other ports
+                                             proceed.
+pick against a parameter write of the same   As above, for the single write.
+bank index
+two ports whose heads target one bank in     Only one hit is picked per cycle. The round-robin order picks one,
+one cycle                                    and the other is picked in a later cycle. Order within each port is
+                                             kept.
+hits of one port to one channel              Corrected in arrival order. Each uses the coefficients present at its
+                                             own pick.
+reference hit and a later hit of its group   The later hit uses the phase after the reference update, whether it
+                                             comes from the same port or another, with or without a lock between
+                                             them. The reference hit itself uses the phase before its update.
+two reference hits of one group              Applied in pick order, each starting from the phase left by the
+                                             one before.
+CONTROL.track_shift write against reference  The new value applies from some pick after the write begins and
+hits                                         before its response. Which reference hits in that window use it is
+                                             free.
+BIST_START during traffic                    Picks stop. Hits wait in the receive FIFOs and overflow is counted.
+                                             BIST begins once the lane is empty and no memory command is in
+                                             progress. Picks resume one cycle after BIST ends.
+memory command during BIST                   Held without response until BIST ends, then executed. Its response
+                                             follows its execution.
+register read or write during BIST           Executed at once.
+BIST_START while BIST runs                   No effect, status 0.
+counter read against its increment           Returns a value that the counter held between the arrival of the
+                                             command and the start of the response. A Gray-coded crossing never
+                                             returns a torn value.
+PHASE read against a reference update        Returns the phase before or after that update, never a mix.
+reset against a transfer                     As the specification's reset section gives: a shared block stops in
+                                             both halves before it clears, so no half sees a torn pointer, a
+                                             false request or a false acknowledge. Hits in flight are lost or
+                                             counted as that section says.
+============================================ ======================================================================
+
+5. Registers
+============
+
+The register map, with access and reset values, is in the specification's
+register ring section. Reads of unused bits return zero. A write to a
+read-only register or to an address outside the map returns status 1 and
+changes nothing.
