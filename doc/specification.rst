@@ -467,13 +467,19 @@ RUN       Normal transfers. Leaves for STOP when the other half requests a reset
 STOP      Valid outputs low, no transfer accepted, toggles held, and the other half's
           pointers and toggles ignored. Stays while the half's own domain is in reset.
           Leaves for CLEAR when the other half is in STOP or CLEAR.
-CLEAR     Pointers, toggles and the synchronizers that read the other half cleared. Leaves
-          for LEAVE when the other half neither requests a reset nor is in STOP.
-LEAVE     One cycle on the way back to RUN, so that each step changes one level.
+CLEAR     Pointers, toggles and the synchronizers that read the other half cleared while
+          the half is in this state. Leaves for LEAVE when the other half neither requests
+          a reset nor is in STOP.
+LEAVE     On the way back to RUN. Leaves for RUN once the other half is no longer in
+          CLEAR, so a half never takes two steps between two samples of the other.
 ========= ==================================================================================
 
 A half therefore clears its pointers only after the other half has stopped
-looking at them, and resumes only after the other half has cleared. Toggles are
+looking at them, and resumes only after the other half has cleared. A half
+held in STOP by its own reset clears nothing until that reset is released,
+because the view of the other half taken in the first cycles of the reset can
+be stale. The minimum reset length of section 11.5 makes the view current by
+the time of the release. Toggles are
 held, not dropped, in STOP, because a falling toggle would read as a new request
 or acknowledge on the other side. A reset of one domain flushes every shared
 block that it touches, and no port accepts a transfer while the logic behind it

@@ -78,8 +78,12 @@ module reset_bridge (
           state_next = LEAVE;
         end
       end
+      // A fast half waits here until the slow half has left CLEAR, so it
+      // never takes two steps between two samples of the other side.
       default: begin
-        state_next = RUN;
+        if (other_state != CLEAR) begin
+          state_next = RUN;
+        end
       end
     endcase
   end
@@ -110,7 +114,11 @@ module reset_bridge (
   assign own_levels    = {request, state};
   assign run           = (state == RUN);
   assign run_next      = (state_next == RUN);
-  assign clearing      = (state_next == CLEAR);
+  // Clearing follows the state register, not its next value, so nothing is
+  // cleared while the own reset holds STOP. A view of the other half taken
+  // during that reset may be stale, and only the settled view after its
+  // release is trusted.
+  assign clearing      = (state == CLEAR);
   assign own_clearing  = clearing && own_reset_seen;
   assign other_running = (other_state == RUN);
 
