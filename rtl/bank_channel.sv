@@ -156,9 +156,9 @@ module bank_channel #(
     // access checks
     // The checks sample reset_n synchronously, which is intended.
     /* verilator lint_off SYNCASYNCNET */
-    a_single_access : assert property (@(posedge clock) disable iff (!reset_n)
+    a_single_access : assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
       !(read_select[bank] && write_select[bank]));
-    a_no_access_in_bist : assert property (@(posedge clock) disable iff (!reset_n)
+    a_no_access_in_bist : assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
       !(bist_enable && memory_enable));
   end
 

@@ -195,9 +195,9 @@ module hit_merger (
 
   // The checks sample reset_n synchronously, which is intended.
   /* verilator lint_off SYNCASYNCNET */
-  a_one_grant : assert property (@(posedge clock) disable iff (!reset_n)
+  a_one_grant : assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
     $onehot0(grant));
-  a_lane_bound : assert property (@(posedge clock) disable iff (!reset_n)
+  a_lane_bound : assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
     lane_count <= 4'd8);
 
 endmodule

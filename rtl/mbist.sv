@@ -271,7 +271,7 @@ module mbist (
 
   // The checks sample reset_n synchronously, which is intended.
   /* verilator lint_off SYNCASYNCNET */
-  a_enable_changes_quietly : assert property (@(posedge clock) disable iff (!reset_n)
+  a_enable_changes_quietly : assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
     (bist_enable != $past(bist_enable)) |-> (!bist_memory_enable && !$past(bist_memory_enable)));
 
 endmodule

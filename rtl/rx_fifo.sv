@@ -284,8 +284,14 @@ module rx_fifo #(
     .gated_clock (held_clock)
   );
 
-  always_ff @(posedge held_clock) begin
-    counts_held <= counts_core;
+  // Reset, so a four-state start never leaves the held copy unknown behind
+  // its own comparison.
+  always_ff @(posedge held_clock or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      counts_held <= '0;
+    end else begin
+      counts_held <= counts_core;
+    end
   end
 
   assign rx_malformed = count_to_binary(counts_held[15:8]);

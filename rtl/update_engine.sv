@@ -248,9 +248,9 @@ module update_engine (
 
   // The checks sample reset_n synchronously, which is intended.
   /* verilator lint_off SYNCASYNCNET */
-  a_lock_covers_write : assert property (@(posedge clock) disable iff (!reset_n)
+  a_lock_covers_write : assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
     write_valid |-> bank_lock[write_bank]);
-  a_lock_before_write : assert property (@(posedge clock) disable iff (!reset_n)
+  a_lock_before_write : assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
     $rose(write_valid) |-> $past(bank_lock[write_bank]));
 
 endmodule
