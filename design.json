@@ -94,7 +94,8 @@
   "model": "model/twc_reference_pkg.sv",
   "macros": [
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
-    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "sg13g2_IOPadIn"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -117,8 +117,10 @@ and elaboration fails for any other value, because only a power of two keeps
 one bit change per pointer step across the wrap. The chip is built with the
 depth chosen at first synthesis (section 15).
 
-A hit that finds its FIFO full is dropped, and the port's RX_DROPPED counter is
-incremented. A hit that finds its FIFO held in reset by the core side
+The core side presents the oldest hit from a head register, which the merger
+reads and pops. A stalled port therefore holds RX_DEPTH + 1 hits, RX_DEPTH in
+the FIFO and one in the head register. A hit that finds its FIFO full is
+dropped, and the port's RX_DROPPED counter is incremented. A hit that finds its FIFO held in reset by the core side
 (section 11) is refused and counted in the same way.
 
 4. Output Port
@@ -384,11 +386,14 @@ core cycles after its receive FIFO write. The limit is 12 cycles, so no stage
 can be added unless the head register is removed.
 
 Between the pins, the hit is written into the receive FIFO at the fourth link
-edge after the edge that samples its first beat. On the output side, the write
-pointer crosses in two transmit-clock flops and out_valid is launched at the
-next edge, the third or fourth link edge after the output FIFO write. An
-isolated hit therefore leaves 16 to 19 link cycles after its first beat is
-sampled (40 ns + 11 to 12 core cycles + 30 to 40 ns is 155.6 to 184.3 ns).
+edge after the edge that samples its first beat (40 ns). The first core edge
+after that write comes 0 to 8.7 ns later and counts as the first of the 11 or
+12 cycles, so the output FIFO write follows the receive FIFO write by 10 to 12
+core periods (87.0 to 104.3 ns). On the output side, the write pointer crosses
+in two transmit-clock flops and out_valid is launched at the next edge, the
+third or fourth link edge after the output FIFO write (20 to 40 ns). An
+isolated hit therefore leaves 15 to 19 link cycles after its first beat is
+sampled, counted from that sampling edge to the edge that launches out_valid.
 
 10. Clocks and Crossings
 ========================

@@ -52,6 +52,19 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# Pad cells and bond pads, whose views come from the flow's IHP platform. The
+# pad library's LEF holds the corner and filler cells too.
+[[macro]]
+name  = "sg13g2_IOPadIn"
+lef   = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds   = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+model = ["tb/input_pad_model.sv"]
+
+[[macro]]
+name = "bondpad_70x70"
+lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
+gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
+
 # ------------------------------------------------------------------------------
 # Output pads
 # ------------------------------------------------------------------------------
