@@ -356,9 +356,12 @@ Address     Name             Acc  Reset  Content
 =========== ================ ==== ====== ==========================================================
 
 RX_MALFORMED and RX_DROPPED belong to the link domain and are cleared only by
-link_rst_n. A read returns a value that the counter held between the arrival
-of the command and the start of the response. All other registers belong to
-the core domain and are cleared by core_rst_n.
+link_rst_n. A read returns a value that the counter held at most eight core
+cycles before the command is executed, and never a torn value. While the core
+half of that port's receive FIFO is out of RUN (section 11.2), and in its first
+two cycles back in RUN, a read can instead return a value from before that
+half left RUN. All other registers belong to the core domain and are cleared
+by core_rst_n.
 
 9. Pipeline and Latency
 =======================
@@ -432,6 +435,8 @@ Crossing                                            Scheme
 receive FIFO write pointer to core, read to link    Gray code, two-flop synchronizer
 receive FIFO words to core                          qualified by the synchronized write pointer
 RX_MALFORMED and RX_DROPPED to core                 Gray code, saturating, two-flop synchronizer
+                                                    clocked only after a change of the toggle
+RX counter toggle to core                           two-flop synchronizer
 output FIFO write pointer to link, read to core     Gray code, two-flop synchronizer
 output FIFO words to link                           qualified
 mailbox request toggle to core, acknowledge to ring two-flop synchronizer

@@ -18,16 +18,37 @@ module link_rx (
   // Pin capture
   // ==========================================================================
 
-  logic [7:0] data_q;
   logic       frame_q;
+  logic       active;
+  logic       unit_enable;
+  logic       unit_clock;
+  logic       data_clock;
+  logic [7:0] data_q;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      data_q  <= '0;
       frame_q <= 1'b0;
     end else begin
-      data_q  <= beat_data;
       frame_q <= beat_frame;
+    end
+  end
+
+  assign unit_enable = frame_q || active;
+
+  // The frame pin opens the data gate for the first beat. It arrives 4.5 ns
+  // after the edge at most, which leaves the gate latch half a period.
+  clock_gate u_data_gate (
+    .clock       (clock),
+    .enable      (beat_frame || unit_enable),
+    .scan_enable (scan_enable),
+    .gated_clock (data_clock)
+  );
+
+  always_ff @(posedge data_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      data_q <= '0;
+    end else begin
+      data_q <= beat_data;
     end
   end
 
@@ -35,13 +56,19 @@ module link_rx (
   // Beat counting
   // ==========================================================================
 
-  logic       active;
   logic [1:0] beats;
   logic       last_beat;
 
+  clock_gate u_unit_gate (
+    .clock       (clock),
+    .enable      (unit_enable),
+    .scan_enable (scan_enable),
+    .gated_clock (unit_clock)
+  );
+
   assign last_beat = active && !frame_q && (beats == 2'd3);
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge unit_clock or negedge reset_n) begin
     if (!reset_n) begin
       active <= 1'b0;
       beats  <= '0;
@@ -60,17 +87,9 @@ module link_rx (
   // Byte registers
   // ==========================================================================
 
-  logic        unit_clock;
   logic [2:0]  byte_enable;
   logic [2:0]  byte_clock;
   logic [23:0] bytes_q;
-
-  clock_gate u_unit_gate (
-    .clock       (clock),
-    .enable      (frame_q || active),
-    .scan_enable (scan_enable),
-    .gated_clock (unit_clock)
-  );
 
   assign byte_enable[0] = frame_q;
   assign byte_enable[1] = active && !frame_q && (beats == 2'd1);

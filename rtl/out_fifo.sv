@@ -93,6 +93,11 @@ module out_fifo (
   logic [AW:0] read_binary_core;
   logic        full;
   logic        write;
+  logic        refuse;
+  logic [4:0]  level_next;
+  logic        write_pointer_clock;
+  logic        level_clock;
+  logic        dropped_clock;
 
   synchronizer #(
     .WIDTH (AW + 1)
@@ -109,31 +114,54 @@ module out_fifo (
   assign write             = out_write && core_run && !full;
   assign write_binary_next = write ? write_binary + 1'b1 : write_binary;
 
-  always_ff @(posedge core_clock) begin
+  clock_gate u_write_pointer_gate (
+    .clock       (core_clock),
+    .enable      (core_clearing || write),
+    .scan_enable (scan_enable),
+    .gated_clock (write_pointer_clock)
+  );
+
+  always_ff @(posedge write_pointer_clock) begin
     if (core_clearing) begin
       write_gray <= '0;
-    end else if (write) begin
+    end else begin
       write_gray <= binary_to_gray(write_binary_next);
     end
   end
 
   // The level includes this cycle's write, so credit never counts a word
   // twice or not at all.
-  always_ff @(posedge core_clock or negedge core_reset_n) begin
+  assign level_next = core_run_next ? (write_binary_next - read_binary_core) : 5'd0;
+
+  clock_gate u_level_gate (
+    .clock       (core_clock),
+    .enable      (level_next != out_level),
+    .scan_enable (scan_enable),
+    .gated_clock (level_clock)
+  );
+
+  always_ff @(posedge level_clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
       out_level <= '0;
-    end else if (!core_run_next) begin
-      out_level <= '0;
     end else begin
-      out_level <= write_binary_next - read_binary_core;
+      out_level <= level_next;
     end
   end
 
   // Refused words
-  always_ff @(posedge core_clock or negedge core_reset_n) begin
+  assign refuse = out_write && !write;
+
+  clock_gate u_dropped_gate (
+    .clock       (core_clock),
+    .enable      (refuse),
+    .scan_enable (scan_enable),
+    .gated_clock (dropped_clock)
+  );
+
+  always_ff @(posedge dropped_clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
       out_dropped <= '0;
-    end else if (out_write && !write && (out_dropped != 16'hFFFF)) begin
+    end else if (out_dropped != 16'hFFFF) begin
       out_dropped <= out_dropped + 16'd1;
     end
   end
@@ -173,6 +201,7 @@ module out_fifo (
 
   logic [AW:0] read_binary;
   logic [AW:0] write_gray_link;
+  logic        read_pointer_clock;
 
   synchronizer #(
     .WIDTH (AW + 1)
@@ -187,10 +216,17 @@ module out_fifo (
   assign read_valid  = link_run && (read_gray != write_gray_link);
   assign read_word   = entry[read_binary[AW-1:0]];
 
-  always_ff @(posedge link_clock) begin
+  clock_gate u_read_pointer_gate (
+    .clock       (link_clock),
+    .enable      (link_clearing || (read && read_valid)),
+    .scan_enable (scan_enable),
+    .gated_clock (read_pointer_clock)
+  );
+
+  always_ff @(posedge read_pointer_clock) begin
     if (link_clearing) begin
       read_gray <= '0;
-    end else if (read && read_valid) begin
+    end else begin
       read_gray <= binary_to_gray(read_binary + 1'b1);
     end
   end

@@ -80,13 +80,13 @@ module rx_fifo #(
   logic       core_run;
   logic       core_run_next;
   logic       core_clearing;
-  logic       core_other_running;
 
   // Handshake outputs this block does not need
   /* verilator lint_off UNUSEDSIGNAL */
   logic       link_run_next;
   logic       link_other_running;
   logic       core_own_clearing;
+  logic       core_other_running;
   /* verilator lint_on UNUSEDSIGNAL */
 
   reset_bridge u_link_bridge (
@@ -117,38 +117,15 @@ module rx_fifo #(
   // Link half: write
   // ==========================================================================
 
-  logic [AW:0] write_gray;
-  logic [AW:0] write_binary;
-  logic [AW:0] read_gray;
-  logic [AW:0] read_gray_link;
-  logic        full;
-  logic        write;
-  logic        refuse;
-
-  synchronizer #(
-    .WIDTH (AW + 1)
-  ) u_read_sync (
-    .clock    (link_clock),
-    .reset_n  (link_reset_n),
-    .data_in  (read_gray),
-    .data_out (read_gray_link)
-  );
-
-  assign write_binary = gray_to_binary(write_gray);
-  assign full         = (write_gray == {~read_gray_link[AW:AW-1], read_gray_link[AW-2:0]});
-  assign write        = hit_valid && link_run && !full;
-  assign refuse       = hit_valid && !write;
-
-  always_ff @(posedge link_clock) begin
-    if (link_clearing) begin
-      write_gray <= '0;
-    end else if (write) begin
-      write_gray <= binary_to_gray(write_binary + 1'b1);
-    end
-  end
-
-  // Entries
+  logic [AW:0]         write_gray;
+  logic [AW:0]         write_binary;
+  logic [AW:0]         read_gray;
+  logic [AW:0]         read_gray_link;
+  logic                full;
+  logic                write;
+  logic                refuse;
   logic                unit_clock;
+  logic                write_pointer_clock;
   logic [RX_DEPTH-1:0] entry_clock;
   logic [31:0]         entry [RX_DEPTH];
 
@@ -159,6 +136,39 @@ module rx_fifo #(
     .gated_clock (unit_clock)
   );
 
+  // Clocked only while a hit is assembled. A write needs three beats of
+  // assembly before it, so the sample that decides full is taken on the same
+  // edge as with a free-running synchronizer.
+  synchronizer #(
+    .WIDTH (AW + 1)
+  ) u_read_sync (
+    .clock    (unit_clock),
+    .reset_n  (link_reset_n),
+    .data_in  (read_gray),
+    .data_out (read_gray_link)
+  );
+
+  assign write_binary = gray_to_binary(write_gray);
+  assign full         = (write_gray == {~read_gray_link[AW:AW-1], read_gray_link[AW-2:0]});
+  assign write        = hit_valid && link_run && !full;
+  assign refuse       = hit_valid && !write;
+
+  clock_gate u_write_pointer_gate (
+    .clock       (link_clock),
+    .enable      (link_clearing || write),
+    .scan_enable (scan_enable),
+    .gated_clock (write_pointer_clock)
+  );
+
+  always_ff @(posedge write_pointer_clock) begin
+    if (link_clearing) begin
+      write_gray <= '0;
+    end else begin
+      write_gray <= binary_to_gray(write_binary + 1'b1);
+    end
+  end
+
+  // Entries
   for (genvar i = 0; i < RX_DEPTH; i++) begin : g_entry
     clock_gate u_gate (
       .clock       (unit_clock),
@@ -179,11 +189,19 @@ module rx_fifo #(
   // Counters
   logic [7:0] malformed_gray;
   logic [7:0] dropped_gray;
+  logic       count_event;
+  logic       count_flip;
+  logic       count_toggle;
+  logic       count_recent;
+  logic       count_pending;
   logic       count_clock;
+
+  assign count_event = malformed || refuse || count_pending;
+  assign count_flip  = count_event && !count_recent;
 
   clock_gate u_count_gate (
     .clock       (link_clock),
-    .enable      (malformed || refuse || link_own_clearing),
+    .enable      (malformed || refuse || link_own_clearing || count_pending || count_recent),
     .scan_enable (scan_enable),
     .gated_clock (count_clock)
   );
@@ -203,6 +221,21 @@ module rx_fifo #(
     end
   end
 
+  // The toggle flips at most every second link cycle, so the core samples
+  // every level. A count in the cycle after a flip is signalled one cycle
+  // later.
+  always_ff @(posedge count_clock or negedge link_reset_n) begin
+    if (!link_reset_n) begin
+      count_toggle  <= 1'b0;
+      count_recent  <= 1'b0;
+      count_pending <= 1'b0;
+    end else begin
+      count_toggle  <= count_toggle ^ count_flip;
+      count_recent  <= count_flip;
+      count_pending <= count_event && !count_flip;
+    end
+  end
+
   // ==========================================================================
   // Core half: read and head register
   // ==========================================================================
@@ -211,6 +244,8 @@ module rx_fifo #(
   logic [AW:0] write_gray_core;
   logic        more;
   logic        load;
+  logic        read_pointer_clock;
+  logic        valid_clock;
   logic        head_clock;
 
   synchronizer #(
@@ -226,7 +261,15 @@ module rx_fifo #(
   assign more        = core_run && (read_gray != write_gray_core);
   assign load        = more && (!head_valid || pop);
 
-  always_ff @(posedge core_clock) begin
+  // The gate enables leave out pop, which comes late from the pick.
+  clock_gate u_read_pointer_gate (
+    .clock       (core_clock),
+    .enable      (core_clearing || more),
+    .scan_enable (scan_enable),
+    .gated_clock (read_pointer_clock)
+  );
+
+  always_ff @(posedge read_pointer_clock) begin
     if (core_clearing) begin
       read_gray <= '0;
     end else if (load) begin
@@ -234,7 +277,14 @@ module rx_fifo #(
     end
   end
 
-  always_ff @(posedge core_clock or negedge core_reset_n) begin
+  clock_gate u_valid_gate (
+    .clock       (core_clock),
+    .enable      (head_valid || more || !core_run_next),
+    .scan_enable (scan_enable),
+    .gated_clock (valid_clock)
+  );
+
+  always_ff @(posedge valid_clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
       head_valid <= 1'b0;
     end else if (!core_run_next) begin
@@ -244,7 +294,6 @@ module rx_fifo #(
     end
   end
 
-  // The gate enable leaves out pop, which comes late from the pick.
   clock_gate u_head_gate (
     .clock       (core_clock),
     .enable      (more),
@@ -262,34 +311,68 @@ module rx_fifo #(
   // Core half: counters
   // ==========================================================================
 
+  logic        toggle_core;
+  logic        toggle_seen;
+  logic        count_change;
+  logic        count_start;
+  logic [1:0]  count_window;
+  logic        count_core_clock;
   logic [15:0] counts_core;
+  logic        sample_safe;
+  logic        settled_safe;
   logic [15:0] counts_held;
-  logic        held_clock;
+
+  synchronizer #(
+    .WIDTH (1)
+  ) u_toggle_sync (
+    .clock    (core_clock),
+    .reset_n  (core_reset_n),
+    .data_in  (count_toggle),
+    .data_out (toggle_core)
+  );
+
+  // Open for three edges after a toggle change and on the return to RUN: one
+  // to sample the counters, one to settle the sample and one to hold it.
+  assign count_change = (toggle_core != toggle_seen);
+  assign count_start  = !core_run && core_run_next;
+
+  clock_gate u_count_core_gate (
+    .clock       (core_clock),
+    .enable      (count_change || count_start || (count_window != 2'd0)),
+    .scan_enable (scan_enable),
+    .gated_clock (count_core_clock)
+  );
 
   synchronizer #(
     .WIDTH (16)
   ) u_count_sync (
-    .clock    (core_clock),
+    .clock    (count_core_clock),
     .reset_n  (core_reset_n),
     .data_in  ({malformed_gray, dropped_gray}),
     .data_out (counts_core)
   );
 
-  // Held while either half is not running, so a clear in the link half is
-  // never sampled part way.
-  clock_gate u_held_gate (
-    .clock       (core_clock),
-    .enable      (core_run && core_other_running && (counts_core != counts_held)),
-    .scan_enable (scan_enable),
-    .gated_clock (held_clock)
-  );
+  // Only a sample taken on an edge into RUN reaches the held copy. The link
+  // half clears its counters only after this half has stopped, and this half
+  // returns to RUN only after that clear, so such a sample is never torn.
+  always_ff @(posedge count_core_clock or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      toggle_seen  <= 1'b0;
+      count_window <= '0;
+      sample_safe  <= 1'b0;
+      settled_safe <= 1'b0;
+    end else begin
+      toggle_seen  <= toggle_core;
+      count_window <= (count_change || count_start) ? 2'd2 : count_window - 2'd1;
+      sample_safe  <= core_run_next;
+      settled_safe <= sample_safe;
+    end
+  end
 
-  // Reset, so a four-state start never leaves the held copy unknown behind
-  // its own comparison.
-  always_ff @(posedge held_clock or negedge core_reset_n) begin
+  always_ff @(posedge count_core_clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
       counts_held <= '0;
-    end else begin
+    end else if (settled_safe) begin
       counts_held <= counts_core;
     end
   end

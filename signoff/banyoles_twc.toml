@@ -59,6 +59,7 @@ name  = "sg13g2_IOPadIn"
 lef   = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
 gds   = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
 model = ["tb/input_pad_model.sv"]
+lib   = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
 
 [[macro]]
 name = "bondpad_70x70"
@@ -99,8 +100,9 @@ reason = "link-side counters in Gray code that saturate, so a sample is the old 
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_core.u_mailbox.request_toggle", "u_core.u_mailbox.acknowledge_toggle"]
-reason = "mailbox request and acknowledge toggles, one level change per command"
+from   = ["u_core.u_mailbox.request_toggle", "u_core.u_mailbox.acknowledge_toggle",
+          "u_core.g_port[*].u_rx_fifo.count_toggle"]
+reason = "mailbox request and acknowledge toggles, one level change per command; counter event toggle, one level change per count"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -97,6 +97,45 @@ module out_fifo_tb;
     end
   end
 
+  // ==========================================================================
+  // Level and gated clocks
+  // ==========================================================================
+
+  // The level register must follow the words written minus the words read
+  // as the core half sees them, zero outside RUN, on every edge.
+  logic [4:0] level_expected = '0;
+  logic       level_armed = 1'b0;
+  int         level_checks = 0;
+
+  // Checked and predicted on each edge, before the edge takes effect
+  always @(posedge core_clock) begin
+    if (level_armed && core_reset_n) begin
+      level_checks++;
+      if (out_level !== level_expected) begin
+        $error("level %0d, expected %0d", out_level, level_expected);
+        errors++;
+      end
+    end
+    level_expected = dut.core_run_next
+                   ? 5'(dut.gray_to_binary(dut.write_gray) + 5'(dut.write) - dut.gray_to_binary(dut.read_gray_core))
+                   : 5'd0;
+    level_armed    = core_reset_n;
+  end
+
+  int level_edges = 0;
+  int dropped_edges = 0;
+  int write_pointer_edges = 0;
+  int read_pointer_edges = 0;
+
+  always @(posedge dut.level_clock) level_edges++;
+  always @(posedge dut.dropped_clock) dropped_edges++;
+  always @(posedge dut.write_pointer_clock) write_pointer_edges++;
+  always @(posedge dut.read_pointer_clock) read_pointer_edges++;
+
+  function automatic int gated_edges();
+    return level_edges + dropped_edges + write_pointer_edges + read_pointer_edges;
+  endfunction
+
   task automatic write_word(input logic [23:0] word);
     @(negedge core_clock);
     out_write = 1'b1;
@@ -107,6 +146,7 @@ module out_fifo_tb;
 
   int level_model;
   int dropped_before;
+  int edges_before;
 
   initial begin
     repeat (120) @(posedge link_clock);
@@ -160,6 +200,13 @@ module out_fifo_tb;
     check(expected.size() == 0, "random words not delivered");
     check(out_dropped == 16'd0, "words dropped under credit");
 
+    // Idle: no gated clock runs
+    edges_before = gated_edges();
+    repeat (200) @(posedge core_clock);
+    check(gated_edges() == edges_before,
+          $sformatf("%0d gated clock edges in 200 idle core cycles", gated_edges() - edges_before));
+    check(dropped_edges == 0, "refused-word counter clocked without a refused word");
+
     // Link reset in mid-traffic: words refused and counted, level zero,
     // out_valid low
     for (int i = 0; i < 6; i++) begin
@@ -178,6 +225,17 @@ module out_fifo_tb;
       write_word($urandom);
     end
     check(out_dropped == 16'd7, $sformatf("out_dropped %0d, expected 7", out_dropped));
+
+    // The count saturates at 65535 and its clock runs only on refused words
+    edges_before = dropped_edges;
+    @(negedge core_clock);
+    out_write = 1'b1;
+    repeat (65535) @(negedge core_clock);
+    out_write = 1'b0;
+    check(out_dropped == 16'hFFFF, $sformatf("out_dropped %0d, expected 65535", out_dropped));
+    check(dropped_edges - edges_before == 65535, $sformatf("%0d refused-word clock edges for 65535 words", dropped_edges - edges_before));
+    write_word($urandom);
+    check(out_dropped == 16'hFFFF, "out_dropped did not saturate");
     repeat (100) @(posedge link_clock);
     link_reset_n = 1'b1;
     repeat (20) @(posedge link_clock);
@@ -210,7 +268,8 @@ module out_fifo_tb;
     repeat (10) @(posedge link_clock);
     check(expected.size() == 0, "word after core reset lost");
 
-    $display("out_fifo_tb: %0d words received, %0d errors", received, errors);
+    check(level_checks > 1000, $sformatf("only %0d level checks", level_checks));
+    $display("out_fifo_tb: %0d words received, %0d level checks, %0d errors", received, level_checks, errors);
     if (errors == 0) begin
       $display("PASS");
     end else begin

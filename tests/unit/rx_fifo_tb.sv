@@ -66,10 +66,14 @@ module rx_fifo_tb;
   int          errors = 0;
   int          received = 0;
   logic        pop_enable = 1'b0;
+  logic        pop_slow = 1'b0;
+  logic        pop_request = 1'b0;
 
   // Random pop of a valid head, checked against the order sent
   always @(negedge core_clock) begin
-    pop <= pop_enable && head_valid && ($urandom_range(0, 3) != 0);
+    pop <= (pop_enable && head_valid && ($urandom_range(0, 3) != 0))
+        || (pop_slow && head_valid && ($urandom_range(0, 9) == 0))
+        || (pop_request && head_valid);
   end
 
   always @(posedge core_clock) begin
@@ -104,6 +108,113 @@ module rx_fifo_tb;
   end
 
   // ==========================================================================
+  // Counter reads
+  // ==========================================================================
+
+  // Every value the two link counters take, with its time. A read may return
+  // only a pair that the counters held in the last eight core cycles, except
+  // while the core half is out of RUN and in its first two cycles back.
+  localparam realtime CORE_PERIOD = 8.695;
+
+  realtime     count_times [$];
+  logic [15:0] count_values [$];
+  int          run_cycles = 0;
+  int          count_reads = 0;
+
+  function automatic logic [7:0] gray_value(input logic [7:0] gray);
+    logic [7:0] binary;
+    binary[7] = gray[7];
+    for (int i = 6; i >= 0; i--) begin
+      binary[i] = binary[i+1] ^ gray[i];
+    end
+    return binary;
+  endfunction
+
+  always @(dut.malformed_gray or dut.dropped_gray) begin
+    count_times.push_back($realtime);
+    count_values.push_back({gray_value(dut.malformed_gray), gray_value(dut.dropped_gray)});
+  end
+
+  always @(negedge core_clock) begin
+    realtime oldest;
+    logic    found;
+    if (!dut.core_run) begin
+      run_cycles = 0;
+    end else begin
+      run_cycles++;
+    end
+    oldest = $realtime - 8 * CORE_PERIOD;
+    while (count_times.size() > 1 && count_times[1] <= oldest) begin
+      void'(count_times.pop_front());
+      void'(count_values.pop_front());
+    end
+    if (link_reset_n && core_reset_n && run_cycles >= 3 && count_values.size() > 0) begin
+      found = 1'b0;
+      foreach (count_values[i]) begin
+        if (count_values[i] == {rx_malformed, rx_dropped}) begin
+          found = 1'b1;
+        end
+      end
+      count_reads++;
+      if (!found) begin
+        $error("counters read %0d/%0d, not held in the last eight core cycles (latest %0d/%0d)",
+               rx_malformed, rx_dropped, count_values[$][15:8], count_values[$][7:0]);
+        errors++;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Drops and gated clocks
+  // ==========================================================================
+
+  // A hit may be dropped as full only if the FIFO was full when its read
+  // pointer was sampled, two link edges before the write.
+  logic [2:0] full_history = '0;
+  int         full_drops = 0;
+  logic       capture_written = 1'b0;
+
+  always @(posedge link_clock) begin
+    int occupancy;
+    occupancy = int'(dut.write_binary) - int'(dut.gray_to_binary(dut.read_gray));
+    if (occupancy < 0) begin
+      occupancy += 2 * RX_DEPTH;
+    end
+    if (dut.hit_valid && dut.link_run && dut.full) begin
+      full_drops++;
+      if (!full_history[1]) begin
+        $error("hit dropped as full, FIFO held %0d of %0d two edges before", occupancy, RX_DEPTH);
+        errors++;
+      end
+    end
+    full_history = {full_history[1:0], occupancy == RX_DEPTH};
+    if (capture_written && dut.write) begin
+      expected.push_back(dut.hit_word);
+    end
+  end
+
+  int count_core_edges = 0;
+  int count_link_edges = 0;
+  int read_sync_edges = 0;
+  int write_pointer_edges = 0;
+  int read_pointer_edges = 0;
+  int valid_edges = 0;
+  int data_edges = 0;
+
+  always @(posedge dut.count_core_clock) count_core_edges++;
+  always @(posedge dut.count_clock) count_link_edges++;
+  always @(posedge dut.unit_clock) read_sync_edges++;
+  always @(posedge dut.write_pointer_clock) write_pointer_edges++;
+  always @(posedge dut.read_pointer_clock) read_pointer_edges++;
+  always @(posedge dut.valid_clock) valid_edges++;
+  always @(posedge u_link_rx.data_clock) data_edges++;
+
+  function automatic int gated_edges();
+    return count_core_edges + count_link_edges + read_sync_edges + write_pointer_edges
+         + read_pointer_edges + valid_edges + data_edges;
+  endfunction
+
+  // ==========================================================================
   // Stimulus
   // ==========================================================================
 
@@ -119,6 +230,20 @@ module rx_fifo_tb;
     repeat (gap) @(negedge link_clock);
   endtask
 
+  task automatic send_malformed(input int frames);
+    // Frame high for one start and one count per frame, then three beats
+    for (int b = 0; b <= frames; b++) begin
+      @(negedge link_clock);
+      beat_frame = 1'b1;
+      beat_data  = $urandom;
+    end
+    for (int b = 0; b < 3; b++) begin
+      @(negedge link_clock);
+      beat_frame = 1'b0;
+      beat_data  = $urandom;
+    end
+  endtask
+
   task automatic check(input logic condition, input string message);
     if (!condition) begin
       $error("%s", message);
@@ -129,6 +254,8 @@ module rx_fifo_tb;
   logic [31:0] word;
   int          first_edge;
   int          dropped_before;
+  int          edges_before;
+  int          malformed_total;
 
   initial begin
     repeat (120) @(posedge link_clock);
@@ -278,7 +405,129 @@ module rx_fifo_tb;
     check(expected.size() == 0, "hit starting at the eighth link edge after link reset lost");
     check(rx_dropped == 8'd0, "hit after link reset counted as dropped");
 
-    $display("rx_fifo_tb: %0d hits popped, %0d errors", received, errors);
+    // Idle: no gated clock runs once traffic has ended
+    repeat (20) @(posedge core_clock);
+    edges_before = gated_edges();
+    repeat (200) @(posedge core_clock);
+    check(gated_edges() == edges_before,
+          $sformatf("%0d gated clock edges in 200 idle core cycles", gated_edges() - edges_before));
+
+    // Line rate without counts: the counter synchronizer stays closed
+    capture_written = 1'b1;
+    pop_enable = 1'b1;
+    edges_before = count_core_edges;
+    for (int i = 0; i < 100; i++) begin
+      send_hit($urandom, 0);
+    end
+    repeat (40) @(posedge core_clock);
+    check(count_core_edges == edges_before, "counter synchronizer clocked without a count");
+    check(expected.size() == 0, $sformatf("%0d hits lost at line rate", expected.size()));
+    check(rx_dropped == 8'd0, "hits dropped at line rate after link reset");
+
+    // Bursts of malformed frames, one count every link cycle, read within
+    // eight core cycles of the last count
+    malformed_total = 0;
+    for (int burst = 0; burst < 12; burst++) begin
+      int frames;
+      frames = $urandom_range(1, 9);
+      malformed_total += frames;
+      send_malformed(frames);
+      repeat ($urandom_range(0, 5)) @(negedge link_clock);
+    end
+    repeat (8) @(posedge core_clock);
+    check(rx_malformed == 8'(malformed_total), $sformatf("malformed %0d after bursts, expected %0d", rx_malformed, malformed_total));
+    repeat (40) @(posedge core_clock);
+    check(expected.size() == 0, "hits after malformed bursts lost");
+
+    // Full: the FIFO and head fill, one pop makes room, and a hit that starts
+    // after the pop is taken
+    pop_enable = 1'b0;
+    repeat (4) @(posedge core_clock);
+    dropped_before = rx_dropped;
+    for (int i = 0; i < RX_DEPTH + 2; i++) begin
+      send_hit($urandom, 0);
+    end
+    repeat (20) @(posedge core_clock);
+    check(rx_dropped == 8'(dropped_before + 1), $sformatf("%0d dropped when full, expected 1", rx_dropped - dropped_before));
+    @(posedge core_clock);
+    pop_request = 1'b1;
+    @(posedge core_clock);
+    pop_request = 1'b0;
+    @(negedge core_clock);
+    check(expected.size() == RX_DEPTH, $sformatf("%0d hits left after one pop", expected.size()));
+    send_hit($urandom, 0);
+    repeat (20) @(posedge core_clock);
+    check(rx_dropped == 8'(dropped_before + 1), "hit after a pop dropped as full");
+    check(expected.size() == RX_DEPTH + 1, "hit after a pop not written");
+    pop_enable = 1'b1;
+    repeat (100) @(posedge core_clock);
+    check(expected.size() == 0, "hits lost after the full test");
+
+    // Near full at line rate with slow random pops: every drop is checked
+    // against the occupancy at its pointer sample
+    pop_enable = 1'b0;
+    pop_slow = 1'b1;
+    full_drops = 0;
+    for (int i = 0; i < 300; i++) begin
+      send_hit($urandom, $urandom_range(0, 1));
+    end
+    pop_slow = 1'b0;
+    pop_enable = 1'b1;
+    repeat (200) @(posedge core_clock);
+    check(full_drops > 0, "the near-full run dropped nothing");
+    check(expected.size() == 0, $sformatf("%0d hits lost near full", expected.size()));
+
+    // Counts around resets: malformed bursts, a link reset in the middle of
+    // one and a core reset in the middle of another, then reads right after
+    // each reset
+    send_malformed(5);
+    fork
+      send_malformed(9);
+      begin
+        repeat (5) @(negedge link_clock);
+        link_reset_n = 1'b0;
+      end
+    join
+    expected.delete();
+    repeat (110) @(posedge link_clock);
+    link_reset_n = 1'b1;
+    wait (dut.core_run);
+    repeat (2) @(posedge core_clock);
+    @(negedge core_clock);
+    check(rx_malformed == 8'd0 && rx_dropped == 8'd0,
+          $sformatf("counters %0d/%0d two cycles after the link reset handshake", rx_malformed, rx_dropped));
+    send_malformed(3);
+    repeat (8) @(posedge core_clock);
+    check(rx_malformed == 8'd3, $sformatf("malformed %0d after the link reset, expected 3", rx_malformed));
+    pop_enable = 1'b0;
+    fork
+      send_malformed(6);
+      begin
+        repeat (3) @(negedge link_clock);
+        @(negedge core_clock);
+        core_reset_n = 1'b0;
+      end
+    join
+    for (int i = 0; i < 3; i++) begin
+      send_hit($urandom, 0);
+    end
+    expected.delete();
+    repeat (110) @(posedge core_clock);
+    @(negedge core_clock);
+    core_reset_n = 1'b1;
+    wait (dut.core_run);
+    repeat (2) @(posedge core_clock);
+    @(negedge core_clock);
+    check(rx_malformed == 8'd9, $sformatf("malformed %0d right after the core reset, expected 9", rx_malformed));
+    // The hit that ends the burst is refused as well
+    check(rx_dropped == 8'd4, $sformatf("dropped %0d right after the core reset, expected 4", rx_dropped));
+    capture_written = 1'b0;
+    pop_enable = 1'b1;
+    repeat (40) @(posedge core_clock);
+    check(expected.size() == 0, "hits left after the last reset");
+    check(count_reads > 4000, $sformatf("only %0d counter reads checked", count_reads));
+
+    $display("rx_fifo_tb: %0d hits popped, %0d counter reads, %0d full drops, %0d errors", received, count_reads, full_drops, errors);
     if (errors == 0) begin
       $display("PASS");
     end else begin
