@@ -475,11 +475,12 @@ State     Behaviour
 RUN       Normal transfers. Leaves for STOP when the other half requests a reset or is in
           STOP. The half's own domain reset puts it in STOP at once.
 STOP      Valid outputs low, no transfer accepted, toggles held, and the other half's
-          pointers and toggles ignored. Stays while the half's own domain is in reset.
-          Leaves for CLEAR when the other half is in STOP or CLEAR.
-CLEAR     Pointers, toggles and the synchronizers that read the other half cleared while
-          the half is in this state. Leaves for LEAVE when the other half neither requests
-          a reset nor is in STOP.
+          pointers and toggles ignored. Stays while the half's own domain is in reset and
+          for the first edge after it. Leaves for CLEAR when the other half is in STOP or
+          CLEAR.
+CLEAR     Pointers, toggles and the synchronizers that read the other half cleared, on
+          the edge that enters CLEAR and on each edge in it. Leaves for LEAVE when the
+          other half neither requests a reset nor is in STOP.
 LEAVE     On the way back to RUN. Leaves for RUN once the other half is no longer in
           CLEAR, so a half never takes two steps between two samples of the other.
 ========= ==================================================================================
@@ -533,8 +534,9 @@ Each reset pin must stay low for at least 1.0 us, which is ten ring cycles. The
 longest sequence that a reset starts is the shared-block handshake with the
 ring half of the mailbox: two ring cycles to see the request, two to return its
 STOP state, and two more for its CLEAR state, six ring cycles in all. A reset
-shorter than 1.0 us may leave a shared block in STOP until the handshake
-completes, but it still completes.
+shorter than 1.0 us is outside this specification, because the model check
+shows that a half released too early can clear while the other half still
+reads its pointers or toggles.
 
 After a reset pin rises, the following rules give the first accepted access.
 

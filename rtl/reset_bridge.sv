@@ -68,8 +68,11 @@ module reset_bridge (
           state_next = STOP;
         end
       end
+      // The request is high up to the first edge after the own reset, so
+      // STOP holds for that edge. CLEAR is then entered, and the block
+      // cleared, on one edge and from a view taken after the reset.
       STOP: begin
-        if (other_stopped) begin
+        if (other_stopped && !request) begin
           state_next = CLEAR;
         end
       end
@@ -92,7 +95,6 @@ module reset_bridge (
   // State registers
   // ==========================================================================
 
-  // The own reset holds STOP; CLEAR follows once it is released.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       state          <= STOP;
@@ -114,11 +116,10 @@ module reset_bridge (
   assign own_levels    = {request, state};
   assign run           = (state == RUN);
   assign run_next      = (state_next == RUN);
-  // Clearing follows the state register, not its next value, so nothing is
-  // cleared while the own reset holds STOP. A view of the other half taken
-  // during that reset may be stale, and only the settled view after its
-  // release is trusted.
-  assign clearing      = (state == CLEAR);
+  // The block is cleared on the edge that enters CLEAR, so the other half
+  // never sees CLEAR before the clear. Nothing is cleared while the own reset
+  // holds STOP, because a view taken early in that reset may be stale.
+  assign clearing      = (state_next == CLEAR);
   assign own_clearing  = clearing && own_reset_seen;
   assign other_running = (other_state == RUN);
 

@@ -73,6 +73,43 @@ module mailbox_tb;
   endtask
 
   // ==========================================================================
+  // Handshake monitor
+  // ==========================================================================
+
+  // A half may clear only while the other half is in STOP or CLEAR. Clears
+  // that repeat in CLEAR and change nothing are left out, because the other
+  // half may already be in LEAVE.
+  localparam logic [1:0] STATE_RUN   = 2'b00;
+  localparam logic [1:0] STATE_STOP  = 2'b01;
+  localparam logic [1:0] STATE_CLEAR = 2'b11;
+  localparam logic [1:0] STATE_LEAVE = 2'b10;
+
+  logic [1:0] ring_state;
+  logic [1:0] core_state;
+  int         handshake_errors = 0;
+
+  assign ring_state = dut.u_ring_bridge.state;
+  assign core_state = dut.u_core_bridge.state;
+
+  always @(posedge ring_clock) begin
+    if (dut.ring_clearing && (ring_state == STATE_STOP || dut.request_toggle)) begin
+      if (core_state != STATE_STOP && core_state != STATE_CLEAR) begin
+        $error("ring half cleared while the core half runs");
+        handshake_errors++;
+      end
+    end
+  end
+
+  always @(posedge core_clock) begin
+    if (dut.core_clearing && (core_state == STATE_STOP || dut.request_seen || dut.acknowledge_toggle)) begin
+      if (ring_state != STATE_STOP && ring_state != STATE_CLEAR) begin
+        $error("core half cleared while the ring half runs");
+        handshake_errors++;
+      end
+    end
+  end
+
+  // ==========================================================================
   // Engine model
   // ==========================================================================
 
@@ -156,6 +193,30 @@ module mailbox_tb;
   function automatic logic [31:0] answer(input logic [3:0] opcode, input logic [11:0] address, input logic [31:0] data);
     return data ^ {20'd0, address} ^ {28'd0, opcode};
   endfunction
+
+  // Waits at core edges until a bridge is in the given state
+  task automatic wait_state(input logic ring_half, input logic [1:0] state, input int limit);
+    int count;
+    count = 0;
+    while ((ring_half ? ring_state : core_state) != state && count < limit) begin
+      @(posedge core_clock);
+      count++;
+    end
+    check(count < limit, $sformatf("%s half never reached state %b", ring_half ? "ring" : "core", state));
+  endtask
+
+  task automatic check_one_command(input logic [3:0] opcode, input logic [11:0] address, input logic [31:0] data,
+                                   input string name);
+    int count_before;
+    count_before = commands_seen;
+    engine_delay = 5;
+    send_command(opcode, address, data);
+    wait_response(80);
+    check(response_bits[35:32] == 4'd0, $sformatf("%s: status %0d after the resets", name, response_bits[35:32]));
+    check(response_bits[31:0] == answer(opcode, address, data), $sformatf("%s: wrong response after the resets", name));
+    repeat (20) @(posedge ring_clock);
+    check(commands_seen == count_before + 1, $sformatf("%s: %0d executions of one command", name, commands_seen - count_before));
+  endtask
 
   logic [3:0]  opcode;
   logic [11:0] address;
@@ -253,6 +314,67 @@ module mailbox_tb;
     check(response_bits[35:32] == 4'd0, "command after ring reset not executed");
     check(response_bits[31:0] == answer(4'h1, 12'h005, 32'h3), "wrong response after ring reset");
 
+    // CE-1: ring reset while the core half leaves CLEAR after a core reset
+    engine_delay = 5;
+    send_command(4'h2, 12'h006, 32'h4);
+    wait_response(80);
+    @(negedge core_clock);
+    core_reset_n = 1'b0;
+    repeat (10) @(posedge ring_clock);
+    @(negedge core_clock);
+    core_reset_n = 1'b1;
+    seen_before = commands_seen;
+    wait_state(1'b0, STATE_LEAVE, 400);
+
+    // Asserted 5 ns before a ring edge, so the core half is still in LEAVE or
+    // RUN when the ring half takes its first edge in reset.
+    @(posedge ring_clock);
+    #95.0;
+    ring_reset_n = 1'b0;
+    repeat (10) @(posedge ring_clock);
+    @(negedge ring_clock);
+    ring_reset_n = 1'b1;
+    repeat (40) @(posedge ring_clock);
+    check(commands_seen == seen_before, "CE-1: command executed again after the ring reset");
+    check_one_command(4'h1, 12'h007, 32'h5, "CE-1");
+
+    // CE-2: core reset while the ring half leaves CLEAR after a ring reset
+    @(negedge ring_clock);
+    ring_reset_n = 1'b0;
+    repeat (10) @(posedge ring_clock);
+    @(negedge ring_clock);
+    ring_reset_n = 1'b1;
+    seen_before = commands_seen;
+    wait_state(1'b1, STATE_LEAVE, 4000);
+    @(negedge core_clock);
+    core_reset_n = 1'b0;
+    repeat (10) @(posedge ring_clock);
+    @(negedge core_clock);
+    core_reset_n = 1'b1;
+    repeat (40) @(posedge ring_clock);
+    check(commands_seen == seen_before, "CE-2: command executed during the core reset");
+    check_one_command(4'h1, 12'h008, 32'h6, "CE-2");
+
+    // CE-5: second ring reset one ring cycle after the first ends, with the
+    // request toggle left high by the last command
+    check(dut.request_toggle == 1'b1, "CE-5: request toggle not high before the case");
+    @(negedge ring_clock);
+    ring_reset_n = 1'b0;
+    repeat (10) @(posedge ring_clock);
+    @(negedge ring_clock);
+    ring_reset_n = 1'b1;
+    seen_before = commands_seen;
+    wait_state(1'b0, STATE_LEAVE, 4000);
+    @(negedge core_clock);
+    ring_reset_n = 1'b0;
+    repeat (10) @(posedge ring_clock);
+    @(negedge ring_clock);
+    ring_reset_n = 1'b1;
+    repeat (40) @(posedge ring_clock);
+    check(commands_seen == seen_before, "CE-5: last command executed again after the second ring reset");
+    check_one_command(4'h1, 12'h009, 32'h7, "CE-5");
+
+    check(handshake_errors == 0, $sformatf("%0d clears while the other half runs", handshake_errors));
     $display("mailbox_tb: %0d responses, %0d commands executed, %0d errors", response_count, commands_seen, errors);
     if (errors == 0) begin
       $display("PASS");
