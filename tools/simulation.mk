@@ -1,0 +1,19 @@
+# ------------------------------------------------------------------------------
+# simulation.mk    Simulator commands for netlist runs
+# ------------------------------------------------------------------------------
+
+SIM_THREADS ?= 4
+SIM_SEED    ?= 1
+
+# Four-state run of a netlist from unknown values. The kit's cell models run
+# without their specify blocks, so every cell is a zero-delay cell.
+# $(1) top modules, $(2) files, $(3) plusargs
+sim_netlist = poppy sim --threads $(SIM_THREADS) -nospecify --timescale 1ns/1ps \
+                $(foreach top,$(1),--top $(top)) $(2) $(3)
+
+# Two-state run from a random start of the chip's registers, as the sign-off
+# runs the testbench on a netlist
+# $(1) top modules, $(2) files, $(3) plusargs
+sim_netlist_random = poppy sim --threads $(SIM_THREADS) -nospecify --timescale 1ns/1ps \
+                       --two-state=random:$(SIM_SEED) --two-state-module banyoles_twc \
+                       $(foreach top,$(1),--top $(top)) $(2) $(3)
