@@ -2,9 +2,9 @@
 .. integration.rst    Notes for board and system integration
 .. ----------------------------------------------------------------------------
 
-=================================
+==============================
 Banyoles-TWC Integration Notes
-=================================
+==============================
 
 1. Supplies and Pads
 ====================

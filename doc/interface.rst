@@ -2,9 +2,9 @@
 .. interface.rst    Behaviour at the ports and registers
 .. ----------------------------------------------------------------------------
 
-=======================================
+========================================
 Banyoles-TWC Port and Register Behaviour
-=======================================
+========================================
 
 1. Hit Ports
 ============

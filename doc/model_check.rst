@@ -2,9 +2,9 @@
 .. model_check.rst    Murphi models of the mailbox and update pipeline
 .. ----------------------------------------------------------------------------
 
-==================================
+=================================
 Banyoles-TWC Protocol Model Check
-==================================
+=================================
 
 1. Models
 =========

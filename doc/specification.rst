@@ -2,9 +2,9 @@
 .. specification.rst    Banyoles-TWC chip specification
 .. ----------------------------------------------------------------------------
 
-==========================================
+======================================
 Banyoles-TWC Time-Walk Correction Chip
-==========================================
+======================================
 
 1. Design
 =========
@@ -179,7 +179,8 @@ division by a power of two) and every sum and product is exact.
    t21   = (base - drift) mod 2^21
    out   = ((t21 + 64) >> 7) mod 2^14                     (half LSBs)
 
-No intermediate value overflows: |a1| < 2^16, |a2| < 2^17 and |walk| < 2^18.
+No intermediate value overflows, because the magnitudes of a1, a2 and walk
+stay below 2^16, 2^17 and 2^18.
 The result is rounded to the nearest half LSB, with a tie rounded up, and
 wraps modulo 2^14 half LSBs (8,192 arrival LSBs), as the arrival time wraps.
 

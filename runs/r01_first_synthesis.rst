@@ -2,9 +2,9 @@
 .. r01_first_synthesis.rst    First synthesis and the receive FIFO depth
 .. ----------------------------------------------------------------------------
 
-=================================
+==================================
 R01 First Synthesis and FIFO Depth
-=================================
+==================================
 
 1. Run
 ======
@@ -37,3 +37,4 @@ Figure                RX_DEPTH 16 RX_DEPTH 32 Change
 ===================== =========== =========== ===========
 cells                 14,267      17,586      +23%
 registers             4,474       6,028       +1,554
+===================== =========== =========== ===========

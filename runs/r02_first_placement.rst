@@ -2,9 +2,9 @@
 .. r02_first_placement.rst    First placement of the full chip
 .. ----------------------------------------------------------------------------
 
-============================
+===================
 R02 First Placement
-============================
+===================
 
 1. Run
 ======

@@ -2,9 +2,9 @@
 .. r03_speed_goal.rst    Speed goal in synthesis and placement at depth 32
 .. ----------------------------------------------------------------------------
 
-======================================
+====================================
 R04 and R05 Speed Goal and Placement
-======================================
+====================================
 
 1. Cause
 ========
