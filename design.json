@@ -87,6 +87,8 @@
       "+test=bist",
       "+test=errors",
       "+test=latency",
+      "+test=banks",
+      "+test=test_mode",
       "+test=random +seed=11"
     ]
   },

@@ -114,8 +114,8 @@ Each port writes its hits into its own receive FIFO of RX_DEPTH entries. The
 write takes place at the fourth rising link edge after the edge that samples
 the first beat at the pins. RX_DEPTH is a parameter of 8, 16 or 32 entries,
 and elaboration fails for any other value, because only a power of two keeps
-one bit change per pointer step across the wrap. The chip is built with the
-depth chosen at first synthesis (section 15).
+one bit change per pointer step across the wrap. The chip is built with
+RX_DEPTH 32, the allowed depth nearest to the planned cell count.
 
 The core side presents the oldest hit from a head register, which the merger
 reads and pops. A stalled port therefore holds RX_DEPTH + 1 hits, RX_DEPTH in
@@ -686,7 +686,8 @@ README and the run records.
 Item                Budget
 =================== ========================================================================
 cells               30,000 planned, 60,000 ceiling
-flops               about 4,500, of which the receive FIFOs hold 1,536 at depth 16
+flops               about 4,500 planned at depth 16; the chip is built at depth 32,
+                    where the receive FIFO entries hold 3,072 of 6,068 flops
 throughput          3 ports x 25 Mhit/s = 0.652 hits per core cycle, sustained, no loss
 latency             receive FIFO write to output FIFO write at most 12 core cycles
 SRAM read path      8.695 - 6.7 access - 0.261 uncertainty leaves about 1.2 ns to the capture

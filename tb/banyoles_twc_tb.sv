@@ -25,6 +25,10 @@ module banyoles_twc_tb;
   logic link_clk = 1'b0;
   logic ring_clk = 1'b0;
 
+  // The test-mode run holds the link and ring clocks low
+  bit link_clock_on = 1'b1;
+  bit ring_clock_on = 1'b1;
+
   longint core_cycles = 0;
 
   initial begin
@@ -41,7 +45,7 @@ module banyoles_twc_tb;
   initial begin
     #(LINK_PHASE);
     forever begin
-      link_clk = 1'b1;
+      link_clk = link_clock_on;
       #(LINK_PERIOD / 2.0);
       link_clk = 1'b0;
       #(LINK_PERIOD / 2.0);
@@ -51,7 +55,7 @@ module banyoles_twc_tb;
   initial begin
     #(RING_PHASE);
     forever begin
-      ring_clk = 1'b1;
+      ring_clk = ring_clock_on;
       #(RING_PERIOD / 2.0);
       ring_clk = 1'b0;
       #(RING_PERIOD / 2.0);
@@ -976,6 +980,8 @@ module banyoles_twc_tb;
       "updates":   return 850.0e3;
       "random":    return 700.0e3;
       "errors":    return 950.0e3;
+      "banks":     return 800.0e3;
+      "test_mode": return 100.0e3;
       default:     return 1600.0e3;
     endcase
   endfunction

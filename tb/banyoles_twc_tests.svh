@@ -290,6 +290,30 @@ endtask
 // bist: BIST entered and left under traffic with a held update (DR-03)
 // -----------------------------------------------------------------------------
 
+// After BIST every port holds RX_DEPTH + 1 hits and keeps sending at line
+// rate, so the backlog shrinks by a quarter hit per link cycle. At depth 8 it
+// lasts about 100 link cycles, past the end of the window, and the output
+// must send a word in every link cycle of it.
+bit drain_measured = 1'b0;
+
+task automatic measure_drain();
+  int      seen;
+  int      words;
+  realtime t_resume;
+
+  seen = words_seen;
+  wait (words_seen != seen);
+  t_resume = $realtime;
+  #(10.0 * LINK_PERIOD);
+  seen = words_seen;
+  #(70.0 * LINK_PERIOD);
+  words = words_seen - seen;
+  $display("after BIST at %0t: %0d words in 70 link cycles", t_resume, words);
+  if (words < 68)
+    fail($sformatf("the backlog after BIST leaves %0d words in 70 link cycles, below the output rate", words));
+  drain_measured = 1'b1;
+endtask
+
 task automatic test_bist();
   window       overflow;
   ring_request request;
@@ -322,7 +346,16 @@ task automatic test_bist();
   if (request.t_response - request.t_end > 1000.0)
     fail("a register read waited for BIST");
 
-  // A coefficient update is held until BIST has ended
+  // A coefficient update is held until BIST has ended. The ports go to line
+  // rate before the march can end, so the full receive FIFOs drain while
+  // every port keeps sending.
+  fork
+    begin
+      wait_until(bist_started + 4608.0 * core_period - 2000.0);
+      traffic_gap = '{0, 0, 0};
+      measure_drain();
+    end
+  join_none
   coef_step[CH_GROUP_A1]++;
   coef_variant(coef_step[CH_GROUP_A1], coef);
   stage_coefficients(coef);
@@ -334,8 +367,8 @@ task automatic test_bist();
                    update.t_response - bist_started));
   bist_ended(update.t_response);
   overflow.t_rise = update.t_response + 1000.0;
-  traffic_gap = '{0, 0, 0};
   #10000.0;
+  wait (drain_measured);
   settle();
 
   expect_reg(REG_STATUS, 32'h0000_0002, "STATUS after BIST and update");
@@ -602,6 +635,32 @@ task automatic test_resets();
     sb.model.track_shift = value[2:0];
   end
 
+  // Ring reset inside a response of ones, early, midway and late. The next
+  // command must get a whole and correct response, and ring_out must stay
+  // low until then. The monitor sees a start bit 70 ns after its edge, and
+  // the reset falls 30 ns after an edge, away from the monitor's sample.
+  reg_write(REG_COEF_STAGE0, 32'hFFFF_FFFF);
+  reg_write(REG_COEF_STAGE0 + 12'd1, 32'h5AC3_0FF1);
+  for (int i = 0; i < 3; i++) begin
+    int cut [3] = '{1, 12, 27};
+    int started;
+    started  = ring_started;
+    inflight = new_request(OP_READ, REG_COEF_STAGE0, 32'h0);
+    fork
+      ring_issue(inflight);
+    join_none
+    wait (ring_started > started);
+    #(real'(cut[i]) * RING_PERIOD - 40.0);
+    ring_reset();
+    t_rise = $realtime;
+    ring_command_at(OP_READ, REG_COEF_STAGE0 + 12'd1, 32'h0, ring_edge_after(t_rise, 4), request, 16'h0005);
+    if (request.status == STATUS_ABORTED)
+      ring_retry(OP_READ, REG_COEF_STAGE0 + 12'd1, 32'h0, request);
+    if (request.read_data != 32'h5AC3_0FF1)
+      fail($sformatf("COEF_STAGE1 reads %08h after a ring reset in bit %0d of a response, expected 5ac30ff1",
+                     request.read_data, cut[i] + 1));
+  end
+
   // All three resets together under traffic, with a command in flight
   start_traffic(3'b111);
   #2000.0;
@@ -696,12 +755,201 @@ task automatic test_random();
 endtask
 
 // -----------------------------------------------------------------------------
+// banks: every address bit of every bank, and all sixteen phase groups
+// -----------------------------------------------------------------------------
+
+// Each bank gets a base row and the eight rows that differ from it in one
+// bit. All 36 channels get their own parameter word, and only the base rows
+// get coefficients, so a stuck address bit joins a written word with one
+// that BIST left at zero.
+localparam logic [7:0] BASE_ROW [4] = '{8'h5A, 8'hA5, 8'h3C, 8'hC3};
+
+function automatic int row_channel(int bank, int flip);
+  logic [7:0] row = BASE_ROW[bank];
+  if (flip >= 0)
+    row[flip] = ~row[flip];
+  return int'({row, 2'(bank)});
+endfunction
+
+task automatic both_segments(int port);
+  foreach (pool[port].items[i])
+    for (int segment = 0; segment < 2; segment++)
+      send_hit(port, make_hit(10'(pool[port].items[i]), 13'($urandom), {1'(segment), 8'($urandom)}));
+endtask
+
+task automatic test_banks();
+  int          channels [$];
+  logic [63:0] coef [2];
+  int          n;
+
+  start_chip();
+  run_bist(0);
+  reg_write(REG_CONTROL, 32'h3);
+
+  // Parameters: groups 0 to 15 as reference channels, then as members
+  n = 0;
+  for (int bank = 0; bank < 4; bank++)
+    for (int flip = -1; flip < 8; flip++) begin
+      int          channel;
+      logic [10:0] gain;
+      channel = row_channel(bank, flip);
+      gain    = 11'(40 + 23 * n);
+      if (n % 2 == 1)
+        gain = -gain;
+      param_write(channel, make_param(16'(n * 16'h0457 + 16'h0123), gain, 4'(n % 16), n < 16));
+      channels.push_back(channel);
+      n++;
+    end
+
+  coef_variant(3, coef);
+  stage_coefficients(coef);
+  for (int bank = 0; bank < 4; bank++)
+    coef_update(row_channel(bank, -1));
+  ring_drain();
+
+  // One hit of each segment on every channel, then random hits
+  foreach (pool[p])
+    pool[p].clear();
+  foreach (channels[i])
+    pool[sb.port_of[channels[i]]].push(channels[i]);
+  fork
+    both_segments(0);
+    both_segments(1);
+    both_segments(2);
+  join
+  start_traffic(3'b111, 4);
+  #12000.0;
+  settle();
+
+  for (int g = 0; g < 16; g++) begin
+    expect_reg(REG_PHASE0 + 12'(g), sb.model.phase_register(g), $sformatf("PHASE%0d", g));
+    if (sb.model.phase[g] == 0)
+      fail($sformatf("bench: group %0d kept a phase of zero", g));
+  end
+  expect_counters(sb.seen_total, 0);
+endtask
+
+// -----------------------------------------------------------------------------
+// test_mode: the ring on the core clock alone, resets acting directly
+// -----------------------------------------------------------------------------
+
+// Frames are driven half a cycle after a rising core edge and the response
+// is read three quarters into each cycle.
+task automatic scan_clock_command(input logic [3:0] opcode, input logic [11:0] address, input logic [31:0] data,
+                                  output logic [3:0] status, output logic [31:0] value);
+  logic [48:0] frame = {1'b1, opcode, address, data};
+  logic [35:0] response;
+  int          waited;
+
+  for (int i = 48; i >= 0; i--) begin
+    @(posedge core_clk);
+    #(core_period / 2.0);
+    ring_in = frame[i];
+  end
+  @(posedge core_clk);
+  #(core_period / 2.0);
+  ring_in = 1'b0;
+
+  waited = 0;
+  do begin
+    @(posedge core_clk);
+    #(core_period * 0.75);
+    waited++;
+    if (ring_out !== 1'b0 && ring_out !== 1'b1)
+      fail("ring_out is unknown in test mode");
+  end while (ring_out !== 1'b1 && waited < 400);
+  if (ring_out !== 1'b1) begin
+    fail($sformatf("no response to command %0h at %03h in test mode", opcode, address));
+    status = 4'hF;
+    value  = 32'h0;
+    return;
+  end
+  for (int i = 35; i >= 0; i--) begin
+    @(posedge core_clk);
+    #(core_period * 0.75);
+    response[i] = ring_out;
+  end
+  status = response[35:32];
+  value  = response[31:0];
+
+  repeat (4) begin
+    @(posedge core_clk);
+    #(core_period * 0.75);
+    if (ring_out !== 1'b0)
+      fail("ring_out not low after a response in test mode");
+  end
+endtask
+
+task automatic expect_scan_clock_read(logic [11:0] address, logic [31:0] expected, string name);
+  logic [3:0]  status;
+  logic [31:0] value;
+  scan_clock_command(OP_READ, address, 32'h0, status, value);
+  if (status !== STATUS_DONE || value !== expected)
+    fail($sformatf("%s in test mode: status %0d, data %08h, expected status 0, data %08h", name, status, value,
+                   expected));
+endtask
+
+task automatic test_test_mode();
+  logic [3:0]  status;
+  logic [31:0] value;
+
+  test_mode     = 1'b1;
+  scan_en       = 1'b0;
+  link_clock_on = 1'b0;
+  ring_clock_on = 1'b0;
+
+  // The resets fall after the start, because a model of a register with an
+  // asynchronous load may miss a reset that is low from time zero.
+  core_rst_n = 1'b1;
+  link_rst_n = 1'b1;
+  ring_rst_n = 1'b1;
+
+  // The scan clock period, set after the clock has read its plusarg
+  #1.0;
+  core_period = 40.0;
+  #4.0;
+  core_rst_n = 1'b0;
+  link_rst_n = 1'b0;
+  ring_rst_n = 1'b0;
+
+  // Every reset low for the minimum length, released half a cycle after an edge
+  repeat (int'($ceil(RESET_MIN / core_period)) + 2) @(posedge core_clk);
+  #(core_period / 2.0);
+  core_rst_n = 1'b1;
+  link_rst_n = 1'b1;
+  ring_rst_n = 1'b1;
+
+  // The 40th edge of the ring clock, now the core clock
+  repeat (39) @(posedge core_clk);
+  expect_scan_clock_read(REG_ID, ID_VALUE, "ID");
+  expect_scan_clock_read(REG_STATUS, 32'h0, "STATUS");
+  expect_scan_clock_read(REG_CONTROL, 32'h4, "CONTROL");
+  scan_clock_command(OP_WRITE, REG_CONTROL, 32'h3, status, value);
+  if (status !== STATUS_DONE || value !== 32'h0)
+    fail($sformatf("CONTROL write in test mode: status %0d, data %08h", status, value));
+  expect_scan_clock_read(REG_CONTROL, 32'h3, "CONTROL after a write");
+  if (out_valid !== 1'b0)
+    fail("out_valid is not low in test mode without hits");
+
+  // A core reset alone clears CONTROL
+  @(posedge core_clk);
+  #(core_period / 2.0);
+  core_rst_n = 1'b0;
+  repeat (int'($ceil(RESET_MIN / core_period))) @(posedge core_clk);
+  #(core_period / 2.0);
+  core_rst_n = 1'b1;
+  repeat (39) @(posedge core_clk);
+  expect_scan_clock_read(REG_CONTROL, 32'h4, "CONTROL after a core reset");
+  expect_scan_clock_read(REG_ID, ID_VALUE, "ID after a core reset");
+endtask
+
+// -----------------------------------------------------------------------------
 // Selection
 // -----------------------------------------------------------------------------
 
 // One process for each test keeps each compiled function small
 string test_list [$] = '{"full_load", "idle", "one_port", "updates", "resets", "bist", "errors", "latency",
-                         "random"};
+                         "random", "banks", "test_mode"};
 bit    test_go   = 1'b0;
 bit    test_done = 1'b0;
 
@@ -773,6 +1021,22 @@ initial begin
   wait (test_go);
   if (test_name == "random") begin
     test_random();
+    test_done = 1'b1;
+  end
+end
+
+initial begin
+  wait (test_go);
+  if (test_name == "banks") begin
+    test_banks();
+    test_done = 1'b1;
+  end
+end
+
+initial begin
+  wait (test_go);
+  if (test_name == "test_mode") begin
+    test_test_mode();
     test_done = 1'b1;
   end
 end
