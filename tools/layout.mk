@@ -4,3 +4,7 @@
 
 LAYOUT_THREADS ?= 4
 LAYOUT         ?= laypnr -threads $(LAYOUT_THREADS) -no_splash -exit
+
+# Steps that need the tool's own commands, sourced by the layout scripts
+FLOW_TOOL_HOOKS ?= tools/layout_hooks.tcl
+export FLOW_TOOL_HOOKS

@@ -33,11 +33,21 @@ EQUIV_WALL_S    := 3600
 # Synthesis
 # ==============================================================================
 
-.PHONY: synth equivalence
+.PHONY: synth equivalence equivalence-placed
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_SCRIPT) $(SYNTH_SDC) design.json
+# Synthesis reruns only when the content of its inputs changes: the sum file
+# is rewritten only then, so its date moves only then.
+$(SYNTH_DIR)/inputs.sum: synth-force
+	@mkdir -p $(SYNTH_DIR)
+	@md5sum $(RTL_FILES) $(SYNTH_SCRIPT) $(SYNTH_SDC) design.json > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: synth-force
+synth-force:
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sum
 	@mkdir -p $(SYNTH_DIR)
 	gatesyn --run-record $(SYNTH_DIR)/run.json $(SYNTH_SCRIPT) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
@@ -75,3 +85,67 @@ $(SYNTH_DIR)/equivalence.pass: $(EQUIV_JOB)
 	cd $(EQUIV_ROOT) && eqcheck --config synth/equivalence.yaml
 	@touch $@
 
+
+# ==============================================================================
+# Equivalence of the placed netlist with the RTL
+# ==============================================================================
+
+# Scan flops, chains and the test enables of inferred clock gates exist only
+# in the layout, so scan_en and test_mode are held low. eqcheck compares pad
+# cells at their pins, so a constant on a port would stop at its pad. Both
+# designs, and the synthesis stages that guide the search, therefore get a
+# copy in which these two input pads are written as their Liberty function
+# (p2c = pad). Without the stages the search ran for over 30 minutes. The
+# copies must lie one folder below build, like the synthesis results.
+FLOW_BUILD      ?= build/flow
+PLACED_NETLIST  := $(FLOW_BUILD)/5_place.v
+PLACED_FOLDER   := $(patsubst build/%,%,$(FLOW_BUILD))
+PLACED_JOB      := $(FLOW_BUILD)/equivalence.yaml
+HELD_PORTS      := scan_en test_mode
+HELD_REFERENCE  := $(FLOW_BUILD)/reference_held.v
+HELD_PLACED     := $(FLOW_BUILD)/5_place_held.v
+HELD_HINTS      := $(FLOW_BUILD)/hints_held
+
+equivalence-placed: $(FLOW_BUILD)/equivalence.pass
+
+$(HELD_REFERENCE): $(SYNTH_NETLIST) tools/open_input_pads.py
+	python3 tools/open_input_pads.py $(SYNTH_DIR)/reference.v $@ $(HELD_PORTS)
+
+$(HELD_PLACED): $(PLACED_NETLIST) tools/open_input_pads.py
+	python3 tools/open_input_pads.py $< $@ $(HELD_PORTS)
+
+$(HELD_HINTS)/ladder.txt: $(SYNTH_NETLIST) tools/open_input_pads.py
+	rm -rf $(HELD_HINTS)
+	mkdir -p $(HELD_HINTS)
+	cp $(SYNTH_DIR)/hints/*.lec $(HELD_HINTS)/
+	for file in $(SYNTH_DIR)/hints/*.v; do \
+	  python3 tools/open_input_pads.py $$file $(HELD_HINTS)/$$(basename $$file) $(HELD_PORTS) || exit 1; \
+	done
+	cp $(SYNTH_DIR)/hints/ladder.txt $@
+
+$(PLACED_JOB): $(HELD_REFERENCE) $(HELD_PLACED) $(HELD_HINTS)/ladder.txt tools/synthesis.mk
+	@test $(words $(subst /, ,$(PLACED_FOLDER))) = 1 || { echo "FLOW_BUILD must be one folder below build"; exit 1; }
+	@{ \
+	  echo "input_paths:"; \
+	  echo "  - ['$(PLACED_FOLDER)/reference_held.v', 'synth/reference.v.boxes']"; \
+	  echo "  - ['$(PLACED_FOLDER)/5_place_held.v', 'synth/reference.v.boxes']"; \
+	  echo "verilog_design1_top: '$(DESIGN_TOP)'"; \
+	  echo "verilog_design2_top: '$(DESIGN_TOP)'"; \
+	  echo "liberty_files: [$(subst $() ,$(comma) ,$(strip $(SLOW_LIBERTY)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: dont_care"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(subst $() ,$(comma) ,$(EQUIV_CLOCKS))]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {$(subst |, ,$(subst $() ,$(comma)|,$(foreach port,$(HELD_PORTS),$(port):|0)))}"; \
+	  echo "hints: ['$(PLACED_FOLDER)/hints_held']"; \
+	  echo "threads: $(EQUIV_THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
+	  echo "report_json: $(PLACED_FOLDER)/equivalence.json"; \
+	  echo "log_file: $(PLACED_FOLDER)/equivalence.log"; \
+	} > $@
+
+$(FLOW_BUILD)/equivalence.pass: $(PLACED_JOB)
+	@rm -f $@
+	cd $(EQUIV_ROOT) && eqcheck --config $(PLACED_FOLDER)/equivalence.yaml
+	@touch $@
