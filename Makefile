@@ -6,7 +6,10 @@ SHELL := /bin/bash
 
 include tools/synthesis.mk
 include tools/layout.mk
+include tools/simulation.mk
 include flow/flow.mk
+include flow/route.mk
+include scripts/signoff/own.mk
 
 SIGNOFF_CONFIG := signoff/banyoles_twc.toml
 SIGNOFF_OUT    := build/signoff
@@ -42,10 +45,10 @@ rx-depth:
 	sh tests/elaboration/rx_depth.sh
 
 # Function checks of the sign-off command on the RTL and bench
-FUNCTION_CHECKS := lock,design,bench
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j 8 --out $(SIGNOFF_OUT)/function
 
 early: $(FLOW_BUILD)/5_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/5_place.def --out $(SIGNOFF_OUT)/early
@@ -61,8 +64,13 @@ model:
 # Sign-off
 # ==============================================================================
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/banyoles_twc
+# The sign-off command, then the project's own checks on the final layout;
+# both run even if the first fails, and either failing fails the target.
+signoff: flow-gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/banyoles_twc || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/synth build/flow build/signoff build/unit build/tests build/murphi

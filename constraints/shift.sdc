@@ -28,15 +28,19 @@ set_case_analysis 1 [get_ports test_mode]
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X [all_inputs]
 set_load 8.0 [all_outputs]
 
-source /opt/signoff/sdc.tcl
 
 # ==============================================================================
 # Scan ports, against the scan clock
 # ==============================================================================
 
-set scan_edge [at_mean_arrival core_clk]
-set scan_inputs  [get_ports {hit* ring_in scan_en core_rst_n link_rst_n ring_rst_n}]
+# The budgets count from the scan clock at its pad, as the tester sees it.
+set scan_edge [list -clock core_clk]
+set scan_inputs  [get_ports {hit* ring_in scan_en}]
 set scan_outputs [get_ports {out_data[*] out_valid ring_out}]
+
+# link_clk and ring_clk reach only the deselected inputs of the clock muxes,
+# so the tester drives them as plain inputs.
+set idle_clock_inputs [get_ports {link_clk ring_clk}]
 
 # out_clk passes the scan clock through the transmit clock mux, so it is timed
 # as one more output rather than as a forwarded clock.
@@ -44,7 +48,22 @@ set clock_output [get_ports out_clk]
 
 set_input_delay  {*}$scan_edge -max 10.0 $scan_inputs
 set_input_delay  {*}$scan_edge -min  0.0 $scan_inputs
+set_input_delay  {*}$scan_edge -max 10.0 $idle_clock_inputs
+set_input_delay  {*}$scan_edge -min  0.0 $idle_clock_inputs
 set_output_delay {*}$scan_edge -max 10.0 $scan_outputs
 set_output_delay {*}$scan_edge -min  0.0 $scan_outputs
 set_output_delay {*}$scan_edge -max 10.0 $clock_output
 set_output_delay {*}$scan_edge -min  0.0 $clock_output
+
+# ==============================================================================
+# Reset pads
+# ==============================================================================
+
+# In test mode each reset pad acts directly on its flops. The tester holds the
+# resets inactive while it shifts and changes them only with the scan clock
+# stopped, so their paths are bounded like the functional ones and have no hold
+# or removal check.
+set reset_inputs [get_ports {core_rst_n link_rst_n ring_rst_n}]
+set_input_delay -clock core_clk 0.0 $reset_inputs
+set_max_delay 8.0 -ignore_clock_latency -from $reset_inputs
+set_false_path -hold -from $reset_inputs

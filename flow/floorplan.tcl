@@ -164,6 +164,34 @@ connect_by_abutment
 place_bondpad -bond $bondpad_cell -offset $bondpad_offset $all_pads
 remove_io_rows
 
+# Ports on Metal5
+# The bond pad's pin reaches from Metal2 to TopMetal2, and signals are held to
+# Metal5 and below, so each signal port takes its shape on Metal5.
+set port_layer [$tech findLayer $port_layer_name]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    set boxes {}
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] ne $port_layer_name} {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    if {[llength $boxes] == 0} {
+      continue
+    }
+    set status [$bpin getPlacementStatus]
+    odb::dbBPin_destroy $bpin
+    set moved [odb::dbBPin_create $bterm]
+    foreach box $boxes {
+      odb::dbBox_create $moved $port_layer {*}$box
+    }
+    $moved setPlacementStatus $status
+  }
+}
+
 # ==============================================================================
 # Keep-out
 # ==============================================================================
@@ -182,9 +210,12 @@ foreach layer [$tech getLayers] {
 }
 
 # Rows are shortened to start east of the keep-out, so no rail runs inside it.
+# The row just below it is shortened too, because the grid drops the part of
+# its top rail that touches the keep-out's obstructions and leaves the cells
+# there without VSS.
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] <= [dbu $keep_y0] || [$box xMin] >= [dbu $keep_x1]} {
+  if {[$box yMax] < [dbu $keep_y0] || [$box xMin] >= [dbu $keep_x1]} {
     continue
   }
   set name      [$row getName]
@@ -229,22 +260,47 @@ set coef_x        [expr {$column_x + ($column_width - $coef_width) / 2}]
 set param_west_x  $column_x
 set param_east_x  [expr {$column_x + $column_width - $param_width}]
 
+# Each channel is kept as {x0 y0 x1 y1} in core coordinates.
+set channels {}
+
 set y $column_y
 place_bank [lindex $coef_banks 0] $coef_x $y MX
+set channel_y0 [expr {$y + $coef_height}]
 set y [snap_up [expr {$y + $coef_height + $channel_height}] $row_height]
+lappend channels [list $coef_x $channel_y0 [expr {$coef_x + $coef_width}] $y]
 place_bank [lindex $coef_banks 1] $coef_x $y R0
 set y [snap_up [expr {$y + $coef_height + $back_gap}] $row_height]
 place_bank [lindex $coef_banks 2] $coef_x $y MX
+set channel_y0 [expr {$y + $coef_height}]
 set y [snap_up [expr {$y + $coef_height + $channel_height}] $row_height]
+lappend channels [list $coef_x $channel_y0 [expr {$coef_x + $coef_width}] $y]
 place_bank [lindex $coef_banks 3] $coef_x $y R0
 set y [snap_up [expr {$y + $coef_height + $back_gap}] $row_height]
 place_bank [lindex $param_banks 0] $param_west_x $y MX
 place_bank [lindex $param_banks 1] $param_east_x $y MX
+set channel_y0 [expr {$y + $param_height}]
 set y [snap_up [expr {$y + $param_height + $channel_height}] $row_height]
+lappend channels [list $param_west_x $channel_y0 [expr {$param_east_x + $param_width}] $y]
 place_bank [lindex $param_banks 2] $param_west_x $y R0
 place_bank [lindex $param_banks 3] $param_east_x $y R0
 
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 10
+
+# ==============================================================================
+# Channel mouths
+# ==============================================================================
+
+# Timing-driven placement pulls lane logic into the east end of each channel,
+# where the channel's read and write buses leave, and global routing then
+# overflows there. A density limit over that end and the mouth in front of it
+# leaves the capture logic its place and the buses their tracks.
+foreach channel $channels {
+  lassign $channel x0 y0 x1 y1
+  set mouth [list [expr {$core_x0 + $x1 - $mouth_length}] [expr {$core_y0 + $y0}] \
+                  [expr {$core_x0 + $x1 + $mouth_overhang}] [expr {$core_y0 + $y1}]]
+  create_blockage -region $mouth -max_density $mouth_density
+  puts [format "channel mouth %.1f %.1f %.1f %.1f at %d%%" {*}$mouth $mouth_density]
+}
 
 # ==============================================================================
 # Report and save

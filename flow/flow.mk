@@ -63,6 +63,22 @@ $(FLOW_BUILD)/6_timing.rpt: $(FLOW_BUILD)/6_timing.sum
 	  $(LAYOUT) -log $(FLOW_BUILD)/6_timing.log flow/timing.tcl > /dev/null
 	@grep -E '^(worst slack|total negative slack)' $(FLOW_BUILD)/6_timing.log
 
+# The netlist for the equivalence check comes with the placed database.
+$(FLOW_BUILD)/5_place.v: $(FLOW_BUILD)/5_place.odb
+	@test -f $@ || { echo "$@ is missing; remove $< and place again"; exit 1; }
+
+# ==============================================================================
+# Gate
+# ==============================================================================
+
+# The placed design is checked once for each mode's constraints.
+FLOW_MODES      ?= func shift bist
+flow_gate_reports := $(foreach mode,$(FLOW_MODES),$(FLOW_BUILD)/gate_$(mode).rpt)
+
+$(FLOW_BUILD)/gate_%.rpt: $(FLOW_BUILD)/5_place.odb flow/gate.tcl $(flow_common)
+	FLOW_SDC=$(dir $(FLOW_SDC))$*.sdc FLOW_IN=$(FLOW_BUILD)/5_place FLOW_OUT=$(FLOW_BUILD)/gate_$* \
+	  $(LAYOUT) -log $(FLOW_BUILD)/gate_$*.log flow/gate.tcl > /dev/null
+
 $(FLOW_BUILD)/placed.png: $(FLOW_BUILD)/5_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_IN=$(FLOW_BUILD)/5_place FLOW_OUT=$@ \
 	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1
@@ -72,7 +88,7 @@ $(FLOW_BUILD)/placed.png: $(FLOW_BUILD)/5_place.odb flow/picture.tcl
 # ==============================================================================
 
 .PHONY: flow-force flow-setup flow-floorplan flow-scan flow-grid flow-place flow-timing \
-        flow-picture flow-check flow-clean
+        flow-picture flow-check flow-gate flow-clean
 .DELETE_ON_ERROR:
 
 flow-force:
@@ -81,7 +97,7 @@ flow-setup:     $(FLOW_BUILD)/1_setup.odb
 flow-floorplan: $(FLOW_BUILD)/2_floorplan.odb
 flow-scan:      $(FLOW_BUILD)/3_scan.odb
 flow-grid:      $(FLOW_BUILD)/4_grid.odb
-flow-place:     $(FLOW_BUILD)/5_place.odb
+flow-place:     $(FLOW_BUILD)/5_place.odb $(FLOW_BUILD)/5_place.v
 flow-timing:    $(FLOW_BUILD)/6_timing.rpt
 flow-picture:   $(FLOW_BUILD)/placed.png
 
@@ -89,5 +105,8 @@ flow-check: $(FLOW_BUILD)/5_place.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_BUILD)/5_place.def --settings flow/settings.tcl \
 	  --spec doc/specification.rst
 
+flow-gate: $(flow_gate_reports)
+	$(PYTHON) scripts/check_flow_gate.py $(flow_gate_reports)
+
 flow-clean:
-	rm -f $(FLOW_BUILD)/[1-6]_*.* $(FLOW_BUILD)/placed.png $(FLOW_BUILD)/picture.log
+	rm -f $(FLOW_BUILD)/[1-6]_*.* $(FLOW_BUILD)/gate_*.* $(FLOW_BUILD)/placed.png $(FLOW_BUILD)/picture.log

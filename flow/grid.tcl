@@ -50,6 +50,11 @@ pdngen
 # from its own supply band to its net's ring line, on the top layer that crosses
 # no line of the other net. The ring's own corner via, sized to the ring width,
 # joins TopMetal1 and TopMetal2 where needed.
+#
+# A connector on TopMetal2 ends inside the pad's TopMetal2 pin, because the
+# pad's obstruction covers the rest of that layer. Connectors also keep the ring
+# spacing from the strap vias and straps of their own net, or their cuts fall
+# beside those of a strap crossing.
 
 proc shape_rect {box} {
   return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
@@ -72,10 +77,13 @@ proc pin_shapes {inst pin} {
   return $shapes
 }
 
-proc net_shapes {net} {
+proc net_shapes {net {with_ring 1}} {
   set shapes {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
+      if {!$with_ring && ![$box isVia] && [$box getWireShapeType] eq "RING"} {
+        continue
+      }
       if {[$box isVia]} {
         set via [$box getBlockVia]
         foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
@@ -133,7 +141,7 @@ proc connect_supply_pad {inst net other pin ring_via width gap} {
   set across [expr {$side in {west east} ? 0 : 1}]
 
   set band {}
-  set pad_top_shape 0
+  set pad_top_rect {}
   foreach shape [pin_shapes $inst $pin] {
     lassign $shape layer rect
     lassign $rect x0 y0 x1 y1
@@ -142,7 +150,7 @@ proc connect_supply_pad {inst net other pin ring_via width gap} {
       set band $rect
     }
     if {$layer eq "TopMetal2" && $area > 500} {
-      set pad_top_shape 1
+      set pad_top_rect $rect
     }
   }
   if {$band eq ""} {
@@ -159,13 +167,17 @@ proc connect_supply_pad {inst net other pin ring_via width gap} {
     set layer TopMetal2
   }
 
-  # Connector span across the ring, from the band to the far edge of the line
+  # Connector span across the ring, from the landing shape to the far edge of the line
+  set landing $band
+  if {$layer eq "TopMetal2" && $pad_top_rect ne ""} {
+    set landing $pad_top_rect
+  }
   if {$outward < 0} {
-    set low  [lindex $band $across]
+    set low  [lindex $landing $across]
     set high [lindex $own_line [expr {$across + 2}]]
   } else {
     set low  [lindex $own_line $across]
-    set high [lindex $band [expr {$across + 2}]]
+    set high [lindex $landing [expr {$across + 2}]]
   }
 
   set blocked {}
@@ -178,9 +190,14 @@ proc connect_supply_pad {inst net other pin ring_via width gap} {
   foreach shape [pin_shapes $inst $pin] {
     set blocked [lsearch -all -inline -not -exact $blocked [lindex $shape 1]]
   }
+  foreach shape [net_shapes $net 0] {
+    if {[lindex $shape 0] eq $layer} {
+      lappend blocked [lindex $shape 1]
+    }
+  }
 
-  set along_low  [lindex [shape_rect $box] [expr {1 - $across}]]
-  set along_high [lindex [shape_rect $box] [expr {3 - $across}]]
+  set along_low  [lindex $landing [expr {1 - $across}]]
+  set along_high [lindex $landing [expr {3 - $across}]]
   set center [expr {($along_low + $along_high) / 2}]
   set half   [expr {$width / 2}]
   set placed ""
@@ -219,7 +236,7 @@ proc connect_supply_pad {inst net other pin ring_via width gap} {
   if {$ring_layer ne $layer} {
     lappend via_points $line_middle
   }
-  if {$layer eq "TopMetal2" && !$pad_top_shape} {
+  if {$layer eq "TopMetal2" && $pad_top_rect eq ""} {
     lappend via_points $band_middle
   }
   foreach point $via_points {

@@ -21,7 +21,10 @@ if {$::env(FLOW_IN) eq ""} {
   read_db $::env(FLOW_IN).odb
 }
 
+# The messages of the constraints are kept for the flow gate.
+utl::teeStringBegin
 read_sdc $::env(FLOW_SDC)
+set sdc_messages [utl::teeStringEnd]
 source $platform_dir/setRC.tcl
 
 set_dont_use $dont_use_cells

@@ -122,3 +122,7 @@ puts "scan enable net [$scan_enable getName]: [llength [$scan_enable getITerms]]
 
 write_db  $::env(FLOW_OUT).odb
 write_def $::env(FLOW_OUT).def
+
+# Bond pads, corners and pad fillers have no logic view, so the netlist for
+# the equivalence check leaves them out.
+write_verilog -remove_cells [concat $bondpad_cell $corner_cell $io_filler_cells] $::env(FLOW_OUT).v

@@ -16,8 +16,10 @@ set macro_cells {
   RM_IHPSG13_1P_256x32_c2_bm_bist
 }
 
+# The platform's technology LEF names the generated vias as sign-off reads
+# them (viagen56, viagen67), so the DEF of the grid reads back there.
 set lef_files [list \
-  $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef \
+  $platform_dir/lef/sg13g2_tech.lef \
   $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
   $kit_dir/sg13g2_io/lef/sg13g2_io.lef \
   $platform_dir/lef/bondpad_70x70.lef]
@@ -68,6 +70,7 @@ set core_to_pad        60.0
 set pad_width          80.0
 set bondpad_cell       bondpad_70x70
 set bondpad_offset     {5.0 -70.0}
+set port_layer_name    Metal5
 set corner_cell        sg13g2_Corner
 set io_filler_cells    {
   sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000
@@ -93,8 +96,14 @@ set column_y           100.0
 set channel_height     100.0
 set back_gap           10.0
 set macro_halo         2.0
+set macro_orientations {R0 MX}
 set coef_cell          RM_IHPSG13_1P_512x64_c2_bm_bist
 set param_cell         RM_IHPSG13_1P_256x32_c2_bm_bist
+
+# Density limit over the east end of each channel and its mouth, in percent
+set mouth_length       150.0
+set mouth_overhang     60.0
+set mouth_density      40
 
 # ==============================================================================
 # Scan
@@ -137,6 +146,41 @@ set macro_stripe_offset 10.0
 
 set place_density 0.50
 set max_fanout    16
+
+# ==============================================================================
+# Clock tree
+# ==============================================================================
+
+set clock_mux_pattern      {*clock_mux.u_cell}
+set clock_buffers          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer      sg13g2_buf_16
+set clock_cluster_size     8
+set clock_cluster_diameter 60.0
+set clock_buffer_distance  400.0
+set clock_max_slew         0.22
+set clock_max_skew         0.25
+
+set setup_margin           0.05
+set hold_margin            0.05
+
+# ==============================================================================
+# Routing
+# ==============================================================================
+
+# Share of each layer's tracks held back in global routing
+set route_adjustments {
+  Metal2        0.50
+  Metal3        0.30
+  Metal4-Metal5 0.10
+}
+
+set bank_hold_margin  0.10
+set shift_hold_margin 0.10
+set antenna_cell     sg13g2_antennanp
+set antenna_margin   30
+set filler_cells     {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_iterations 64
+set route_time_limit 2400
 
 # ==============================================================================
 # Timing
