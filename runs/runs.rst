@@ -2,9 +2,9 @@
 .. runs.rst    Table of implementation runs
 .. ----------------------------------------------------------------------------
 
-==================
+===================
 Implementation Runs
-==================
+===================
 
 The following table lists every run that decided something. Slack figures are
 at the slow corner (1.08 V, 125 C) for core_clk, with 5% derates and the
@@ -20,6 +20,14 @@ R02   R01                       placement   -0.45     -7.13      \-         \-  
 R03   balanced, RX_DEPTH 32     synthesis   -1.96 id  \-         \-         \-         \-        17,586      r01_first_synthesis
 R04   speed, RX_DEPTH 32        synthesis   -0.29 id  \-         \-         \-         \-        18,010      r03_speed_goal
 R05   R04                       placement   +1.28     0.00       \-         \-         \-        18,010      r03_speed_goal
+R06   R05                       clock tree  -3.35     -5.39      +0.05      \-         \-        \-          r04_clock_tree_and_route
+R07   R05, trees apart          clock tree  -3.35     -3.65      +0.06      \-         \-        \-          r04_clock_tree_and_route
+R08   R05, channel mouths       sign-off    +0.076    \-         -1.448     0          60        \-          r04_clock_tree_and_route
+R09   R08, shift hold stage     sign-off    +0.054    \-         -0.041     0          60        \-          r04_clock_tree_and_route
+R10   R09, shift margin 0.10    sign-off    +0.062    \-         -0.003     0          60        30,399      r04_clock_tree_and_route
+R11   new netlist, connectors,  route       +0.020    0.00       +0.135     0          0         32,375      r05_pad_connectors_shift_hold_fill
+      routed shift hold
+R12   R11, own fill             sign-off    +0.042    \-         -2.939     0          0         32,375      r05_pad_connectors_shift_hold_fill
 ===== ========================= =========== ========= ========== ========== ========== ========= =========== =====================
 
 In the WNS column, est marks the synthesis estimate of the layout and id the
