@@ -33,8 +33,8 @@ lappend checks sdc
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
-    if {[get_property $source object_type] eq "port"} {
-      lappend clock_ports [get_full_name $source]
+    if {[get_property $source is_port]} {
+      lappend clock_ports [get_property $source full_name]
     }
   }
 }
