@@ -11,7 +11,8 @@ module link_rx (
   output logic        hit_valid,
   output logic [31:0] hit_word,
   output logic        malformed,
-  output logic        assembling
+  output logic        assembling,
+  output logic        busy
 );
 
   // ==========================================================================
@@ -114,6 +115,20 @@ module link_rx (
     end
 
     assign bytes_q[23-8*i -: 8] = value;
+  end
+
+  // ==========================================================================
+  // Hit in progress
+  // ==========================================================================
+
+  // One flop from the first beat to the receive FIFO write, so the FIFO's
+  // core half can wake its write-pointer synchronizer 40 ns ahead of the write.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= beat_frame || frame_q || (active && !last_beat);
+    end
   end
 
   // ==========================================================================

@@ -13,6 +13,7 @@ module rx_fifo #(
   input  logic [31:0] hit_word,
   input  logic        malformed,
   input  logic        assembling,
+  input  logic        busy,
 
   input  logic        core_clock,
   input  logic        core_reset_n,
@@ -248,10 +249,48 @@ module rx_fifo #(
   logic        valid_clock;
   logic        head_clock;
 
+  // The write pointer is sampled only while a hit is on its way, while the
+  // half is out of RUN, and for three cycles after either. The link half's
+  // busy flop rises at the edge that samples the first beat, 40 ns before
+  // the write, and reaches the gate in at most 34.1 ns through its own
+  // synchronizer and the 8 ns crossing bound, so no write is seen later.
+  logic       busy_core;
+  logic       write_sync_enable;
+  logic       write_sync_clock;
+  logic [1:0] write_sync_tail;
+
+  synchronizer #(
+    .WIDTH (1)
+  ) u_busy_sync (
+    .clock    (core_clock),
+    .reset_n  (core_reset_n),
+    .data_in  (busy),
+    .data_out (busy_core)
+  );
+
+  assign write_sync_enable = busy_core || !core_run || (write_sync_tail != 2'd0);
+
+  clock_gate u_write_sync_gate (
+    .clock       (core_clock),
+    .enable      (write_sync_enable),
+    .scan_enable (scan_enable),
+    .gated_clock (write_sync_clock)
+  );
+
+  always_ff @(posedge write_sync_clock or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      write_sync_tail <= 2'd3;
+    end else if (busy_core || !core_run) begin
+      write_sync_tail <= 2'd3;
+    end else begin
+      write_sync_tail <= write_sync_tail - 2'd1;
+    end
+  end
+
   synchronizer #(
     .WIDTH (AW + 1)
   ) u_write_sync (
-    .clock    (core_clock),
+    .clock    (write_sync_clock),
     .reset_n  (core_reset_n),
     .data_in  (write_gray),
     .data_out (write_gray_core)

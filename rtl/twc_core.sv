@@ -115,6 +115,7 @@ module twc_core #(
     logic [31:0] hit_word;
     logic        malformed;
     logic        assembling;
+    logic        busy;
 
     link_rx u_link_rx (
       .clock       (receive_clock),
@@ -125,7 +126,8 @@ module twc_core #(
       .hit_valid   (hit_valid),
       .hit_word    (hit_word),
       .malformed   (malformed),
-      .assembling  (assembling)
+      .assembling  (assembling),
+      .busy        (busy)
     );
 
     rx_fifo #(
@@ -138,6 +140,7 @@ module twc_core #(
       .hit_word     (hit_word),
       .malformed    (malformed),
       .assembling   (assembling),
+      .busy         (busy),
       .core_clock   (core_clock),
       .core_reset_n (core_reset_n),
       .head_valid   (head_valid[p]),

@@ -19,6 +19,7 @@ module rx_fifo_tb;
   logic [31:0] hit_word;
   logic        malformed;
   logic        assembling;
+  logic        busy;
   logic        head_valid;
   logic [31:0] head_hit;
   logic [7:0]  rx_malformed;
@@ -36,7 +37,8 @@ module rx_fifo_tb;
     .hit_valid   (hit_valid),
     .hit_word    (hit_word),
     .malformed   (malformed),
-    .assembling  (assembling)
+    .assembling  (assembling),
+    .busy        (busy)
   );
 
   rx_fifo #(
@@ -49,6 +51,7 @@ module rx_fifo_tb;
     .hit_word     (hit_word),
     .malformed    (malformed),
     .assembling   (assembling),
+    .busy         (busy),
     .core_clock   (core_clock),
     .core_reset_n (core_reset_n),
     .head_valid   (head_valid),
