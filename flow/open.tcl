@@ -34,13 +34,14 @@ set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 set dbu   [$tech getDbUnitsPerMicron]
 
-# The output delay chains keep their nets too, or placement buffers them and
-# the designed lag of out_data behind out_clk changes.
+# The output delay chains keep their nets too, from the output register to
+# the pad, or placement and hold repair buffer them and the designed lag of
+# out_data behind out_clk changes.
 foreach inst [$block getInsts] {
   if {[string match $keep_instances [$inst getName]] &&
       [string match $fixed_delay_cell [[$inst getMaster] getName]]} {
     foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      if {([$iterm isInputSignal] || [$iterm isOutputSignal]) && [$iterm getNet] ne "NULL"} {
         [$iterm getNet] setDoNotTouch 1
       }
     }

@@ -4,6 +4,80 @@
 
 source flow/open.tcl
 
+# ==============================================================================
+# Output registers beside their pads
+# ==============================================================================
+
+# Each output register, its delay chain and its scan mux are held in a small
+# region at the core edge in front of their pad. Every output then has the
+# same short wire to its pad, and the lag of the word behind out_clk stays in
+# its window on every bit rather than growing with the distance to the pad.
+proc output_path_cells {port} {
+  set cells {}
+  set net [core_net_of_port $port]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      error "$port: net [$net getName] has no driver"
+    }
+    set inst [$driver getInst]
+    lappend cells $inst
+    if {[[$inst getMaster] getName] eq $::scan_flop_cell} {
+      return $cells
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A0]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      error "$port: cannot follow [$inst getName] towards its register"
+    }
+    set net [$input getNet]
+  }
+  error "$port: no register within 16 cells of the pad"
+}
+
+set core [$block getCoreArea]
+set region_depth [dbu $output_region_depth]
+set region_half  [dbu [expr {$output_region_width / 2.0}]]
+set output_ports {out_valid}
+for {set bit 0} {$bit < 24} {incr bit} {
+  lappend output_ports "out_data\[$bit\]"
+}
+foreach port $output_ports {
+  set pad [pad_of_port $port]
+  set box [$pad getBBox]
+  set center_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set center_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {[$box xMin] >= [$core xMax]} {
+    set area [list [expr {[$core xMax] - $region_depth}] [expr {$center_y - $region_half}] \
+                   [$core xMax] [expr {$center_y + $region_half}]]
+  } elseif {[$box yMin] >= [$core yMax]} {
+    set area [list [expr {$center_x - $region_half}] [expr {[$core yMax] - $region_depth}] \
+                   [expr {$center_x + $region_half}] [$core yMax]]
+  } else {
+    error "$port: pad [$pad getName] is not on the east or north side"
+  }
+  # A pad beyond the end of the core edge gets the last stretch of that edge.
+  lassign $area x0 y0 x1 y1
+  set shift_x [expr {max([$core xMin] - $x0, 0) - max($x1 - [$core xMax], 0)}]
+  set shift_y [expr {max([$core yMin] - $y0, 0) - max($y1 - [$core yMax], 0)}]
+  set area [list [expr {$x0 + $shift_x}] [expr {$y0 + $shift_y}] [expr {$x1 + $shift_x}] [expr {$y1 + $shift_y}]]
+  set name [string map {[ _ ] {}} $port]
+  set region [odb::dbRegion_create $block output_$name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}$area
+  set group [odb::dbGroup_create $region output_$name]
+  foreach inst [output_path_cells $port] {
+    $group addInst $inst
+  }
+}
+
 global_placement -density $place_density
 
 # ==============================================================================
@@ -85,7 +159,11 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 
   set previous [core_net_of_port "$scan_in_port\[$chain\]"]
   foreach inst $order {
+    # A kept output register net takes its next scan input all the same.
+    set kept [$previous isDoNotTouch]
+    $previous setDoNotTouch 0
     [$inst findITerm SCD] connect $previous
+    $previous setDoNotTouch $kept
     set output [$inst findITerm Q]
     if {[$output getNet] eq "NULL"} {
       $output connect [odb::dbNet_create $block "[$inst getName]_scan"]
@@ -94,10 +172,13 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   }
   set mux_input [scan_mux_input "$scan_out_port\[$chain\]"]
   set mux [$mux_input getInst]
+  set kept [$previous isDoNotTouch]
+  $previous setDoNotTouch 0
   $mux setDoNotTouch 0
   $mux_input disconnect
   $mux_input connect $previous
   $mux setDoNotTouch 1
+  $previous setDoNotTouch $kept
 
   puts "scan chain $chain: $size flops, last [[lindex $order end] getName]"
 }

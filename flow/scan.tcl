@@ -24,6 +24,16 @@ foreach inst $flops {
     set iterm [$inst findITerm $pin]
     set net($pin) [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
   }
+
+  # An output register's net into its delay chain is kept, so it is released
+  # for the swap and kept again after it.
+  set kept {}
+  foreach pin {D Q} {
+    if {$net($pin) ne "NULL" && [$net($pin) isDoNotTouch]} {
+      $net($pin) setDoNotTouch 0
+      lappend kept $net($pin)
+    }
+  }
   odb::dbInst_destroy $inst
 
   set flop [odb::dbInst_create $block $scan_master $name]
@@ -33,6 +43,9 @@ foreach inst $flops {
     }
   }
   [$flop findITerm SCE] connect $scan_enable
+  foreach kept_net $kept {
+    $kept_net setDoNotTouch 1
+  }
 
   # The scan flop has no inverted output, so an inverter rebuilds it.
   if {$net(Q_N) ne "NULL"} {

@@ -110,6 +110,11 @@ set mouth_density      40
 # ==============================================================================
 
 set scan_flop_cell      sg13g2_sdfrbpq_1
+
+# Region at the core edge in front of each output pad, for its register,
+# delay chain and scan mux
+set output_region_width 60.0
+set output_region_depth 40.0
 set plain_flop_pattern  {sg13g2_dfrbp*}
 set scan_chain_count    8
 set scan_in_port        hit0_data

@@ -63,8 +63,10 @@ lib   = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p0
 
 [[macro]]
 name = "bondpad_70x70"
-lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
-gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
+lef   = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
+gds   = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
+lib   = { slow = "views/bondpad_70x70.lib", typical = "views/bondpad_70x70.lib", fast = "views/bondpad_70x70.lib" }
+model = ["views/bondpad_70x70.v"]
 
 # ------------------------------------------------------------------------------
 # Output pads
@@ -143,3 +145,9 @@ scheme = "reset"
 from   = ["core_rst_n", "link_rst_n", "ring_rst_n"]
 modes  = ["func", "bist"]
 reason = "outside pins, each sampled by the two-flop reset synchronizer of its own domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "link_rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "in test mode the reset synchronizers are bypassed and each reset pad acts directly; the tester changes the resets only while the scan clock is stopped"

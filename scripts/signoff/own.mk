@@ -23,6 +23,11 @@ OWN_DEF        ?= $(FLOW_BUILD)/banyoles_twc.def
 OWN_SPEF       ?= $(FLOW_BUILD)/8_finish.spef
 OWN_GDS        ?= $(FLOW_BUILD)/banyoles_twc.gds
 OWN_TM2_INPUT  ?= --gds $(OWN_GDS)
+
+# The core is sized for 50% utilization of the placed netlist. Clock-tree and
+# repair buffers add to it later, so the band is held at placement, and the
+# final figure is the sign-off placement check's utilisation_pct.
+OWN_UTIL_DEF   ?= $(FLOW_BUILD)/5_place.def
 OWN_PARASITICS ?= spef
 OWN_THREADS    ?= 4
 
@@ -36,7 +41,7 @@ own_tech_lef := $(own_platform)/lef/sg13g2_tech.lef
 # Limits of the specification, and the band that the floorplan check uses
 OWN_GATED_SHARE    := 0.90
 OWN_UTILIZATION    := 0.50
-OWN_UTIL_BAND      := 0.05
+OWN_UTIL_BAND      := 0.02
 OWN_TM2_WIDE_UM    := 5.0
 OWN_TM2_SPACING_UM := 5.0
 OWN_TM2_RUN_UM     := 50.0
@@ -107,9 +112,9 @@ own-clock-gates:
 	  --min-share $(OWN_GATED_SHARE) --report $(OWN_DIR)/clock_gates.rpt
 
 own-utilization:
-	@$(call own_require,$(OWN_DEF))
+	@$(call own_require,$(OWN_UTIL_DEF))
 	@mkdir -p $(OWN_DIR)
-	$(PYTHON) scripts/signoff/utilization.py --def $(OWN_DEF) --lef $(own_tech_lef) $(own_cell_lef) \
+	$(PYTHON) scripts/signoff/utilization.py --def $(OWN_UTIL_DEF) --lef $(own_tech_lef) $(own_cell_lef) \
 	  --target $(OWN_UTILIZATION) --band $(OWN_UTIL_BAND) --report $(OWN_DIR)/utilization.rpt
 
 own-topmetal2:

@@ -1,0 +1,9 @@
+// ----------------------------------------------------------------------------
+// bondpad_70x70.v    Behavioural view of the bond pad, a passive cover cell
+// ----------------------------------------------------------------------------
+
+module bondpad_70x70 (
+  inout wire pad
+);
+
+endmodule
