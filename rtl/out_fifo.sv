@@ -8,6 +8,7 @@ module out_fifo (
   input  logic        core_clock,
   input  logic        core_reset_n,
   input  logic        lane_exit,
+  input  logic        lane_busy,
   input  logic        out_write,
   input  logic [23:0] out_word,
   output logic [4:0]  out_level,
@@ -99,14 +100,37 @@ module out_fifo (
   logic        level_clock;
   logic        dropped_clock;
 
+  // The read pointer can move only while the core half sees words in the
+  // FIFO, so its synchronizer is clocked only then and while out of RUN.
+  logic read_sync_clock;
+
+  clock_gate u_read_sync_gate (
+    .clock       (core_clock),
+    .enable      ((write_gray != read_gray_core) || !core_run),
+    .scan_enable (scan_enable),
+    .gated_clock (read_sync_clock)
+  );
+
   synchronizer #(
     .WIDTH (AW + 1)
   ) u_read_sync (
-    .clock    (core_clock),
+    .clock    (read_sync_clock),
     .reset_n  (core_reset_n),
     .data_in  (read_gray),
     .data_out (read_gray_core)
   );
+
+  // A hit in the lane, as one flop for the link half, which wakes its
+  // write-pointer synchronizer at least seven core cycles before the write.
+  logic busy_q;
+
+  always_ff @(posedge core_clock or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      busy_q <= 1'b0;
+    end else begin
+      busy_q <= lane_busy;
+    end
+  end
 
   assign write_binary      = gray_to_binary(write_gray);
   assign read_binary_core  = gray_to_binary(read_gray_core);
@@ -203,10 +227,43 @@ module out_fifo (
   logic [AW:0] write_gray_link;
   logic        read_pointer_clock;
 
+  // The write pointer is sampled while the lane holds hits, while out of RUN
+  // and for three cycles after either. The busy flop rises 60.9 ns before the
+  // first write and reaches the gate within 38 ns at the 8 ns crossing bound.
+  logic       busy_link;
+  logic       write_sync_clock;
+  logic [1:0] write_sync_tail;
+
+  synchronizer #(
+    .WIDTH (1)
+  ) u_busy_sync (
+    .clock    (link_clock),
+    .reset_n  (link_reset_n),
+    .data_in  (busy_q),
+    .data_out (busy_link)
+  );
+
+  clock_gate u_write_sync_gate (
+    .clock       (link_clock),
+    .enable      (busy_link || !link_run || (write_sync_tail != 2'd0)),
+    .scan_enable (scan_enable),
+    .gated_clock (write_sync_clock)
+  );
+
+  always_ff @(posedge write_sync_clock or negedge link_reset_n) begin
+    if (!link_reset_n) begin
+      write_sync_tail <= 2'd3;
+    end else if (busy_link || !link_run) begin
+      write_sync_tail <= 2'd3;
+    end else begin
+      write_sync_tail <= write_sync_tail - 2'd1;
+    end
+  end
+
   synchronizer #(
     .WIDTH (AW + 1)
   ) u_write_sync (
-    .clock    (link_clock),
+    .clock    (write_sync_clock),
     .reset_n  (link_reset_n),
     .data_in  (write_gray),
     .data_out (write_gray_link)

@@ -276,6 +276,7 @@ module twc_core #(
     .core_clock   (core_clock),
     .core_reset_n (core_reset_n),
     .lane_exit    (lane_exit),
+    .lane_busy    (!lane_empty),
     .out_write    (out_write),
     .out_word     (out_word),
     .out_level    (out_level),

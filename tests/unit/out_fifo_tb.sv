@@ -28,6 +28,9 @@ module out_fifo_tb;
     .core_clock   (core_clock),
     .core_reset_n (core_reset_n),
     .lane_exit    (out_write),
+    // Writes here come at any cycle, so the link half's write-pointer
+    // synchronizer is held awake; the chip bench runs it with the lane.
+    .lane_busy    (1'b1),
     .out_write    (out_write),
     .out_word     (out_word),
     .out_level    (out_level),
