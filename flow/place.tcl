@@ -116,6 +116,7 @@ proc scan_mux_input {port} {
   error "$port: no scan output mux found"
 }
 
+set scan_buffer_master [[ord::get_db] findMaster $scan_buffer_cell]
 set core_x0 [[$block getCoreArea] xMin]
 set column_step [dbu $scan_column_width]
 
@@ -169,6 +170,20 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
       $output connect [odb::dbNet_create $block "[$inst getName]_scan"]
     }
     set previous [$output getNet]
+
+    # An output register's net to its pad is kept from repair, so the chain
+    # leaves it through a buffer whose own net hold repair may still pad.
+    if {[$previous isDoNotTouch]} {
+      set buffer [odb::dbInst_create $block $scan_buffer_master "[$inst getName]_scan_buffer"]
+      lassign [$inst getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      $previous setDoNotTouch 0
+      [$buffer findITerm A] connect $previous
+      $previous setDoNotTouch 1
+      set previous [odb::dbNet_create $block "[$inst getName]_scan"]
+      [$buffer findITerm X] connect $previous
+    }
   }
   set mux_input [scan_mux_input "$scan_out_port\[$chain\]"]
   set mux [$mux_input getInst]
@@ -197,6 +212,19 @@ global_connect
 detailed_placement
 check_placement
 report_design_area
+
+# The output regions have served placement. Repairs after the clock tree
+# legalize around their cells, so the regions are removed, not left to bind.
+foreach group [$block getGroups] {
+  if {[string match output_* [$group getName]]} {
+    odb::dbGroup_destroy $group
+  }
+}
+foreach region [$block getRegions] {
+  if {[string match output_* [$region getName]]} {
+    odb::dbRegion_destroy $region
+  }
+}
 
 set scan_enable [core_net_of_port $scan_enable_port]
 puts "scan enable net [$scan_enable getName]: [llength [$scan_enable getITerms]] pins"

@@ -97,3 +97,11 @@ flow-gds:    $(FLOW_BUILD)/$(DESIGN_TOP).def $(FLOW_BUILD)/$(DESIGN_TOP).gds
 
 route-clean:
 	rm -f $(FLOW_BUILD)/[6-8]_*.* $(FLOW_BUILD)/$(DESIGN_TOP).def $(FLOW_BUILD)/$(DESIGN_TOP).gds
+
+# Picture of the routed chip
+$(FLOW_BUILD)/routed.png: $(FLOW_BUILD)/8_finish.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_IN=$(FLOW_BUILD)/8_finish FLOW_OUT=$@ \
+	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(FLOW_BUILD)/routed_picture.log 2>&1
+
+.PHONY: flow-routed-picture
+flow-routed-picture: $(FLOW_BUILD)/routed.png

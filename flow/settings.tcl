@@ -110,6 +110,7 @@ set mouth_density      40
 # ==============================================================================
 
 set scan_flop_cell      sg13g2_sdfrbpq_1
+set scan_buffer_cell    sg13g2_buf_1
 
 # Region at the core edge in front of each output pad, for its register,
 # delay chain and scan mux

@@ -103,8 +103,9 @@ reason = "link-side counters in Gray code that saturate, so a sample is the old 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_core.u_mailbox.request_toggle", "u_core.u_mailbox.acknowledge_toggle",
-          "u_core.g_port[*].u_rx_fifo.count_toggle"]
-reason = "mailbox request and acknowledge toggles, one level change per command; counter event toggle, one level change per count"
+          "u_core.g_port[*].u_rx_fifo.count_toggle", "u_core.g_port[*].u_link_rx.busy",
+          "u_core.u_out_fifo.busy_q"]
+reason = "mailbox request and acknowledge toggles, one level change per command; counter event toggle, one level change per count; hit-in-progress and lane-busy levels that wake the pointer synchronizers"
 
 [[crossing]]
 scheme = "synchroniser"
