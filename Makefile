@@ -22,10 +22,13 @@ SIGNOFF_OUT    := build/signoff
 
 all: synth flow-place flow-timing images
 
-# The README's picture, reduced from the placed chip's
-images: doc/images/placed.png
+# The README's pictures, reduced from the placed and the routed chip's
+images: doc/images/placed.png doc/images/routed.png
 
 doc/images/placed.png: $(FLOW_BUILD)/placed.png
+	convert $< -resize 480x480 $@
+
+doc/images/routed.png: $(FLOW_BUILD)/routed.png
 	convert $< -resize 480x480 $@
 
 # ==============================================================================

@@ -624,12 +624,15 @@ line rate below 50% of full-load standard-cell power.
 ------------
 
 Utilization is standard-cell plus macro area over the core area without the
-keep-out. With about 0.55 mm2 of cells and 0.798 mm2 of macros
-(4 x 784.48 x 191.34 um plus 4 x 416.64 x 118.78 um), a square core at 50%
-utilization needs (1.348 / 0.5 + 0.09) mm2, a side of about 1,670 um. The pad
-cells are 180 um deep, so the die side is near 2,150 um. The northwest corner
-of the core holds a 300 x 300 um keep-out for the process monitor, with
-placement and routing blockages on every layer.
+keep-out. The plan estimated 0.55 mm2 of cells. The netlist at RTL freeze,
+with scan flops, holds 0.506 mm2 of cells beside 0.798 mm2 of macros
+(4 x 784.48 x 191.34 um plus 4 x 416.64 x 118.78 um), so a square core at 50%
+utilization needs (1.304 / 0.5 + 0.09) mm2, a side of about 1,643 um. The
+outline is frozen at 3,423 sites by 435 rows, a core of 1,643.04 x 1,644.30 um.
+Each side of the die adds 140 um for the bond pads and seal ring, 180 um of pad
+cells and 60 um between the pads and the core, so the die is 2,407 um square
+(5.794 mm2). The northwest corner of the core holds a 300 x 300 um keep-out for
+the process monitor, with placement and routing blockages on every layer.
 
 14.2 Macro Column
 -----------------
@@ -676,7 +679,14 @@ apart where they run side by side for over 50 um. The static drop limit is 2%
 per rail at 1.25 times full-load power, fed only from the five VDD and five VSS
 pads, which is 1.6% at full-load power.
 
-15. Budgets
+15. RTL Freeze
+==============
+
+The RTL is frozen at commit a34f31a, with RX_DEPTH 32 and the outline of
+section 14.1. A later RTL change needs a reason from a report, a review or a
+failing test, and is recorded with it.
+
+16. Budgets
 ===========
 
 The following table gives the planned budgets. Measured figures are in the

@@ -47,6 +47,15 @@ set keepout_area [expr {$keepout_side * $keepout_side}]
 set core_side    [expr {sqrt(($cell_area + $macro_area) / $target_utilization + $keepout_area)}]
 set core_width   [snap_up $core_side $site_width]
 set core_height  [snap_up $core_side $row_height]
+
+# From RTL freeze on, the outline is fixed, and the netlist's sizing above is
+# only reported beside it.
+if {[info exists frozen_core_width]} {
+  puts [format "sizing at %.0f%% gives core %.2f x %.2f um, frozen core %.2f x %.2f um" \
+    [expr {100.0 * $target_utilization}] $core_width $core_height $frozen_core_width $frozen_core_height]
+  set core_width  $frozen_core_width
+  set core_height $frozen_core_height
+}
 set core_offset  [expr {$pad_row_offset + $pad_depth + $core_to_pad}]
 set core_x0      [snap_up $core_offset $site_width]
 set core_y0      [snap_up $core_offset $row_height]
@@ -66,6 +75,12 @@ foreach side {west south east north} {
 }
 set ring_side [expr {($longest_side + 1) * $pad_width + 2 * ($pad_depth + $pad_row_offset)}]
 set die_side  [expr {max(ceil(max($core_x0 + $core_width, $core_y0 + $core_height) + $core_offset), ceil($ring_side))}]
+if {[info exists frozen_die_side]} {
+  if {$frozen_die_side < $die_side} {
+    error "frozen die side $frozen_die_side um is smaller than the $die_side um the core and pads need"
+  }
+  set die_side $frozen_die_side
+}
 
 puts [format "cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.0f um" \
   $cell_area $macro_area $core_width $core_height $die_side]

@@ -60,6 +60,12 @@ set signal_layers    {Metal2 Metal5}
 # ==============================================================================
 
 set target_utilization 0.50
+
+# Outline frozen at RTL freeze (commit a34f31a): 3,423 sites by 435 rows,
+# 50% utilization of that netlist with the keep-out taken off the core
+set frozen_core_width  1643.04
+set frozen_core_height 1644.30
+set frozen_die_side    2407
 set core_site          CoreSite
 set keepout_side       300.0
 set track_pitch        {0.48 0.42}
