@@ -25,7 +25,7 @@ The following table lists every finding of the review.
 ===== ===================== ============================================================================================== ============================================================================================= ==================================================== ======
 ID    Severity Failing case                                                                                                Fix                                                                                           Covered by                                           State
 ===== ===================== ============================================================================================== ============================================================================================= ==================================================== ======
-DR-01 high                  8 pF on each output exceeds the output pads'                                                   sg13g2_IOPadOut30mA on every output, the board                                                sign-off electrical and slack at both corners;       open
+DR-01 high                  8 pF on each output exceeds the output pads'                                                   sg13g2_IOPadOut30mA on every output, the board                                                sign-off electrical and slack at both corners;       closed
                             Liberty capacitance and slew limits at the                                                     load stays at 8 pF, and the pads' outside pins                                                integration notes
                             slow corner, so all 27 outputs fail.                                                           are held to their characterized table range.
 DR-02 high                  Same-edge forwarding with matched data and                                                     Same-edge launch with five dlygate4sd3_1 cells                                                sign-off output_hold and setup on out_data and       open
@@ -34,7 +34,7 @@ DR-02 high                  Same-edge forwarding with matched data and          
 DR-03 high                  BIST started during traffic collides with an                                                   BIST is a drained mode (specification 12.3), and                                              bench run test=bist; BIST simulation on the final    closed
                             access in the cycle around A_BIST_EN, and                                                      the last march element writes zeros, giving the                                               netlist
                             leaves March data as coefficients.                                                             identity correction.
-DR-04 high                  A reset of one domain clears logic of a                                                        Shared blocks use the RUN, STOP and CLEAR                                                     bench run test=resets; gate simulation from random   open
+DR-04 high                  A reset of one domain clears logic of a                                                        Shared blocks use the RUN, STOP and CLEAR                                                     bench run test=resets; gate simulation from random   closed
                             running domain at an arbitrary moment and                                                      handshake (specification 11.2), the update                                                    starts
                             tears an update or an output word.                                                             engine works from its own copy and completes.
 DR-05 medium                A hit one pick behind a reference hit of its                                                   The group phase is read and written in stage 6,                                               bench run test=updates with reference and            closed
@@ -42,12 +42,12 @@ DR-05 medium                A hit one pick behind a reference hit of its        
                             on ring traffic.                                                                               it.                                                                                           lock between them
 DR-06 medium                Latency counted from the receive FIFO write                                                    Latency of 3 crossing and head cycles plus 8 lane bench run test=latency against the bound of                                                      closed
                             is 11 to 12 cycles, not the planned 8.                                                         cycles, 12 at worst, and a derived pin bound.                                                 specification section 9
-DR-07 medium                Link-domain counters read across a carry                                                       Gray-coded saturating counters with two-flop                                                  sign-off crossings; bench run test=errors and        open
+DR-07 medium                Link-domain counters read across a carry                                                       Gray-coded saturating counters with two-flop                                                  sign-off crossings; bench run test=errors and        closed
                             return torn values, and hits refused during                                                    synchronizers; refused hits counted on the link                                               test=resets
                             a core reset are not counted.                                                                  side.
-DR-08 medium                A_BIST_CLK on its own net makes BIST reads                                                     A_BIST_CLK on the same gated clock net as A_CLK.                                              sign-off slack in mode bist; netlist shows one net   open
+DR-08 medium                A_BIST_CLK on its own net makes BIST reads                                                     A_BIST_CLK on the same gated clock net as A_CLK.                                              sign-off slack in mode bist; netlist shows one net   closed
                             untimed against A_CLK's arrival.
-DR-09 medium                Channels A and B would carry about 356 of 380 Banks selected inside each channel, shared write                                                                                               global route without overflow, congestion map in the open
+DR-09 medium                Channels A and B would carry about 356 of 380 Banks selected inside each channel, shared write                                                                                               global route without overflow, congestion map in the closed
                             tracks, plus SRAM input hold delays.                                                           data, merged addresses, BIST pattern wires.                                                   run record
 R2-1  high                  core_rst_n falling between the two writes of                                                   Core reset is asserted synchronously after a                                                  bench run test=resets (core reset swept across       closed
                             an update keeps one new and one old segment,                                                   quiesce that completes a started update and                                                   update frames, segments checked by hits); assertion
