@@ -28,8 +28,13 @@ R10   R09, shift margin 0.10    sign-off    +0.062    \-         -0.003     0   
 R11   new netlist, connectors,  route       +0.020    0.00       +0.135     0          0         32,375      r05_pad_connectors_shift_hold_fill
       routed shift hold
 R12   R11, own fill             sign-off    +0.042    \-         -2.939     0          0         32,375      r05_pad_connectors_shift_hold_fill
+R13   7c3560c, whole sign-off   sign-off    -0.313    \-         +0.128     0          0         \-          r06_first_signoff
+R14   9eabcf9, output regions   sign-off    +0.113    \-         -0.166     0          \-        \-          r07_output_window
+R15   66ba6ab, whole sign-off   sign-off    +0.128    \-         -0.214     0          0         31,302      r07_output_window
 ===== ========================= =========== ========= ========== ========== ========== ========= =========== =====================
 
 In the WNS column, est marks the synthesis estimate of the layout and id the
 slack with ideal clocks and wires from fan-out alone, before any repair.
-Overflow and DRC are given once the design is routed.
+Overflow and DRC are given once the design is routed; from R13 on, DRC is the
+kit deck's count in the sign-off run and Cells its placed_cells figure. R14
+stopped after the slack check. Power runs are in r08_idle_power.

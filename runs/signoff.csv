@@ -1,0 +1,22 @@
+name,figure,value
+banyoles_twc,bench_full_load_end_ns,192377
+banyoles_twc,bench_full_load_start_ns,137377
+banyoles_twc,bench_hits_per_kcycle,652
+banyoles_twc,bench_idle_end_ns,157377
+banyoles_twc,bench_idle_start_ns,137377
+banyoles_twc,bench_latency_max_link_cycles,16
+banyoles_twc,bench_one_port_end_ns,169377
+banyoles_twc,bench_one_port_start_ns,137377
+banyoles_twc,cell_area_um2,657863
+banyoles_twc,core_area_um2,2.70165e+06
+banyoles_twc,die_area_um2,5.79365e+06
+banyoles_twc,excepted_endpoints,6090
+banyoles_twc,exceptions,19
+banyoles_twc,hold_slack_ns,-0.214302
+banyoles_twc,max_delays_ns,8
+banyoles_twc,period_ns,8.695
+banyoles_twc,power_mw,43.8563
+banyoles_twc,setup_slack_ns,0.127688
+banyoles_twc,synth_cells,18115
+banyoles_twc,timed_endpoints,51364
+banyoles_twc,wire_length_um,2.17067e+06

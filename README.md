@@ -23,8 +23,9 @@ The chip is **not signed off**. The RTL is frozen at commit a34f31a, with the
 outline of the specification's floorplan section (core 1,643.04 x
 1,644.30 um, die 2,407 um square). The whole flow runs from a clean checkout
 to a filled, sealed GDS, and one whole sign-off run with the project's own
-checks has been made on it. The open items are listed in signoff/pending and
-below.
+checks has been made on it: `SIGNOFF FAIL`, 24 checks passed, with equiv,
+rtl, macros, slack and clocks failing. Every miss has a row in signoff/pending;
+the macros failure (the bond pad's pin direction) was mended after the run.
 
 The following table gives the targets against measured results. Figures come
 from run R15, on the layout of commit 66ba6ab (sign-off with `--record`, see
@@ -32,18 +33,18 @@ runs/signoff.csv), unless another run is named.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
-| setup, every mode, slow corner | >= 0 ns | met; output setup met | closed |
-| hold, every mode and corner | >= 0 ns | output hold -0.214 ns at fast (17 of 26 outputs) | open |
+| setup, every mode and corner | >= 0 ns | +0.128 ns (func and bist, slow) | closed |
+| hold, every mode and corner | >= 0 ns | -0.214 ns, output hold at fast (17 of 26 outputs); shift +0.127 ns | open |
 | port skew, shift mode | <= 1.2 ns | 1.209 ns | open |
-| DRC and LVS (kit decks) | clean | see signoff/pending | |
-| static IR drop at full load | <= 1.6% per rail | passes (sign-off ir) | closed |
+| DRC (main rules, density) and LVS | clean | 0 markers; LVS 24 of 24 | closed |
+| static IR drop at full load | <= 1.6% per rail | 0.14% (1.73 mV) | closed |
 | throughput, three ports at line rate | >= 650 hits per 1,000 core cycles | 652 | closed |
 | latency, isolated hit, pins | 15 to 19 link cycles | 15 to 16 | closed |
 | flops behind clock gates | >= 90% | 96.6% | closed |
 | idle power | <= 15% of full load | 17.9% (15.3% in R14) | open |
 | one port at line rate | <= 50% of full load | 48.7% | closed |
-| utilization, sizing at placement | 50% | 51.3% | closed |
-| cells (synthesis) | 30,000 planned, 60,000 ceiling | 18,240 at RX_DEPTH 32 | reported |
+| utilization, sizing at placement | 50% | 51.3% placed, 53.9% final | closed |
+| cells | 30,000 planned, 60,000 ceiling | 18,115 synthesized at RX_DEPTH 32, 31,302 placed | reported |
 | coverage, mutants | 90% lines and branches; 85% and 70% | pass; 26 of 30, 20 of 20 | closed |
 | scan, four-state reset, BIST on netlist | pass | pass | closed |
 
