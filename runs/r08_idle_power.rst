@@ -38,7 +38,16 @@ the root, which reach 77 ungated flops and 39 unit gates, to the latency of
 the gated subtrees. That root tree runs in every cycle whatever the
 workload, so it sets the idle figure.
 
-3. Next
+3. Trial
+========
+
+A trial of R15's netlist with the tree builder told to leave out the gated
+subtrees' insertion delay (build outside the record, not kept) brought idle
+to 2.97 mW, 15.1% of 19.62 mW, and one port to 45.7%. The core tree's skew
+rose from 0.30 ns to 2.33 ns at the slow corner and the receive tree's to
+1.80 ns, and 283 more hold buffers were added, so the change was not kept.
+
+4. Next
 =======
 
 Build the core root so that its ungated sinks are not delayed to the gated
