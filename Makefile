@@ -20,7 +20,7 @@ SIGNOFF_OUT    := build/signoff
 
 .PHONY: all test model unit rx-depth function early signoff images clean
 
-all: synth flow-place flow-timing images
+all: synth flow-place flow-timing flow-gds flow-clocks images
 
 # The README's pictures, reduced from the placed and the routed chip's
 images: doc/images/placed.png doc/images/routed.png
