@@ -4,7 +4,7 @@
 
 kind  = "block"
 kit   = "ihp-sg13g2"
-cells = 60000                        # ceiling, twice the 30,000-cell estimate
+cells = 36000                        # ceiling, twice the 18,000-cell synthesized size
 
 [limits]
 ir_drop_pct = 1.6                    # 2% per rail at 1.25 x full-load power
@@ -115,3 +115,7 @@ against   = "pin"
 [[goal]]
 figure = "bench_hits_per_kcycle"     # 3 ports x 25 Mhit/s is 652 per 1,000 core cycles
 min    = 650
+
+[[goal]]
+figure = "die_area_um2"              # 2,407 um square outline, fixed at RTL freeze
+max    = 5793649
