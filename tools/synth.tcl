@@ -20,6 +20,7 @@ read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty views/bondpad_70x70.lib
 
 # Without the technology LEF the estimate takes the library's wire load model.
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
@@ -58,9 +59,11 @@ link_design $top
 
 read_sdc -read_dir /opt/signoff constraints/synthesis.sdc
 
-# Pads, clock gates, clock muxes, scan output muxes and output delay cells
-# are placed by hand and stay as they are.
+# Pads, bond pads, clock gates, clock muxes, output muxes and the forwarded
+# clock's cells are placed by hand and stay as they are.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sg13g2_IOPad*"]
+set_dont_touch [get_cells -hierarchical -filter "ref_name == bondpad_70x70"]
+set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_nor2_2"]
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sg13g2_mux2_*"]
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_dlygate4sd3_1"]
