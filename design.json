@@ -8,7 +8,7 @@
     "rtl/reset_synchronizer.sv",
     "rtl/core_reset.sv",
     "rtl/reset_bridge.sv",
-    "rtl/output_delay.sv",
+    "rtl/forwarded_clock.sv",
     "rtl/scan_output_mux.sv",
     "rtl/link_rx.sv",
     "rtl/rx_fifo.sv",

@@ -18,8 +18,14 @@ create_clock -name link_clk -period 10.0 [get_ports link_clk]
 set_clock_uncertainty -setup 0.300 [get_clocks link_clk]
 set_clock_uncertainty -hold  0.050 [get_clocks link_clk]
 
-# Forwarded output clock
-create_generated_clock -name out_clk -source [get_ports link_clk] -divide_by 1 [get_ports out_clk]
+# The board holds link_clk high for 45% to 55% of its period, so its falling
+# edge may come 0.5 ns early or late. out_clk starts from that edge.
+set_clock_latency -source -fall -early -0.5 [get_clocks link_clk]
+set_clock_latency -source -fall -late   0.5 [get_clocks link_clk]
+
+# Forwarded output clock, the transmit clock inverted and delayed to centre
+# its rising edge between two word changes
+create_generated_clock -name out_clk -source [get_ports link_clk] -divide_by 1 -invert [get_ports out_clk]
 set_clock_uncertainty -setup 0.300 [get_clocks out_clk]
 set_clock_uncertainty -hold  0.050 [get_clocks out_clk]
 

@@ -22,8 +22,9 @@ set_input_delay -clock link_clk -min 0.8 [get_ports hit*]
 # Output port, against the forwarded clock
 # ==============================================================================
 
-# out_clk leaves on the same edge that launches the word, and the receiver
-# captures with the next one, so the budgets count from the out_clk pin.
+# The word changes on the rising edge of link_clk and out_clk rises half a
+# period later, on which the receiver captures. The budgets count from the
+# out_clk pin.
 set_output_delay -clock out_clk -max  4.0 [get_ports {out_data[*] out_valid}]
 set_output_delay -clock out_clk -min -1.0 [get_ports {out_data[*] out_valid}]
 

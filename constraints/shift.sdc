@@ -42,8 +42,8 @@ set scan_outputs [get_ports {out_data[*] out_valid ring_out}]
 # so the tester drives them as plain inputs.
 set idle_clock_inputs [get_ports {link_clk ring_clk}]
 
-# out_clk passes the scan clock through the transmit clock mux, so it is timed
-# as one more output rather than as a forwarded clock.
+# out_clk is held low in test mode. It keeps the budget of every output, and
+# has no path to time here.
 set clock_output [get_ports out_clk]
 
 set_input_delay  {*}$scan_edge -max 10.0 $scan_inputs

@@ -20,7 +20,7 @@ source constraints/crossings.sdc
 # Output word
 # ==============================================================================
 
-# The word path holds only placed cells (register, five delay cells, pad).
-# With ideal clocks synthesis misses the pad delay of out_clk itself and would
-# see the path fail by that much, so it is left to the timing of the layout.
+# The word path holds only placed cells (register, output mux, pad). With
+# ideal clocks synthesis misses the forwarded clock's own delay and would see
+# the path fail by that much, so it is left to the timing of the layout.
 set_false_path -to [get_ports {out_data[*] out_valid}]

@@ -44,6 +44,20 @@ proc move_to {inst x y} {
   puts [format "%s at %.1f %.1f" [$inst getName] [microns $x] [microns $y]]
 }
 
+# The inverting cell at the head of the forwarded clock's path to its pad
+proc forwarded_clock_input {} {
+  set cells {}
+  foreach inst [$::block getInsts] {
+    if {[string match $::out_clock_pattern [$inst getName]]} {
+      lappend cells $inst
+    }
+  }
+  if {[llength $cells] != 1} {
+    error "expected one cell $::out_clock_pattern, found [llength $cells]"
+  }
+  return [[lindex $cells 0] findITerm A]
+}
+
 proc mux_of_tree {port} {
   set muxes {}
   foreach iterm [[core_net_of_port $port] getITerms] {
@@ -66,7 +80,7 @@ proc mux_of_tree {port} {
 set link_pad  [pad_of_port link_clk]
 set entry     [[$link_pad findITerm p2c] getBBox]
 set core      [$block getCoreArea]
-set clock_pin [[pad_of_port out_clk] findITerm c2p]
+set clock_pin [forwarded_clock_input]
 foreach mux [mux_of_tree link_clk] {
   set output [[$mux findITerm X] getNet]
   if {$clock_pin in [$output getITerms]} {
@@ -138,18 +152,26 @@ proc launch_register {port} {
     if {[$inst findITerm CLK] ne "NULL"} {
       return $inst
     }
-    set net [[$inst findITerm A] getNet]
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A0]
+    }
+    set net [$input getNet]
   }
   error "$port: no register found"
 }
 
-# out_clk leaves from the leaf of the transmit tree that clocks out_valid, so
-# the word and its forwarded clock share the tree up to that last buffer.
+# The forwarded clock's inverting cell joins the leaf of the transmit tree
+# that clocks out_valid, so the word and out_clk share the tree up to that
+# last buffer.
 set valid_register [launch_register out_valid]
 set word_leaf      [[$valid_register findITerm CLK] getNet]
+set out_clock_cell [$clock_pin getInst]
+$out_clock_cell setDoNotTouch 0
 $clock_pin disconnect
 $clock_pin connect $word_leaf
-puts "out_clk pad on [$word_leaf getName] beside [$valid_register getName]"
+$out_clock_cell setDoNotTouch 1
+puts "out_clk on [$word_leaf getName] beside [$valid_register getName]"
 
 # ==============================================================================
 # Constraints behind the tree

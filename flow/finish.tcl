@@ -23,7 +23,7 @@ check_power_grid -net VSS
 
 write_db      $::env(FLOW_OUT).odb
 write_def     $::env(FLOW_OUT).def
-write_verilog -remove_cells [concat $bondpad_cell $corner_cell $io_filler_cells $filler_cells] $::env(FLOW_OUT).v
+write_verilog -remove_cells [concat $corner_cell $io_filler_cells $filler_cells] $::env(FLOW_OUT).v
 
 # ==============================================================================
 # Timing on extracted wires

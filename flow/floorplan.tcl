@@ -177,6 +177,39 @@ foreach side {NORTH SOUTH EAST WEST} {
 }
 connect_by_abutment
 place_bondpad -bond $bondpad_cell -offset $bondpad_offset $all_pads
+
+# Bond pads of the netlist
+# The RTL holds one bond pad for each pad (u_bond_NAME over u_pad_NAME). The
+# pad placer draws its own, so each netlist bond pad takes over the place and
+# the supply of the one drawn for its pad, which is then removed.
+set moved 0
+foreach bond [$block getInsts] {
+  if {![regexp {^IO_BOND_u_pad_(.+)$} [$bond getName] -> name]} {
+    continue
+  }
+  set own [$block findInst u_bond_$name]
+  if {$own eq "NULL" || [[$own getMaster] getName] ne $bondpad_cell} {
+    error "no bond pad u_bond_$name in the netlist for [$bond getName]"
+  }
+  $own setOrient [$bond getOrient]
+  $own setLocation {*}[$bond getLocation]
+  $own setPlacementStatus FIRM
+  set drawn_net [[$bond findITerm pad] getNet]
+  set own_pin [$own findITerm pad]
+  if {[$own_pin getNet] eq "NULL" && $drawn_net ne "NULL"} {
+    $own_pin connect $drawn_net
+  } elseif {[$own_pin getNet] ne $drawn_net} {
+    error "u_bond_$name is on [[$own_pin getNet] getName], its pad on [$drawn_net getName]"
+  }
+  odb::dbInst_destroy $bond
+  incr moved
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $bondpad_cell && [$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    error "bond pad [$inst getName] has no pad"
+  }
+}
+puts "bond pads of the netlist placed: $moved"
 remove_io_rows
 
 # Ports on Metal5

@@ -34,16 +34,24 @@ set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 set dbu   [$tech getDbUnitsPerMicron]
 
-# The output delay chains keep their nets too, from the output register to
-# the pad, or placement and hold repair buffer them and the designed lag of
-# out_data behind out_clk changes.
+# The nets from each output register through its output mux to the pad, and
+# those of out_clk's centring delay, are kept too. Repair would otherwise
+# buffer them, and the designed lag of the word behind out_clk would change.
 foreach inst [$block getInsts] {
-  if {[string match $keep_instances [$inst getName]] &&
-      [string match $fixed_delay_cell [[$inst getMaster] getName]]} {
-    foreach iterm [$inst getITerms] {
-      if {([$iterm isInputSignal] || [$iterm isOutputSignal]) && [$iterm getNet] ne "NULL"} {
-        [$iterm getNet] setDoNotTouch 1
-      }
+  if {![string match $keep_instances [$inst getName]]} {
+    continue
+  }
+  if {[string match $fixed_delay_cell [[$inst getMaster] getName]]} {
+    set kept_pins {A X}
+  } elseif {[string match $output_mux_pattern [$inst getName]]} {
+    set kept_pins {A0 X}
+  } else {
+    continue
+  }
+  foreach kept_pin $kept_pins {
+    set kept_net [[$inst findITerm $kept_pin] getNet]
+    if {$kept_net ne "NULL"} {
+      $kept_net setDoNotTouch 1
     }
   }
 }

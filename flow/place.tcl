@@ -8,10 +8,11 @@ source flow/open.tcl
 # Output registers beside their pads
 # ==============================================================================
 
-# Each output register, its delay chain and its scan mux are held in a small
-# region at the core edge in front of their pad. Every output then has the
-# same short wire to its pad, and the lag of the word behind out_clk stays in
-# its window on every bit rather than growing with the distance to the pad.
+# Each output register and its output mux are held in a small region at the
+# core edge in front of their pad, and so are the inverting cell and the
+# centring delay of out_clk, up to the transmit clock mux. Every output then
+# has the same short wire to its pad, and the lag of the word behind out_clk
+# stays in its window on every bit rather than growing with the distance.
 proc output_path_cells {port} {
   set cells {}
   set net [core_net_of_port $port]
@@ -26,6 +27,9 @@ proc output_path_cells {port} {
       error "$port: net [$net getName] has no driver"
     }
     set inst [$driver getInst]
+    if {[string match $::clock_mux_pattern [$inst getName]]} {
+      return $cells
+    }
     lappend cells $inst
     if {[[$inst getMaster] getName] eq $::scan_flop_cell} {
       return $cells
@@ -45,7 +49,7 @@ proc output_path_cells {port} {
 set core [$block getCoreArea]
 set region_depth [dbu $output_region_depth]
 set region_half  [dbu [expr {$output_region_width / 2.0}]]
-set output_ports {out_valid}
+set output_ports {out_valid out_clk}
 for {set bit 0} {$bit < 24} {incr bit} {
   lappend output_ports "out_data\[$bit\]"
 }
@@ -234,4 +238,4 @@ write_def $::env(FLOW_OUT).def
 
 # Bond pads, corners and pad fillers have no logic view, so the netlist for
 # the equivalence check leaves them out.
-write_verilog -remove_cells [concat $bondpad_cell $corner_cell $io_filler_cells] $::env(FLOW_OUT).v
+write_verilog -remove_cells [concat $corner_cell $io_filler_cells] $::env(FLOW_OUT).v

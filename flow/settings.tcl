@@ -46,11 +46,13 @@ set dont_use_cells {
   sg13g2_dfrbp_2
 }
 
-# The cells that the wrappers instantiate (clock gates, clock muxes, scan
-# output muxes, output delays) all end in u_cell. They are kept, because
-# timing-driven placement would otherwise drop the delay chains as buffers.
-set keep_instances   {*u_cell}
-set fixed_delay_cell sg13g2_dlygate4sd3_1
+# The cells that the wrappers instantiate (clock gates, clock muxes, output
+# muxes, the forwarded clock's inverter and centring delay) all end in u_cell.
+# They are kept, because timing-driven placement would otherwise drop the
+# centring delay as buffers.
+set keep_instances     {*u_cell}
+set fixed_delay_cell   sg13g2_dlygate4sd3_1
+set output_mux_pattern {u_scan_output_mux.*}
 
 # Metal1 carries only the cell pins and rails.
 set signal_layers    {Metal2 Metal5}
@@ -164,6 +166,7 @@ set max_fanout    16
 # ==============================================================================
 
 set clock_mux_pattern      {*clock_mux.u_cell}
+set out_clock_pattern      {u_forwarded_clock.u_cell}
 set clock_buffers          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer      sg13g2_buf_16
 set clock_cluster_size     8

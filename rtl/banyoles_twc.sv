@@ -44,9 +44,9 @@ module banyoles_twc (
   logic            out_valid_core;
   logic            out_clk_core;
   logic [7:0]      scan_out_core;
-  logic [23:0]     out_data_delayed;
-  logic            out_valid_delayed;
   logic [23:0]     out_data_pad;
+  logic            out_valid_pad;
+  logic            out_clk_pad;
 
   // ==========================================================================
   // Core
@@ -72,31 +72,25 @@ module banyoles_twc (
   );
 
   // ==========================================================================
-  // Output delays and scan outputs
+  // Output muxes and forwarded clock
   // ==========================================================================
 
-  for (genvar i = 0; i < 24; i++) begin : g_out_data_delay
-    output_delay u_delay (
-      .data_in  (out_data_core[i]),
-      .data_out (out_data_delayed[i])
-    );
-  end
-
-  output_delay u_out_valid_delay (
-    .data_in  (out_valid_core),
-    .data_out (out_valid_delayed)
-  );
-
+  // Every output passes one equal mux, so each bit has the same path from its
+  // register to its pad. Only out_data[7:0] carry scan data in test mode.
   scan_output_mux #(
-    .WIDTH (8)
+    .WIDTH (25)
   ) u_scan_output_mux (
-    .functional_data (out_data_delayed[7:0]),
-    .scan_data       (scan_out_core),
+    .functional_data ({out_valid_core, out_data_core}),
+    .scan_data       ({17'b0, scan_out_core}),
     .test_mode       (test_mode_core),
-    .pad_data        (out_data_pad[7:0])
+    .pad_data        ({out_valid_pad, out_data_pad})
   );
 
-  assign out_data_pad[23:8] = out_data_delayed[23:8];
+  forwarded_clock u_forwarded_clock (
+    .clock           (out_clk_core),
+    .test_mode       (test_mode_core),
+    .forwarded_clock (out_clk_pad)
+  );
 
   // ==========================================================================
   // Pads
@@ -162,8 +156,8 @@ module banyoles_twc (
   sg13g2_IOPadOut30mA u_pad_out_data_2           (.pad (out_data[2]), .c2p (out_data_pad[2]));
   sg13g2_IOPadOut30mA u_pad_out_data_1           (.pad (out_data[1]), .c2p (out_data_pad[1]));
   sg13g2_IOPadOut30mA u_pad_out_data_0           (.pad (out_data[0]), .c2p (out_data_pad[0]));
-  sg13g2_IOPadOut30mA u_pad_out_clk              (.pad (out_clk), .c2p (out_clk_core));
-  sg13g2_IOPadOut30mA u_pad_out_valid            (.pad (out_valid), .c2p (out_valid_delayed));
+  sg13g2_IOPadOut30mA u_pad_out_clk              (.pad (out_clk), .c2p (out_clk_pad));
+  sg13g2_IOPadOut30mA u_pad_out_valid            (.pad (out_valid), .c2p (out_valid_pad));
   (* keep *) sg13g2_IOPadVdd   u_pad_vdd_east_0       ();
   (* keep *) sg13g2_IOPadVdd   u_pad_vdd_east_1       ();
   (* keep *) sg13g2_IOPadVss   u_pad_vss_east_0       ();
@@ -189,6 +183,91 @@ module banyoles_twc (
   sg13g2_IOPadOut30mA u_pad_out_data_14          (.pad (out_data[14]), .c2p (out_data_pad[14]));
   sg13g2_IOPadOut30mA u_pad_out_data_13          (.pad (out_data[13]), .c2p (out_data_pad[13]));
   sg13g2_IOPadOut30mA u_pad_out_data_12          (.pad (out_data[12]), .c2p (out_data_pad[12]));
+
+  // ==========================================================================
+  // Bond pads
+  // ==========================================================================
+
+  // One bond pad covers each pad cell, in the same order. Those of the supply
+  // pads are joined to their rails by the layout's global connections.
+  (* keep *) bondpad_70x70 u_bond_vdd_west        ();
+  (* keep *) bondpad_70x70 u_bond_vss_west        ();
+  (* keep *) bondpad_70x70 u_bond_test_mode       (.pad (test_mode));
+  (* keep *) bondpad_70x70 u_bond_scan_en         (.pad (scan_en));
+  (* keep *) bondpad_70x70 u_bond_ring_rst_n      (.pad (ring_rst_n));
+  (* keep *) bondpad_70x70 u_bond_ring_clk        (.pad (ring_clk));
+  (* keep *) bondpad_70x70 u_bond_ring_in         (.pad (ring_in));
+  (* keep *) bondpad_70x70 u_bond_core_rst_n      (.pad (core_rst_n));
+  (* keep *) bondpad_70x70 u_bond_core_clk        (.pad (core_clk));
+  (* keep *) bondpad_70x70 u_bond_link_rst_n      (.pad (link_rst_n));
+  (* keep *) bondpad_70x70 u_bond_hit0_frame      (.pad (hit0_frame));
+  (* keep *) bondpad_70x70 u_bond_hit0_data_7     (.pad (hit0_data[7]));
+  (* keep *) bondpad_70x70 u_bond_hit0_data_6     (.pad (hit0_data[6]));
+  (* keep *) bondpad_70x70 u_bond_hit0_data_5     (.pad (hit0_data[5]));
+  (* keep *) bondpad_70x70 u_bond_hit0_data_4     (.pad (hit0_data[4]));
+  (* keep *) bondpad_70x70 u_bond_hit0_data_3     (.pad (hit0_data[3]));
+  (* keep *) bondpad_70x70 u_bond_hit0_data_2     (.pad (hit0_data[2]));
+  (* keep *) bondpad_70x70 u_bond_hit0_data_1     (.pad (hit0_data[1]));
+  (* keep *) bondpad_70x70 u_bond_hit0_data_0     (.pad (hit0_data[0]));
+  (* keep *) bondpad_70x70 u_bond_link_clk        (.pad (link_clk));
+  (* keep *) bondpad_70x70 u_bond_hit1_frame      (.pad (hit1_frame));
+  (* keep *) bondpad_70x70 u_bond_hit1_data_7     (.pad (hit1_data[7]));
+  (* keep *) bondpad_70x70 u_bond_hit1_data_6     (.pad (hit1_data[6]));
+  (* keep *) bondpad_70x70 u_bond_hit1_data_5     (.pad (hit1_data[5]));
+  (* keep *) bondpad_70x70 u_bond_hit1_data_4     (.pad (hit1_data[4]));
+  (* keep *) bondpad_70x70 u_bond_hit1_data_3     (.pad (hit1_data[3]));
+  (* keep *) bondpad_70x70 u_bond_hit1_data_2     (.pad (hit1_data[2]));
+  (* keep *) bondpad_70x70 u_bond_hit1_data_1     (.pad (hit1_data[1]));
+  (* keep *) bondpad_70x70 u_bond_hit1_data_0     (.pad (hit1_data[0]));
+  (* keep *) bondpad_70x70 u_bond_vdd_south       ();
+  (* keep *) bondpad_70x70 u_bond_vss_south       ();
+  (* keep *) bondpad_70x70 u_bond_hit2_frame      (.pad (hit2_frame));
+  (* keep *) bondpad_70x70 u_bond_hit2_data_7     (.pad (hit2_data[7]));
+  (* keep *) bondpad_70x70 u_bond_hit2_data_6     (.pad (hit2_data[6]));
+  (* keep *) bondpad_70x70 u_bond_hit2_data_5     (.pad (hit2_data[5]));
+  (* keep *) bondpad_70x70 u_bond_hit2_data_4     (.pad (hit2_data[4]));
+  (* keep *) bondpad_70x70 u_bond_hit2_data_3     (.pad (hit2_data[3]));
+  (* keep *) bondpad_70x70 u_bond_hit2_data_2     (.pad (hit2_data[2]));
+  (* keep *) bondpad_70x70 u_bond_hit2_data_1     (.pad (hit2_data[1]));
+  (* keep *) bondpad_70x70 u_bond_hit2_data_0     (.pad (hit2_data[0]));
+  (* keep *) bondpad_70x70 u_bond_out_data_11     (.pad (out_data[11]));
+  (* keep *) bondpad_70x70 u_bond_out_data_10     (.pad (out_data[10]));
+  (* keep *) bondpad_70x70 u_bond_out_data_9      (.pad (out_data[9]));
+  (* keep *) bondpad_70x70 u_bond_out_data_8      (.pad (out_data[8]));
+  (* keep *) bondpad_70x70 u_bond_out_data_7      (.pad (out_data[7]));
+  (* keep *) bondpad_70x70 u_bond_out_data_6      (.pad (out_data[6]));
+  (* keep *) bondpad_70x70 u_bond_out_data_5      (.pad (out_data[5]));
+  (* keep *) bondpad_70x70 u_bond_out_data_4      (.pad (out_data[4]));
+  (* keep *) bondpad_70x70 u_bond_out_data_3      (.pad (out_data[3]));
+  (* keep *) bondpad_70x70 u_bond_out_data_2      (.pad (out_data[2]));
+  (* keep *) bondpad_70x70 u_bond_out_data_1      (.pad (out_data[1]));
+  (* keep *) bondpad_70x70 u_bond_out_data_0      (.pad (out_data[0]));
+  (* keep *) bondpad_70x70 u_bond_out_clk         (.pad (out_clk));
+  (* keep *) bondpad_70x70 u_bond_out_valid       (.pad (out_valid));
+  (* keep *) bondpad_70x70 u_bond_vdd_east_0      ();
+  (* keep *) bondpad_70x70 u_bond_vdd_east_1      ();
+  (* keep *) bondpad_70x70 u_bond_vss_east_0      ();
+  (* keep *) bondpad_70x70 u_bond_vss_east_1      ();
+  (* keep *) bondpad_70x70 u_bond_iovdd_east      ();
+  (* keep *) bondpad_70x70 u_bond_iovss_east      ();
+  (* keep *) bondpad_70x70 u_bond_vdd_north       ();
+  (* keep *) bondpad_70x70 u_bond_vss_north       ();
+  (* keep *) bondpad_70x70 u_bond_iovdd_north     ();
+  (* keep *) bondpad_70x70 u_bond_iovss_north     ();
+  (* keep *) bondpad_70x70 u_bond_ring_out        (.pad (ring_out));
+  (* keep *) bondpad_70x70 u_bond_out_data_23     (.pad (out_data[23]));
+  (* keep *) bondpad_70x70 u_bond_out_data_22     (.pad (out_data[22]));
+  (* keep *) bondpad_70x70 u_bond_out_data_21     (.pad (out_data[21]));
+  (* keep *) bondpad_70x70 u_bond_out_data_20     (.pad (out_data[20]));
+  (* keep *) bondpad_70x70 u_bond_out_data_19     (.pad (out_data[19]));
+  (* keep *) bondpad_70x70 u_bond_out_data_18     (.pad (out_data[18]));
+  (* keep *) bondpad_70x70 u_bond_out_data_17     (.pad (out_data[17]));
+  (* keep *) bondpad_70x70 u_bond_out_data_16     (.pad (out_data[16]));
+  (* keep *) bondpad_70x70 u_bond_out_data_15     (.pad (out_data[15]));
+  (* keep *) bondpad_70x70 u_bond_out_data_14     (.pad (out_data[14]));
+  (* keep *) bondpad_70x70 u_bond_out_data_13     (.pad (out_data[13]));
+  (* keep *) bondpad_70x70 u_bond_out_data_12     (.pad (out_data[12]));
+
   /* verilator lint_on PINCONNECTEMPTY */
 
 endmodule
