@@ -135,6 +135,20 @@ make_io_sites \
   -corner_site     sg13g2_cornerSite \
   -offset          $pad_row_offset
 
+# The netlist's bond pads are taken off their nets while the ring is placed.
+# Connected, they change the order in which the pad placer sets the pads
+# along a side.
+array set bond_net {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $bondpad_cell} {
+    set pin [$inst findITerm pad]
+    set bond_net([$inst getName]) [$pin getNet]
+    if {[$pin getNet] ne "NULL"} {
+      $pin disconnect
+    }
+  }
+}
+
 set all_pads {}
 foreach side {west south east north} {
   set pads {}
@@ -195,12 +209,11 @@ foreach bond [$block getInsts] {
   $own setLocation {*}[$bond getLocation]
   $own setPlacementStatus FIRM
   set drawn_net [[$bond findITerm pad] getNet]
-  set own_pin [$own findITerm pad]
-  if {[$own_pin getNet] eq "NULL" && $drawn_net ne "NULL"} {
-    $own_pin connect $drawn_net
-  } elseif {[$own_pin getNet] ne $drawn_net} {
-    error "u_bond_$name is on [[$own_pin getNet] getName], its pad on [$drawn_net getName]"
+  set own_net $bond_net(u_bond_$name)
+  if {$drawn_net eq "NULL" || ($own_net ne "NULL" && $own_net ne $drawn_net)} {
+    error "u_bond_$name belongs on [$own_net getName], its pad is on [$drawn_net getName]"
   }
+  [$own findITerm pad] connect $drawn_net
   odb::dbInst_destroy $bond
   incr moved
 }
