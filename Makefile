@@ -9,6 +9,7 @@ include tools/layout.mk
 include tools/simulation.mk
 include flow/flow.mk
 include flow/route.mk
+include flow/views.mk
 include scripts/signoff/own.mk
 
 SIGNOFF_CONFIG := signoff/banyoles_twc.toml
@@ -20,7 +21,7 @@ SIGNOFF_OUT    := build/signoff
 
 .PHONY: all test model unit rx-depth function early signoff images clean
 
-all: synth flow-place flow-timing flow-gds flow-clocks images
+all: synth flow-place flow-timing flow-gds flow-clocks images views pad-map-check
 
 # The README's pictures, reduced from the placed and the routed chip's
 images: doc/images/placed.png doc/images/routed.png
@@ -36,7 +37,7 @@ doc/images/routed.png: $(FLOW_BUILD)/routed.png
 # ==============================================================================
 
 # Steps of 'make test', in order; each is a make target of its own.
-TEST_STEPS := unit rx-depth function synth flow-place flow-gate flow-check equivalence-placed early
+TEST_STEPS := unit rx-depth function synth flow-place flow-gate flow-check pad-map-check-placed equivalence-placed early
 
 test:
 	@bash scripts/run_tests.sh $(TEST_STEPS)
@@ -69,11 +70,11 @@ model:
 
 # The sign-off command, then the project's own checks on the final layout;
 # both run even if the first fails, and either failing fails the target.
-signoff: flow-gds
+signoff: flow-gds views pad-map-check
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/banyoles_twc || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
 clean:
-	rm -rf build/synth build/flow build/signoff build/unit build/tests build/murphi
+	rm -rf build/synth build/flow build/signoff build/unit build/tests build/murphi build/views
