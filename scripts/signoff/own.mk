@@ -54,7 +54,8 @@ own_models := $(own_kit)/sg13g2_stdcell/verilog/sg13g2_udp.v \
               $(own_kit)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
               $(own_kit)/sg13g2_io/verilog/sg13g2_io.v \
               $(foreach macro,$(own_macros),$(own_kit)/sg13g2_sram/verilog/$(macro).v) \
-              $(own_kit)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+              $(own_kit)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+              views/bondpad_70x70.v
 
 own_bench_files := $(shell $(PYTHON) -c 'import json; b = json.load(open("design.json"))["bench"]; \
                      print(" ".join(b["files"] + ["+incdir+" + d for d in b["inc"]]))')
@@ -129,13 +130,16 @@ own-topmetal2:
 # ==============================================================================
 
 # Each workload runs twice from the same random start: once to find the
-# window that the testbench prints, and once to dump that window alone.
-OWN_WORKLOADS := full_load idle one_port
-own_power_dir  = $(OWN_DIR)/power
+# window that the testbench prints, and once to dump that window alone. The
+# dump then feeds one power analysis per corner.
+OWN_WORKLOADS     := full_load idle one_port
+OWN_POWER_CORNERS ?= typ slow
+own_power_dir      = $(OWN_DIR)/power
 
 own-power:
 	@$(call own_require,$(OWN_NETLIST) $(OWN_DEF) $(if $(filter spef,$(OWN_PARASITICS)),$(OWN_SPEF)))
 	@mkdir -p $(own_power_dir)
+	@rm -f $(own_power_dir)/*.power $(own_power_dir)/table.rst
 	@for workload in $(OWN_WORKLOADS); do \
 	  log=$(own_power_dir)/$$workload.run.log; \
 	  $(call sim_netlist_random,banyoles_twc_tb,$(own_bench_files) $(OWN_NETLIST) $(own_models),+test=$$workload) \
@@ -151,14 +155,32 @@ own-power:
 	  grep -qx "FIGURE $${workload}_start_ns $$from" $$window || { echo "own: $$window starts elsewhere"; exit 1; }; \
 	  $(call own_verdict,$$window,ACTIVITY WINDOW $$from.0 $$to.0 ns); \
 	  echo "own: $$workload activity from $$from to $$to ns"; \
-	  OWN_VCD=$(own_power_dir)/$$workload.vcd OWN_REPORT=$(own_power_dir)/$$workload.power \
-	  OWN_SDC=constraints/func.sdc OWN_NETLIST=$(OWN_NETLIST) OWN_DEF=$(OWN_DEF) \
-	  OWN_SPEF=$(if $(filter spef,$(OWN_PARASITICS)),$(OWN_SPEF)) OWN_PARASITICS=$(OWN_PARASITICS) \
-	    $(OPENROAD) -no_splash -threads $(OWN_THREADS) -exit scripts/signoff/power.tcl \
-	    > $(own_power_dir)/$$workload.power.log 2>&1 || { tail -20 $(own_power_dir)/$$workload.power.log; exit 1; }; \
+	  for corner in $(OWN_POWER_CORNERS); do \
+	    OWN_CORNER=$$corner OWN_VCD=$(own_power_dir)/$$workload.vcd OWN_REPORT=$(own_power_dir)/$$workload.$$corner.power \
+	    OWN_SDC=constraints/func.sdc OWN_NETLIST=$(OWN_NETLIST) OWN_DEF=$(OWN_DEF) \
+	    OWN_SPEF=$(if $(filter spef,$(OWN_PARASITICS)),$(OWN_SPEF)) OWN_PARASITICS=$(OWN_PARASITICS) \
+	      $(OPENROAD) -no_splash -threads $(OWN_THREADS) -exit scripts/signoff/power.tcl \
+	      > $(own_power_dir)/$$workload.$$corner.log 2>&1 || { tail -20 $(own_power_dir)/$$workload.$$corner.log; exit 1; }; \
+	  done; \
 	  rm -f $(own_power_dir)/$$workload.vcd; \
 	done
-	$(PYTHON) scripts/signoff/power_ratios.py --full-load $(own_power_dir)/full_load.power \
-	  --idle $(own_power_dir)/idle.power --one-port $(own_power_dir)/one_port.power \
+	$(PYTHON) scripts/signoff/power_ratios.py --full-load $(own_power_dir)/full_load.typ.power \
+	  --idle $(own_power_dir)/idle.typ.power --one-port $(own_power_dir)/one_port.typ.power \
 	  --idle-limit $(OWN_IDLE_LIMIT) --one-port-limit $(OWN_ONE_PORT_LIMIT) \
 	  --min-annotated $(OWN_MIN_ANNOTATED) --report $(own_power_dir)/ratios.rpt
+
+# The power table of a run for the hand-off. It takes the static drop from the
+# sign-off report of the same layout, scaled to the specification's load.
+OWN_RUN           ?=
+OWN_SIGNOFF_DIR   ?= build/signoff/banyoles_twc
+OWN_IR_LIMIT      := 0.02
+OWN_IR_LOAD_SCALE := 1.25
+
+.PHONY: power-table
+
+power-table:
+	@test -n "$(OWN_RUN)" || { echo "own: name the run, for example OWN_RUN='R16, commit abc1234'"; exit 1; }
+	$(PYTHON) scripts/signoff/power_table.py --run "$(OWN_RUN)" --power-dir $(own_power_dir) \
+	  --signoff-report $(OWN_SIGNOFF_DIR)/report.json --ir-dir $(OWN_SIGNOFF_DIR)/ir --def $(OWN_DEF) \
+	  --idle-limit $(OWN_IDLE_LIMIT) --one-port-limit $(OWN_ONE_PORT_LIMIT) --min-annotated $(OWN_MIN_ANNOTATED) \
+	  --ir-limit $(OWN_IR_LIMIT) --ir-load-scale $(OWN_IR_LOAD_SCALE) --output $(own_power_dir)/table.rst

@@ -7,9 +7,10 @@ import argparse
 import re
 import sys
 
-GROUPS      = ("Sequential", "Combinational", "Clock", "Macro", "Pad")
-CELL_GROUPS = ("Sequential", "Combinational", "Clock")
-NUMBER      = r"(-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?)"
+GROUPS       = ("Sequential", "Combinational", "Clock", "Macro", "Pad")
+CELL_GROUPS  = ("Sequential", "Combinational", "Clock")
+RATIO_CORNER = "typ"
+NUMBER       = r"(-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?)"
 
 
 class ParseError(Exception):
@@ -17,17 +18,24 @@ class ParseError(Exception):
 
 
 def read_report(path):
-    """Annotation counts and the total power of each group, in watts."""
+    """Header, annotation counts and the total power of each group, in watts."""
     power = {}
     annotation = {}
-    header = {}
+    header = {"library": [], "clock_cells": {}}
     with open(path) as report:
         for number, line in enumerate(report, 1):
             words = line.split()
             if not words:
                 continue
-            if words[0] in ("parasitics", "activity"):
+            if words[0] in ("corner", "design", "parasitics", "activity"):
                 header[words[0]] = " ".join(words[1:])
+            elif words[0] == "library" and len(words) == 2:
+                header["library"].append(words[1])
+            elif words[0] == "clock_cells":
+                found = re.fullmatch(rf"clock_cells\s+(\S+)\s+(\d+)\s+{NUMBER}\s*", line)
+                if not found:
+                    raise ParseError(f"{path}:{number}: cannot read '{line.strip()}'")
+                header["clock_cells"][found.group(1)] = (int(found.group(2)), float(found.group(3)))
             elif re.fullmatch(r"Found (\d+) (partially )?unannotated drivers\.", line.strip()):
                 found = re.fullmatch(r"Found (\d+) (partially )?unannotated drivers\.", line.strip())
                 header["partial wires" if found.group(2) else "drivers without wires"] = int(found.group(1))
@@ -53,6 +61,8 @@ def read_report(path):
         raise ParseError(f"{path}: no power for {', '.join(missing)}")
     if "vcd" not in annotation:
         raise ParseError(f"{path}: no annotation count")
+    if "corner" not in header:
+        raise ParseError(f"{path}: no corner")
     return header, annotation, power
 
 
@@ -78,7 +88,8 @@ def main():
 
     problems = []
     header = results["full_load"][0]
-    lines = [f"parasitics  {header.get('parasitics', 'unknown')}"]
+    lines = [f"corner      {header['corner']}",
+             f"parasitics  {header.get('parasitics', 'unknown')}"]
     if "drivers without wires" in header:
         lines.append(f"            {header['drivers without wires']} drivers without wires, "
                      f"{header.get('partial wires', 0)} partly without, at full load")
@@ -98,6 +109,8 @@ def main():
         lines.append(f"{name:<10} {100.0 * annotated:8.1f}% {1e3 * cells:9.3f} {1e3 * power['Macro']:9.3f} "
                      f"{1e3 * power['Pad']:9.3f} {100.0 * ratio:6.1f}% "
                      f"{'' if limit is None else f'{100.0 * limit:5.0f}%'}")
+        if header["corner"] != RATIO_CORNER:
+            problems.append(f"{name}: corner {header['corner']}, the ratios are taken at {RATIO_CORNER}")
         if annotated < args.min_annotated:
             problems.append(f"{name}: {100.0 * annotated:.1f}% of pins annotated from {header.get('activity')}")
         if limit is not None and not ratio <= limit:
