@@ -89,7 +89,8 @@
       "+test=latency",
       "+test=banks",
       "+test=test_mode",
-      "+test=random +seed=11"
+      "+test=random +seed=11",
+      "+test=random +seed=12 +link_duty=45"
     ]
   },
   "spec": "doc/specification.rst",
@@ -97,7 +98,8 @@
   "macros": [
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
     "RM_IHPSG13_1P_256x32_c2_bm_bist",
-    "sg13g2_IOPadIn"
+    "sg13g2_IOPadIn",
+    "bondpad_70x70"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

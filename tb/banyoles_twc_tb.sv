@@ -42,13 +42,20 @@ module banyoles_twc_tb;
     end
   end
 
+  // The specification allows a link_clk high time of 45% to 55% of the
+  // period, and out_clk rises on its falling edge (+link_duty=45).
+  realtime link_high = LINK_PERIOD / 2.0;
+
   initial begin
+    real duty;
+    if ($value$plusargs("link_duty=%f", duty))
+      link_high = LINK_PERIOD * duty / 100.0;
     #(LINK_PHASE);
     forever begin
       link_clk = link_clock_on;
-      #(LINK_PERIOD / 2.0);
+      #(link_high);
       link_clk = 1'b0;
-      #(LINK_PERIOD / 2.0);
+      #(LINK_PERIOD - link_high);
     end
   end
 
@@ -165,14 +172,17 @@ module banyoles_twc_tb;
   // Output monitor
   // ---------------------------------------------------------------------------
 
-  // The word launched by an out_clk edge is read 6 ns later, after the
-  // latest specified change (5.7 ns) and before the next edge.
+  // The receiver captures out_valid and out_data on the rising edge of
+  // out_clk, one link_clk high time after the rising link_clk edge that
+  // launched them.
+  realtime link_rise = 0.0;
+
+  always @(posedge link_clk)
+    link_rise = $realtime;
+
   initial begin : output_monitor
-    realtime t_edge;
     forever begin
       @(posedge out_clk);
-      t_edge = $realtime;
-      #6.0;
       if (!out_check_on)
         continue;
       if ($isunknown(out_valid)) begin
@@ -191,24 +201,67 @@ module banyoles_twc_tb;
         continue;
       end
       words_seen++;
-      sb.observe(out_data, t_edge);
+      sb.observe(out_data, $realtime);
       if (latency_on)
-        measure_latency(t_edge);
+        measure_latency(link_rise, $realtime);
     end
   end
 
-  function automatic void measure_latency(realtime t_edge);
-    hit_record record = sb.finished[sb.finished.size() - 1];
-    realtime   cycles = (t_edge - record.t_sample) / LINK_PERIOD;
+  // The specification counts latency from the link edge that samples the
+  // first beat to the link edge that launches out_valid. The receiver sees
+  // the word one link_clk high time later.
+  realtime capture_min = 1.0e9;
+  realtime capture_max = 0.0;
+
+  function automatic void measure_latency(realtime t_launch, realtime t_capture);
+    hit_record record  = sb.finished[sb.finished.size() - 1];
+    realtime   cycles  = (t_launch - record.t_sample) / LINK_PERIOD;
+    realtime   capture = (t_capture - record.t_sample) / LINK_PERIOD;
     if (record.outcome != SEEN)
       return;
     if (cycles < latency_min)
       latency_min = cycles;
     if (cycles > latency_max)
       latency_max = cycles;
+    if (capture < capture_min)
+      capture_min = capture;
+    if (capture > capture_max)
+      capture_max = capture;
     if (cycles < 14.99 || cycles > 19.01)
       fail($sformatf("latency of hit #%0d is %0.1f link cycles, outside 15 to 19", record.id, cycles));
+    if (t_capture - t_launch < link_high - 0.001 || t_capture - t_launch > link_high + 0.001)
+      fail($sformatf("hit #%0d captured %0.3f ns after its launching link edge, expected %0.3f", record.id,
+                     t_capture - t_launch, link_high));
   endfunction
+
+  // ---------------------------------------------------------------------------
+  // Output window
+  // ---------------------------------------------------------------------------
+
+  // out_valid and out_data must hold from the setup time before to the hold
+  // time after every rising edge of out_clk. A link reset clears them at any
+  // moment, so nothing is judged while link_rst_n is low.
+  localparam realtime OUTPUT_SETUP = 4.0;
+  localparam realtime OUTPUT_HOLD  = 1.0;
+
+  realtime output_changed  = -1.0e9;
+  realtime output_captured = -1.0e9;
+
+  always @(out_valid or out_data) begin
+    output_changed = $realtime;
+    if (out_check_on && link_rst_n)
+      assert ($realtime - output_captured >= OUTPUT_HOLD)
+      else fail($sformatf("out_valid or out_data changed %0.3f ns after the out_clk rising edge",
+                          $realtime - output_captured));
+  end
+
+  always @(posedge out_clk) begin
+    output_captured = $realtime;
+    if (out_check_on && link_rst_n)
+      assert ($realtime - output_changed >= OUTPUT_SETUP)
+      else fail($sformatf("out_valid or out_data changed %0.3f ns before the out_clk rising edge",
+                          $realtime - output_changed));
+  end
 
   // ---------------------------------------------------------------------------
   // Register ring

@@ -172,7 +172,8 @@ task automatic test_latency();
   latency_on = 1'b0;
   if (sb.seen_total != 60)
     fail($sformatf("%0d of 60 isolated hits left", sb.seen_total));
-  $display("latency %0.0f to %0.0f link cycles", latency_min, latency_max);
+  $display("latency %0.1f to %0.1f link cycles to the launching edge, %0.2f to %0.2f to the out_clk capture edge",
+           latency_min, latency_max, capture_min, capture_max);
   $display("FIGURE latency_max_link_cycles %0d", int'(latency_max));
 endtask
 
@@ -604,6 +605,24 @@ task automatic test_resets();
   if (value > sb.seen_total)
     fail($sformatf("HIT_COUNT reads %0d, more than the %0d hits since", value, sb.seen_total));
 
+  // Core reset of a quiet chip. Three hits after a first reset move the
+  // output FIFO pointers, and the second reset then meets an idle lane, so
+  // the transmit half must take the cleared write pointer with no hit to
+  // wake its synchronizer.
+  core_reset(t_rise);
+  #2000.0;
+  for (int p = 0; p < 3; p++)
+    send_hit(p, random_hit(p));
+  wait_quiet(1000.0);
+  seen_begin = words_seen;
+  core_reset(t_rise);
+  #2000.0;
+  if (words_seen != seen_begin)
+    fail($sformatf("%0d words left after a core reset of a quiet chip", words_seen - seen_begin));
+  send_hit(0, random_hit(0));
+  wait_first_command(t_rise);
+  settle();
+
   // Ring reset swept over a command frame and its response
   for (int i = 0; i < 6; i++) begin
     int          bits [6] = '{20, 45, 48, 50, 53, 62};
@@ -904,10 +923,11 @@ task automatic test_test_mode();
   link_rst_n = 1'b1;
   ring_rst_n = 1'b1;
 
-  // The scan clock period, set after the clock has read its plusarg
+  // The scan clock period is set after the clock has read its plusarg. The
+  // resets fall before the first core edge at 1.3 ns, so that a four-state
+  // run checks no assertion on unknown registers.
   #1.0;
   core_period = 40.0;
-  #4.0;
   core_rst_n = 1'b0;
   link_rst_n = 1'b0;
   ring_rst_n = 1'b0;
