@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# hold.tcl    Scan shift hold repair on the routed design
+# hold.tcl    Routed repair of shift hold and electrical margins
 # ------------------------------------------------------------------------------
 
 # Run with the shift constraints as FLOW_SDC. The repair after routing times
@@ -23,7 +23,7 @@ report_worst_slack -min
 
 set places [dict create]
 foreach inst [$block getInsts] {
-  dict set places [$inst getName] [$inst getLocation]
+  dict set places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
 
 foreach {layers share} $route_adjustments {
@@ -68,6 +68,7 @@ puts "reset nets kept: [dict size $kept_nets]"
 
 remove_fillers
 global_route -start_incremental
+repair_design -cap_margin $routed_limit_margin -slew_margin $routed_limit_margin
 repair_timing -hold -hold_margin $shift_hold_margin
 foreach net [dict values $kept_nets] {
   $net setDoNotTouch 0
@@ -77,11 +78,12 @@ foreach inst $kept_cells {
 }
 detailed_placement
 
-# Nets on new or moved cells lose their wires and are routed again.
+# Nets on new, moved or resized cells lose their wires and are routed again.
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} {
+  set place [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  if {[dict exists $places $name] && [dict get $places $name] eq $place} {
     continue
   }
   foreach iterm [$inst getITerms] {

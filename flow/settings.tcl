@@ -175,6 +175,18 @@ set clock_buffer_distance  400.0
 set clock_max_slew         0.22
 set clock_max_skew         0.25
 
+# Always-on trunks and the delay cells that balance the branches behind them.
+# The steps are the cells' delays at the slow corner with a light load.
+set clock_trunk_buffer     sg13g2_buf_8
+set clock_trunk_span       250.0
+set clock_branch_buffer    sg13g2_buf_4
+set clock_branch_span      150.0
+set clock_delay_driver     sg13g2_buf_4
+set clock_long_delay       sg13g2_dlygate4sd3_1
+set clock_long_step        0.62
+set clock_short_delay      sg13g2_buf_2
+set clock_short_step       0.10
+
 set setup_margin           0.05
 set hold_margin            0.05
 
@@ -191,6 +203,11 @@ set route_adjustments {
 
 set bank_hold_margin  0.10
 set shift_hold_margin 0.10
+
+# Capacitance and slew kept in hand, in percent, on the routed design. The
+# sign-off extraction counts wires 12% heavier at the slow corner than the
+# router's, and so put one net 1% over its driver's limit.
+set routed_limit_margin 15
 set antenna_cell     sg13g2_antennanp
 set antenna_margin   30
 set filler_cells     {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
