@@ -2,7 +2,7 @@
 # layout.mk    Place-and-route tool command
 # ------------------------------------------------------------------------------
 
-LAYOUT_THREADS ?= 4
+LAYOUT_THREADS ?= 8
 LAYOUT         ?= laypnr -threads $(LAYOUT_THREADS) -no_splash -exit
 
 # Steps that need the tool's own commands, sourced by the layout scripts
