@@ -17,65 +17,125 @@ protocol model check added CE-1 to CE-5. Each fault was fixed in the plan, the
 specification or the RTL, and each row names the test or run that covers it. A
 row stays open until that test or run exists and passes on the current design.
 
+Run R15 showed that the output launch of DR-02 could not meet output setup and
+hold at both corners, and that the stock core clock tree set the idle power
+above its limit (17.9% against 15%). The plan was changed to an inverted
+out_clk with a shared centring delay, and to a designed always-on core clock
+tree. The changed plan was reviewed in the same way, from the requirements,
+the kit's Liberty tables and the figures of run R15 and of the run records on
+the output window and on idle power, without running tools. That review
+reopened DR-02 and added OUT-1 to OUT-3 (section 3). It also confirmed the
+output window of -3.95 to +0.70 ns, the default edges that static timing uses
+for an inverted generated clock, and that modes shift and bist see no change
+at the output port.
+
 2. Findings
 ===========
 
-The following table lists every finding of the review.
+The following table lists every finding of the review of the plan.
 
-===== ===================== ============================================================================================== ============================================================================================= ==================================================== ======
-ID    Severity Failing case                                                                                                Fix                                                                                           Covered by                                           State
-===== ===================== ============================================================================================== ============================================================================================= ==================================================== ======
-DR-01 high                  8 pF on each output exceeds the output pads'                                                   sg13g2_IOPadOut30mA on every output, the board                                                sign-off electrical and slack at both corners;       closed
-                            Liberty capacitance and slew limits at the                                                     load stays at 8 pF, and the pads' outside pins                                                integration notes
-                            slow corner, so all 27 outputs fail.                                                           are held to their characterized table range.
-DR-02 high                  Same-edge forwarding with matched data and                                                     Same-edge launch with five dlygate4sd3_1 cells                                                sign-off output_hold and setup on out_data and       open
-                            clock paths leaves only clock-to-output of                                                     between each output register and its pad, so                                                  out_valid, func mode, both corners
-                            lag, so the 1.0 ns receiver hold fails.                                                        data lags out_clk by 1.05 to 5.7 ns at the pins.
-DR-03 high                  BIST started during traffic collides with an                                                   BIST is a drained mode (specification 12.3), and                                              bench run test=bist; BIST simulation on the final    closed
-                            access in the cycle around A_BIST_EN, and                                                      the last march element writes zeros, giving the                                               netlist
-                            leaves March data as coefficients.                                                             identity correction.
-DR-04 high                  A reset of one domain clears logic of a                                                        Shared blocks use the RUN, STOP and CLEAR                                                     bench run test=resets; gate simulation from random   closed
-                            running domain at an arbitrary moment and                                                      handshake (specification 11.2), the update                                                    starts
-                            tears an update or an output word.                                                             engine works from its own copy and completes.
-DR-05 medium                A hit one pick behind a reference hit of its                                                   The group phase is read and written in stage 6,                                               bench run test=updates with reference and            closed
-                            group uses the old or the new phase depending so a hit sees every reference hit picked before                                                                                                same-group hits back to back, with and without a
-                            on ring traffic.                                                                               it.                                                                                           lock between them
-DR-06 medium                Latency counted from the receive FIFO write                                                    Latency of 3 crossing and head cycles plus 8 lane bench run test=latency against the bound of                                                      closed
-                            is 11 to 12 cycles, not the planned 8.                                                         cycles, 12 at worst, and a derived pin bound.                                                 specification section 9
-DR-07 medium                Link-domain counters read across a carry                                                       Gray-coded saturating counters with two-flop                                                  sign-off crossings; bench run test=errors and        closed
-                            return torn values, and hits refused during                                                    synchronizers; refused hits counted on the link                                               test=resets
-                            a core reset are not counted.                                                                  side.
-DR-08 medium                A_BIST_CLK on its own net makes BIST reads                                                     A_BIST_CLK on the same gated clock net as A_CLK.                                              sign-off slack in mode bist; netlist shows one net   closed
-                            untimed against A_CLK's arrival.
-DR-09 medium                Channels A and B would carry about 356 of 380 Banks selected inside each channel, shared write                                                                                               global route without overflow, congestion map in the closed
-                            tracks, plus SRAM input hold delays.                                                           data, merged addresses, BIST pattern wires.                                                   run record
-R2-1  high                  core_rst_n falling between the two writes of                                                   Core reset is asserted synchronously after a                                                  bench run test=resets (core reset swept across       closed
-                            an update keeps one new and one old segment,                                                   quiesce that completes a started update and                                                   update frames, segments checked by hits); assertion
-                            and an asynchronous clear near the clock edge drops every A_MEN for a cycle (specification                                                                                                   in the RTL that the second write always follows
-                            disturbs SRAM inputs during an access.                                                         11.3).
-R2-2  medium                A link reset flushes the output FIFO while                                                     Credit counts lane hits and the output FIFO                                                   bench run test=resets (several link resets under     closed
-                            credits are out, so credits are lost and the                                                   level as the core half sees it, which is zero                                                 load, throughput restored)
-                            merger can stop for good.                                                                      while the half is stopped or cleared.
-R2-3  medium                Clearing a mailbox toggle in reset reads as                                                    Both halves follow the RUN, STOP and CLEAR                                                    mailbox model check; bench run test=resets           closed
-                            an acknowledge or a new request on the other                                                   handshake, so toggles clear only while the other                                              (core and ring resets around command frames)
-                            side.                                                                                          half ignores them, and held data has no reset.
-R2-4  medium                RX_DEPTH of 20 gives a pointer range that is                                                   RX_DEPTH is 8, 16 or 32, and any other value                                                  elaboration test of the receive FIFO at depths 16    closed
-                            not a power of two, so the Gray code changes                                                   fails elaboration.                                                                            and 20
-                            three bits at the wrap.
-CE-1  high                  A ring reset soon after both halves leave                                                      Nothing is cleared while the own reset holds                                                  mailbox model check; mailbox unit bench case CE-1    closed
-                            CLEAR lets the ring half clear its request                                                     STOP, and STOP holds for the first edge after
-                            toggle from a stale view of the core half.                                                     the release.
-CE-2  high                  The same with a core reset clears the core                                                     As CE-1.                                                                                      mailbox model check; mailbox unit bench case CE-2    closed
-                            half's acknowledge toggle while the ring
-                            half runs.
-CE-3  medium                Two state steps of one half between two                                                        LEAVE waits until the other half has left CLEAR,                                              mailbox model check with per-bit synchronizer        closed
-                            samples of the other read as STOP and abort                                                    so a half never takes two steps between two                                                   delays (passes); no bench case, because simulation
-                            a command that then runs.                                                                      samples.                                                                                      never resolves a bit late
-CE-4  medium                A reset shorter than the synchronizers is                                                      Each reset lasts at least 1.0 us (specification                                               model variant without the minimum length, which must closed
-                            missed by the other half, which then runs                                                      section on resets).                                                                           fail
-                            while this half clears.
-CE-5  high                  A half showed CLEAR one edge before clearing, The block is cleared on the edge that enters                                                                                                   mailbox model check; mailbox unit bench case CE-5    closed
-                            so a second ring reset one ring cycle after                                                    CLEAR.
-                            the first left a stale request and the last
-                            command ran twice.
-===== ===================== ============================================================================================== ============================================================================================= ==================================================== ======
+===== ======== ============================================ ============================================ ====================================== =================
+ID    Severity Failing case                                 Fix                                          Covered by                             State
+===== ======== ============================================ ============================================ ====================================== =================
+DR-01 high     8 pF on each output exceeds the output pads' sg13g2_IOPadOut30mA on every output, the     sign-off electrical and slack at both  closed
+               Liberty capacitance and slew limits at the   board load stays at 8 pF, and the pads'      corners; integration notes
+               slow corner, so all 27 outputs fail.         outside pins are held to their characterized
+                                                            table range.
+DR-02 high     Same-edge forwarding with matched data and   No delay cells in the data paths, and an     sign-off output_setup and output_hold  closed, R20:
+               clock paths leaves only clock-to-output of   equal output mux on every output. out_clk is on out_data and out_valid, modes func  output setup
+               lag, so the 1.0 ns receiver hold fails.      the transmit clock inverted, with one shared and bist, slow and fast corners        +1.068 ns slow,
+               Reopened after run R15: with five            centring delay, three dlygate4sd3_1 after                                           +0.546 ns fast;
+               dlygate4sd3_1 cells between each output      a NOR gate, so it rises half a period                                               hold +0.777 ns
+               register and its pad, output hold was -0.214 after the word changes and the lag window is                                        slow, +2.083 ns
+               ns at the fast corner on 17 of 26 outputs.   -3.95 to +0.70 ns (specification 4.2 and                                            fast
+               The chain delay doubles from the fast to the 14.4).
+               slow corner, which left about 0.1 ns between
+               setup and hold, so no count of cells fits
+               both corners.
+DR-03 high     BIST started during traffic collides with an BIST is a drained mode (specification 12.3), bench run test=bist; BIST simulation   closed
+               access in the cycle around A_BIST_EN, and    and the last march element writes zeros,     on the final netlist
+               leaves March data as coefficients.           giving the identity correction.
+DR-04 high     A reset of one domain clears logic of a      Shared blocks use the RUN, STOP and CLEAR    bench run test=resets; gate simulation closed
+               running domain at an arbitrary moment and    handshake (specification 11.2), and the      from random starts
+               tears an update or an output word.           update engine works from its own copy and
+                                                            completes.
+DR-05 medium   A hit one pick behind a reference hit of its The group phase is read and written in stage bench run test=updates with reference  closed
+               group uses the old or the new phase          6, so a hit sees every reference hit picked  and same-group hits back to back, with
+               depending on ring traffic.                   before it.                                   and without a lock between them
+DR-06 medium   Latency counted from the receive FIFO write  Latency of 3 crossing and head cycles plus 8 bench run test=latency against the     closed
+               is 11 to 12 cycles, not the planned 8.       lane cycles, 12 at worst, and a derived pin  bound of specification section 9
+                                                            bound.
+DR-07 medium   Link-domain counters read across a carry     Gray-coded saturating counters with two-flop sign-off crossings; bench runs         closed
+               return torn values, and hits refused during  synchronizers, and refused hits counted on   test=errors and test=resets
+               a core reset are not counted.                the link side.
+DR-08 medium   A_BIST_CLK on its own net makes BIST reads   A_BIST_CLK on the same gated clock net as    sign-off slack in mode bist; netlist   closed
+               untimed against A_CLK's arrival.             A_CLK.                                       shows one net
+DR-09 medium   Channels A and B would carry about 356 of    Banks selected inside each channel, shared   global route without overflow,         closed
+               380 tracks, plus SRAM input hold delays.     write data, merged addresses and BIST        congestion map in the run record
+                                                            pattern wires.
+R2-1  high     core_rst_n falling between the two writes of Core reset is asserted synchronously after a bench run test=resets (core reset      closed
+               an update keeps one new and one old segment, quiesce that completes a started update and  swept across update frames, segments
+               and an asynchronous clear near the clock     drops every A_MEN for a cycle (specification checked by hits); assertion in the RTL
+               edge disturbs SRAM inputs during an access.  11.3).                                       that the second write always follows
+R2-2  medium   A link reset flushes the output FIFO while   Credit counts lane hits and the output FIFO  bench run test=resets (several link    closed
+               credits are out, so credits are lost and the level as the core half sees it, which is     resets under load, throughput
+               merger can stop for good.                    zero while the half is stopped or cleared.   restored)
+R2-3  medium   Clearing a mailbox toggle in reset reads as  Both halves follow the RUN, STOP and CLEAR   mailbox model check; bench run         closed
+               an acknowledge or a new request on the other handshake, so toggles clear only while the   test=resets (core and ring resets
+               side.                                        other half ignores them, and held data has   around command frames)
+                                                            no reset.
+R2-4  medium   RX_DEPTH of 20 gives a pointer range that is RX_DEPTH is 8, 16 or 32, and any other value elaboration test of the receive FIFO   closed
+               not a power of two, so the Gray code changes fails elaboration.                           at depths 16 and 20
+               three bits at the wrap.
+CE-1  high     A ring reset soon after both halves leave    Nothing is cleared while the own reset holds mailbox model check; mailbox unit      closed
+               CLEAR lets the ring half clear its request   STOP, and STOP holds for the first edge      bench case CE-1
+               toggle from a stale view of the core half.   after the release.
+CE-2  high     The same with a core reset clears the core   As CE-1.                                     mailbox model check; mailbox unit      closed
+               half's acknowledge toggle while the ring                                                  bench case CE-2
+               half runs.
+CE-3  medium   Two state steps of one half between two      LEAVE waits until the other half has left    mailbox model check with per-bit       closed
+               samples of the other read as STOP and abort  CLEAR, so a half never takes two steps       synchronizer delays (passes); no bench
+               a command that then runs.                    between two samples.                         case, because simulation never
+                                                                                                         resolves a bit late
+CE-4  medium   A reset shorter than the synchronizers is    Each reset lasts at least 1.0 us             model variant without the minimum      closed
+               missed by the other half, which then runs    (specification 11.5).                        length, which must fail
+               while this half clears.
+CE-5  high     A half showed CLEAR one edge before          The block is cleared on the edge that enters mailbox model check; mailbox unit      closed
+               clearing, so a second ring reset one ring    CLEAR.                                       bench case CE-5
+               cycle after the first left a stale request
+               and the last command ran twice.
+===== ======== ============================================ ============================================ ====================================== =================
+
+
+3. Output Launch and Clock Tree Change
+======================================
+
+The following table lists the findings of the review of the change after run
+R15. Each row stays open until the run that covers it has passed on a layout
+with the change.
+
+===== ======== ============================================ ============================================ ====================================== =================
+ID    Severity Failing case                                 Fix                                          Covered by                             State
+===== ======== ============================================ ============================================ ====================================== =================
+OUT-1 high     The first centring delay (about 2 ns at      The delay is sized so that slow setup equals sign-off output_setup and output_hold  closed, R20:
+               slow) ignored that the inverted out_clk      slow hold. Two dlygate4sd3_1 left            in func and bist, slow and fast, each  +0.546 ns at
+               starts from the falling edge of link_clk,    setup at 0.53 ns against 1.45 ns of hold     at least +0.5 ns with the duty-cycle   least; out_clk
+               which the input pad passes 0.58 ns more      (R16), so three are used. The                bound in the constraints; path report  path in
+               slowly at slow. Slow hold became the limit   specification bounds link_clk at 45% to 55%  of out_clk in the run record           r10_output_clock
+               at 1.08 ns, and a 55% duty cycle with a 1.5  high time with the edge of an sg13g2_buf_8
+               ns input edge took 1.19 ns more, leaving     driver, and the constraints time the falling
+               -0.11 ns.                                    edge at those bounds.
+OUT-2 high     Ungated sinks on short branches of the trunk One shared delay at the head of each ungated sign-off clocks port_skew in mode      closed: 0.623 ns
+               sit about 2 ns from the mean arrival (core   branch brings those flops within about 0.6   shift at every corner, at most 1.0 ns, at the tree
+               skew 2.33 ns in the trial on the R15         ns of the gated flops at slow, and port skew checked on the built tree before       stage (R17),
+               netlist). In mode shift every flop is a port in mode shift is checked on the built tree   routing                                0.317 ns routed
+               register, so port skew exceeds the 1.2 ns    before routing.                                                                     (R20)
+               limit by about 0.8 ns.
+OUT-3 medium   A cut g in the gated subtrees lowers only    Flops that remain ungated are gated where    the project's power check at idle and  closed, R20:
+               full-load power and raises the idle ratio.   their function allows, for example status    one port, at the clock-tree stage and  idle 13.6%, one
+               From R15 the idle limit needs an always-on   synchronizers clocked only while a ring read on the final layout                    port 45.5%;
+               cut a >= 0.73 mW + 0.18 g. The trial tree    of them is pending. The tree is accepted                                            tree stage 9.7%
+               gave a = 0.86 mW and g = 0.93 mW (15.1%),    only when the power check before routing                                            (R17); no flop
+               and the branch delays of OUT-2 add about 0.1 shows idle at most 15%.                                                             was regated
+               mW always on (15.6%).
+===== ======== ============================================ ============================================ ====================================== =================

@@ -9,68 +9,312 @@ Banyoles-TWC Integration Notes
 1. Supplies and Pads
 ====================
 
-The chip has five VDD and five VSS core supply pads and two IOVDD and two
-IOVSS pads, placed as the specification's pad map gives. The core runs at
-1.2 V nominal and the pad ring at 3.3 V. Every signal input is an
-sg13g2_IOPadIn and every output an sg13g2_IOPadOut30mA. The static drop limit of
-the core grid assumes that all five VDD and all five VSS pads are bonded.
+The chip is flat and 2,407 um square, with 77 pads. Every signal input is an
+sg13g2_IOPadIn and every output an sg13g2_IOPadOut30mA, and each pad cell is
+covered by one bondpad_70x70 bond pad. The core runs at 1.2 V nominal and the
+pad ring at 3.3 V. The following table lists the supply pads.
+
+======= ================== ===== ============================================
+Supply  Pad cell           Count Sides
+======= ================== ===== ============================================
+VDD     sg13g2_IOPadVdd    5     one on the west, south and north, two east
+VSS     sg13g2_IOPadVss    5     one on the west, south and north, two east
+IOVDD   sg13g2_IOPadIOVdd  2     one east, one north
+IOVSS   sg13g2_IOPadIOVss  2     one east, one north
+======= ================== ===== ============================================
+
+The static drop limit of the core grid assumes that all five VDD and all five
+VSS pads are bonded. Inputs are placed on the west and south sides and outputs
+on the east and north sides. link_clk sits at the southwest corner, between the
+three hit ports. The order of the pads on each side is given in the
+specification's pad map section, and the number, side, centre coordinates,
+signal and test use of every pad in the Banyoles-TWC Pad Map, which is
+generated from the final layout.
 
 2. Clocks
 =========
 
-The following table lists the clocks that the board provides.
+The following table lists the clocks at the pins.
 
-=========== =========== ========================================================
-Clock       Frequency   Use
-=========== =========== ========================================================
-core_clk    115 MHz     core logic and SRAMs; 25 MHz scan clock in test mode
-link_clk    100 MHz     forwarded with the hit data by the front-end ASIC
-ring_clk    10 MHz      register ring, from the host
-=========== =========== ========================================================
+=========== ==== =========== ===================== ===========================================
+Clock       Dir  Frequency   Source                Notes
+=========== ==== =========== ===================== ===========================================
+core_clk    in   115 MHz     board                 25 MHz in scan shift
+link_clk    in   100 MHz     front-end ASIC, with  high time 45% to 55% of the period, edges
+                             the hit data          no slower than an sg13g2_buf_8 driver
+ring_clk    in   10 MHz      register ring host    \-
+out_clk     out  100 MHz     link_clk inverted     forwarded with out_data and out_valid
+=========== ==== =========== ===================== ===========================================
 
-The clocks are mutually asynchronous, and each must run while its own reset
-pin is low. out_clk is link_clk forwarded through the transmit clock tree and
-its pad, on the same edge that launches out_data and out_valid.
+The input clocks are mutually asynchronous, and each must run while its own
+reset pin is low. The edge bound of link_clk is the transition that the timing
+assumes on every input, that of an sg13g2_buf_8 cell driving the pad (0.21 ns
+rising and 0.16 ns falling, 20% to 80%, in the kit's slow-corner Liberty
+tables). In test mode only core_clk is used, and link_clk and ring_clk can be
+held at any level.
 
-3. Output Timing at 8 pF
-========================
+3. Output Interface
+===================
 
-Each output pad drives the 8 pF board load with a slew of 2.1 to 2.3 ns, which
-is inside the pad's characterized tables but above its Liberty slew and
-capacitance limits. The receiver captures out_data and out_valid on the rising
-edge of out_clk that follows the launch edge. The chip guarantees 4.0 ns of
-setup before that edge and 1.0 ns of hold after the launch edge, at the pins.
-A designed delay of five dlygate4sd3_1 cells in each data path keeps the data
-1.05 to 5.7 ns behind out_clk at the pins over both corners. Board traces of
-out_clk and the data lines should be matched, because their skew adds to these
-figures.
+out_data and out_valid change on the rising edge of the chip's transmit clock,
+which is link_clk after the transmit clock tree. out_clk is that clock
+inverted and delayed by a fixed centring delay, so it rises half a link period
+after each change. The receiver captures out_data and out_valid on the rising
+edge of out_clk. At the pins the chip provides the timing in the following
+table into 8 pF on every output, at both corners, while link_clk keeps to the
+bounds of section 2.
+
+============================================== ======= ==========================
+Parameter                                      Value   Slack, run R20
+============================================== ======= ==========================
+setup before the out_clk rising edge, min      4.0 ns  1.068 ns slow, 0.546 fast
+hold after the out_clk rising edge, min        1.0 ns  0.777 ns slow, 2.083 fast
+============================================== ======= ==========================
+
+Each output pad drives the 8 pF board load with the delay and slew in the
+following table, looked up in the kit's Liberty tables for sg13g2_IOPadOut30mA
+driven by a core cell.
+
+======= =============== =============== ===============
+Corner  Delay rise (ns) Delay fall (ns) Slew (ns)
+======= =============== =============== ===============
+slow    3.90            3.73            2.09 to 2.26
+typical 2.39            2.07            1.40 to 1.49
+fast    1.71            1.36            1.02 to 1.10
+======= =============== =============== ===============
+
+out_clk passes through an equal pad, so most of this delay is common to the
+clock and the data. Board traces of out_clk, out_data and out_valid should
+be matched in length, because their skew adds to the setup and hold figures.
+The link_clk bounds matter because out_clk starts from the falling edge of
+link_clk, while the data starts from the rising edge. A link_clk edge as slow
+as 1.5 ns would take about 0.7 ns of hold margin at the slow corner.
 
 4. Resets and Power-Up
 ======================
 
+Each clock domain has its own active-low reset pin, sampled by a two-flop
+synchronizer in that domain. Each reset pin must stay low for at least 1.0 us,
+which is ten ring cycles and covers the longest handshake that a reset starts
+(six ring cycles with the ring half of the mailbox). The following table gives
+what each reset alone does and the first access that is accepted after its
+pin rises.
+
+============ ================================================================ ===============================================================
+Reset        Effect                                                           First accepted access
+============ ================================================================ ===============================================================
+core_rst_n   hits in the receive FIFOs, the lane and the output FIFO are      a hit that starts at or after the eighth link edge after the
+             lost, every core register is cleared and the phases return to    rise, and a command frame that starts at or after the 40th ring
+             zero. Hits arriving meanwhile are refused and counted in         edge after the rise
+             RX_DROPPED. A command in flight ends with status 2.
+link_rst_n   link_rx, the receive FIFOs and the output FIFO are flushed,      a hit that starts at or after the eighth link edge after the
+             RX_MALFORMED and RX_DROPPED cleared, out_valid is low and        rise. Beats before the third link edge are ignored and not
+             out_data zero. Hits still in the lane are counted in             counted.
+             OUT_DROPPED.
+ring_rst_n   a command frame being received is lost and a response being      a command frame that starts at or after the fourth ring edge
+             sent is cut. A command already passed to the core still runs,    after the rise. Its response may be status 2 while the mailbox
+             and its response is lost.                                        is still clearing.
+============ ================================================================ ===============================================================
+
 At power-up all three reset pins are held low together for at least 1.0 us
-with all clocks running. After that, each domain can be reset alone. Each reset
-pin must stay low for at least 1.0 us. The first accesses after a reset are
-given in the specification's reset section. The SRAMs are not cleared by any
-reset, so the host runs BIST, which leaves every bank at zero and gives the
-identity correction, and then loads the channels in use.
+with every clock running. After that, each domain can be reset alone. No reset
+clears the SRAMs, so after power-up the host runs the memory BIST, which
+leaves every bank at zero and gives the identity correction, and then loads
+the channels in use.
 
 5. Register Ring
 ================
 
-The host sends 49-bit command frames on ring_in and waits for the start bit of
-each 37-bit response on ring_out before it sends the next frame. A coefficient
-update takes five frames: four writes of COEF_STAGE0 to COEF_STAGE3 and one
-COEF_UPDATE, whose response comes after both segment words are written. A
-response with status 2 means that the core was reset while the command was in
-flight, and the host repeats the command. The ring's input and output budget
-is 45 ns against ring_clk at the pins.
+The ring runs at 10 MHz. ring_in is sampled and ring_out is launched on the
+rising edge of ring_clk, both idle at 0, and both have a budget of 45 ns
+against ring_clk at the pins into 8 pF. The host sends a 49-bit command frame
+{1, opcode[3:0], address[11:0], data[31:0]} and waits for the start bit of the
+37-bit response {1, status[3:0], data[31:0]} before it sends the next frame.
+Both are sent most significant bit first. The following table lists the
+commands.
 
-6. Test
-=======
+====== ============== ================================================================
+Code   Command        Action
+====== ============== ================================================================
+0x1    READ           returns the register at the address
+0x2    WRITE          writes data into the register at the address
+0x3    COEF_UPDATE    writes the staged segment words of the channel in address[9:0]
+0x4    PARAM_WRITE    writes data as the parameter word of the channel in address[9:0]
+====== ============== ================================================================
 
-test_mode selects core_clk for every flop and bypasses the reset
-synchronizers. Eight scan chains enter at hit0_data[7:0] and leave at
-out_data[7:0]. Shift runs at 25 MHz with scan_en high, with 10 ns input and
-output budgets in the 40 ns period. test_mode is static and must be low in
-normal operation.
+Status 0 means done and status 1 an error without effect. Status 2 means that
+the core was reset while the command was in flight, so the command may or may
+not have taken effect, and the host repeats it. The register map is given in
+the specification's register ring section.
+
+6. Coefficient Updates During Running
+=====================================
+
+Coefficients can be changed while hits flow. A coefficient update takes five
+frames: four writes of COEF_STAGE0 to COEF_STAGE3 with the two segment words,
+then one COEF_UPDATE with the channel number. The chip writes segment 0 and
+segment 1 in two consecutive core cycles and answers once both are written. A
+PARAM_WRITE writes the offset, gain, group and reference bit of one channel in
+a single frame.
+
+During a write the merger holds back only the ports whose next hit targets the
+bank index being written (ch[1:0] of the updated channel), for at most three
+core cycles, and the other ports proceed. Every hit reads either both old or
+both new segment words, never a mix, and every hit picked after the last write
+uses the new words. Hits of one port keep their order. Updates at the ring's
+full rate are part of the full-load workload for which the power is given.
+
+7. Test Mode and Scan
+=====================
+
+test_mode is static. It must be low in normal operation and is set high only
+for scan test. In test mode every flop is clocked from core_clk, the reset
+synchronizers are bypassed so that each reset pin acts directly, and every
+clock gate is open while scan_en is high. The following table gives the scan
+interface.
+
+=================== ===================================================================
+Item                Value
+=================== ===================================================================
+chains              8, balanced within one flop: six of 760 and two of 759 flops
+scan inputs         hit0_data[7:0], chain i on bit i
+scan outputs        out_data[7:0], chain i on bit i
+other outputs       out_data[23:8] and out_valid low, out_clk low
+shift clock         core_clk at 25 MHz, scan_en high
+port budgets        10 ns in and out of the 40 ns shift period
+=================== ===================================================================
+
+The tester holds the reset pins high while it shifts and changes them only
+with the scan clock stopped, because in test mode they act directly on the
+flops and their paths are not timed against the scan clock. A shift of 1,584
+cycles through all eight chains passed on the final netlist of run R20
+(``make own-scan``, build/own/scan.log), and so did a four-state reset
+simulation from unknown values (``make own-reset-state``).
+
+8. Memory BIST
+==============
+
+BIST tests all eight SRAMs in parallel at the core clock, with the march
+up(w0) up(r0, w1) up(r1, w0) down(r0, w1) down(r1, w0) over 512 addresses. The
+host runs it as follows.
+
+1. Write 1 to BIST_START (0x003). The response has status 0.
+2. The chip stops picking hits and holds memory commands. BIST starts once the
+   lane is empty and no update is in progress. Hits that arrive meanwhile wait
+   in the receive FIFOs, which overflow at line rate, and dropped hits are
+   counted in RX_DROPPED.
+3. Read STATUS (0x001) until bit 1 (done) is set. The march itself takes nine
+   operations per address, about 4,600 core cycles or 40 us.
+4. If bit 2 (failed) is set, read BIST_RESULT0 to BIST_RESULT7 (0x030 to
+   0x037) to find the failing banks and their first failing addresses.
+5. Load the coefficient and parameter words of the channels in use.
+
+The following table gives the result registers.
+
+=========== ================ ==================================================================
+Address     Register         Content
+=========== ================ ==================================================================
+0x001       STATUS           [0] BIST running, [1] BIST done, [2] BIST failed, [3] identity
+0x030-037   BIST_RESULT0-7   [31] failed, [8:0] first failing address, one register per bank
+                             (coef0 to coef3, then param0 to param3)
+=========== ================ ==================================================================
+
+The last march element writes zeros, so after BIST every channel gives the
+identity correction (the output time is twice the arrival time) until it is
+loaded. STATUS bit 3 is set when every bank passed and stays set until the
+next memory write. Register reads and writes proceed during BIST, and a memory
+command sent during BIST runs after it ends. BIST on the final netlist of run
+R20 (``make own-bist``, build/own/bist.log) ended within 43.8 us with STATUS
+0x0000000a (done, identity) and every BIST_RESULT register zero.
+
+9. Power and IR Drop
+====================
+
+The power of the chip at idle, with one port at line rate and at full load
+(all three ports at line rate over all banks, with coefficient updates at the
+ring's full rate) is given at the typical and slow corners, split into clock
+tree, registers, logic, SRAMs and pads, in the Banyoles-TWC Power document,
+which ``make power-table`` generates from a run. The following table gives the
+main figures of run R20 at the typical corner.
+
+=========================================== ================== =======================================================
+Item                                        Run R20            Limit
+=========================================== ================== =======================================================
+standard cells at full load                 18.99 mW           \-
+pads at full load, 8 pF on each output      83.1 mW            \-
+idle power                                  13.6%              at most 15% of full-load standard-cell power
+one port at line rate                       45.5%              at most 50% of full-load standard-cell power
+static drop, VDD and VSS, at full load      0.13% and 0.18%    2% at 1.25 times full-load power, 1.6% at full load,
+                                                               fed from five VDD and five VSS pads
+=========================================== ================== =======================================================
+
+The SRAM figures of the power analysis are estimates. It spreads each enable's
+duty over every clock edge of the gated bank clocks, and a count of access
+edges at full load on run R15 gave about 3.4 times the analysed SRAM power.
+
+10. Hand-Off Views
+==================
+
+``make views`` builds the hand-off views from the final routed database into
+build/views, and ``make signoff`` builds them before the sign-off. Each file is
+written in a session of its own, and each timing model in a session that loads
+only its corner's libraries. The following table lists the views.
+
+=========================================== ============================================= ==================================
+File                                        Content                                       Checked by
+=========================================== ============================================= ==================================
+gds/banyoles_twc.gds                        layout with seal ring and fill                sign-off DRC and LVS
+lef/banyoles_twc.lef                        abstract: outline, 67 pins, obstructions      LEF check
+lib/banyoles_twc_slow_1p08V_125C.lib        timing model, mode func                       model check at slow
+lib/banyoles_twc_typ_1p20V_25C.lib          timing model, mode func                       none
+lib/banyoles_twc_fast_1p32V_m40C.lib        timing model, mode func                       model check at fast
+verilog/banyoles_twc.v                      netlist without corner and filler cells       model check (flat side)
+verilog/banyoles_twc_physical.v             every placed cell, supplies connected         none
+spef/banyoles_twc.spef                      parasitics, kit's calibrated rules (nominal)  model check (flat side)
+sdc/func.sdc, shift.sdc, bist.sdc           each mode's constraints, flattened            read back without warning
+=========================================== ============================================= ==================================
+
+The kit has a single calibrated extraction rule set, so the SPEF is given at
+nominal RC. Timing sign-off and the timing models read it with the capacitance
+unit set to 1.12 pF at the slow corner and 0.88 pF at the fast corner. The
+models are written from the functional constraints without set_driving_cell,
+because a driving cell on a clock port would be counted into every arc.
+
+The LEF check compares the abstract with the final DEF. On run R20 the outline
+(2,407 x 2,407 um) and all 67 pins with their 77 shapes matched. The model
+check times every port through the model and through the flat netlist with
+its SPEF. The following table gives its results on run R20.
+
+======== ======= ======= =============== ==================================
+Corner   Inputs  Outputs Largest diff.   Common clock credit (outputs)
+======== ======= ======= =============== ==================================
+slow     28      26      0.030 ns        0.223 ns, out_valid 0.383 ns
+fast     28      26      0.009 ns        0.092 ns, out_valid 0.157 ns
+======== ======= ======= =============== ==================================
+
+The tolerance is 0.05 ns. A model cannot hold the credit for the clock path
+that launch and capture share, so its output slack is that much pessimistic
+against flat timing. The reset inputs are not compared, because their bound
+ignores clock latency while the model's recovery arcs include it. Integration
+should treat the resets as asynchronous, as the specification gives them. The
+typical model is written the same way and is not checked.
+
+11. Known Limitations
+=====================
+
+* The 8 pF board load is above the output pad's Liberty limits (2.63 pF and
+  1.2 ns slew at the slow corner). Timing uses the pad's characterized tables,
+  which reach 15 pF.
+* Output setup and hold are met only within the link_clk bounds of section 2.
+* Hits that arrive during BIST wait in the receive FIFOs, which overflow at
+  line rate. BIST is therefore run with the hit ports idle or with loss
+  accepted.
+* SRAM contents are unknown after power-up until BIST or the host writes them.
+* A reset pin held low for less than 1.0 us is outside the specification.
+* A command answered with status 2 may or may not have taken effect.
+* RX_MALFORMED and RX_DROPPED saturate at 255, and OUT_DROPPED at 65,535.
+* Words of different ports leave in round-robin pick order, which is not
+  otherwise specified. Words of one port keep their order.
+* The corrected time wraps modulo 2^14 half arrival LSBs.
+* The SRAM power figures are estimates (section 9).
+* The typical-corner timing model is not checked against flat timing.

@@ -14,9 +14,9 @@ most significant byte first, with the frame bit high on the first beat only.
 The word is {channel[9:0], time[12:0], tot[8:0]}. Idle beats have the frame bit
 low. The following table gives the outcome of each input pattern.
 
-=============================================== =============================================================
+=============================================== ==============================================================
 Input                                           Outcome
-=============================================== =============================================================
+=============================================== ==============================================================
 frame high, then three beats with frame low     one hit, written into the receive FIFO at the fourth link edge
                                                 after the first beat is sampled
 frame high on beat 2, 3 or 4 of a hit           partial hit discarded, RX_MALFORMED + 1, the beat starts a new
@@ -27,7 +27,7 @@ hit while the receive FIFO is in reset          hit refused, RX_DROPPED + 1
 (core reset)
 beats while link_rst_n is low or in the first   ignored, not counted
 two link edges after it rises
-=============================================== =============================================================
+=============================================== ==============================================================
 
 Counters saturate at 255. A port may send one hit every four link cycles, back
 to back. The chip sustains all three ports at that rate without loss.
@@ -35,11 +35,34 @@ to back. The chip sustains all three ports at that rate without loss.
 2. Output Port
 ==============
 
-Each corrected hit appears once on out_data as {channel[9:0], time[13:0]}
-with out_valid high for one out_clk cycle. The receiver captures on the rising
-edge of out_clk that follows the launch edge. Words leave at most one per
-cycle. Corrected time is computed as the specification's correction section
-gives, in half arrival LSBs modulo 2^14.
+Each corrected hit appears once on out_data as {channel[9:0], time[13:0]},
+with out_valid high for one link cycle. Corrected time is computed as the
+specification's correction section gives, in half arrival LSBs modulo 2^14.
+out_data and out_valid change on the rising edge of the transmit clock. out_clk
+is the transmit clock inverted, so it rises half a link period after each
+change, and the receiver captures out_data and out_valid on every rising edge
+of out_clk. Words leave at most one per link cycle. Between words out_data
+keeps the last word and out_valid is low.
+
+The following table gives what is seen at the output pins in each state of the
+chip.
+
+=========================== ================================================ ================= =================
+State                       out_data                                         out_valid         out_clk
+=========================== ================================================ ================= =================
+functional or BIST mode     stable from 4.0 ns before to 1.0 ns after each   timed as out_data link_clk inverted
+                            out_clk rising edge, into 8 pF
+link domain in reset        zero                                             low               link_clk inverted
+test mode                   scan chain outputs on bits 7 to 0, zero on bits  low               low
+                            23 to 8
+=========================== ================================================ ================= =================
+
+The link domain enters reset at the second or third link edge after link_rst_n
+falls and leaves it at the second or third edge after it rises, as its
+synchronizer resolves. The setup and hold figures hold only while link_clk
+keeps its high time between 45% and 55% of the period and its edges within the
+bound of the specification's clock section, because out_clk starts from the
+falling edge of link_clk.
 
 Words of one input port leave in the order in which that port delivered them.
 Words of different ports leave in the order in which the merger picked them,

@@ -1,8 +1,8 @@
 .. ----------------------------------------------------------------------------
 .. power.rst    Chip power at each workload and corner
 .. ----------------------------------------------------------------------------
-.. Written by scripts/signoff/power_table.py (make power-table) from run R15,
-.. commit 66ba6ab. Regenerate it from the run rather than editing it.
+.. Written by scripts/signoff/power_table.py (make power-table) from run R20,
+.. commit ecec543. Regenerate it from the run rather than editing it.
 
 ==================
 Banyoles-TWC Power
@@ -11,7 +11,7 @@ Banyoles-TWC Power
 1. Workloads
 ============
 
-The figures below belong to run R15, commit 66ba6ab. Each of the testbench's
+The figures below belong to run R20, commit ecec543. Each of the testbench's
 three workloads runs on the routed netlist from a random start of the chip's
 registers. The activity of its steady window is dumped once and analysed at the
 typical corner (1.20 V, 25 C) and at the slow corner (1.08 V, 125 C), each with
@@ -42,21 +42,24 @@ and latches, with the internal power of their clock pins. Logic is every other
 standard cell. SRAMs are the eight macros, and pads are the pad cells with the
 8 pF board load on each output.
 
-The following table lists the clock-tree cells of run R15, commit 66ba6ab, at
+The following table lists the clock-tree cells of run R20, commit ecec543, at
 full load and the typical corner. They add up to the clock-tree figure of
 section 3.
 
-================ ===== ==========
-Cell             Count Power (mW)
-================ ===== ==========
-sg13g2_antennanp    11      0.000
-sg13g2_buf_16      290      1.664
-sg13g2_buf_4     2,465      3.876
-sg13g2_buf_8       935      2.898
-sg13g2_mux2_2        3      0.018
-sg13g2_slgcp_1     219      0.585
-Sum              3,923      9.041
-================ ===== ==========
+==================== ===== ==========
+Cell                 Count Power (mW)
+==================== ===== ==========
+sg13g2_antennanp        11      0.000
+sg13g2_buf_16          207      0.571
+sg13g2_buf_2           386      0.684
+sg13g2_buf_4         2,342      2.817
+sg13g2_buf_8           685      2.127
+sg13g2_dlygate4sd3_1    88      0.232
+sg13g2_mux2_2            3      0.024
+sg13g2_nor2_2            1      0.002
+sg13g2_slgcp_1         219      0.501
+Sum                  3,942      6.958
+==================== ===== ==========
 
 Antenna diodes have no output, so the analysis counts them with the clock tree.
 They add leakage only.
@@ -64,19 +67,19 @@ They add leakage only.
 3. Power
 ========
 
-The following table gives the power of run R15, commit 66ba6ab, in mW. Figures
+The following table gives the power of run R20, commit ecec543, in mW. Figures
 marked ~ include SRAM power and are estimates (section 6). The cells column is
 the sum of the clock tree, registers and logic.
 
 ========= ======= ========== ========= ===== ====== ====== ====== ========
 Workload  Corner  Clock tree Registers Logic Cells  SRAMs  Pads   Total
 ========= ======= ========== ========= ===== ====== ====== ====== ========
-Idle      typical      3.198     0.627 0.003  3.828 ~0.002 15.015  ~18.844
-Idle      slow         2.515     0.517 0.013  3.045 ~0.013 12.027  ~15.085
-One port  typical      5.675     3.507 1.236 10.418 ~0.181 38.494  ~49.093
-One port  slow         4.449     3.095 0.986  8.530 ~0.169 30.851  ~39.550
-Full load typical      9.041     8.876 3.492 21.408 ~2.086 81.099 ~104.593
-Full load slow         7.080     7.928 2.761 17.769 ~1.755 65.009  ~84.534
+Idle      typical      1.954     0.622 0.003  2.579 ~0.002 15.482  ~18.063
+Idle      slow         1.542     0.511 0.012  2.065 ~0.013 12.434  ~14.512
+One port  typical      3.982     3.529 1.137  8.648 ~0.184 40.329  ~49.162
+One port  slow         3.123     3.114 0.907  7.144 ~0.172 32.387  ~39.702
+Full load typical      6.958     8.891 3.141 18.990 ~2.078 83.126 ~104.194
+Full load slow         5.448     7.937 2.483 15.867 ~1.749 66.753  ~84.370
 ========= ======= ========== ========= ===== ====== ====== ====== ========
 
 4. Budgets
@@ -86,13 +89,13 @@ Idle power must stay at or below 15% and one port at line rate at or below 50%
 of full-load standard-cell power. The budgets are judged at the typical corner,
 and the slow corner is given for comparison.
 
-The following table gives the ratios of run R15, commit 66ba6ab.
+The following table gives the ratios of run R20, commit ecec543.
 
 ======================= ======= ===== ===== ======
 Ratio                   Typical Slow  Limit Result
 ======================= ======= ===== ===== ======
-Idle over full load       17.9% 17.1%   15% fail
-One port over full load   48.7% 48.0%   50% pass
+Idle over full load       13.6% 13.0%   15% pass
+One port over full load   45.5% 45.0%   50% pass
 ======================= ======= ===== ===== ======
 
 5. Static IR Drop
@@ -101,18 +104,18 @@ One port over full load   48.7% 48.0%   50% pass
 Static drop scales with current. The sign-off analyses the core grid of the
 same layout at the load given below, which leaves out the pads' own current.
 Its drop is therefore scaled to 1.25 times that load, and to 1.25 times full
-load of section 3 at the typical corner, which is ~23.494 mW of standard-cell
+load of section 3 at the typical corner, which is ~21.069 mW of standard-cell
 and SRAM power. The limit of 2% per rail applies to the latter.
 
 The following table gives the worst static drop per rail from the sign-off
-report of run R15, commit 66ba6ab. Figures marked ~ rest on SRAM power and are
+report of run R20, commit ecec543. Figures marked ~ rest on SRAM power and are
 estimates.
 
 ==== ========= ======= ============== =================== ===== ======
 Rail Load (mW) Drop    At 1.25 x load At 1.25 x full load Limit Result
 ==== ========= ======= ============== =================== ===== ======
-VDD      ~10.6 ~0.120%        ~0.150%             ~0.332%    2% pass
-VSS      ~10.6 ~0.144%        ~0.181%             ~0.400%    2% pass
+VDD      ~9.02 ~0.131%        ~0.164%             ~0.383%    2% pass
+VSS      ~9.02 ~0.182%        ~0.227%             ~0.530%    2% pass
 ==== ========= ======= ============== =================== ===== ======
 
 6. SRAM Power Data
@@ -127,8 +130,8 @@ energy by the product of the enables' duty cycles, taken separately, which
 understates the accesses when the bank clocks are gated. The SRAM figures, and
 every figure that includes them, are therefore estimates and likely low.
 
-The following table gives the data of the files read for run R15, commit
-66ba6ab.
+The following table gives the data of the files read for run R20, commit
+ecec543.
 
 =============================== ======= ========= ========== ============
 Macro                           Corner  Read (pJ) Write (pJ) Leakage (uW)

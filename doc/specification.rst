@@ -21,7 +21,8 @@ ring loads coefficients while hits flow, reads status and counters, and runs
 the memory built-in self-test (BIST).
 
 The chip is flat, in IHP SG13G2, with a 77-pad ring. The core clock runs at
-115 MHz. The design has about 30,000 cells and eight SRAM macros.
+115 MHz. The design synthesizes to about 18,000 cells beside eight SRAM
+macros.
 
 2. Ports and Pads
 =================
@@ -32,9 +33,9 @@ The chip is flat, in IHP SG13G2, with a 77-pad ring. The core clock runs at
 The following table lists the ports of the chip. Every input is an
 sg13g2_IOPadIn and every output an sg13g2_IOPadOut30mA.
 
-==================== ===== ====== ========== =================================================
+==================== ===== ====== ========== ===========================================================
 Port                 Dir   Width  Clock      Function
-==================== ===== ====== ========== =================================================
+==================== ===== ====== ========== ===========================================================
 hit0_data            in    8      link_clk   beats of port 0, scan inputs 0 to 7 in test mode
 hit1_data            in    8      link_clk   beats of port 1
 hit2_data            in    8      link_clk   beats of port 2
@@ -48,13 +49,13 @@ ring_in              in    1      ring_clk   command frames
 ring_out             out   1      ring_clk   response frames
 out_data             out   24     out_clk    corrected hit, scan outputs 0 to 7 on bits 7 to 0
 out_valid            out   1      out_clk    out_data holds a hit
-out_clk              out   1      \-         forwarded 100 MHz output clock
+out_clk              out   1      \-         forwarded 100 MHz output clock, the transmit clock inverted
 core_rst_n           in    1      async      core domain reset, active low
 link_rst_n           in    1      async      link domain reset, active low
 ring_rst_n           in    1      async      ring domain reset, active low
 scan_en              in    1      core_clk   scan shift enable
 test_mode            in    1      static     scan test mode
-==================== ===== ====== ========== =================================================
+==================== ===== ====== ========== ===========================================================
 
 In test mode, scan chain i (0 to 7) enters at hit0_data[i] and leaves at
 out_data[i].
@@ -81,7 +82,8 @@ North  VDD, VSS, IOVDD, IOVSS, ring_out, out_data[23:12]                        
 Bus bits are placed from bit 7 (or 11, or 23) down to bit 0 in the order given.
 The pads next to the northwest keep-out carry supplies and static or slow
 signals only. link_clk sits at the southwest corner between the three hit
-ports, so the receive clock tree stays short.
+ports, so the receive clock tree stays short. Each pad cell is covered by one
+bondpad_70x70 bond pad, which the chip top instantiates with it.
 
 3. Hit Input
 ============
@@ -115,7 +117,7 @@ write takes place at the fourth rising link edge after the edge that samples
 the first beat at the pins. RX_DEPTH is a parameter of 8, 16 or 32 entries,
 and elaboration fails for any other value, because only a power of two keeps
 one bit change per pointer step across the wrap. The chip is built with
-RX_DEPTH 32, the allowed depth nearest to the planned cell count.
+RX_DEPTH 32, the largest allowed depth.
 
 The core side presents the oldest hit from a head register, which the merger
 reads and pops. A stalled port therefore holds RX_DEPTH + 1 hits, RX_DEPTH in
@@ -126,19 +128,47 @@ dropped, and the port's RX_DROPPED counter is incremented. A hit that finds its 
 4. Output Port
 ==============
 
-Each corrected hit leaves as one 24-bit word on out_data, with out_valid high
-for exactly one out_clk cycle. The word is {channel[9:0], time[13:0]}, where
-time is the corrected time in half arrival LSBs, modulo 2^14. out_data and
-out_valid are launched by the rising edge of the transmit clock, and out_clk is
-driven from the same clock and edge. A receiver captures each word with the
-next rising edge of out_clk. Words leave in the order in which the lane wrote
-them into the output FIFO, at most one per link cycle.
+4.1 Words
+---------
 
-At the pins, out_data and out_valid change between 1.05 ns and 5.7 ns after the
-rising edge of out_clk, over both corners, into 8 pF. The receiver therefore
-sees 4.0 ns of setup before the next edge and 1.0 ns of hold after the launch
-edge. A designed delay of five dlygate4sd3_1 cells between each output register
-and its pad sets this lag (section 14.3).
+Each corrected hit leaves as one 24-bit word on out_data, with out_valid high
+for exactly one link cycle. The word is {channel[9:0], time[13:0]}, where time
+is the corrected time in half arrival LSBs, modulo 2^14. Words leave in the
+order in which the lane wrote them into the output FIFO, at most one per link
+cycle. Between words out_data keeps the last word and out_valid is low.
+
+4.2 Timing at the Pins
+----------------------
+
+out_data and out_valid are launched by the rising edge of the transmit clock,
+and no delay cell lies between an output register and its pad. out_clk is the
+transmit clock inverted, so each rising edge of out_clk at the pins comes half
+a link period after the word changes. The receiver captures out_data and
+out_valid on the rising edge of out_clk. The following table gives the timing
+at the pins, which holds at both corners while link_clk keeps to the bounds of
+section 10.1.
+
+=============================================== ===== ===== ====
+Parameter                                       Min   Max   Unit
+=============================================== ===== ===== ====
+setup of out_data and out_valid before the      4.0   \-    ns
+out_clk rising edge
+hold of out_data and out_valid after the        1.0   \-    ns
+out_clk rising edge
+board load on every output                      \-    8     pF
+=============================================== ===== ===== ====
+
+Let lag be the delay from the link_clk pad to a data pin, counted from the
+rising edge that launches the word, minus the delay from the link_clk pad to
+the out_clk pin, counted from the falling edge that gives the next out_clk
+rising edge. The word must settle 4.0 ns plus the 0.300 ns setup uncertainty
+before the capture edge half a period after its launch, and must not change
+until 1.0 ns plus the 0.050 ns hold uncertainty after the capture edge half a
+period before it. With a period of 10.0 ns this gives the window
+-3.95 ns <= lag <= +0.70 ns, 4.65 ns wide. The word and out_clk share the
+transmit tree up to its last buffer and leave through equal pads, so the lag
+without any added delay is small and lies inside the window. Section 14.4
+places the out_clk rising edge near the middle of the window.
 
 5. Correction
 =============
@@ -312,14 +342,14 @@ data        32     read data, else zero
 
 The following table lists the commands.
 
-====== ============== ==============================================================
+====== ============== ================================================================
 Code   Command        Action
-====== ============== ==============================================================
+====== ============== ================================================================
 0x1    READ           returns the register at the address
 0x2    WRITE          writes data into the register at the address
 0x3    COEF_UPDATE    writes the staged segment words of the channel in address[9:0]
 0x4    PARAM_WRITE    writes data as the parameter word of the channel in address[9:0]
-====== ============== ==============================================================
+====== ============== ================================================================
 
 Any other opcode, an address outside the register map, a write to a read-only
 register and a memory command with address[11:10] not zero returns status 1
@@ -334,12 +364,12 @@ flight, so the command may or may not have taken effect.
 The following table lists the registers. Every register is 32 bits wide and
 unused bits read as zero.
 
-=========== ================ ==== ====== ==========================================================
+=========== ================ ==== ====== ===============================================================
 Address     Name             Acc  Reset  Content
-=========== ================ ==== ====== ==========================================================
+=========== ================ ==== ====== ===============================================================
 0x000       ID               RO   \-     0x54574301
 0x001       STATUS           RO   0      [0] BIST running, [1] BIST done, [2] BIST failed,
-                                         [3] identity: banks zeroed by BIST and not written since
+                                         [3] identity: banks zeroed by a passing BIST, not written since
 0x002       CONTROL          RW   4      [2:0] track_shift k
 0x003       BIST_START       WO   \-     writing 1 to bit 0 starts BIST, reads zero
 0x004       COEF_STAGE0      RW   0      segment 0 word, bits 63:32
@@ -354,7 +384,7 @@ Address     Name             Acc  Reset  Content
 0x020-02F   PHASE0-15        RO   0      phase of group 0 to 15, sign-extended from 16 bits
 0x030-037   BIST_RESULT0-7   RO   0      [31] failed, [8:0] first failing address; banks coef0
                                          to coef3, then param0 to param3
-=========== ================ ==== ====== ==========================================================
+=========== ================ ==== ====== ===============================================================
 
 RX_MALFORMED and RX_DROPPED belong to the link domain and are cleared only by
 link_rst_n. A read returns a value that the counter held at most eight core
@@ -369,9 +399,9 @@ by core_rst_n.
 
 The following table gives the lane pipeline. Cycle 0 is the pick.
 
-===== ==========================================================================
+===== =============================================================================
 Cycle Work
-===== ==========================================================================
+===== =============================================================================
 0     pick, receive FIFO pop, bank enables and addresses, hit fields registered
 1     SRAM access, read data captured in the bank's channel at the end of the cycle
 2     bank select and transfer to the lane
@@ -380,7 +410,7 @@ Cycle Work
 5     walk
 6     base, group phase read, reference update of the group phase
 7     drift and final time, written into the output FIFO at the end of the cycle
-===== ==========================================================================
+===== =============================================================================
 
 Latency is counted from the receive FIFO write to the output FIFO write. The
 write pointer crosses in two core flops, the head register takes one more
@@ -398,6 +428,7 @@ in two transmit-clock flops and out_valid is launched at the next edge, the
 third or fourth link edge after the output FIFO write (20 to 40 ns). An
 isolated hit therefore leaves 15 to 19 link cycles after its first beat is
 sampled, counted from that sampling edge to the edge that launches out_valid.
+The receiver captures it half a link cycle later.
 
 10. Clocks and Crossings
 ========================
@@ -414,7 +445,7 @@ Clock       Source          Period    Uncertainty   Loads
 core_clk    pad core_clk    8.695 ns  0.261 / 0.05  merger, banks, lane, tracker, FIFO core halves,
                                                     update engine, BIST
 link_clk    pad link_clk    10.0 ns   0.300 / 0.05  receive tree and transmit tree
-out_clk     port out_clk    10.0 ns   0.300 / 0.05  forwarded from the transmit tree, same edge
+out_clk     port out_clk    10.0 ns   0.300 / 0.05  transmit clock inverted, generated on its port
 ring_clk    pad ring_clk    100.0 ns  3.000 / 0.05  ring node and ring half of the mailbox
 =========== =============== ========= ============= ===================================================
 
@@ -424,15 +455,24 @@ feeds two trees from two clock muxes: the receive tree near the southwest
 northeast (output FIFO read half and the output registers). The two share no
 timing path.
 
+link_clk comes from the front-end ASIC. Its high time must lie between 45% and
+55% of the period, and its edges must be no slower than those of an
+sg13g2_buf_8 cell driving the pad, the driver that the sign-off limits assume
+on every input (0.21 ns rising and 0.16 ns falling, 20% to 80%, in the kit's
+slow-corner Liberty tables). These bounds matter because out_clk starts from
+the falling edge of link_clk (section 14.4). The constraints move that edge
+0.5 ns early and late as clock source latency, which covers the duty-cycle
+bound.
+
 10.2 Crossings
 --------------
 
 Every crossing uses one of the schemes in the following table, and no other
 signal crosses between clock domains.
 
-=================================================== =========================================
+=================================================== ============================================
 Crossing                                            Scheme
-=================================================== =========================================
+=================================================== ============================================
 receive FIFO write pointer to core, read to link    Gray code, two-flop synchronizer
 receive FIFO words to core                          qualified by the synchronized write pointer
 RX_MALFORMED and RX_DROPPED to core                 Gray code, saturating, two-flop synchronizer
@@ -445,7 +485,7 @@ mailbox command, data and response                  qualified, held until acknow
 reset handshake levels (section 11.2)               two-flop synchronizer
 reset pads                                          reset synchronizers
 test_mode                                           static
-=================================================== =========================================
+=================================================== ============================================
 
 Every crossing path is bounded by set_max_delay -datapath_only of 8.0 ns at
 most, with a false hold path.
@@ -582,6 +622,11 @@ mux per domain, the reset synchronizers are bypassed so that each reset pad
 acts directly, and every clock gate is open while scan_en is high. No chain
 ends on the first stage of a synchronizer.
 
+Every output of the output port passes one equal mux (sg13g2_mux2_1) between
+its register and its pad, so every bit has the same path. In test mode these
+muxes pass the chain outputs to out_data[7:0] and drive out_data[23:8] and
+out_valid low. out_clk is held low in test mode (section 14.4).
+
 12.3 Memory BIST
 ----------------
 
@@ -600,8 +645,9 @@ Each read is compared in the bank's channel. The first failing address of each
 bank is kept in BIST_RESULT. Leaving mirrors entering: every BIST A_MEN is low
 for one cycle, A_BIST_EN falls, and the merger resumes one cycle later. The
 last element writes zeros, so the banks give the identity correction until
-reloaded, and STATUS.identity says so until the next memory write. Hits that
-arrive during BIST wait in the receive FIFOs, which overflow at line rate.
+reloaded. STATUS.identity is set when every bank passed and stays set until
+the next memory write. Hits that arrive during BIST wait in the receive FIFOs,
+which overflow at line rate.
 
 13. Clock Gating and Power
 ==========================
@@ -616,6 +662,14 @@ Power is measured on the final netlist with parasitics, on three workloads.
 Full load is all three ports at line rate over all banks, with coefficient
 updates at the ring's full rate. Idle power must stay below 15% and one port at
 line rate below 50% of full-load standard-cell power.
+
+The part of each clock tree that runs in every cycle sets the idle figure. A
+cut a in that always-on power lowers both idle and full load, while a cut g in
+the gated subtrees lowers only full load and so raises the idle ratio. From
+the figures of run R15 (idle 3.83 mW, full load 21.41 mW), the idle limit
+(3.83 - a) <= 0.15 (21.41 - a - g) needs a >= 0.73 mW + 0.18 g. The core tree
+is therefore built as section 14.3 gives, and each flop that remains outside a
+clock gate, at about 3 uW, is gated where its function allows.
 
 14. Floorplan and Clocking
 ==========================
@@ -642,9 +696,9 @@ Metal1 to Metal4. The eight macros therefore form one column across the middle
 of the core, in R0 or MX only, in pairs whose pin edges face a shared channel.
 Data flows west to east across the column.
 
-================================ =========================================================
+================================ ===============================================================
 Region                           Contents
-================================ =========================================================
+================================ ===============================================================
 west, x < 420 um                 link_rx, receive FIFOs, merger, ring node, reset and test logic
 column, x 430 to 1,275 um        from south: coef0 (MX), channel A, coef1 (R0), coef2 (MX),
                                  channel B, coef3 (R0), param0 and param1 (MX), channel C,
@@ -653,7 +707,7 @@ channels A, B, C, 80 to 120 um   capture registers, bank select, write data, add
                                  BIST pattern fan-out and compare, SRAM input hold delays
 east, x > 1,285 um               lane, tracker, update engine, output FIFO, output registers
 north band                       output path to the north pads, BIST controller
-================================ =========================================================
+================================ ===============================================================
 
 The two banks of a channel are selected inside it, so 64 bits leave channels A
 and B and 32 leave channel C.
@@ -661,14 +715,77 @@ and B and 32 leave channel C.
 14.3 Clock Trees
 ----------------
 
-core_clk feeds its unit gates, the register gates below them and the eight SRAM
-clock pins. link_clk feeds the receive tree and the transmit tree, each behind
-its own test clock mux. out_clk is driven from the transmit tree next to its
-pad, so the output registers and out_clk share the tree's last branch. Each
-output register drives its pad through five dlygate4sd3_1 cells, 1.65 ns at the
-fast corner and 3.65 ns at the slow one.
+core_clk feeds its unit gates, the register gates below them and the eight
+SRAM clock pins. The always-on part of each tree (root, trunk and the branches
+to the unit gates and the ungated flops) runs in every cycle and sets the idle
+power. It is a trunk of sg13g2_buf_8 buffers, one for each 250 um tile of its
+loads, from the root to the unit gates. The trees below the gates are built by
+the tree builder. The ungated flops of each root (synchronizers, reset
+synchronizers, unit-gate enables) hang behind one shared branch buffer, in
+groups by place. Delay cells behind each unit gate and at the head of each
+ungated branch then bring the mean register arrival of every subtree to within
+0.1 ns of the latest one at the slow corner. The balancing delay of a gated
+subtree thus stops with its gate, and the ungated flops of a tree share one
+delay. The same is done for the root behind each clock mux.
 
-14.4 Power Grid
+In mode shift scan_en reaches every flop, so every flop is a port register and
+must be clocked within 1.2 ns (3% of 40 ns) of the mean core_clk arrival. The
+test input of each clock mux gets delay cells until the registers behind it
+arrive with the core registers in mode shift. The tree is built for 1.0 ns and
+checked for it before routing.
+
+link_clk feeds the receive tree and the transmit tree, each behind its own
+test clock mux. The receive tree stays short, because the 0.8 ns input hold
+budget leaves little room for insertion delay.
+
+14.4 Forwarded Clock
+--------------------
+
+Each output register and its output mux are placed in a small region at the
+core edge in front of the register's pad, so every bit has the same short wire
+to its pad. out_clk leaves the transmit tree at the leaf that clocks the
+out_valid register. That leaf drives a NOR gate (sg13g2_nor2_2) whose other
+input is test_mode, so it inverts the clock in functional and BIST mode and
+holds out_clk low in test mode. Behind it a shared centring delay of three
+dlygate4sd3_1 cells drives the out_clk pad. The gate and the delay are placed
+in front of the out_clk pad.
+
+The out_clk rising edge at the pin comes from the falling edge of link_clk,
+which the input pad passes more slowly than the rising edge (0.73 ns against
+0.15 ns at the slow corner), while the word comes from the rising edge. The
+plan's estimate from the pads' Liberty tables at 8 pF and the 5% derates,
+with D the centring delay at a corner, is given in the following table.
+
+============== ==============
+Check          Slack (ns)
+============== ==============
+setup, slow    0.29 + 0.95 D
+hold, slow     3.18 - 1.05 D
+setup, fast    0.50 + 0.95 D
+hold, fast     3.38 - 1.05 D
+============== ==============
+
+The layout adds what the estimate leaves out: the output registers sit behind
+the data clock gate of the transmit side, about 0.3 ns later than the
+out_valid leaf, the output mux drives a longer wire to its pad than the last
+delay cell does, and the falling edge is timed 0.5 ns early or late for the
+duty-cycle bound of section 10.1. With two delay cells output setup was
+0.53 ns against 1.45 ns of hold at the slow corner, so a third cell is used.
+The following table gives the slack in ns of the output checks with three
+cells, on the worst bit of each check, in mode func (mode bist gives the same).
+Run R18 has the tree builder's clock trees and run R19 the always-on trunks of
+section 14.3.
+
+============== ====== ======
+Check          R18    R19
+============== ====== ======
+setup, slow    1.04   1.07
+hold, slow     0.75   0.77
+setup, fast    0.55   0.55
+hold, fast     2.07   2.08
+============== ====== ======
+
+14.5 Power Grid
 ---------------
 
 Standard-cell rails are on Metal1. The core grid uses TopMetal1 vertical and
@@ -692,18 +809,21 @@ failing test, and is recorded with it.
 The following table gives the planned budgets. Measured figures are in the
 README and the run records.
 
-=================== ========================================================================
+=================== ==========================================================================
 Item                Budget
-=================== ========================================================================
-cells               30,000 planned, 60,000 ceiling
+=================== ==========================================================================
+cells               18,000 synthesized (18,147 with the bond pads, at RX_DEPTH 32), 36,000
+                    ceiling, corrected from the first estimate of 30,000
 flops               about 4,500 planned at depth 16; the chip is built at depth 32,
                     where the receive FIFO entries hold 3,072 of 6,068 flops
 throughput          3 ports x 25 Mhit/s = 0.652 hits per core cycle, sustained, no loss
 latency             receive FIFO write to output FIFO write at most 12 core cycles
 SRAM read path      8.695 - 6.7 access - 0.261 uncertainty leaves about 1.2 ns to the capture
 hit input           4.5 ns max, 0.8 ns min after link_clk at the pins
-output              4.0 ns setup before and 1.0 ns hold after out_clk, 8 pF
+output              4.0 ns setup before and 1.0 ns hold after the out_clk rising edge, 8 pF,
+                    lag window -3.95 to +0.70 ns, centring delay of three dlygate4sd3_1
+link clock          45% to 55% high time, edges of an sg13g2_buf_8 driver
 ring                45 ns in and out, 8 pF
 scan shift ports    10 ns in and out of a 40 ns period
 IR drop             1.6% per rail at full load
-=================== ========================================================================
+=================== ==========================================================================
