@@ -88,17 +88,20 @@ own-checks-placed:
 own-scan:
 	@$(call own_require,$(OWN_NETLIST) tests/gate/scan_shift_tb.sv)
 	@mkdir -p $(OWN_DIR)
-	@flops=$$(grep -cE '^\s*sg13g2_s?df\w+\s' $(OWN_NETLIST)); \
+	@flops=$$(grep -cE '^\s*sg13g2_s?df\w+\s' $(OWN_NETLIST)); start=$$(date +%s); \
 	$(call sim_netlist,scan_shift_tb,tests/gate/scan_shift_tb.sv $(OWN_NETLIST) $(own_models),+flops=$$flops) \
-	  > $(OWN_DIR)/scan.log 2>&1 || { tail -20 $(OWN_DIR)/scan.log; exit 1; }
+	  > $(OWN_DIR)/scan.log 2>&1 || { tail -20 $(OWN_DIR)/scan.log; exit 1; }; \
+	echo "own: scan simulation of $(OWN_NETLIST) took $$(( $$(date +%s) - start )) s"
 	@grep -E '^(scan|SCAN)' $(OWN_DIR)/scan.log
 	@$(call own_verdict,$(OWN_DIR)/scan.log,SCAN PASS)
 
 own-reset-state own-bist: own-%:
 	@$(call own_require,$(OWN_NETLIST) tests/gate/gate_tb.sv)
 	@mkdir -p $(OWN_DIR)
-	@$(call sim_netlist,gate_tb,tests/gate/gate_tb.sv $(OWN_NETLIST) $(own_models),+test=$(subst -,_,$*)) \
-	  > $(OWN_DIR)/$*.log 2>&1 || { grep -v '^ *Time' $(OWN_DIR)/$*.log | head -30; exit 1; }
+	@start=$$(date +%s); \
+	$(call sim_netlist,gate_tb,tests/gate/gate_tb.sv $(OWN_NETLIST) $(own_models),+test=$(subst -,_,$*)) \
+	  > $(OWN_DIR)/$*.log 2>&1 || { grep -v '^ *Time' $(OWN_DIR)/$*.log | head -30; exit 1; }; \
+	echo "own: $* simulation of $(OWN_NETLIST) took $$(( $$(date +%s) - start )) s"
 	@tail -n 12 $(OWN_DIR)/$*.log
 	@$(call own_verdict,$(OWN_DIR)/$*.log,GATE $(subst -,_,$*) PASS)
 
