@@ -31,10 +31,20 @@ R12   R11, own fill             sign-off    +0.042    \-         -2.939     0   
 R13   7c3560c, whole sign-off   sign-off    -0.313    \-         +0.128     0          0         \-          r06_first_signoff
 R14   9eabcf9, output regions   sign-off    +0.113    \-         -0.166     0          \-        \-          r07_output_window
 R15   66ba6ab, whole sign-off   sign-off    +0.128    \-         -0.214     0          0         31,302      r07_output_window
+R16   inverted out_clk, two     sign-off    -0.691    \-         +0.134     0          \-        \-          r10_output_clock
+      centring cells, bond pads
+R17   R15 placed, trunk trees   clock tree  +0.84     \-         \-         \-         \-        \-          r09_clock_tree
+R18   R16, three cells, NOR     sign-off    +0.146    \-         +0.126     0          \-        \-          r10_output_clock
+R19   R18 with trunk trees      sign-off    +0.547    \-         +0.126     0          \-        \-          r10_output_clock
+R20   ecec543, whole sign-off   sign-off    +0.546    \-         +0.121     0          0         30,950      r11_closure_signoff
 ===== ========================= =========== ========= ========== ========== ========== ========= =========== =====================
 
 In the WNS column, est marks the synthesis estimate of the layout and id the
 slack with ideal clocks and wires from fan-out alone, before any repair.
 Overflow and DRC are given once the design is routed; from R13 on, DRC is the
 kit deck's count in the sign-off run and Cells its placed_cells figure. R14
-stopped after the slack check. Power runs are in r08_idle_power.
+stopped after the slack check. Power runs are in r08_idle_power. From R16 on
+the WNS and hold columns give the sign-off figures over every mode and corner
+(the output checks included); R16, R18 and R19 ran the slack and clock checks
+alone on layouts outside the record, and R17 was judged at the tree stage with
+estimated wires.
