@@ -20,7 +20,8 @@ KIT_LIBS        := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SLOW_LIBERTY    := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                    $(KIT_LIBS)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
                    $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
-                   $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+                   $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+                   $(CURDIR)/views/bondpad_70x70.lib
 
 # eqcheck refuses paths through a link and inputs in its own folder, so it
 # runs in the real build folder with every input one level below.
