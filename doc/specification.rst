@@ -428,7 +428,8 @@ in two transmit-clock flops and out_valid is launched at the next edge, the
 third or fourth link edge after the output FIFO write (20 to 40 ns). An
 isolated hit therefore leaves 15 to 19 link cycles after its first beat is
 sampled, counted from that sampling edge to the edge that launches out_valid.
-The receiver captures it half a link cycle later.
+The receiver captures it one link_clk high time later (45% to 55% of a link
+cycle).
 
 10. Clocks and Crossings
 ========================
