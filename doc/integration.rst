@@ -271,12 +271,15 @@ lib/banyoles_twc_fast_1p32V_m40C.lib        timing model, mode func             
 verilog/banyoles_twc.v                      netlist without corner and filler cells       model check (flat side)
 verilog/banyoles_twc_physical.v             every placed cell, supplies connected         none
 spef/banyoles_twc.spef                      parasitics, kit's calibrated rules (nominal)  model check (flat side)
+spef/banyoles_twc_CORNER.spef               the same at slow, typical and fast RC         model check (flat side)
 sdc/func.sdc, shift.sdc, bist.sdc           each mode's constraints, flattened            read back without warning
 =========================================== ============================================= ==================================
 
-The kit has a single calibrated extraction rule set, so the SPEF is given at
-nominal RC. Timing sign-off and the timing models read it with the capacitance
-unit set to 1.12 pF at the slow corner and 0.88 pF at the fast corner. The
+The kit has a single calibrated extraction rule set, so the SPEF is extracted
+at nominal RC. Timing sign-off and the timing models read it with the
+capacitance unit set to 1.12 pF at the slow corner and 0.88 pF at the fast
+corner, and the files of each corner (CORNER is slow_1p08V_125C, typ_1p20V_25C
+or fast_1p32V_m40C) are those copies. The
 models are written from the functional constraints without set_driving_cell,
 because a driving cell on a clock port would be counted into every arc.
 

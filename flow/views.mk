@@ -55,6 +55,7 @@ views_abstract := $(VIEWS_DIR)/lef/$(DESIGN_TOP).lef \
 views_targets  := $(VIEWS_DIR)/gds/$(DESIGN_TOP).gds \
                   $(views_abstract) \
                   $(VIEWS_DIR)/spef/$(DESIGN_TOP).spef \
+                  $(foreach corner,$(views_corners),$(VIEWS_DIR)/spef/$(DESIGN_TOP)_$(corner).spef) \
                   $(foreach corner,$(views_corners),$(VIEWS_DIR)/lib/$(DESIGN_TOP)_$(corner).lib) \
                   $(foreach mode,$(views_modes),$(VIEWS_DIR)/sdc/$(mode).sdc)
 
@@ -84,6 +85,10 @@ $(VIEWS_DIR)/work/$(DESIGN_TOP)_%.spef: $(VIEWS_DIR)/spef/$(DESIGN_TOP).spef
 	awk -v scale=$(views_cap_scale_$(call views_key,$*)) \
 	  'NR <= 20 && $$0 == "*C_UNIT 1 PF" { print "*C_UNIT " scale " PF"; found++; next } { print } \
 	   END { exit found != 1 }' $< > $@
+
+# Each corner's parasitics are handed off as sign-off reads them.
+$(VIEWS_DIR)/spef/$(DESIGN_TOP)_%.spef: $(VIEWS_DIR)/work/$(DESIGN_TOP)_%.spef
+	cp $< $@
 
 $(VIEWS_DIR)/work/func_model.sdc: $(VIEWS_DIR)/sdc/func.sdc scripts/views/sdc_filter.py
 	@mkdir -p $(@D)
