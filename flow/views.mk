@@ -107,11 +107,11 @@ $(VIEWS_DIR)/lib/$(DESIGN_TOP)_%.lib: $(views_in).odb $(VIEWS_DIR)/work/func_mod
 # Checks
 # ==============================================================================
 
-# The models are compared with flat timing at both sign-off corners. Their
-# tables interpolate between characterized slews and loads, which moved slack
-# by up to 0.03 ns on run R15.
+# The models are compared with flat timing at the slow, typical and fast
+# corners. Their tables interpolate between characterized slews and loads,
+# which moved slack by up to 0.03 ns on run R15.
 VIEWS_MODEL_TOLERANCE ?= 0.05
-views_check_corners   := slow_1p08V_125C fast_1p32V_m40C
+views_check_corners   := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 views_bondpad_lib     := views/bondpad_70x70.lib
 
 views_checks := $(VIEWS_DIR)/checks/lef.rpt \
