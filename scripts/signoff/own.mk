@@ -133,16 +133,24 @@ own-topmetal2:
 # ==============================================================================
 
 # Each workload runs twice from the same random start: once to find the
-# window that the testbench prints, and once to dump that window alone. The
-# dump then feeds one power analysis per corner.
+# window that the testbench prints, and once to dump that window alone and
+# count every SRAM pin event in it. The dump feeds one power analysis per
+# corner, and the counts charge each SRAM its Liberty energy per event, since
+# the analysis weights a macro's clock energy by its enables' duty cycles taken
+# apart and so misses accesses behind a gated bank clock.
 OWN_WORKLOADS     := full_load idle one_port
 OWN_POWER_CORNERS ?= typ slow
 own_power_dir      = $(OWN_DIR)/power
+own_sram_view_typ  := typ_1p20V_25C
+own_sram_view_slow := slow_1p08V_125C
+
+# Workloads that must access the SRAMs in their window
+OWN_ACCESS_WORKLOADS := full_load one_port
 
 own-power:
 	@$(call own_require,$(OWN_NETLIST) $(OWN_DEF) $(if $(filter spef,$(OWN_PARASITICS)),$(OWN_SPEF)))
 	@mkdir -p $(own_power_dir)
-	@rm -f $(own_power_dir)/*.power $(own_power_dir)/table.rst
+	@rm -f $(own_power_dir)/*.power $(own_power_dir)/*.sram $(own_power_dir)/table.rst
 	@for workload in $(OWN_WORKLOADS); do \
 	  log=$(own_power_dir)/$$workload.run.log; \
 	  $(call sim_netlist_random,banyoles_twc_tb,$(own_bench_files) $(OWN_NETLIST) $(own_models),+test=$$workload) \
@@ -152,11 +160,12 @@ own-power:
 	  to=$$(awk -v key=$${workload}_end_ns '$$1 == "FIGURE" && $$2 == key {print $$3}' $$log); \
 	  test -n "$$from" -a -n "$$to" || { echo "own: $$log gives no window for $$workload"; exit 1; }; \
 	  window=$(own_power_dir)/$$workload.window.log; \
-	  $(call sim_netlist_random,banyoles_twc_tb activity_window,$(own_bench_files) tests/gate/activity_window.sv \
+	  $(call sim_netlist_random,banyoles_twc_tb activity_window sram_access_binds,$(own_bench_files) \
+	    tests/gate/activity_window.sv tests/gate/sram_access.sv \
 	    $(OWN_NETLIST) $(own_models),+test=$$workload +activity_vcd=$(own_power_dir)/$$workload.vcd \
 	    +activity_from_ns=$$from +activity_to_ns=$$to) > $$window 2>&1 || { tail -20 $$window; exit 1; }; \
 	  grep -qx "FIGURE $${workload}_start_ns $$from" $$window || { echo "own: $$window starts elsewhere"; exit 1; }; \
-	  $(call own_verdict,$$window,ACTIVITY WINDOW $$from.0 $$to.0 ns); \
+	  grep -qx "ACTIVITY WINDOW $$from.0 $$to.0 ns" $$window || { echo "own: $$window did not reach the window's end"; exit 1; }; \
 	  echo "own: $$workload activity from $$from to $$to ns"; \
 	  for corner in $(OWN_POWER_CORNERS); do \
 	    OWN_CORNER=$$corner OWN_VCD=$(own_power_dir)/$$workload.vcd OWN_REPORT=$(own_power_dir)/$$workload.$$corner.power \
@@ -165,6 +174,12 @@ own-power:
 	      $(OPENROAD) -no_splash -threads $(OWN_THREADS) -exit scripts/signoff/power.tcl \
 	      > $(own_power_dir)/$$workload.$$corner.log 2>&1 || { tail -20 $(own_power_dir)/$$workload.$$corner.log; exit 1; }; \
 	  done; \
+	  minimum=0; case " $(OWN_ACCESS_WORKLOADS) " in *" $$workload "*) minimum=1;; esac; \
+	  $(foreach corner,$(OWN_POWER_CORNERS),$(PYTHON) scripts/signoff/sram_power.py --events $$window \
+	    --netlist $(OWN_NETLIST) --workload $$workload --corner $(corner) \
+	    --liberty $(foreach macro,$(own_macros),$(own_kit)/sg13g2_sram/lib/$(macro)_$(own_sram_view_$(corner)).lib) \
+	    --min-accesses $$minimum \
+	    --report $(own_power_dir)/$$workload.$(corner).sram || exit 1; ) \
 	  rm -f $(own_power_dir)/$$workload.vcd; \
 	done
 	$(PYTHON) scripts/signoff/power_ratios.py --full-load $(own_power_dir)/full_load.typ.power \
@@ -178,6 +193,8 @@ OWN_RUN           ?=
 OWN_SIGNOFF_DIR   ?= build/signoff/banyoles_twc
 OWN_IR_LIMIT      := 0.02
 OWN_IR_LOAD_SCALE := 1.25
+own_core_mhz      := $(shell $(PYTHON) -c 'import json; clocks = json.load(open("design.json"))["clocks"]; \
+                       print(*(1e3 / clock["period_ns"] for clock in clocks if clock["port"] == "core_clk"))')
 
 .PHONY: power-table
 
@@ -186,4 +203,5 @@ power-table:
 	$(PYTHON) scripts/signoff/power_table.py --run "$(OWN_RUN)" --power-dir $(own_power_dir) \
 	  --signoff-report $(OWN_SIGNOFF_DIR)/report.json --ir-dir $(OWN_SIGNOFF_DIR)/ir --def $(OWN_DEF) \
 	  --idle-limit $(OWN_IDLE_LIMIT) --one-port-limit $(OWN_ONE_PORT_LIMIT) --min-annotated $(OWN_MIN_ANNOTATED) \
-	  --ir-limit $(OWN_IR_LIMIT) --ir-load-scale $(OWN_IR_LOAD_SCALE) --output $(own_power_dir)/table.rst
+	  --ir-limit $(OWN_IR_LIMIT) --ir-load-scale $(OWN_IR_LOAD_SCALE) --core-mhz $(own_core_mhz) \
+	  --output $(own_power_dir)/table.rst

@@ -94,7 +94,7 @@ def main():
         lines.append(f"            {header['drivers without wires']} drivers without wires, "
                      f"{header.get('partial wires', 0)} partly without, at full load")
     lines += ["",
-             f"{'workload':<10} {'annotated':>9} {'cells mW':>9} {'macros mW':>9} {'pads mW':>9} {'ratio':>7} {'limit':>6}"]
+             f"{'workload':<10} {'annotated':>9} {'cells mW':>9} {'pads mW':>9} {'ratio':>7} {'limit':>6}"]
     full = sum(results["full_load"][2][group] for group in CELL_GROUPS)
     if full <= 0.0:
         problems.append("full-load standard-cell power is zero")
@@ -106,7 +106,7 @@ def main():
         cells = sum(power[group] for group in CELL_GROUPS)
         ratio = cells / full
         limit = limits[name]
-        lines.append(f"{name:<10} {100.0 * annotated:8.1f}% {1e3 * cells:9.3f} {1e3 * power['Macro']:9.3f} "
+        lines.append(f"{name:<10} {100.0 * annotated:8.1f}% {1e3 * cells:9.3f} "
                      f"{1e3 * power['Pad']:9.3f} {100.0 * ratio:6.1f}% "
                      f"{'' if limit is None else f'{100.0 * limit:5.0f}%'}")
         if header["corner"] != RATIO_CORNER:

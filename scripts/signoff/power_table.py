@@ -12,6 +12,7 @@ import sys
 import textwrap
 
 from power_ratios import CELL_GROUPS, NUMBER, ParseError, read_report
+from sram_power import read_liberty, unit_scale
 
 WORKLOADS = (("idle", "Idle"), ("one_port", "One port"), ("full_load", "Full load"))
 CORNERS   = (("typ", "typical"), ("slow", "slow"))
@@ -23,86 +24,12 @@ ACTIVITY  = {"idle":      "coefficients loaded, no hits",
 READ_STATE  = frozenset(("A_MEN", "!A_WEN", "A_REN"))
 WRITE_STATE = frozenset(("A_MEN", "A_WEN", "!A_REN"))
 ESTIMATE    = "~"
+SRAM_KINDS  = (("RM_IHPSG13_1P_512x64_c2_bm_bist", "coefficient"), ("RM_IHPSG13_1P_256x32_c2_bm_bist", "parameter"))
 
 
 # ==============================================================================
 # Liberty
 # ==============================================================================
-
-# A simple attribute ends at its semicolon or, where the kit leaves that out,
-# at the end of its line, so line ends are kept as tokens.
-TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|\n|[(){}:;,]|[^\s(){}:;,"]+')
-
-
-def liberty_tokens(path):
-    with open(path) as library:
-        text = library.read()
-    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
-    text = re.sub(r"//[^\n]*", " ", text)
-    text = text.replace("\\\n", " ")
-    return TOKEN.findall(text)
-
-
-def skip_line_ends(tokens, position):
-    while position < len(tokens) and tokens[position] in ("\n", ";"):
-        position += 1
-    return position
-
-
-def liberty_group(tokens, position, path):
-    """One group body from the token after its '{' to its '}'."""
-    attributes = {}
-    groups = []
-    while True:
-        position = skip_line_ends(tokens, position)
-        if position + 1 >= len(tokens):
-            break
-        name = tokens[position]
-        if name == "}":
-            return attributes, groups, position + 1
-        mark = tokens[position + 1]
-        if mark == ":":
-            end = position + 2
-            while end < len(tokens) and tokens[end] not in (";", "\n", "}"):
-                end += 1
-            attributes[name] = " ".join(tokens[position + 2:end]).strip('"')
-            position = end
-        elif mark == "(":
-            end = tokens.index(")", position + 2)
-            arguments = "".join(token.strip('"') for token in tokens[position + 2:end] if token != "\n")
-            position = end + 1
-            while position < len(tokens) and tokens[position] == "\n":
-                position += 1
-            if position < len(tokens) and tokens[position] == "{":
-                inner_attributes, inner_groups, position = liberty_group(tokens, position + 1, path)
-                groups.append((name, arguments, inner_attributes, inner_groups))
-            else:
-                attributes.setdefault(name, arguments)
-        else:
-            raise ParseError(f"{path}: cannot read Liberty near '{name} {mark}'")
-    raise ParseError(f"{path}: Liberty group not closed")
-
-
-def read_liberty(path):
-    tokens = liberty_tokens(path)
-    start = skip_line_ends(tokens, 0)
-    if tokens[start:start + 2] != ["library", "("] or ")" not in tokens:
-        raise ParseError(f"{path}: not a Liberty library")
-    end = skip_line_ends(tokens, tokens.index(")") + 1)
-    if end >= len(tokens) or tokens[end] != "{":
-        raise ParseError(f"{path}: not a Liberty library")
-    attributes, groups, end = liberty_group(tokens, end + 1, path)
-    if skip_line_ends(tokens, end) != len(tokens):
-        raise ParseError(f"{path}: text after the library group")
-    return attributes, groups
-
-
-def unit_scale(text, units, path):
-    found = re.fullmatch(r"\s*(\d+(?:\.\d+)?)\s*([a-zA-Z]+)\s*", text)
-    if not found or found.group(2).lower() not in units:
-        raise ParseError(f"{path}: cannot read unit '{text}'")
-    return float(found.group(1)) * units[found.group(2).lower()]
-
 
 def library_conditions(path):
     """Nominal supply and temperature of a library, from its header."""
@@ -172,11 +99,11 @@ def sram_power_data(path):
 
 def read_window(path):
     with open(path) as log:
-        lines = [line.strip() for line in log if line.strip()]
-    found = re.fullmatch(r"ACTIVITY WINDOW (\d+(?:\.\d+)?) (\d+(?:\.\d+)?) ns", lines[-1] if lines else "")
-    if not found:
-        raise ParseError(f"{path}: no activity window on its last line")
-    return float(found.group(2)) - float(found.group(1))
+        found = [re.fullmatch(r"ACTIVITY WINDOW (\d+(?:\.\d+)?) (\d+(?:\.\d+)?) ns", line.strip()) for line in log]
+    found = [match for match in found if match]
+    if len(found) != 1:
+        raise ParseError(f"{path}: {len(found)} activity windows, expected one")
+    return float(found[0].group(2)) - float(found[0].group(1))
 
 
 def read_hit_rate(path):
@@ -232,6 +159,55 @@ def sram_libraries(results):
         data[corner] = [dict(sram_power_data(path), per_corner=library_conditions(path) == conditions)
                         for path in macros]
     return data
+
+
+def read_counted(args, results):
+    """SRAM power charged from counted events, by workload and corner."""
+    counted = {}
+    for workload, _ in WORKLOADS:
+        for corner, _ in CORNERS:
+            path = os.path.join(args.power_dir, f"{workload}.{corner}.sram")
+            header = {"library": []}
+            macros = {}
+            total = None
+            with open(path) as report:
+                for number, line in enumerate(report, 1):
+                    words = line.split()
+                    if not words or words[0] == "#":
+                        continue
+                    if words[0] in ("workload", "corner", "events", "window_s") and len(words) == 2:
+                        header[words[0]] = words[1]
+                    elif words[0] == "library" and len(words) == 2:
+                        header["library"].append(words[1])
+                    elif words[0] == "macro" and len(words) == 11:
+                        macros[words[1]] = {"cell": words[2], "reads": int(words[3]), "writes": int(words[4]),
+                                            "both": int(words[5]), "other_edges": int(words[6]),
+                                            "clock_energy": float(words[7]), "pin_energy": float(words[8]),
+                                            "leakage": float(words[9]), "power": float(words[10])}
+                    elif words[0] == "total_W" and len(words) == 2 and total is None:
+                        total = float(words[1])
+                    else:
+                        raise ParseError(f"{path}:{number}: cannot read '{line.strip()}'")
+            if header.get("workload") != workload or header.get("corner") != corner:
+                raise ParseError(f"{path}: not the report of {workload} at {corner}")
+            if os.path.basename(header.get("events", "")) != f"{workload}.window.log":
+                raise ParseError(f"{path}: counted from {header.get('events')}, not the {workload} window")
+            window = read_window(os.path.join(args.power_dir, f"{workload}.window.log"))
+            if abs(float(header.get("window_s", "0")) - 1e-9 * window) > 1e-12:
+                raise ParseError(f"{path}: window differs from {workload}.window.log")
+            analysed = [path_ for path_ in results[workload, corner][0]["library"]
+                        if "sg13g2_sram" in path_.split(os.sep)]
+            if sorted(header["library"]) != sorted(analysed):
+                raise ParseError(f"{path}: SRAM libraries differ from those of {workload}.{corner}.power")
+            if total is None or not macros:
+                raise ParseError(f"{path}: no macros or no total")
+            if abs(sum(macro["power"] for macro in macros.values()) - total) > 1e-5 * total + 1e-12:
+                raise ParseError(f"{path}: macros do not add up to total_W")
+            counted[workload, corner] = {"macros": macros, "total": total, "window": 1e-9 * window}
+    instances = {tuple(sorted(data["macros"])) for data in counted.values()}
+    if len(instances) != 1:
+        raise ParseError(f"{args.power_dir}: the SRAM reports count different macros")
+    return counted
 
 
 def read_ir(args):
@@ -314,7 +290,7 @@ def title(text):
     return [text, "=" * len(text), ""]
 
 
-def write_table(args, results, srams, rails, pads_left_out):
+def write_table(args, results, srams, counted, rails, pads_left_out):
     run = args.run
     windows = {workload: read_window(os.path.join(args.power_dir, f"{workload}.window.log"))
                for workload, _ in WORKLOADS}
@@ -341,8 +317,9 @@ def write_table(args, results, srams, rails, pads_left_out):
                      f"runs on the {design} from a random start of the chip's registers. The activity of its "
                      "steady window is dumped once and analysed at the typical corner (1.20 V, 25 C) and at "
                      "the slow corner (1.08 V, 125 C), each with the cells, pads and SRAMs of that corner. "
-                     f"Both corners use {wires}. The simulation has no cell delays, so glitches are not "
-                     "counted.")
+                     "The same run counts every pin event of the SRAMs in that window, from which their power "
+                     f"is charged (section 6). Both corners use {wires}. The simulation has no cell delays, "
+                     "so glitches are not counted.")
     out += paragraph("The following table lists the workloads and their windows.")
     rows = [[label, ACTIVITY[workload], f"{windows[workload] / 1e3:.1f}"] for workload, label in WORKLOADS]
     out += simple_table(["Workload", "Activity", "Window (us)"], rows) + [""]
@@ -368,18 +345,24 @@ def write_table(args, results, srams, rails, pads_left_out):
                          "They add leakage only.")
 
     # Power
+    def sram(workload, corner):
+        return counted[workload, corner]["total"]
+
+    def total(workload, corner):
+        return cells(workload, corner) + sram(workload, corner) + results[workload, corner][2]["Pad"]
+
     out += title("3. Power")
-    out += paragraph(f"The following table gives the power of run {run}, in mW. Figures marked {ESTIMATE} "
-                     "include SRAM power and are estimates (section 6). The cells column is the sum of the "
-                     "clock tree, registers and logic.")
+    out += paragraph(f"The following table gives the power of run {run}, in mW. The cells column is the sum of "
+                     "the clock tree, registers and logic. The SRAM column is charged from counted accesses "
+                     "(section 6), and the total is the sum of cells, SRAMs and pads.")
     rows = []
     for workload, label in WORKLOADS:
         for corner, corner_label in CORNERS:
             power = results[workload, corner][2]
             rows.append([label, corner_label, milliwatts(power["Clock"]), milliwatts(power["Sequential"]),
                          milliwatts(power["Combinational"]), milliwatts(cells(workload, corner)),
-                         milliwatts(power["Macro"], True), milliwatts(power["Pad"]),
-                         milliwatts(power["Total"], True)])
+                         milliwatts(sram(workload, corner)), milliwatts(power["Pad"]),
+                         milliwatts(total(workload, corner))])
     out += simple_table(["Workload", "Corner", "Clock tree", "Registers", "Logic", "Cells", "SRAMs", "Pads",
                          "Total"], rows) + [""]
 
@@ -388,7 +371,7 @@ def write_table(args, results, srams, rails, pads_left_out):
     out += paragraph(f"Idle power must stay at or below {100.0 * args.idle_limit:g}% and one port at line "
                      f"rate at or below {100.0 * args.one_port_limit:g}% of full-load standard-cell power. "
                      "The budgets are judged at the typical corner, and the slow corner is given for "
-                     "comparison.")
+                     "comparison. They take standard-cell power alone, so the SRAM figures do not enter them.")
     out += paragraph(f"The following table gives the ratios of run {run}.")
     rows = []
     for workload, label, limit in (("idle", "Idle over full load", args.idle_limit),
@@ -399,7 +382,7 @@ def write_table(args, results, srams, rails, pads_left_out):
     out += simple_table(["Ratio", "Typical", "Slow", "Limit", "Result"], rows) + [""]
 
     # Static drop
-    full_power = cells("full_load", "typ") + results["full_load", "typ"][2]["Macro"]
+    full_power = cells("full_load", "typ") + sram("full_load", "typ")
     scale = args.ir_load_scale
     out += title("5. Static IR Drop")
     load = "the load given below"
@@ -408,24 +391,92 @@ def write_table(args, results, srams, rails, pads_left_out):
     out += paragraph("Static drop scales with current. The sign-off analyses the core grid of the same "
                      f"layout at {load}. Its drop is "
                      f"therefore scaled to {scale:g} times that load, and to {scale:g} times full load of "
-                     f"section 3 at the typical corner, which is {milliwatts(full_power, True)} mW of "
+                     f"section 3 at the typical corner, which is {milliwatts(full_power)} mW of "
                      f"standard-cell and SRAM power. The limit of {100.0 * args.ir_limit:g}% per rail "
-                     "applies to the latter.")
+                     "applies to the latter. The sign-off spreads its load over the chip by its own "
+                     "activity, and the last scaling assumes that spread, so the figures at full load are "
+                     f"estimates (marked {ESTIMATE}).")
     out += paragraph(f"The following table gives the worst static drop per rail from the sign-off report "
-                     f"of run {run}. Figures marked {ESTIMATE} rest on SRAM power and are estimates.")
+                     f"of run {run}.")
     rows = []
     for rail in RAILS:
         data = rails[rail]
         scaled = data["percent"] * scale
         full = scaled * full_power / data["power"]
-        rows.append([rail, f"{ESTIMATE}{1e3 * data['power']:.3g}", f"{ESTIMATE}{data['percent']:.3f}%",
-                     f"{ESTIMATE}{scaled:.3f}%", f"{ESTIMATE}{full:.3f}%", f"{100.0 * args.ir_limit:g}%",
+        rows.append([rail, f"{1e3 * data['power']:.3g}", f"{data['percent']:.3f}%",
+                     f"{scaled:.3f}%", f"{ESTIMATE}{full:.3f}%", f"{100.0 * args.ir_limit:g}%",
                      "pass" if full <= 100.0 * args.ir_limit else "fail"])
     out += simple_table(["Rail", "Load (mW)", "Drop", f"At {scale:g} x load", f"At {scale:g} x full load",
                          "Limit", "Result"], rows) + [""]
 
-    # SRAM data
-    out += title("6. SRAM Power Data")
+    # SRAM power
+    out += title("6. SRAM Power")
+    out += paragraph("Each SRAM is charged from counted pin events. The window run of each workload counts, "
+                     "at every macro, each rising and falling edge of each input pin between the window's "
+                     "start and end, split by the state of the enables of that pin's port (A_MEN, A_WEN and "
+                     "A_REN, or their test-port twins). Each count is multiplied by the Liberty energy of "
+                     "the condition that holds in its state, the sum is divided by the window, and the "
+                     "macro's leakage is added. A read is a rising clock edge with A_MEN and A_REN high and "
+                     "A_WEN low, and a write one with A_MEN and A_WEN high and A_REN low. The bank clock "
+                     "also runs in cycles without access, and Liberty charges such edges a small energy of "
+                     "their own. The count is used, because the power analysis weights each macro's clock "
+                     "energy by the product of its enables' duty cycles, taken apart, which misses most "
+                     "accesses behind a gated bank clock. On the same window at full load and the typical "
+                     f"corner the analysis gives {milliwatts(results['full_load', 'typ'][2]['Macro'])} mW "
+                     "for the eight macros.")
+    out += paragraph(f"The following table gives the counts of run {run}, summed over the four macros of "
+                     "each kind, and the SRAM power of each workload at the typical corner.")
+    rows = []
+    for workload, label in WORKLOADS:
+        data = counted[workload, "typ"]
+        for cell, kind in SRAM_KINDS:
+            macros = [macro for macro in data["macros"].values() if macro["cell"] == cell]
+            if len(macros) != 4:
+                raise ParseError(f"{workload}.typ.sram: {len(macros)} macros of {cell}, expected 4")
+            reads = sum(macro["reads"] + macro["both"] for macro in macros)
+            writes = sum(macro["writes"] + macro["both"] for macro in macros)
+            rows.append([label, kind, f"{reads:,}", f"{writes:,}",
+                         f"{sum(macro['other_edges'] for macro in macros):,}",
+                         f"{reads / data['window'] / 1e6:.2f}",
+                         milliwatts(sum(macro["power"] for macro in macros))])
+    out += simple_table(["Workload", "Banks", "Reads", "Writes", "Other edges", "Reads (M/s)",
+                         "Power (mW)"], rows) + [""]
+
+    # Hand count at full load
+    full = counted["full_load", "typ"]
+    energy = {data["cell"]: data for data in srams["typ"]}
+    hits_per_second = hit_rate / 1000.0 * args.core_mhz * 1e6
+    hand = hits_per_second * sum(energy[cell]["read"] for cell, _ in SRAM_KINDS)
+    difference = (full["total"] - hand) / hand
+    reads_part = sum(macro["reads"] * energy[macro["cell"]]["read"] for macro in full["macros"].values())
+    writes_part = sum(macro["writes"] * energy[macro["cell"]]["write"] for macro in full["macros"].values())
+    clock_part = sum(macro["clock_energy"] for macro in full["macros"].values())
+    pins_part = sum(macro["pin_energy"] for macro in full["macros"].values())
+    leakage_part = sum(macro["leakage"] for macro in full["macros"].values())
+    other_part = clock_part - reads_part - writes_part
+    window_reads = sum(macro["reads"] + macro["both"] for macro in full["macros"].values()
+                       if macro["cell"] == SRAM_KINDS[0][0]) / full["window"]
+    out += paragraph(f"At full load and the typical corner the eight SRAMs draw {milliwatts(full['total'])} mW. "
+                     f"A count by hand, {hit_rate} hits per 1,000 core cycles at {args.core_mhz:g} MHz, each "
+                     "reading one 512x64 word "
+                     f"({1e12 * energy[SRAM_KINDS[0][0]]['read']:.2f} pJ) and one 256x32 word "
+                     f"({1e12 * energy[SRAM_KINDS[1][0]]['read']:.2f} pJ), gives {milliwatts(hand)} mW before "
+                     f"any write, {100.0 * abs(difference):.1f}% {'less' if difference > 0 else 'more'}. "
+                     f"The window reads the coefficient banks {window_reads / 1e6:.2f} million times a second, "
+                     f"against {hits_per_second / 1e6:.2f} million hits a second over the whole run. The "
+                     "following table splits the counted figure.")
+    rows = [["reads", milliwatts(reads_part / full["window"])],
+            ["writes", milliwatts(writes_part / full["window"])],
+            ["other clock edges", milliwatts(other_part / full["window"])],
+            ["address, data and enable pins", milliwatts(pins_part / full["window"])],
+            ["leakage", milliwatts(leakage_part)],
+            ["Sum", milliwatts(full["total"])]]
+    out += simple_table(["Part", "Power (mW)"], rows) + [""]
+    if abs(difference) > 0.10:
+        out += paragraph(f"The counted figure differs from the hand count by more than 10%, which the split "
+                         "above accounts for.")
+
+    # Liberty data
     every = [data for corner, _ in CORNERS for data in srams[corner]]
     if all(data["per_corner"] for data in every):
         text = "The SRAM Liberty files of the kit hold power data for each corner. "
@@ -435,12 +486,11 @@ def write_table(args, results, srams, rails, pads_left_out):
                 "conditions than the cells of that corner. ")
     text += ("Each macro has a fixed energy per rising clock edge for each state of A_MEN, A_WEN and A_REN, "
              "fixed energies on its other input pins and one leakage figure")
-    text += ", and no figure depends on slew or load. " if all(data["scalar"] for data in every) else ". "
+    text += (", and no figure depends on slew or load, so the SRAM figures leave out any effect of the "
+             "input slews and the load on A_DOUT. " if all(data["scalar"] for data in every) else ". ")
     if all(data["related"] == {"VDD"} and "VDDARRAY" in data["supplies"] for data in every):
-        text += "All of it is referred to VDD, so the array supply VDDARRAY has no figure of its own. "
-    text += ("The analysis weights each clock energy by the product of the enables' duty cycles, taken "
-             "separately, which understates the accesses when the bank clocks are gated. The SRAM figures, "
-             "and every figure that includes them, are therefore estimates and likely low.")
+        text += ("All of it is referred to VDD, so the array supply VDDARRAY has no figure of its own and its "
+                 "current is folded into VDD.")
     out += paragraph(text)
     out += paragraph(f"The following table gives the data of the files read for run {run}.")
     rows = []
@@ -466,6 +516,7 @@ def main():
     parser.add_argument("--min-annotated", type=float, required=True)
     parser.add_argument("--ir-limit", type=float, required=True)
     parser.add_argument("--ir-load-scale", type=float, required=True)
+    parser.add_argument("--core-mhz", type=float, required=True)
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -475,8 +526,9 @@ def main():
     try:
         results = read_power(args)
         srams = sram_libraries(results)
+        counted = read_counted(args, results)
         rails, pads_left_out = read_ir(args)
-        write_table(args, results, srams, rails, pads_left_out)
+        write_table(args, results, srams, counted, rails, pads_left_out)
     except (OSError, ParseError, ValueError, KeyError, json.JSONDecodeError) as error:
         print(f"power table: {error}", file=sys.stderr)
         return 1
