@@ -90,7 +90,8 @@
       "+test=banks",
       "+test=test_mode",
       "+test=random +seed=11",
-      "+test=random +seed=12 +link_duty=45"
+      "+test=random +seed=12 +link_duty=45",
+      "+test=core_clock_held"
     ]
   },
   "spec": "doc/specification.rst",

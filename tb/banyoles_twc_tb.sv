@@ -25,7 +25,8 @@ module banyoles_twc_tb;
   logic link_clk = 1'b0;
   logic ring_clk = 1'b0;
 
-  // The test-mode run holds the link and ring clocks low
+  // A test may hold a clock low
+  bit core_clock_on = 1'b1;
   bit link_clock_on = 1'b1;
   bit ring_clock_on = 1'b1;
 
@@ -35,7 +36,7 @@ module banyoles_twc_tb;
     void'($value$plusargs("period_ns=%f", core_period));
     #(1.3);
     forever begin
-      core_clk = 1'b1;
+      core_clk = core_clock_on;
       #(core_period / 2.0);
       core_clk = 1'b0;
       #(core_period / 2.0);
@@ -1025,17 +1026,18 @@ module banyoles_twc_tb;
   // Each test ends well inside its limit, about 1.5 times its length
   function automatic realtime watchdog_limit(string name);
     case (name)
-      "full_load": return 400.0e3;
-      "idle":      return 400.0e3;
-      "one_port":  return 400.0e3;
-      "latency":   return 300.0e3;
-      "bist":      return 600.0e3;
-      "updates":   return 850.0e3;
-      "random":    return 700.0e3;
-      "errors":    return 950.0e3;
-      "banks":     return 800.0e3;
-      "test_mode": return 100.0e3;
-      default:     return 1600.0e3;
+      "full_load":       return 400.0e3;
+      "idle":            return 400.0e3;
+      "one_port":        return 400.0e3;
+      "latency":         return 300.0e3;
+      "bist":            return 600.0e3;
+      "updates":         return 850.0e3;
+      "random":          return 700.0e3;
+      "errors":          return 950.0e3;
+      "banks":           return 800.0e3;
+      "test_mode":       return 100.0e3;
+      "core_clock_held": return 70.0e3;
+      default:           return 1600.0e3;
     endcase
   endfunction
 
