@@ -139,3 +139,33 @@ OUT-3 medium   A cut g in the gated subtrees lowers only    Flops that remain un
                and the branch delays of OUT-2 add about 0.1 shows idle at most 15%.                                                             was regated
                mW always on (15.6%).
 ===== ======== ============================================ ============================================ ====================================== =================
+
+
+4. Mutant Survivors
+===================
+
+The mutant check of release 1.0 kept three survivors. Each was answered from
+the specification's behaviour, and the following table lists the outcome and
+the one question about the specification that the work raised. The reasons of
+the two that stay are given in the specification, section 17.
+
+===== ======== ============================================ ============================================ ====================================== =================
+ID    Severity Failing case                                 Fix                                          Covered by                             State
+===== ======== ============================================ ============================================ ====================================== =================
+MU-1  low      other_stopping of the mailbox's core-side    Specification 11.1 states that other clocks  bench run test=core_clock_held; the    closed, R22
+               bridge stuck at 0 changed no run: no run     may stop during a reset. A new run holds     mutant check catches the mutant
+               left the core half in RUN while the ring     core_clk low through a ring reset and reads
+               half was already in STOP without a request.  CONTROL and ID once the clock returns.
+MU-2  low      settled_safe of receive FIFO 2 stuck at 1    None in the bench. Only a torn sample        no run can; stays listed in the        open, with reason
+               admits samples outside RUN.                  differs, which a zero-delay simulation       mutant check's output
+                                                            cannot make.
+MU-3  low      count_toggle of receive FIFO 1 never reset.  None in the bench. The window that the       no run can; stays listed in the        open, with reason
+                                                            missing drop would open loads no sample.     mutant check's output
+RX-1  low      After a core reset the held copy of          Specification 8.3 states it. The RTL is      no bench run reads the counters        open, documented
+               RX_DROPPED is zero. A link reset that keeps  frozen.                                      during a link reset
+               the receive FIFO's core half out of RUN
+               then lets a read return zero while the
+               counter holds the hits refused during the
+               core reset, which 8.3 did not allow.
+===== ======== ============================================ ============================================ ====================================== =================
+

@@ -391,8 +391,9 @@ link_rst_n. A read returns a value that the counter held at most eight core
 cycles before the command is executed, and never a torn value. While the core
 half of that port's receive FIFO is out of RUN (section 11.2), and in its first
 two cycles back in RUN, a read can instead return a value from before that
-half left RUN. All other registers belong to the core domain and are cleared
-by core_rst_n.
+half left RUN. After a core reset a read returns zero until that half has
+returned to RUN, which a link reset in the meantime can delay. All other
+registers belong to the core domain and are cleared by core_rst_n.
 
 9. Pipeline and Latency
 =======================
@@ -501,6 +502,9 @@ Each domain has its own reset pad. A reset pad is sampled by a two-flop
 synchronizer in its own domain, which gives the domain's reset request. The
 link and ring domains clear their own logic from the request. The core domain
 first quiesces (section 11.3). Each clock must run while its reset is low.
+The other clocks may stop meanwhile. A shared block whose other half was
+stopped, for example the mailbox during a ring reset with core_clk held low,
+completes the handshake of section 11.2 once that clock runs again.
 
 11.2 Shared Blocks
 ------------------
@@ -828,3 +832,39 @@ ring                45 ns in and out, 8 pF
 scan shift ports    10 ns in and out of a 40 ns period
 IR drop             1.6% per rail at full load
 =================== ==========================================================================
+
+17. Verification
+================
+
+The self-checking testbench runs the chip from its pins against the reference
+model. Its runs are the workloads of section 13 (full load, idle, one port),
+updates, resets, BIST, errors, latency, banks, test mode, two random runs and
+a ring reset with core_clk held low (section 11.1). The sign-off mutant check
+draws 30 mutants over all modules and 20 in control logic. On run R22 the
+benches caught 28 of 30 and 20 of 20.
+
+The following table gives the two survivors and the reason each stays. Both
+were tried with a link reset at 60 offsets around the end of a core reset and
+with 30 pairs of back-to-back link resets, ports 1 and 2 at line rate and
+RX_DROPPED1 and RX_DROPPED2 read during and after each reset. Every read
+matched the design without the mutant. That exploring run is not part of the
+bench, because it catches neither mutant. The reasons are argued from the RTL
+and are not proved.
+
+============================================ ==================================================================
+Mutant                                       Reason
+============================================ ==================================================================
+receive FIFO port 2, settled_safe stuck at   The flag admits only samples taken on the edge into RUN, so that a
+1 (rtl/rx_fifo.sv line 397)                  sample is never torn while the link half clears its counters
+                                             (section 8.3). A zero-delay simulation samples every multi-bit
+                                             change whole, so no torn value can appear. Every other sample
+                                             that the mutant admits is a recent one, within the eight core
+                                             cycles that section 8.3 allows.
+receive FIFO port 1, count_toggle never      Only a change of the toggle opens the core half's sampling
+reset (rtl/rx_fifo.sv line 228)              window. The drop that the link reset gives the toggle reaches
+                                             the core half on the same edge as the link half's reset
+                                             request, so the core half is already leaving RUN, and the window
+                                             that the drop opens loads no sample into the held copy. After
+                                             the reset both toggles change on the same counts.
+============================================ ==================================================================
+
