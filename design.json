@@ -90,8 +90,7 @@
       "+test=banks",
       "+test=test_mode",
       "+test=random +seed=11",
-      "+test=random +seed=12 +link_duty=45",
-      "+test=core_clock_held"
+      "+test=random +seed=12 +link_duty=45"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1026,18 +1026,17 @@ module banyoles_twc_tb;
   // Each test ends well inside its limit, about 1.5 times its length
   function automatic realtime watchdog_limit(string name);
     case (name)
-      "full_load":       return 400.0e3;
-      "idle":            return 400.0e3;
-      "one_port":        return 400.0e3;
-      "latency":         return 300.0e3;
-      "bist":            return 600.0e3;
-      "updates":         return 850.0e3;
-      "random":          return 700.0e3;
-      "errors":          return 950.0e3;
-      "banks":           return 800.0e3;
-      "test_mode":       return 100.0e3;
-      "core_clock_held": return 70.0e3;
-      default:           return 1600.0e3;
+      "full_load": return 400.0e3;
+      "idle":      return 400.0e3;
+      "one_port":  return 400.0e3;
+      "latency":   return 300.0e3;
+      "bist":      return 600.0e3;
+      "updates":   return 850.0e3;
+      "random":    return 700.0e3;
+      "errors":    return 950.0e3;
+      "banks":     return 800.0e3;
+      "test_mode": return 100.0e3;
+      default:     return 1600.0e3;
     endcase
   endfunction
 

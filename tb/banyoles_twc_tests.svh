@@ -516,6 +516,32 @@ task automatic reset_pools();
     identity_pool(p, 4);
 endtask
 
+// A ring reset with core_clk held low. Only the ring clock must run, so the
+// core half of the mailbox never sees the ring half's reset request, and finds
+// the ring half already waiting in STOP when the clock returns.
+task automatic core_clock_held_ring_reset();
+  ring_request request;
+  realtime     t_rise;
+
+  reg_write(REG_CONTROL, 32'h5);
+
+  @(posedge core_clk);
+  core_clock_on = 1'b0;
+  ring_reset();
+  t_rise = $realtime;
+  wait_until(ring_edge_after(t_rise, 6));
+  core_clock_on = 1'b1;
+
+  // A ring reset alone leaves the core registers as they were
+  ring_command_at(OP_READ, REG_CONTROL, 32'h0, ring_edge_after($realtime, 4), request, 16'h0005);
+  if (request.status == STATUS_ABORTED)
+    ring_retry(OP_READ, REG_CONTROL, 32'h0, request);
+  if (request.read_data != 32'h5)
+    fail($sformatf("CONTROL reads %08h after a ring reset with the core clock held, expected 00000005",
+                   request.read_data));
+  expect_reg(REG_ID, ID_VALUE, "ID after a ring reset with the core clock held");
+endtask
+
 task automatic test_resets();
   realtime     t_rise;
   realtime     t_edge;
@@ -723,37 +749,8 @@ task automatic test_resets();
   expect_reg(REG_OUT_DROPPED, 32'h0, "OUT_DROPPED after all resets");
   for (int p = 0; p < 3; p++)
     expect_reg(REG_RX_MALFORMED + 12'(p), 32'h0, $sformatf("RX_MALFORMED%0d after all resets", p));
-endtask
 
-// -----------------------------------------------------------------------------
-// core_clock_held: a ring reset while the core clock is held low
-// -----------------------------------------------------------------------------
-
-// Only the ring clock must run during a ring reset. With the core clock held,
-// the core half of the mailbox never sees the ring half's reset request, and
-// finds the ring half already waiting in STOP when the clock returns.
-task automatic test_core_clock_held();
-  ring_request request;
-  realtime     t_rise;
-
-  start_chip();
-  reg_write(REG_CONTROL, 32'h5);
-
-  @(posedge core_clk);
-  core_clock_on = 1'b0;
-  ring_reset();
-  t_rise = $realtime;
-  wait_until(ring_edge_after(t_rise, 6));
-  core_clock_on = 1'b1;
-
-  // A ring reset alone leaves the core registers as they were
-  ring_command_at(OP_READ, REG_CONTROL, 32'h0, ring_edge_after($realtime, 4), request, 16'h0005);
-  if (request.status == STATUS_ABORTED)
-    ring_retry(OP_READ, REG_CONTROL, 32'h0, request);
-  if (request.read_data != 32'h5)
-    fail($sformatf("CONTROL reads %08h after a ring reset with the core clock held, expected 00000005",
-                   request.read_data));
-  expect_reg(REG_ID, ID_VALUE, "ID after a ring reset with the core clock held");
+  core_clock_held_ring_reset();
 endtask
 
 // -----------------------------------------------------------------------------
@@ -1000,7 +997,7 @@ endtask
 
 // One process for each test keeps each compiled function small
 string test_list [$] = '{"full_load", "idle", "one_port", "updates", "resets", "bist", "errors", "latency",
-                         "random", "banks", "test_mode", "core_clock_held"};
+                         "random", "banks", "test_mode"};
 bit    test_go   = 1'b0;
 bit    test_done = 1'b0;
 
@@ -1088,14 +1085,6 @@ initial begin
   wait (test_go);
   if (test_name == "test_mode") begin
     test_test_mode();
-    test_done = 1'b1;
-  end
-end
-
-initial begin
-  wait (test_go);
-  if (test_name == "core_clock_held") begin
-    test_core_clock_held();
     test_done = 1'b1;
   end
 end
