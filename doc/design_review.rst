@@ -152,10 +152,10 @@ the two that stay are given in the specification, section 17.
 ===== ======== ============================================ ============================================ ====================================== =================
 ID    Severity Failing case                                 Fix                                          Covered by                             State
 ===== ======== ============================================ ============================================ ====================================== =================
-MU-1  low      other_stopping of the mailbox's core-side    Specification 11.1 states that other clocks  bench run test=core_clock_held; the    closed, R22
-               bridge stuck at 0 changed no run: no run     may stop during a reset. A new run holds     mutant check catches the mutant
-               left the core half in RUN while the ring     core_clk low through a ring reset and reads
-               half was already in STOP without a request.  CONTROL and ID once the clock returns.
+MU-1  low      other_stopping of the mailbox's core-side    Specification 11.1 states that other clocks  bench run test=resets; the mutant      closed, R22
+               bridge stuck at 0 changed no run: no run     may stop during a reset. The resets run now  check catches the mutant
+               left the core half in RUN while the ring     ends by holding core_clk low through a ring
+               half was already in STOP without a request.  reset, then reads CONTROL and ID.
 MU-2  low      settled_safe of receive FIFO 2 stuck at 1    None in the bench. Only a torn sample        no run can; stays listed in the        open, with reason
                admits samples outside RUN.                  differs, which a zero-delay simulation       mutant check's output
                                                             cannot make.

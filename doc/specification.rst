@@ -837,11 +837,11 @@ IR drop             1.6% per rail at full load
 ================
 
 The self-checking testbench runs the chip from its pins against the reference
-model. Its runs are the workloads of section 13 (full load, idle, one port),
-updates, resets, BIST, errors, latency, banks, test mode, two random runs and
-a ring reset with core_clk held low (section 11.1). The sign-off mutant check
-draws 30 mutants over all modules and 20 in control logic. On run R22 the
-benches caught 28 of 30 and 20 of 20.
+model. Its twelve runs are the workloads of section 13 (full load, idle, one
+port), updates, resets, BIST, errors, latency, banks, test mode and two random
+runs. The resets run ends with a ring reset during which core_clk is held low
+(section 11.1). The sign-off mutant check draws 30 mutants over all modules
+and 20 in control logic. On run R22 the benches caught 28 of 30 and 20 of 20.
 
 The following table gives the two survivors and the reason each stays. Both
 were tried with a link reset at 60 offsets around the end of a core reset and
