@@ -235,12 +235,13 @@ The power of the chip at idle, with one port at line rate and at full load
 ring's full rate) is given at the typical and slow corners, split into clock
 tree, registers, logic, SRAMs and pads, in the Banyoles-TWC Power document,
 which ``make power-table`` generates from a run. The following table gives the
-main figures of run R20 at the typical corner.
+main figures of run R22 at the typical corner.
 
 =========================================== ================== =======================================================
-Item                                        Run R20            Limit
+Item                                        Run R22            Limit
 =========================================== ================== =======================================================
 standard cells at full load                 18.99 mW           \-
+SRAMs at full load                          7.19 mW            \-
 pads at full load, 8 pF on each output      83.1 mW            \-
 idle power                                  13.6%              at most 15% of full-load standard-cell power
 one port at line rate                       45.5%              at most 50% of full-load standard-cell power
@@ -248,9 +249,11 @@ static drop, VDD and VSS, at full load      0.13% and 0.18%    2% at 1.25 times 
                                                                fed from five VDD and five VSS pads
 =========================================== ================== =======================================================
 
-The SRAM figures of the power analysis are estimates. It spreads each enable's
-duty over every clock edge of the gated bank clocks, and a count of access
-edges at full load on run R15 gave about 3.4 times the analysed SRAM power.
+Each SRAM is charged its Liberty energy for every access and pin event that
+the workload's simulation counts in the power window, so the SRAM figures are
+no longer estimates. The power ratios take standard-cell power alone and are
+those of release 1.0. The drop at full load is scaled from the sign-off's
+own load, and the Power document marks that scaling as an estimate.
 
 10. Hand-Off Views
 ==================
@@ -266,7 +269,7 @@ File                                        Content                             
 gds/banyoles_twc.gds                        layout with seal ring and fill                sign-off DRC and LVS
 lef/banyoles_twc.lef                        abstract: outline, 67 pins, obstructions      LEF check
 lib/banyoles_twc_slow_1p08V_125C.lib        timing model, mode func                       model check at slow
-lib/banyoles_twc_typ_1p20V_25C.lib          timing model, mode func                       none
+lib/banyoles_twc_typ_1p20V_25C.lib          timing model, mode func                       model check at typical
 lib/banyoles_twc_fast_1p32V_m40C.lib        timing model, mode func                       model check at fast
 verilog/banyoles_twc.v                      netlist without corner and filler cells       model check (flat side)
 verilog/banyoles_twc_physical.v             every placed cell, supplies connected         none
@@ -283,15 +286,17 @@ or fast_1p32V_m40C) are those copies. The
 models are written from the functional constraints without set_driving_cell,
 because a driving cell on a clock port would be counted into every arc.
 
-The LEF check compares the abstract with the final DEF. On run R20 the outline
+The LEF check compares the abstract with the final DEF. On run R22 the outline
 (2,407 x 2,407 um) and all 67 pins with their 77 shapes matched. The model
 check times every port through the model and through the flat netlist with
-its SPEF. The following table gives its results on run R20.
+its SPEF, at each of the three corners. The following table gives its results
+on run R22.
 
 ======== ======= ======= =============== ==================================
 Corner   Inputs  Outputs Largest diff.   Common clock credit (outputs)
 ======== ======= ======= =============== ==================================
 slow     28      26      0.030 ns        0.223 ns, out_valid 0.383 ns
+typical  28      26      0.012 ns        0.140 ns, out_valid 0.239 ns
 fast     28      26      0.009 ns        0.092 ns, out_valid 0.157 ns
 ======== ======= ======= =============== ==================================
 
@@ -299,8 +304,7 @@ The tolerance is 0.05 ns. A model cannot hold the credit for the clock path
 that launch and capture share, so its output slack is that much pessimistic
 against flat timing. The reset inputs are not compared, because their bound
 ignores clock latency while the model's recovery arcs include it. Integration
-should treat the resets as asynchronous, as the specification gives them. The
-typical model is written the same way and is not checked.
+should treat the resets as asynchronous, as the specification gives them.
 
 11. Known Limitations
 =====================
@@ -316,8 +320,11 @@ typical model is written the same way and is not checked.
 * A reset pin held low for less than 1.0 us is outside the specification.
 * A command answered with status 2 may or may not have taken effect.
 * RX_MALFORMED and RX_DROPPED saturate at 255, and OUT_DROPPED at 65,535.
+* After a core reset, RX_MALFORMED and RX_DROPPED read zero until the receive
+  FIFO's core half is back in RUN, which a link reset in the meantime delays
+  (specification, section 8.3).
 * Words of different ports leave in round-robin pick order, which is not
   otherwise specified. Words of one port keep their order.
 * The corrected time wraps modulo 2^14 half arrival LSBs.
-* The SRAM power figures are estimates (section 9).
-* The typical-corner timing model is not checked against flat timing.
+* The SRAM power figures rest on the kit's SRAM Liberty data, which has no
+  slew or load dependence and folds the array supply into VDD.

@@ -1,8 +1,8 @@
 .. ----------------------------------------------------------------------------
 .. power.rst    Chip power at each workload and corner
 .. ----------------------------------------------------------------------------
-.. Written by scripts/signoff/power_table.py (make power-table) from run R20,
-.. commit ecec543. Regenerate it from the run rather than editing it.
+.. Written by scripts/signoff/power_table.py (make power-table) from run R22,
+.. commit dd9f909. Regenerate it from the run rather than editing it.
 
 ==================
 Banyoles-TWC Power
@@ -11,13 +11,14 @@ Banyoles-TWC Power
 1. Workloads
 ============
 
-The figures below belong to run R20, commit ecec543. Each of the testbench's
+The figures below belong to run R22, commit dd9f909. Each of the testbench's
 three workloads runs on the routed netlist from a random start of the chip's
 registers. The activity of its steady window is dumped once and analysed at the
 typical corner (1.20 V, 25 C) and at the slow corner (1.08 V, 125 C), each with
-the cells, pads and SRAMs of that corner. Both corners use the wires of one
-extraction of the layout. The simulation has no cell delays, so glitches are
-not counted.
+the cells, pads and SRAMs of that corner. The same run counts every pin event
+of the SRAMs in that window, from which their power is charged (section 6).
+Both corners use the wires of one extraction of the layout. The simulation has
+no cell delays, so glitches are not counted.
 
 The following table lists the workloads and their windows.
 
@@ -42,7 +43,7 @@ and latches, with the internal power of their clock pins. Logic is every other
 standard cell. SRAMs are the eight macros, and pads are the pad cells with the
 8 pF board load on each output.
 
-The following table lists the clock-tree cells of run R20, commit ecec543, at
+The following table lists the clock-tree cells of run R22, commit dd9f909, at
 full load and the typical corner. They add up to the clock-tree figure of
 section 3.
 
@@ -67,29 +68,31 @@ They add leakage only.
 3. Power
 ========
 
-The following table gives the power of run R20, commit ecec543, in mW. Figures
-marked ~ include SRAM power and are estimates (section 6). The cells column is
-the sum of the clock tree, registers and logic.
+The following table gives the power of run R22, commit dd9f909, in mW. The
+cells column is the sum of the clock tree, registers and logic. The SRAM column
+is charged from counted accesses (section 6), and the total is the sum of
+cells, SRAMs and pads.
 
-========= ======= ========== ========= ===== ====== ====== ====== ========
-Workload  Corner  Clock tree Registers Logic Cells  SRAMs  Pads   Total
-========= ======= ========== ========= ===== ====== ====== ====== ========
-Idle      typical      1.954     0.622 0.003  2.579 ~0.002 15.482  ~18.063
-Idle      slow         1.542     0.511 0.012  2.065 ~0.013 12.434  ~14.512
-One port  typical      3.982     3.529 1.137  8.648 ~0.184 40.329  ~49.162
-One port  slow         3.123     3.114 0.907  7.144 ~0.172 32.387  ~39.702
-Full load typical      6.958     8.891 3.141 18.990 ~2.078 83.126 ~104.194
-Full load slow         5.448     7.937 2.483 15.867 ~1.749 66.753  ~84.370
-========= ======= ========== ========= ===== ====== ====== ====== ========
+========= ======= ========== ========= ===== ====== ===== ====== =======
+Workload  Corner  Clock tree Registers Logic Cells  SRAMs Pads   Total
+========= ======= ========== ========= ===== ====== ===== ====== =======
+Idle      typical      1.954     0.622 0.003  2.579 0.002 15.482  18.063
+Idle      slow         1.542     0.511 0.012  2.065 0.013 12.434  14.512
+One port  typical      3.982     3.529 1.137  8.648 2.387 40.329  51.364
+One port  slow         3.123     3.114 0.907  7.144 1.970 32.387  41.500
+Full load typical      6.958     8.891 3.141 18.990 7.192 83.126 109.308
+Full load slow         5.448     7.937 2.483 15.867 5.926 66.753  88.547
+========= ======= ========== ========= ===== ====== ===== ====== =======
 
 4. Budgets
 ==========
 
 Idle power must stay at or below 15% and one port at line rate at or below 50%
 of full-load standard-cell power. The budgets are judged at the typical corner,
-and the slow corner is given for comparison.
+and the slow corner is given for comparison. They take standard-cell power
+alone, so the SRAM figures do not enter them.
 
-The following table gives the ratios of run R20, commit ecec543.
+The following table gives the ratios of run R22, commit dd9f909.
 
 ======================= ======= ===== ===== ======
 Ratio                   Typical Slow  Limit Result
@@ -104,34 +107,80 @@ One port over full load   45.5% 45.0%   50% pass
 Static drop scales with current. The sign-off analyses the core grid of the
 same layout at the load given below, which leaves out the pads' own current.
 Its drop is therefore scaled to 1.25 times that load, and to 1.25 times full
-load of section 3 at the typical corner, which is ~21.069 mW of standard-cell
-and SRAM power. The limit of 2% per rail applies to the latter.
+load of section 3 at the typical corner, which is 26.182 mW of standard-cell
+and SRAM power. The limit of 2% per rail applies to the latter. The sign-off
+spreads its load over the chip by its own activity, and the last scaling
+assumes that spread, so the figures at full load are estimates (marked ~).
 
 The following table gives the worst static drop per rail from the sign-off
-report of run R20, commit ecec543. Figures marked ~ rest on SRAM power and are
-estimates.
+report of run R22, commit dd9f909.
 
-==== ========= ======= ============== =================== ===== ======
-Rail Load (mW) Drop    At 1.25 x load At 1.25 x full load Limit Result
-==== ========= ======= ============== =================== ===== ======
-VDD      ~9.02 ~0.131%        ~0.164%             ~0.383%    2% pass
-VSS      ~9.02 ~0.182%        ~0.227%             ~0.530%    2% pass
-==== ========= ======= ============== =================== ===== ======
+==== ========= ====== ============== =================== ===== ======
+Rail Load (mW) Drop   At 1.25 x load At 1.25 x full load Limit Result
+==== ========= ====== ============== =================== ===== ======
+VDD       9.02 0.131%         0.164%             ~0.476%    2% pass
+VSS       9.02 0.182%         0.227%             ~0.659%    2% pass
+==== ========= ====== ============== =================== ===== ======
 
-6. SRAM Power Data
-==================
+6. SRAM Power
+=============
+
+Each SRAM is charged from counted pin events. The window run of each workload
+counts, at every macro, each rising and falling edge of each input pin between
+the window's start and end, split by the state of the enables of that pin's
+port (A_MEN, A_WEN and A_REN, or their test-port twins). Each count is
+multiplied by the Liberty energy of the condition that holds in its state, the
+sum is divided by the window, and the macro's leakage is added. A read is a
+rising clock edge with A_MEN and A_REN high and A_WEN low, and a write one with
+A_MEN and A_WEN high and A_REN low. The bank clock also runs in cycles without
+access, and Liberty charges such edges a small energy of their own. The count
+is used, because the power analysis weights each macro's clock energy by the
+product of its enables' duty cycles, taken apart, which misses most accesses
+behind a gated bank clock. On the same window at full load and the typical
+corner the analysis gives 2.078 mW for the eight macros.
+
+The following table gives the counts of run R22, commit dd9f909, summed over
+the four macros of each kind, and the SRAM power of each workload at the
+typical corner.
+
+========= =========== ===== ====== =========== =========== ==========
+Workload  Banks       Reads Writes Other edges Reads (M/s) Power (mW)
+========= =========== ===== ====== =========== =========== ==========
+Idle      coefficient     0      0           0        0.00      0.002
+Idle      parameter       0      0           0        0.00      0.000
+One port  coefficient   798      0           0       24.94      1.729
+One port  parameter     798      0           0       24.94      0.658
+Full load coefficient 4,119      4       2,861       74.89      5.208
+Full load parameter   4,119      0       2,865       74.89      1.983
+========= =========== ===== ====== =========== =========== ==========
+
+At full load and the typical corner the eight SRAMs draw 7.192 mW. A count by
+hand, 652 hits per 1,000 core cycles at 115.009 MHz, each reading one 512x64
+word (68.90 pJ) and one 256x32 word (26.01 pJ), gives 7.116 mW before any
+write, 1.1% less. The window reads the coefficient banks 74.89 million times a
+second, against 74.99 million hits a second over the whole run. The following
+table splits the counted figure.
+
+============================= ==========
+Part                          Power (mW)
+============================= ==========
+reads                              7.107
+writes                             0.006
+other clock edges                  0.034
+address, data and enable pins      0.043
+leakage                            0.002
+Sum                                7.192
+============================= ==========
 
 The SRAM Liberty files of the kit hold power data for each corner. Each macro
 has a fixed energy per rising clock edge for each state of A_MEN, A_WEN and
 A_REN, fixed energies on its other input pins and one leakage figure, and no
-figure depends on slew or load. All of it is referred to VDD, so the array
-supply VDDARRAY has no figure of its own. The analysis weights each clock
-energy by the product of the enables' duty cycles, taken separately, which
-understates the accesses when the bank clocks are gated. The SRAM figures, and
-every figure that includes them, are therefore estimates and likely low.
+figure depends on slew or load, so the SRAM figures leave out any effect of the
+input slews and the load on A_DOUT. All of it is referred to VDD, so the array
+supply VDDARRAY has no figure of its own and its current is folded into VDD.
 
-The following table gives the data of the files read for run R20, commit
-ecec543.
+The following table gives the data of the files read for run R22, commit
+dd9f909.
 
 =============================== ======= ========= ========== ============
 Macro                           Corner  Read (pJ) Write (pJ) Leakage (uW)

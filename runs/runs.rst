@@ -38,6 +38,7 @@ R18   R16, three cells, NOR     sign-off    +0.146    \-         +0.126     0   
 R19   R18 with trunk trees      sign-off    +0.547    \-         +0.126     0          \-        \-          r10_output_clock
 R20   ecec543, whole sign-off   sign-off    +0.546    \-         +0.121     0          0         30,950      r11_closure_signoff
 R21   b83215b, release run      sign-off    +0.546    \-         +0.121     0          0         30,950      r12_release
+R22   dd9f909, release 1.0.1    sign-off    +0.546    \-         +0.121     0          0         30,950      r13_release_1_0_1
 ===== ========================= =========== ========= ========== ========== ========== ========= =========== =====================
 
 In the WNS column, est marks the synthesis estimate of the layout and id the
