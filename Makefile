@@ -19,7 +19,7 @@ SIGNOFF_OUT    := build/signoff
 # Everything
 # ==============================================================================
 
-.PHONY: all test model unit rx-depth power-cases function early signoff images clean
+.PHONY: all test model unit rx-depth power-cases spares function early signoff images clean
 
 all: synth flow-place flow-timing flow-gds flow-clocks images views pad-map-check
 
@@ -37,7 +37,7 @@ doc/images/routed.png: $(FLOW_BUILD)/routed.png
 # ==============================================================================
 
 # Steps of 'make test', in order; each is a make target of its own.
-TEST_STEPS := unit rx-depth power-cases function synth flow-place flow-gate flow-check pad-map-check-placed equivalence-placed early
+TEST_STEPS := unit rx-depth power-cases function synth flow-place flow-gate flow-check spares pad-map-check-placed equivalence-placed early
 
 test:
 	@bash scripts/run_tests.sh $(TEST_STEPS)
@@ -50,6 +50,9 @@ rx-depth:
 
 power-cases:
 	sh tests/power/sram_power_cases.sh
+
+spares: $(FLOW_BUILD)/5_place.odb
+	FLOW_BUILD=$(FLOW_BUILD) sh tests/spares/spares_cases.sh
 
 # Function checks of the sign-off command on the RTL and bench
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants

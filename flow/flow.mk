@@ -30,7 +30,7 @@ flow_inputs_1_setup     := $(flow_common) flow/setup.tcl $(FLOW_NETLIST)
 flow_inputs_2_floorplan := $(flow_common) flow/floorplan.tcl $(FLOW_BUILD)/1_setup.odb
 flow_inputs_3_scan      := $(flow_common) flow/scan.tcl $(FLOW_BUILD)/2_floorplan.odb
 flow_inputs_4_grid      := $(flow_common) flow/grid.tcl $(FLOW_BUILD)/3_scan.odb
-flow_inputs_5_place     := $(flow_common) flow/place.tcl $(FLOW_BUILD)/4_grid.odb
+flow_inputs_5_place     := $(flow_common) flow/place.tcl flow/spares.tcl $(FLOW_BUILD)/4_grid.odb
 flow_inputs_6_timing    := $(flow_common) flow/timing.tcl $(FLOW_BUILD)/5_place.odb
 
 $(FLOW_BUILD)/%.sum: flow-force
@@ -104,6 +104,11 @@ flow-picture:   $(FLOW_BUILD)/placed.png
 flow-check: $(FLOW_BUILD)/5_place.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_BUILD)/5_place.def --settings flow/settings.tcl \
 	  --spec doc/specification.rst
+
+# Spare cell groups, their ties and their reach over the placed design
+.PHONY: flow-spares-check
+flow-spares-check: $(FLOW_BUILD)/5_place.odb
+	$(PYTHON) scripts/check_spares.py --def $(FLOW_BUILD)/5_place.def --settings flow/settings.tcl
 
 flow-gate: $(flow_gate_reports)
 	$(PYTHON) scripts/check_flow_gate.py $(flow_gate_reports)

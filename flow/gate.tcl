@@ -39,12 +39,27 @@ foreach clock [all_clocks] {
   }
 }
 
+# A register clock pin driven by a tie cell (a spare flop) is constant, not
+# unclocked.
+proc tied_pin {name} {
+  set iterm [$::block findITerm $name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return 0
+  }
+  foreach driver [[$iterm getNet] getITerms] {
+    if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc setup_finding {warning} {
-  if {[regexp {^(There (?:are|is) \d+ (unconstrained endpoints?|output ports? missing set_output_delay)\.)(.*)$} \
+  if {[regexp {^(There (?:are|is) \d+ (unconstrained endpoints?|output ports? missing set_output_delay|unclocked register/latch pins?)\.)(.*)$} \
          $warning -> head kind names]} {
     set left {}
     foreach name $names {
-      if {$name ni $::clock_ports} {
+      if {$name ni $::clock_ports && ![tied_pin $name]} {
         lappend left $name
       }
     }

@@ -212,6 +212,7 @@ estimate_parasitics -placement
 set_max_fanout $max_fanout [current_design]
 repair_design
 global_connect
+source flow/spares.tcl
 
 detailed_placement
 check_placement

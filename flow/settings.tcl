@@ -161,6 +161,30 @@ set macro_stripe_offset 10.0
 set place_density 0.50
 set max_fanout    16
 
+# Spare cells
+
+# A group stands on every point of a grid no coarser than the pitch, so no
+# point of the core is more than 0.71 pitch from one before the macros move
+# some. Groups are added until every sample is within reach of a group.
+set spare_prefix       spare_
+set spare_pitch        200.0
+set spare_reach        150.0
+set spare_sample       10.0
+set spare_group_width  24.0
+set spare_tie_cell     sg13g2_tielo
+set spare_tie_fanout   8
+
+# Label, cell and count of each group
+set spare_cells {
+  inverter sg13g2_inv_2    2
+  buffer   sg13g2_buf_2    2
+  nand     sg13g2_nand2_1  2
+  nor      sg13g2_nor2_1   2
+  aoi      sg13g2_a21oi_1  1
+  mux      sg13g2_mux2_1   1
+  flop     sg13g2_dfrbpq_1 1
+}
+
 # ==============================================================================
 # Clock tree
 # ==============================================================================

@@ -332,8 +332,12 @@ def main():
     # Scan chains
     scan_family = re.sub(r"_\d+$", "", settings["scan_flop_cell"][0])
     flops = {name for name, c in components.items() if re.fullmatch(scan_family + r"_\d+", c["master"])}
+    # A spare flop has its clock tied, so it is no register to scan.
+    def clock_tied(name):
+        source = driver(pin_net.get((name, "CLK")))
+        return source is not None and master_of(source[0]).startswith("sg13g2_tie")
     plain = [name for name, c in components.items() if re.fullmatch(
-        settings["plain_flop_pattern"][0].replace("*", ".*"), c["master"])]
+        settings["plain_flop_pattern"][0].replace("*", ".*"), c["master"]) and not clock_tied(name)]
     check(not plain, f"{len(plain)} flops without scan, first {plain[:1]}")
     check(int(settings["scan_chain_count"][0]) == CHAIN_COUNT, "flow chain count is not 8")
 

@@ -14,6 +14,7 @@ FLOP_CELL   = re.compile(r"^sg13g2_s?df")
 LATCH_CELL  = re.compile(r"^sg13g2_dl[lh]")
 GATE_CELL   = re.compile(r"^sg13g2_slgcp_")
 BUFFER_CELL = re.compile(r"^sg13g2_(buf|inv|dlygate)")
+TIE_CELL    = re.compile(r"^sg13g2_tie(lo|hi)$")
 
 
 def main():
@@ -66,7 +67,7 @@ def main():
     # Each flop's clock, back through buffers and gates to its root
     levels = Counter()
     roots = Counter()
-    flops = latches = 0
+    flops = latches = constant = 0
     for instance, (cell, pins) in netlist.instances.items():
         if LATCH_CELL.match(cell):
             latches += 1
@@ -84,6 +85,10 @@ def main():
             if source == "port":
                 root = f"port {source_cell}"
                 break
+            # A flop whose clock is tied (a spare) is no clocked register.
+            if TIE_CELL.match(source_cell):
+                constant += 1
+                break
             if GATE_CELL.match(source_cell):
                 gates += 1
                 net = single_net(source, "CLK")
@@ -99,13 +104,15 @@ def main():
             roots[root] += 1
 
     gated = sum(count for depth, count in levels.items() if depth > 0)
-    share = gated / flops if flops else 0.0
-    if flops == 0:
+    clocked = flops - constant
+    share = gated / clocked if clocked else 0.0
+    if clocked == 0:
         problems.append("no flops in the netlist")
 
     lines = [f"netlist      {args.netlist}",
              f"flops        {flops}",
              f"latches      {latches}",
+             f"tied clock   {constant}",
              f"gated        {gated}",
              f"share        {100.0 * share:.2f} %  (limit {100.0 * args.min_share:.0f} %)",
              "",

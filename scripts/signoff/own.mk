@@ -88,7 +88,7 @@ own-checks-placed:
 own-scan:
 	@$(call own_require,$(OWN_NETLIST) tests/gate/scan_shift_tb.sv)
 	@mkdir -p $(OWN_DIR)
-	@flops=$$(grep -cE '^\s*sg13g2_s?df\w+\s' $(OWN_NETLIST)); start=$$(date +%s); \
+	@flops=$$(grep -cE '^\s*sg13g2_sdf\w+\s' $(OWN_NETLIST)); start=$$(date +%s); \
 	$(call sim_netlist,scan_shift_tb,tests/gate/scan_shift_tb.sv $(OWN_NETLIST) $(own_models),+flops=$$flops) \
 	  > $(OWN_DIR)/scan.log 2>&1 || { tail -20 $(OWN_DIR)/scan.log; exit 1; }; \
 	echo "own: scan simulation of $(OWN_NETLIST) took $$(( $$(date +%s) - start )) s"

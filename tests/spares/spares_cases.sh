@@ -1,0 +1,47 @@
+#!/bin/sh
+# ----------------------------------------------------------------------------
+# spares_cases.sh    Spare cell check on the placed design and faulty copies
+# ----------------------------------------------------------------------------
+
+set -u
+
+placed=${FLOW_BUILD:-build/flow}/5_place.def
+work=build/tests/spares
+failed=0
+mkdir -p $work
+
+check() {
+  python3 scripts/check_spares.py --def "$1" --settings flow/settings.tcl > $work/out.log 2>&1
+}
+
+if check $placed; then
+  echo "case placed: PASS ($(tail -n 1 $work/out.log))"
+else
+  echo "case placed: FAIL"; cat $work/out.log; failed=1
+fi
+
+# Each faulty copy must be refused with its own message.
+expect_refusal() {
+  fault=$1 message=$2
+  if ! python3 tests/spares/break_def.py --def $placed --fault $fault --group 36 --output $work/$fault.def; then
+    echo "case $fault: FAIL (no faulty copy)"; failed=1; return
+  fi
+  if check $work/$fault.def; then
+    echo "case $fault: FAIL (accepted)"; failed=1
+  elif grep -q "$message" $work/out.log; then
+    echo "case $fault: PASS ($(grep -m 1 "$message" $work/out.log))"
+  else
+    echo "case $fault: FAIL (wrong message)"; cat $work/out.log; failed=1
+  fi
+}
+
+expect_refusal group  "from a group"
+expect_refusal output "drives"
+expect_refusal clock  "is clocked"
+
+if [ $failed -eq 0 ]; then
+  echo "SPARES CASES PASS"
+else
+  echo "SPARES CASES FAIL"
+  exit 1
+fi
