@@ -50,6 +50,7 @@ rx-depth:
 
 power-cases:
 	sh tests/power/sram_power_cases.sh
+	sh tests/power/release_tables_cases.sh
 
 spares: $(FLOW_BUILD)/5_place.odb
 	FLOW_BUILD=$(FLOW_BUILD) sh tests/spares/spares_cases.sh
