@@ -134,7 +134,10 @@ own-topmetal2:
 
 # Each workload runs twice from the same random start: once to find the
 # window that the testbench prints, and once to dump that window alone and
-# count every SRAM pin event in it. The dump feeds one power analysis per
+# count every SRAM pin event in it. The value changes of real variables (the
+# pad models' times) are taken out of the dump: the analysis skips those
+# variables, and its reader takes an identifier that starts with '#' for a
+# time stamp and stops. The dump feeds one power analysis per
 # corner, and the counts charge each SRAM its Liberty energy per event, since
 # the analysis weights a macro's clock energy by its enables' duty cycles taken
 # apart and so misses accesses behind a gated bank clock.
@@ -167,6 +170,7 @@ own-power:
 	  grep -qx "FIGURE $${workload}_start_ns $$from" $$window || { echo "own: $$window starts elsewhere"; exit 1; }; \
 	  grep -qx "ACTIVITY WINDOW $$from.0 $$to.0 ns" $$window || { echo "own: $$window did not reach the window's end"; exit 1; }; \
 	  echo "own: $$workload activity from $$from to $$to ns"; \
+	  sed -i -e '/^[rR]/d' $(own_power_dir)/$$workload.vcd; \
 	  for corner in $(OWN_POWER_CORNERS); do \
 	    OWN_CORNER=$$corner OWN_VCD=$(own_power_dir)/$$workload.vcd OWN_REPORT=$(own_power_dir)/$$workload.$$corner.power \
 	    OWN_SDC=constraints/func.sdc OWN_NETLIST=$(OWN_NETLIST) OWN_DEF=$(OWN_DEF) \
