@@ -4,287 +4,7 @@
 
 source flow/open.tcl
 
-# Clock pins of registers, gates and banks on a net, found through the
-# wrappers' clock gates and muxes, with the gates themselves
-proc clock_sinks {net} {
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] && [$iterm getIoType] ne "INPUT"} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set cell [[$inst getMaster] getName]
-    if {[string match $::clock_gate_pattern $cell] && [[$iterm getMTerm] getName] eq "CLK"} {
-      set output [[$inst findITerm GCLK] getNet]
-      if {$output ne "NULL"} {
-        lappend sinks {*}[clock_sinks $output]
-      }
-    }
-    lappend sinks $iterm
-  }
-  return $sinks
-}
-
-proc sink_centre {net} {
-  set count 0
-  set sum_x 0
-  set sum_y 0
-  foreach iterm [clock_sinks $net] {
-    lassign [[$iterm getInst] getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-    incr count
-  }
-  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-}
-
-proc move_to {inst x y} {
-  $inst setPlacementStatus PLACED
-  $inst setLocation $x $y
-  puts [format "%s at %.1f %.1f" [$inst getName] [microns $x] [microns $y]]
-}
-
-# The inverting cell at the head of the forwarded clock's path to its pad
-proc forwarded_clock_input {} {
-  set cells {}
-  foreach inst [$::block getInsts] {
-    if {[string match $::out_clock_pattern [$inst getName]]} {
-      lappend cells $inst
-    }
-  }
-  if {[llength $cells] != 1} {
-    error "expected one cell $::out_clock_pattern, found [llength $cells]"
-  }
-  return [[lindex $cells 0] findITerm A]
-}
-
-proc mux_of_tree {port} {
-  set muxes {}
-  foreach iterm [[core_net_of_port $port] getITerms] {
-    set inst [$iterm getInst]
-    if {[string match $::clock_mux_pattern [$inst getName]] && [[$iterm getMTerm] getName] eq "A0"} {
-      lappend muxes $inst
-    }
-  }
-  return $muxes
-}
-
-proc is_gate {inst} {
-  return [string match $::clock_gate_pattern [[$inst getMaster] getName]]
-}
-
-proc is_flop {inst} {
-  return [expr {[[$inst getMaster] isSequential] && ![is_gate $inst]}]
-}
-
-proc is_buffer {inst} {
-  set cell [[$inst getMaster] getName]
-  return [expr {[string match sg13g2_buf_* $cell] || [string match sg13g2_dlygate* $cell]}]
-}
-
-proc output_net {inst} {
-  return [[$inst findITerm [expr {[is_gate $inst] ? "GCLK" : "X"}]] getNet]
-}
-
-proc loads {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      lappend pins $iterm
-    }
-  }
-  return $pins
-}
-
-# Clock pins of registers and banks behind a net
-proc tree_leaves {net} {
-  set pins {}
-  set nets [list $net]
-  while {[llength $nets] > 0} {
-    set nets [lassign $nets net]
-    foreach iterm [loads $net] {
-      set inst [$iterm getInst]
-      if {[is_gate $inst] || [is_buffer $inst]} {
-        lappend nets [output_net $inst]
-      } elseif {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
-        lappend pins [get_pins [$iterm getName]]
-      }
-    }
-  }
-  return $pins
-}
-
-proc mean_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
-
-# Buffers of a root tree and the pins that it ends on. The tree builder's
-# buffers are named clkbuf, those of the wire repair wire.
-proc trunk_of {net} {
-  set sinks {}
-  set buffers {}
-  set nets [list $net]
-  while {[llength $nets] > 0} {
-    set nets [lassign $nets net]
-    foreach iterm [loads $net] {
-      set inst [$iterm getInst]
-      if {[is_buffer $inst] && [regexp {^(clkbuf|clock_trunk|wire)} [$inst getName]]} {
-        lappend buffers $inst
-        lappend nets [output_net $inst]
-      } else {
-        lappend sinks $iterm
-      }
-    }
-  }
-  return [list $sinks $buffers]
-}
-
-proc centre_of {pins} {
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach iterm $pins {
-    lassign [[$iterm getInst] getLocation] x y
-    set sum_x [expr {$sum_x + [microns $x]}]
-    set sum_y [expr {$sum_y + [microns $y]}]
-  }
-  return [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
-}
-
-# Loads of a net in square tiles of the given side, at most a cluster each
-proc groups_of {pins side} {
-  set tiles [dict create]
-  foreach iterm $pins {
-    lassign [[$iterm getInst] getLocation] x y
-    set tile "[expr {int([microns $x] / $side)}] [expr {int([microns $y] / $side)}]"
-    dict lappend tiles $tile [list [microns $x] $iterm]
-  }
-  set groups {}
-  dict for {tile members} $tiles {
-    set members [lsort -real -index 0 $members]
-    for {set first 0} {$first < [llength $members]} {incr first $::clock_cluster_size} {
-      set last [expr {$first + $::clock_cluster_size - 1}]
-      lappend groups [lmap member [lrange $members $first $last] {lindex $member 1}]
-    }
-  }
-  return $groups
-}
-
-# A buffer in front of some loads of one net. Gates and muxes are kept cells,
-# so they are freed while their pins move.
-proc buffer_loads {pins cell name {location {}}} {
-  set kept {}
-  foreach iterm $pins {
-    set inst [$iterm getInst]
-    if {[$inst isDoNotTouch]} {
-      lappend kept $inst
-      $inst setDoNotTouch 0
-    }
-  }
-  set options [list -buffer_cell $cell -load_pins [get_pins [lmap iterm $pins {$iterm getName}]] \
-    -buffer_name $name -net_name $name]
-  if {[llength $location] > 0} {
-    lappend options -location $location
-  }
-  set buffer [insert_buffer {*}$options]
-  foreach inst $kept {
-    $inst setDoNotTouch 1
-  }
-  return $buffer
-}
-
-# Buffers in tiles that double in size until the net drives a cluster at most
-proc spread_loads {net} {
-  set side $::clock_trunk_span
-  while {1} {
-    set pins {}
-    foreach iterm [loads $net] {
-      if {![[[$iterm getInst] getMaster] isPad]} {
-        lappend pins $iterm
-      }
-    }
-    if {[llength [loads $net]] <= $::clock_cluster_size} {
-      break
-    }
-    foreach group [groups_of $pins $side] {
-      if {[llength $group] > 1} {
-        buffer_loads $group $::clock_trunk_buffer clock_trunk [centre_of $group]
-      }
-    }
-    set side [expr {2 * $side}]
-  }
-}
-
-# Delay cells behind each sink of a trunk until the registers behind every
-# sink arrive together, long cells first
-proc balance_trunk {net} {
-  lassign [trunk_of $net] sinks buffers
-  set heads {}
-  foreach iterm $sinks {
-    set inst [$iterm getInst]
-    if {[is_gate $inst] || [is_buffer $inst]} {
-      lappend heads $inst
-    }
-  }
-  set arrivals [lmap inst $heads {mean_arrival [tree_leaves [output_net $inst]]}]
-  set target [tcl::mathfunc::max {*}$arrivals]
-  set cells 0
-  foreach inst $heads arrival $arrivals {
-    set missing [expr {$target - $arrival}]
-    if {$missing < 0.7 * $::clock_short_step} {
-      continue
-    }
-    buffer_loads [loads [output_net $inst]] $::clock_delay_driver clock_delay
-    set missing [expr {$missing - $::clock_short_step}]
-    while {$missing > $::clock_long_step} {
-      buffer_loads [loads [output_net $inst]] $::clock_long_delay clock_delay
-      set missing [expr {$missing - $::clock_long_step}]
-      incr cells
-    }
-    while {$missing > 0.7 * $::clock_short_step} {
-      buffer_loads [loads [output_net $inst]] $::clock_short_delay clock_delay
-      set missing [expr {$missing - $::clock_short_step}]
-      incr cells
-    }
-    incr cells
-  }
-
-  # Trim with short cells against the estimated wires
-  for {set round 0} {$round < 6} {incr round} {
-    estimate_parasitics -placement
-    set arrivals [lmap inst $heads {mean_arrival [tree_leaves [output_net $inst]]}]
-    set target [tcl::mathfunc::max {*}$arrivals]
-    set added 0
-    foreach inst $heads arrival $arrivals {
-      if {$target - $arrival > 0.7 * $::clock_short_step} {
-        buffer_loads [loads [output_net $inst]] $::clock_short_delay clock_delay
-        incr added
-      }
-    }
-    if {$added == 0} {
-      break
-    }
-    incr cells $added
-  }
-  set arrivals [lmap inst $heads {mean_arrival [tree_leaves [output_net $inst]]}]
-  puts [format "%s: %d sinks on %d trunk buffers, %d delay cells, registers at %.3f to %.3f ns" \
-    [$net getName] [llength $heads] [llength $buffers] $cells \
-    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
-}
-
-# Arrival that a mux's registers would have in shift mode, from the functional
-# arrivals: the test input, the mux's own delay and the tree behind it
-proc shift_arrival {iterm} {
-  set mux      [$iterm getInst]
-  set output   [get_pins [$mux getName]/X]
-  set selected [get_pins [$mux getName]/A0]
-  set behind   [expr {[mean_arrival [tree_leaves [[$mux findITerm X] getNet]]] - [get_property $output arrival_max_rise]}]
-  set through  [expr {[get_property $output arrival_max_rise] - [get_property $selected arrival_max_rise]}]
-  return [expr {[get_property [get_pins [$iterm getName]] arrival_max_rise] + $through + $behind}]
-}
+source flow/trees.tcl
 
 # ==============================================================================
 # Clock muxes
@@ -309,13 +29,12 @@ foreach mux [mux_of_tree link_clk] {
 detailed_placement
 
 # ==============================================================================
-# Trees
+# Test inputs
 # ==============================================================================
 
 # The test inputs of the clock muxes are taken off core_clk while the trees
-# are built. The tree builder ignores case analysis, and would otherwise build
-# one core tree over every register of the chip, balanced to the slowest way
-# through a mux.
+# are built and balanced, so that the core trunk reaches only the core's own
+# gates and registers and the arrivals behind each mux are its own.
 set core_root  [core_net_of_port core_clk]
 set test_pins  {}
 foreach iterm [$core_root getITerms] {
@@ -327,80 +46,203 @@ foreach iterm [$core_root getITerms] {
   }
 }
 
+# ==============================================================================
+# Trees behind the clock gates
+# ==============================================================================
+
+# Loads split into a number of groups by halving along the longer side, each
+# group within the cluster size
+proc split_groups {members count} {
+  if {$count <= 1} {
+    return [list $members]
+  }
+  set xs [lmap member $members {lindex $member 0}]
+  set ys [lmap member $members {lindex $member 1}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $members]
+
+  set first_count [expr {$count / 2}]
+  set size        [llength $members]
+  set first_size  [expr {round(double($size) * $first_count / $count)}]
+  set first_size  [expr {min($first_size, $first_count * $::clock_cluster_size)}]
+  set first_size  [expr {max($first_size, $size - ($count - $first_count) * $::clock_cluster_size)}]
+  return [concat \
+    [split_groups [lrange $sorted 0 [expr {$first_size - 1}]] $first_count] \
+    [split_groups [lrange $sorted $first_size end] [expr {$count - $first_count}]]]
+}
+
+# Half the perimeter of a group's box
+proc group_span {members} {
+  set xs [lmap member $members {lindex $member 0}]
+  set ys [lmap member $members {lindex $member 1}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+                [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# One buffer for each group of up to a cluster of pins, at the group's centre.
+# A group of flops wider than the span limit is halved again. Where more than a
+# cluster of buffers result, they are grouped again.
+proc cluster_pins {pins cell name} {
+  while {[llength $pins] > 0} {
+    set members {}
+    foreach iterm $pins {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend members [list [microns $x] [microns $y] $iterm]
+    }
+    set count [expr {([llength $pins] + $::clock_cluster_size - 1) / $::clock_cluster_size}]
+    set groups {}
+    set pending [split_groups $members $count]
+    while {[llength $pending] > 0} {
+      set pending [lassign $pending group]
+      if {$name eq "clock_leaf" && [llength $group] > 1 && [group_span $group] > $::clock_group_span} {
+        lappend pending {*}[split_groups $group 2]
+      } else {
+        lappend groups $group
+      }
+    }
+    set buffers {}
+    foreach group $groups {
+      set group_pins [lmap member $group {lindex $member 2}]
+      set buffer [buffer_loads $group_pins $cell $name [centre_of $group_pins]]
+      lappend buffers [$buffer findITerm A]
+    }
+    if {[llength $buffers] <= $::clock_cluster_size} {
+      return
+    }
+    set pins $buffers
+    set cell $::clock_fork_buffer
+    set name clock_fork
+  }
+}
+
+# The tree behind one gate. Registers hang on leaf buffers in groups by place,
+# and gates below it on fork buffers. Where a gate drives both, its own
+# registers sit behind one more buffer, so that they can be delayed to meet
+# the registers behind the gates below.
+proc build_gated_tree {gate} {
+  set net [output_net $gate]
+  set flops {}
+  set gates {}
+  foreach iterm [loads $net] {
+    set inst [$iterm getInst]
+    if {[is_gate $inst]} {
+      lappend gates $iterm
+    } elseif {[is_flop $inst]} {
+      lappend flops $iterm
+    }
+  }
+  if {[llength $gates] > 0 && [llength $flops] > 0} {
+    set head  [buffer_loads $flops $::clock_fork_buffer clock_local [centre_of $flops]]
+    set flops [loads [output_net $head]]
+  }
+  if {[llength $flops] > 0} {
+    cluster_pins $flops $::clock_leaf_buffer clock_leaf
+  }
+  if {[llength $gates] > $::clock_cluster_size} {
+    cluster_pins $gates $::clock_fork_buffer clock_fork
+  }
+
+  # A gate of its own moves to the centre of what it drives.
+  if {[$gate getName] ni $::unit_placed} {
+    place_gate $gate [centre_of [loads $net]]
+  }
+}
+
+proc place_gate {gate centre} {
+  set touch [$gate isDoNotTouch]
+  $gate setDoNotTouch 0
+  move_to $gate [dbu [lindex $centre 0]] [dbu [lindex $centre 1]]
+  $gate setDoNotTouch $touch
+}
+
+# Gates that drive other gates are built last, once the gates below them
+# stand where their trees need them.
+set lower_gates {}
+set upper_gates {}
+foreach inst [$block getInsts] {
+  if {![is_gate $inst]} {
+    continue
+  }
+  set upper 0
+  foreach iterm [loads [output_net $inst]] {
+    if {[is_gate [$iterm getInst]]} {
+      set upper 1
+    }
+  }
+  if {$upper} {
+    lappend upper_gates $inst
+  } else {
+    lappend lower_gates $inst
+  }
+}
+# A unit gate and the gates below it stand together at the centre of the
+# unit's flops, so that the unit gate's own net stays short and the long
+# wires lie behind the gates below it.
+set unit_placed {}
+foreach upper $upper_gates {
+  set gates [list $upper]
+  set pins  {}
+  foreach iterm [loads [output_net $upper]] {
+    set inst [$iterm getInst]
+    if {[is_gate $inst]} {
+      lappend gates $inst
+      lappend pins {*}[loads [output_net $inst]]
+    } else {
+      lappend pins $iterm
+    }
+  }
+  set centre [centre_of $pins]
+  foreach gate $gates {
+    place_gate $gate $centre
+    lappend unit_placed [$gate getName]
+  }
+}
+detailed_placement
+
+foreach gate [concat $lower_gates $upper_gates] {
+  build_gated_tree $gate
+}
+puts "gated trees: [llength $lower_gates] register gates, [llength $upper_gates] unit gates"
+detailed_placement
+
 # IHP's cells allow a fanout of 8, clocks included, so no cluster is larger.
-set_cts_config \
-  -buf_list                     $clock_buffers \
-  -root_buf                     $clock_root_buffer \
-  -sink_clustering_size         $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter \
-  -distance_between_buffers     $clock_buffer_distance
-
 set_max_fanout $clock_cluster_size [current_design]
-
-# The builder balances every tree down to the registers. Its trees behind the
-# clock gates are kept, while its root trees, which pad each short branch to
-# the deepest one and run in every cycle, are replaced below.
-clock_tree_synthesis \
-  -max_slew     $clock_max_slew \
-  -max_skew     $clock_max_skew \
-  -apply_ndr    none \
-  -no_gate_clones \
-  -no_tree_balance
 
 # ==============================================================================
 # Always-on trunks
 # ==============================================================================
 
 # The core root and the output of each clock mux head the always-on trees.
-set roots [list $core_root]
-foreach inst [$block getInsts] {
-  if {[string match $clock_mux_pattern [$inst getName]]} {
-    lappend roots [[$inst findITerm X] getNet]
-  }
-}
+set roots [clock_roots]
 
-# Each root tree is taken apart, so that gates and registers hang on the root.
-# Ungated registers then share one delay per tree behind a buffer of their
-# own, and reach it in groups by place. Pads on a root stay where they are.
+# Ungated registers reach the root in groups by place, each group behind a
+# branch buffer. The branches share one head buffer and its balancing delay,
+# and reach it over a trunk of their own. The root then drives gates and that
+# head over its trunk. Pads on a root stay where they are.
 set shared {}
 foreach root $roots {
-  lassign [trunk_of $root] sinks buffers
-  foreach iterm $sinks {
-    set inst  [$iterm getInst]
-    set touch [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
-    $iterm disconnect
-    $iterm connect $root
-    $inst setDoNotTouch $touch
-  }
-  foreach inst $buffers {
-    set net [output_net $inst]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-  }
-
   set flops {}
+  set pads  {}
   foreach iterm [loads $root] {
-    if {[is_flop [$iterm getInst]]} {
+    set inst [$iterm getInst]
+    if {[is_flop $inst]} {
       lappend flops $iterm
-    }
-  }
-  if {[llength $flops] > 0} {
-    set head [buffer_loads $flops $clock_branch_buffer clock_ungated [centre_of $flops]]
-    set branch [output_net $head]
-    foreach group [groups_of [loads $branch] $clock_branch_span] {
-      buffer_loads $group $clock_branch_buffer clock_branch [centre_of $group]
-    }
-    spread_loads $branch
-    lappend shared $branch
-  }
-  set pads {}
-  foreach iterm [loads $root] {
-    if {[[[$iterm getInst] getMaster] isPad]} {
+    } elseif {[[$inst getMaster] isPad]} {
       lappend pads [$iterm getName]
     }
   }
-  puts "[$root getName]: [llength $buffers] tree buffers taken out, [llength $flops] ungated registers, pads $pads"
+  set branches {}
+  foreach group [groups_of $flops $clock_branch_span] {
+    set branch [buffer_loads $group $clock_branch_buffer clock_branch [centre_of $group]]
+    lappend branches [$branch findITerm A]
+  }
+  if {[llength $branches] > 0} {
+    set head [buffer_loads $branches $clock_branch_buffer clock_ungated [centre_of $branches]]
+    spread_loads [output_net $head]
+    lappend shared [list [output_net $head] $root]
+  }
+  puts "[$root getName]: [llength $flops] ungated registers, pads $pads"
   spread_loads $root
 }
 repair_clock_nets
@@ -408,9 +250,92 @@ detailed_placement
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-foreach net [concat $shared $roots] {
-  balance_trunk $net
+
+# Clock cells whose loads see too slow an edge are strengthened: buffers take
+# the next size up, and a gate, mux or pad gets a buffer of its own beside it.
+proc load_slew {pins} {
+  set slew 0.0
+  foreach iterm $pins {
+    set slew [expr {max($slew, [get_property [get_pins [$iterm getName]] slew_max])}]
+  }
+  return $slew
 }
+
+set stronger [dict create {*}$clock_stronger_buffers]
+for {set round 0} {$round < 6} {incr round} {
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[is_gate $inst]} {
+      set output GCLK
+    } elseif {[string match $clock_mux_pattern $name]} {
+      set output X
+    } elseif {[is_buffer $inst] && [regexp {^(clock_|wire)} $name]} {
+      set output X
+    } elseif {[[$inst getMaster] isPad] && [$inst findITerm p2c] ne "NULL"} {
+      set output p2c
+    } else {
+      continue
+    }
+    set net [[$inst findITerm $output] getNet]
+    if {$net eq "NULL" || ![sta::is_clock [get_pins $name/$output]]} {
+      continue
+    }
+    set pins  [loads $net]
+    set limit [expr {[regexp {^clock_(trunk|branch|ungated)|^wire} $name] ? $clock_trunk_slew : $clock_node_slew}]
+    foreach iterm $pins {
+      if {![is_buffer [$iterm getInst]]} {
+        set limit $clock_leaf_slew
+      }
+    }
+    if {[load_slew $pins] <= $limit} {
+      continue
+    }
+    set cell [[$inst getMaster] getName]
+    if {[dict exists $stronger $cell]} {
+      $inst swapMaster [[ord::get_db] findMaster [dict get $stronger $cell]]
+      incr changed
+    } elseif {![is_buffer $inst]} {
+      set box [[$inst findITerm $output] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      buffer_loads $pins $clock_head_buffer clock_head [list [microns $x] [microns $y]]
+      incr changed
+    }
+  }
+  puts "round $round: $changed clock cells strengthened"
+  if {$changed == 0} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# The receive and transmit trees hang on one clock pad, and the sign-off takes
+# the port registers of both against one mean arrival. Their roots are
+# balanced more tightly, and the earlier tree gets delay cells at its root.
+set sources [dict create]
+foreach net $roots {
+  dict lappend sources [[source_pad $net] getName] $net
+}
+proc port_tree {root} {
+  return [expr {[llength [dict get $::sources [[source_pad $root] getName]]] > 1}]
+}
+
+# Gates that drive other gates are balanced first, then the trunks.
+foreach gate $upper_gates {
+  balance_trunk [output_net $gate]
+}
+foreach entry $shared {
+  lassign $entry net root
+  balance_trunk $net [expr {[port_tree $root] ? $clock_port_tolerance : $clock_branch_tolerance}]
+}
+foreach net $roots {
+  balance_trunk $net [expr {[port_tree $net] ? $clock_port_tolerance : $clock_trunk_tolerance}]
+}
+
+estimate_parasitics -placement
+align_roots $roots
 
 # ==============================================================================
 # Test clock
@@ -493,6 +418,11 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
+# Hold on the hit inputs is repaired once, on routed wires in mode shift,
+# whose need covers mode func. Repaired at every stage, the delays added up
+# and broke input setup in mode func.
+set_false_path -hold -from [get_ports $deferred_hold_ports]
+
 # ==============================================================================
 # Timing repair
 # ==============================================================================
@@ -500,7 +430,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold  -hold_margin  $hold_margin
+repair_timing -hold  -hold_margin  $hold_margin -hold_missed_only
 detailed_placement
 check_placement
 

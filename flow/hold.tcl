@@ -69,7 +69,49 @@ puts "reset nets kept: [dict size $kept_nets]"
 remove_fillers
 global_route -start_incremental
 repair_design -cap_margin $routed_limit_margin -slew_margin $routed_limit_margin
-repair_timing -hold -hold_margin $shift_hold_margin
+
+# Each load of a hit input gets a buffer of its own. The registers behind an
+# input need far more hold delay than the clock gate enable on the same input,
+# whose gate clocks earlier, and delay on the shared net broke that enable's
+# setup in mode func.
+set split_nets {}
+foreach port [get_ports $deferred_hold_ports] {
+  set net [core_net_of_port [get_full_name $port]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isPad]} {
+      insert_buffer -buffer_cell $scan_buffer_cell -load_pins [get_pins [$iterm getName]] \
+        -buffer_name input_split -net_name input_split
+    }
+  }
+  $net setDoNotTouch 1
+  lappend split_nets $net
+}
+puts "input nets split: [llength $split_nets]"
+
+# This session times mode shift alone, so the setup bound of mode func on the
+# hit inputs is given as a maximum delay, which the hold repair keeps.
+set_max_delay $deferred_hold_bound -ignore_clock_latency -from [get_ports $deferred_hold_ports]
+repair_timing -hold -hold_margin $shift_hold_margin -skip_size_down -hold_missed_only
+foreach net $split_nets {
+  $net setDoNotTouch 0
+}
+
+# Hold repair may swap a driver of a long net for a delay cell that cannot
+# carry its load, so the electrical limits are repaired once more. Hold after
+# them is repaired with buffers alone, since a second swap undid the first
+# repair.
+repair_design -cap_margin $routed_limit_margin -slew_margin $routed_limit_margin
+set held {}
+foreach inst [$block getInsts] {
+  if {![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+repair_timing -hold -hold_margin $shift_hold_margin -hold_missed_only
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
 foreach net [dict values $kept_nets] {
   $net setDoNotTouch 0
 }

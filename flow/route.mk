@@ -15,9 +15,9 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 # Stages
 # ==============================================================================
 
-flow_inputs_6_cts    := $(flow_common) flow/cts.tcl $(FLOW_BUILD)/5_place.odb
+flow_inputs_6_cts    := $(flow_common) flow/cts.tcl flow/trees.tcl $(FLOW_BUILD)/5_place.odb
 flow_inputs_6_shift  := $(flow_common) flow/shift.tcl $(FLOW_BUILD)/6_cts.odb
-flow_inputs_7_route  := $(flow_common) flow/route.tcl $(FLOW_TOOL_HOOKS) $(FLOW_BUILD)/6_shift.odb
+flow_inputs_7_route  := $(flow_common) flow/route.tcl flow/trees.tcl $(FLOW_TOOL_HOOKS) $(FLOW_BUILD)/6_shift.odb
 flow_inputs_7_hold   := $(flow_common) flow/hold.tcl $(FLOW_BUILD)/7_route.odb
 flow_inputs_8_finish := $(flow_common) flow/finish.tcl $(FLOW_BUILD)/7_hold.odb
 

@@ -8,6 +8,11 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
+# Hold on the hit inputs is repaired once, on routed wires in mode shift,
+# whose need covers mode func. Repaired at every stage, the delays added up
+# and broke input setup in mode func.
+set_false_path -hold -from [get_ports $deferred_hold_ports]
+
 # ==============================================================================
 # Global route
 # ==============================================================================
@@ -21,11 +26,17 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
+# The receive tree's wires grow more in routing than the transmit tree's
+# delay cells, so the two are matched again on the routed estimate.
+source flow/trees.tcl
+align_roots [clock_roots]
+estimate_parasitics -global_routing
+
 # Repair on the routed estimate. The hold margin is that of the SRAM inputs,
 # which the tables of the banks leave short. Setup repair keeps its hands off
 # buffers, because those that the shift stage added look idle in this mode.
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
-repair_timing -hold  -hold_margin  $bank_hold_margin
+repair_timing -hold  -hold_margin  $bank_hold_margin -hold_missed_only
 detailed_placement
 global_route -congestion_report_file $::env(FLOW_OUT).congestion.rpt
 

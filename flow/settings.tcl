@@ -191,28 +191,38 @@ set spare_cells {
 
 set clock_mux_pattern      {*clock_mux.u_cell}
 set out_clock_pattern      {u_forwarded_clock.u_cell}
-set clock_buffers          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set clock_root_buffer      sg13g2_buf_16
 set clock_cluster_size     8
-set clock_cluster_diameter 60.0
-set clock_buffer_distance  400.0
-set clock_max_slew         0.22
-set clock_max_skew         0.25
+
+# Trees behind the clock gates. A buffer takes the next size up, and a gate a
+# head buffer, where the slew at its loads exceeds the limit at the slow corner.
+set clock_leaf_buffer      sg13g2_buf_2
+set clock_group_span       400.0
+set clock_fork_buffer      sg13g2_buf_4
+set clock_head_buffer      sg13g2_buf_4
+set clock_stronger_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+set clock_leaf_slew        0.20
+set clock_node_slew        0.25
+set clock_trunk_slew       0.25
 
 # Always-on trunks and the delay cells that balance the branches behind them.
 # The steps are the cells' delays at the slow corner with a light load.
-set clock_trunk_buffer     sg13g2_buf_8
+set clock_trunk_buffer     sg13g2_buf_4
 set clock_trunk_span       250.0
-set clock_branch_buffer    sg13g2_buf_4
+set clock_branch_buffer    sg13g2_buf_2
 set clock_branch_span      150.0
+set clock_branch_tolerance 0.30
+set clock_trunk_tolerance  0.60
+set clock_port_tolerance   0.10
 set clock_delay_driver     sg13g2_buf_4
 set clock_long_delay       sg13g2_dlygate4sd3_1
 set clock_long_step        0.62
+set clock_medium_delays    {sg13g2_dlygate4sd2_1 0.28 sg13g2_dlygate4sd1_1 0.20}
 set clock_short_delay      sg13g2_buf_2
 set clock_short_step       0.10
 
 set setup_margin           0.05
 set hold_margin            0.05
+set deferred_hold_ports    {hit*}
 
 # ==============================================================================
 # Routing
@@ -228,10 +238,17 @@ set route_adjustments {
 set bank_hold_margin  0.10
 set shift_hold_margin 0.10
 
+# Mode func bound on the hit inputs while shift hold is repaired, counted with
+# the shift input delay of 10 ns and no clock latency: 10 ns of shift input
+# delay, the 10 ns link period less 4.5 ns of input delay and 0.3 ns of
+# uncertainty, and the 2.3 ns by which the earliest receive gate is clocked
+set deferred_hold_bound 17.4
+
 # Capacitance and slew kept in hand, in percent, on the routed design. The
-# sign-off extraction counts wires 12% heavier at the slow corner than the
-# router's, and so put one net 1% over its driver's limit.
-set routed_limit_margin 15
+# sign-off extraction counts wires up to 12% heavier at the slow corner than
+# the router's, and nets that the repair had left 8% under a driver's limit
+# came out over it.
+set routed_limit_margin 25
 set antenna_cell     sg13g2_antennanp
 set antenna_margin   30
 set filler_cells     {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
