@@ -9,6 +9,30 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
 # ==============================================================================
+# Fillers
+# ==============================================================================
+
+# The router's antenna repair may leave decap cells beside its diodes. They
+# break the kit's Metal1 spacing rule, so each becomes the plain filler of its
+# width, which changes no wire.
+set fillers [dict create]
+foreach cell $filler_cells {
+  set master [[ord::get_db] findMaster $cell]
+  dict set fillers [$master getWidth] $master
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match sg13g2_decap_* [$master getName]]} {
+    continue
+  }
+  if {![dict exists $fillers [$master getWidth]]} {
+    error "no filler as wide as [$master getName] for [$inst getName]"
+  }
+  $inst swapMaster [dict get $fillers [$master getWidth]]
+  puts "[$inst getName]: [$master getName] replaced by [[$inst getMaster] getName]"
+}
+
+# ==============================================================================
 # Checks
 # ==============================================================================
 
