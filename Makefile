@@ -24,12 +24,15 @@ SIGNOFF_OUT    := build/signoff
 all: synth flow-place flow-timing flow-gds flow-clocks images views pad-map-check
 
 # The README's pictures, reduced from the placed and the routed chip's
-images: doc/images/placed.png doc/images/routed.png
+images: doc/images/placed.png doc/images/routed.png doc/images/clock_tree.png
 
 doc/images/placed.png: $(FLOW_BUILD)/placed.png
 	convert $< -resize 480x480 $@
 
 doc/images/routed.png: $(FLOW_BUILD)/routed.png
+	convert $< -resize 480x480 $@
+
+doc/images/clock_tree.png: $(FLOW_BUILD)/clock_tree.png
 	convert $< -resize 480x480 $@
 
 # ==============================================================================

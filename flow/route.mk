@@ -105,3 +105,8 @@ $(FLOW_BUILD)/routed.png: $(FLOW_BUILD)/8_finish.odb flow/picture.tcl
 
 .PHONY: flow-routed-picture
 flow-routed-picture: $(FLOW_BUILD)/routed.png
+
+# Picture of the clock trees of the routed chip
+$(FLOW_BUILD)/clock_tree.png: $(FLOW_BUILD)/8_finish.odb flow/clock_picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_IN=$(FLOW_BUILD)/8_finish FLOW_OUT=$@ \
+	  $(OPENROAD) -no_splash -exit flow/clock_picture.tcl > $(FLOW_BUILD)/clock_picture.log 2>&1
