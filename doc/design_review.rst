@@ -169,3 +169,69 @@ RX-1  low      After a core reset the held copy of          Specification 8.3 st
                core reset, which 8.3 did not allow.
 ===== ======== ============================================ ============================================ ====================================== =================
 
+
+5. Clock Trees of Release 1.1
+=============================
+
+The clock plan of release 1.1 (specification, sections 10.1, 12.2, 13 and 14)
+was reviewed before the trees were built, from the requirements and the plan
+alone, with cell figures from the kit's Liberty tables and without running
+tools. The review worked four cases through the plan: port skew in mode
+shift, hold on scan hops between gated subtrees, output timing against the
+forwarded clock, and idle power. Its figures are hand estimates, some on
+assumptions that the netlist does not bear out (300 ungated core flops
+against 77). The following table lists its findings and the run that covers
+each. Run R30 is the release run of 1.1, whose layout is that of R29.
+
+===== ======== ============================================ ============================================ ====================================== =================
+ID    Severity Failing case                                 Fix                                          Covered by                             State
+===== ======== ============================================ ============================================ ====================================== =================
+CT-1  medium   Port skew in mode shift: the windows allow   The windows are stated once (specification   sign-off clocks port_skew in mode      closed, R30:
+               up to 0.62 ns from the mean on one root, and 14.3); the mux domains are matched to the    shift at every corner                  0.510 ns at slow
+               the mux rule has no upper bound.             core mean from below, a test input gets at
+                                                            most twelve delay cells.
+CT-2  low      The test routes to the mux test inputs run   None in 1.1: gating the route would add a    project power check at idle            open, listed
+               in mode func too (estimated 0.2 mW at        cell on a clock path that the netlist lacks.
+               idle).                                       Their delay cells are counted at idle.
+CT-3  medium   Scan hops between units and from ungated     Hold is repaired at every stage, padding     sign-off slack hold in mode shift at   closed, R30:
+               branches need about one delay cell each;     only the ends that miss the margin. Chain    every corner; hold buffers by stage in +0.081 ns;
+               the plan gives no chain order and no count.  order is unchanged (by place).               the run record                         3,583 buffers
+CT-4  medium   The lag of the output registers behind the   The receive and transmit roots are balanced  sign-off output_setup and output_hold  closed, R30:
+               out_valid leaf may lie from -0.6 to +0.6     within 0.1 ns and their trees matched, so    in func and bist, slow and fast        +0.568 ns at
+               ns, and below -0.51 ns hold at slow fails.   out_valid and out_data sit together.                                                least
+CT-5  low      The last centring delay cell drives the      None: the cell and the pad are as in 1.0.1.  sign-off electrical (Liberty limits);  open, documented
+               out_clk pad input at about 198 ps at         The sign-off's 150 ps limit applies to the   the clock-pin slew check covers the
+               typical, over 150 ps.                        registers' clock pins.                       6,078 register clock pins
+CT-6  low      The estimate table of 14.4 reproduces only   The text now says what the estimate leaves   review of the text                     closed
+               without the output pads.                     out.
+CT-7  low      The link_clk edge and duty-cycle bounds do   None in 1.1. The integration notes state     none                                   open, documented
+               not appear in the requirements.              them for the front-end ASIC.
+CT-8  high     Idle power: each ungated flop costs about    Trunks of buf_4, branches of buf_2, one      project power check, routed netlist    closed, R30:
+               5 uW with its branch, and 15% allows about   shared delay per root, delay cells behind    with parasitics                        idle 13.9%
+               110 ungated core flops.                      the gates; 77 core flops are ungated.
+CT-9  low      No one-port estimate.                        Measured instead.                            project power check                    closed, R30:
+                                                                                                                                                45.6%
+CT-10 high     0.35 ns at gates and buffers is about        0.20 ns at flops, gates and SRAM pins and    sign-off clocks slew at typical        closed, R30:
+               0.23 ns at typical, over the 150 ps limit.   0.25 ns at buffers, at slow; flop groups                                            128.8 ps
+                                                            wider than 400 um are halved.
+CT-11 high     The receive tree's insertion exceeds the     Hit input hold is repaired once, on routed   sign-off slack setup and hold in       closed, R30
+               input hold budget at slow.                   wires in mode shift, under a maximum delay   every mode and corner
+                                                            for the mode func setup bound, with a
+                                                            buffer on each input load.
+CT-12 medium   Gates are clocked 1.1 to 1.5 ns before their None beyond the tree: every enable path is   sign-off slack (gating checks) in      closed, R30
+               flops, which the enable paths must absorb.   timed by the sign-off's gating checks.       every mode and corner
+CT-13 low      Trunk buffers at tile centres fall inside    Legalization moves them off the macros.      sign-off placement and routing         closed, R30
+               the macro column.
+CT-14 medium   The windows are met on placement estimates   The receive and transmit trees are matched   sign-off clocks port_skew in func;     partly closed:
+               and not measured after routing.              again on the global-route estimate. The      routed skew per tree in the run        core skew 0.98 ns
+                                                            other windows are reported routed, not       record                                 routed at slow
+                                                            corrected.
+CT-15 low      Every clock gate, the bank gates included,   None: the RTL is frozen.                     none                                   open, documented
+               opens while scan_en is high, so the SRAMs
+               run during shift with enables from scan
+               flops.
+CT-16 low      The plan leaves out what a rebuild needs:    Specification 14.3 gives the cells, limits,  review of the text                     closed
+               cells, limits, windows and steps.            windows and order of the steps.
+CT-17 low      The die side in 14.1 adds up to 2,403 um,    The text gives the corner snapped to the     review of the text                     closed
+               not 2,407 um.                                row grid and the rounding.
+===== ======== ============================================ ============================================ ====================================== =================

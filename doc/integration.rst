@@ -306,7 +306,34 @@ against flat timing. The reset inputs are not compared, because their bound
 ignores clock latency while the model's recovery arcs include it. Integration
 should treat the resets as asynchronous, as the specification gives them.
 
-11. Known Limitations
+11. Spare Cells
+===============
+
+The core contains 73 groups of spare cells for fixes in the metal layers
+alone (specification, section 14.6), 1,022 cells of 11,656 um2 in all. The groups stand on a grid of
+182.6 x 182.7 um over the core, moved off the macros, the keep-out and the
+output regions, so that every point of the standard-cell area lies within
+150 um of a group. Each group contains the cells in the following table.
+
+=============== =====
+Cell            Count
+=============== =====
+sg13g2_inv_2    2
+sg13g2_buf_2    2
+sg13g2_nand2_1  2
+sg13g2_nor2_1   2
+sg13g2_a21oi_1  1
+sg13g2_mux2_1   1
+sg13g2_dfrbpq_1 1
+sg13g2_tielo    3
+=============== =====
+
+Every spare input is tied low and every output is open, so the spare cells
+draw leakage only and are seen at no port. The spare flops are held in reset
+and are on no scan chain, so the chains and their lengths in section 7 are
+unchanged.
+
+12. Known Limitations
 =====================
 
 * The 8 pF board load is above the output pad's Liberty limits (2.63 pF and

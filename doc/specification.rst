@@ -620,8 +620,9 @@ bist     as func                        test_mode = 0, scan_en = 0, BIST enable 
 12.2 Scan
 ---------
 
-Every flop is a mux-D scan flop (sg13g2_sdfrbpq_1) in one of eight chains
-balanced within one flop. Chain i enters at hit0_data[i] and leaves at
+Every flop of the design is a mux-D scan flop (sg13g2_sdfrbpq_1) in one of
+eight chains balanced within one flop. The spare flops of section 14.6 are
+plain reset flops on no chain. Chain i enters at hit0_data[i] and leaves at
 out_data[i]. In test mode every flop is clocked from core_clk through one clock
 mux per domain, the reset synchronizers are bypassed so that each reset pad
 acts directly, and every clock gate is open while scan_en is high. No chain
@@ -671,10 +672,12 @@ line rate below 50% of full-load standard-cell power.
 The part of each clock tree that runs in every cycle sets the idle figure. A
 cut a in that always-on power lowers both idle and full load, while a cut g in
 the gated subtrees lowers only full load and so raises the idle ratio. From
-the figures of run R15 (idle 3.83 mW, full load 21.41 mW), the idle limit
-(3.83 - a) <= 0.15 (21.41 - a - g) needs a >= 0.73 mW + 0.18 g. The core tree
-is therefore built as section 14.3 gives, and each flop that remains outside a
-clock gate, at about 3 uW, is gated where its function allows.
+the figures of release 1.0.1 (run R22: idle 2.579 mW, full load 18.990 mW),
+the idle limit (2.579 - a) <= 0.15 (18.990 - a - g) needs
+a >= 0.176 g - 0.317 mW, and 14% needs a >= 0.163 g - 0.093 mW. The trees of
+section 14.3 cut the gated subtrees most, so they must also cut the always-on
+trunks, branches and delays. Each flop that remains outside a clock gate
+costs about 3 uW at full rate.
 
 14. Floorplan and Clocking
 ==========================
@@ -688,8 +691,10 @@ with scan flops, holds 0.506 mm2 of cells beside 0.798 mm2 of macros
 (4 x 784.48 x 191.34 um plus 4 x 416.64 x 118.78 um), so a square core at 50%
 utilization needs (1.304 / 0.5 + 0.09) mm2, a side of about 1,643 um. The
 outline is frozen at 3,423 sites by 435 rows, a core of 1,643.04 x 1,644.30 um.
-Each side of the die adds 140 um for the bond pads and seal ring, 180 um of pad
-cells and 60 um between the pads and the core, so the die is 2,407 um square
+Each side of the die adds at least 380 um: 140 um for the bond pads and seal
+ring, 180 um of pad cells and 60 um between the pads and the core. The core's
+corner is snapped to the row grid at 381.78 um from the south edge, and the
+side is rounded up to a whole micron, so the die is 2,407 um square
 (5.794 mm2). The northwest corner of the core holds a 300 x 300 um keep-out for
 the process monitor, with placement and routing blockages on every layer.
 
@@ -720,28 +725,96 @@ and B and 32 leave channel C.
 14.3 Clock Trees
 ----------------
 
-core_clk feeds its unit gates, the register gates below them and the eight
-SRAM clock pins. The always-on part of each tree (root, trunk and the branches
-to the unit gates and the ungated flops) runs in every cycle and sets the idle
-power. It is a trunk of sg13g2_buf_8 buffers, one for each 250 um tile of its
-loads, from the root to the unit gates. The trees below the gates are built by
-the tree builder. The ungated flops of each root (synchronizers, reset
-synchronizers, unit-gate enables) hang behind one shared branch buffer, in
-groups by place. Delay cells behind each unit gate and at the head of each
-ungated branch then bring the mean register arrival of every subtree to within
-0.1 ns of the latest one at the slow corner. The balancing delay of a gated
-subtree thus stops with its gate, and the ungated flops of a tree share one
-delay. The same is done for the root behind each clock mux.
+Each clock enters at its pad and reaches its registers in three parts: an
+always-on trunk from the root to the clock gates and to the branches of the
+ungated flops, the clock gates themselves, and the trees behind the gates.
+The roots are the core_clk pad and the outputs of the three clock muxes. The
+SRAM clock pins hang behind their bank gates like flops. Every cell of every
+tree drives eight loads at most, since the kit's Liberty allows a fanout of 8
+on clocks too. The layout builds all trees with its own script, and the tree
+builder of the layout tool is not used. The tree builder of release 1.0.1
+padded every gated tree to the deepest one, with about fifteen buffers for
+each gate, 3,355 in all.
 
-In mode shift scan_en reaches every flop, so every flop is a port register and
-must be clocked within 1.2 ns (3% of 40 ns) of the mean core_clk arrival. The
-test input of each clock mux gets delay cells until the registers behind it
-arrive with the core registers in mode shift. The tree is built for 1.0 ns and
-checked for it before routing.
+A tree behind a gate is built as follows.
+
+- The gate's flops are split into groups of at most eight by halving the set
+  along its longer side, and a group whose box is wider than 400 um (half
+  perimeter) is halved again. Each group hangs on one leaf buffer
+  (sg13g2_buf_2) at its centre.
+- Where more than eight leaf buffers result, they are grouped the same way
+  behind fork buffers (sg13g2_buf_4).
+- A unit gate that drives register gates as well as flops of its own puts its
+  own flops behind one local buffer, so that they can be delayed to meet the
+  flops behind the register gates. Its register gates are grouped behind
+  fork buffers like flops.
+- A unit gate and the register gates below it are placed together at the
+  centre of the unit's flops, so that the unit gate's own net stays short and
+  the long wires lie behind the register gates. A gate on a root is placed at
+  the centre of what it drives.
+
+Each clock cell is then sized by the slew at its loads, at the slow corner
+with wires estimated from placement. A buffer takes the next size up
+(sg13g2_buf_2, 4, 8, 16), and a gate, clock mux or clock pad gets a head
+buffer (sg13g2_buf_4 and up) beside it, until the slew is at most 0.20 ns at
+flops, gates and SRAM pins and 0.25 ns at buffer inputs. The limit at the
+flops keeps the typical-corner slew at the clock pins under 150 ps.
+
+The ungated flops of each root are grouped within 150 um squares, at most
+eight to a branch buffer (sg13g2_buf_2). The branch buffers of a root hang on
+one shared head buffer over a trunk of their own, so that they share one
+balancing delay. The root drives its gates and that head over a trunk of
+sg13g2_buf_4 buffers, one at the centre of each 250 um tile of its loads,
+with the tiles doubled until a buffer drives eight loads at most.
+
+Delay cells then balance the mean flop arrival of the subtrees, judged at the
+slow corner with wires estimated from placement. The steps are
+sg13g2_dlygate4sd3_1 (0.62 ns), dlygate4sd2_1 (0.28 ns), dlygate4sd1_1
+(0.20 ns) and sg13g2_buf_2 (0.10 ns), with one sg13g2_buf_4 to drive the
+loads unless they are a single buffer. The following table gives the
+windows.
+
+=========================================== ================================
+Subtrees                                    Mean arrivals within
+=========================================== ================================
+register gates and local buffer of a unit   0.1 ns of the latest
+branches behind a shared head               0.3 ns of each other
+gates and shared head on the core and ring  0.6 ns of the latest
+roots
+the same on the receive and transmit roots  0.1 ns of the latest
+receive tree against transmit tree          0.1 ns, matched at the tree
+                                            stage and again on the
+                                            global-route estimate
+=========================================== ================================
+
+Every delay cell stands behind a gate or behind a shared head, so the delay
+that balances a gated subtree stops with its gate, and the ungated flops of a
+root share one delay. The receive and transmit trees are held tighter,
+because the port registers of both (the hit capture flops, out_data and
+out_valid) must lie within 0.5 ns of one mean arrival. The two are matched by
+delay cells at the root of the earlier one, since the receive tree's wires
+grow more in routing than the transmit tree's delay cells.
+
+In mode shift every flop is a port register on core_clk and must be clocked
+within 1.2 ns (3% of 40 ns) of the mean core_clk arrival, and the tree is
+built for 1.0 ns. The test input of each clock mux gets delay cells until the
+flops behind it arrive, in mode shift, no earlier than the core flops, judged
+from the functional arrivals (the test input, the mux's own delay and the
+tree behind it).
 
 link_clk feeds the receive tree and the transmit tree, each behind its own
-test clock mux. The receive tree stays short, because the 0.8 ns input hold
-budget leaves little room for insertion delay.
+test clock mux. In mode shift the receive tree is clocked from core_clk at
+the core's latency, while the hit inputs have no minimum delay, so their
+shift hold needs about 1.6 ns of delay at the fast corner against a mode func
+setup budget of about 6 ns at the slow corner. Hold on the hit inputs is
+therefore repaired once, on routed wires in mode shift, with a buffer on
+each input load and a maximum delay that stands for the mode func setup
+bound.
+
+Hold is repaired after the tree on the functional constraints, on the shift
+constraints, after global routing and on the routed wires, padding only the
+ends that miss the margin. Scan hops between the subtrees of two gates see
+the skew that the windows leave and get hold buffers where they need them.
 
 14.4 Forwarded Clock
 --------------------
@@ -758,8 +831,11 @@ in front of the out_clk pad.
 The out_clk rising edge at the pin comes from the falling edge of link_clk,
 which the input pad passes more slowly than the rising edge (0.73 ns against
 0.15 ns at the slow corner), while the word comes from the rising edge. The
-plan's estimate from the pads' Liberty tables at 8 pF and the 5% derates,
-with D the centring delay at a corner, is given in the following table.
+plan's estimate from the input pad's Liberty tables and the 5% derates,
+with D the centring delay at a corner, is given in the following table. It
+leaves out the output pads, whose rise and fall into 8 pF differ by about
+0.2 ns at slow and 0.34 ns at fast, so it is optimistic by that much on the
+side that the difference takes.
 
 ============== ==============
 Check          Slack (ns)
@@ -771,24 +847,24 @@ hold, fast     3.38 - 1.05 D
 ============== ==============
 
 The layout adds what the estimate leaves out: the output registers sit behind
-the data clock gate of the transmit side, about 0.3 ns later than the
-out_valid leaf, the output mux drives a longer wire to its pad than the last
+the data clock gate of the transmit side, up to 0.3 ns later than the
+out_valid leaf (within 0.1 ns of it in mean since release 1.1), the output mux drives a longer wire to its pad than the last
 delay cell does, and the falling edge is timed 0.5 ns early or late for the
 duty-cycle bound of section 10.1. With two delay cells output setup was
 0.53 ns against 1.45 ns of hold at the slow corner, so a third cell is used.
 The following table gives the slack in ns of the output checks with three
 cells, on the worst bit of each check, in mode func (mode bist gives the same).
-Run R18 has the tree builder's clock trees and run R19 the always-on trunks of
-section 14.3.
+Run R18 has the tree builder's clock trees, run R19 the always-on trunks of
+release 1.0, and run R29 the trees of section 14.3.
 
-============== ====== ======
-Check          R18    R19
-============== ====== ======
-setup, slow    1.04   1.07
-hold, slow     0.75   0.77
-setup, fast    0.55   0.55
-hold, fast     2.07   2.08
-============== ====== ======
+============== ====== ====== ======
+Check          R18    R19    R29
+============== ====== ====== ======
+setup, slow    1.04   1.07   1.33
+hold, slow     0.75   0.77   0.57
+setup, fast    0.55   0.55   0.63
+hold, fast     2.07   2.08   2.02
+============== ====== ====== ======
 
 14.5 Power Grid
 ---------------
@@ -800,6 +876,68 @@ Signals use Metal1 to Metal5 only. TopMetal2 lines wider than 5 um keep 5 um
 apart where they run side by side for over 50 um. The static drop limit is 2%
 per rail at 1.25 times full-load power, fed only from the five VDD and five VSS
 pads, which is 1.6% at full-load power.
+
+14.6 Spare Cells
+----------------
+
+Spare cells are placed in the standard-cell area so that a later functional
+fix can be made in the metal layers alone. They are created in groups after
+global placement and scan stitching, so no spare flop is on a scan chain, and
+each group is fixed in place before legalization moves the logic around it.
+
+The groups stand on a grid over the core. A pitch of at most 200 um gives the
+1,643.04 x 1,644.30 um core 9 columns and 9 rows at 182.6 x 182.7 um, with the
+first point half a step from the core's southwest corner. No point of a
+square grid is more than 0.71 steps (129 um) from a grid point. A point that
+falls on a macro with its 2 um halo, the keep-out, a channel mouth or an
+output region moves to the nearest free place on the rows, and is dropped
+when that place lies within half a step of another group. Groups are then
+added until every point of the rows outside the macros, their halos and the
+keep-out, sampled every 10 um, is within 150 um of a group. The back gaps
+between the banks of a macro pair hold no rows, so they are not counted.
+
+Each group contains the cells in the following table, laid out in two rows
+of 23.5 um.
+
+=============== ===== ============================================================
+Cell            Count Use
+=============== ===== ============================================================
+sg13g2_inv_2    2     inversion, or a driver for a net back to the logic
+sg13g2_buf_2    2     driver for a net back to the logic, delay for a hold fix
+sg13g2_nand2_1  2     two-input logic
+sg13g2_nor2_1   2     two-input logic
+sg13g2_a21oi_1  1     AND-OR-invert, a qualified term in one cell
+sg13g2_mux2_1   1     selection between two signals
+sg13g2_dfrbpq_1 1     register with asynchronous reset, without scan
+sg13g2_tielo    3     ties of the 21 inputs, at most 8 on each
+=============== ===== ============================================================
+
+The inverters and buffers are of size 2, because the net of a fix can run up
+to the 150 um coverage distance between its group and the logic it joins.
+The gates are of size 1, which keeps the group small and loads lightly the
+nets that a fix taps, and a buffer of the group drives a long output behind
+them. A fix of one term usually needs an inverter and one or two gates, so
+the two-input cells come in pairs.
+
+Every input is tied low through the group's own tie cells, and every output
+is left open. The flop is thus held in reset with its clock and data low, so
+it is 0 in four-state simulation and its clock pin is no clock sink. The
+spare instances and their tie nets are kept from repair and buffer removal in
+every stage. The instances are named spare_NN_LABEL_I (for example
+spare_07_nand_1) and the tie nets spare_NN_low_I, where NN is the group
+number in order of rows from the south.
+
+The following table gives the spare cells of the placed design.
+
+=================================== =====================================
+Item                                Value
+=================================== =====================================
+groups                              73 (46 on grid points, 22 moved,
+                                    5 added, 13 points dropped)
+cells                               1,022, 14 in each group
+area                                11,656 um2, 2.1% of standard-cell area
+farthest sampled point from a group 149.5 um of 150 um
+=================================== =====================================
 
 15. RTL Freeze
 ==============
