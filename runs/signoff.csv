@@ -7,16 +7,16 @@ banyoles_twc,bench_idle_start_ns,137377
 banyoles_twc,bench_latency_max_link_cycles,16
 banyoles_twc,bench_one_port_end_ns,169377
 banyoles_twc,bench_one_port_start_ns,137377
-banyoles_twc,cell_area_um2,643535
+banyoles_twc,cell_area_um2,614822
 banyoles_twc,core_area_um2,2.70165e+06
 banyoles_twc,die_area_um2,5.79365e+06
 banyoles_twc,excepted_endpoints,6390
 banyoles_twc,exceptions,19
-banyoles_twc,hold_slack_ns,0.121194
+banyoles_twc,hold_slack_ns,0.080548
 banyoles_twc,max_delays_ns,8
 banyoles_twc,period_ns,8.695
-banyoles_twc,power_mw,42.2318
-banyoles_twc,setup_slack_ns,0.546329
-banyoles_twc,synth_cells,18115
+banyoles_twc,power_mw,41.4225
+banyoles_twc,setup_slack_ns,0.48809
+banyoles_twc,synth_cells,18012
 banyoles_twc,timed_endpoints,51346
-banyoles_twc,wire_length_um,2.17067e+06
+banyoles_twc,wire_length_um,2.18454e+06
