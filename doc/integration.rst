@@ -65,10 +65,10 @@ table into 8 pF on every output, at both corners, while link_clk keeps to the
 bounds of section 2.
 
 ============================================== ======= ==========================
-Parameter                                      Value   Slack, run R20
+Parameter                                      Value   Slack, run R30
 ============================================== ======= ==========================
-setup before the out_clk rising edge, min      4.0 ns  1.068 ns slow, 0.546 fast
-hold after the out_clk rising edge, min        1.0 ns  0.777 ns slow, 2.083 fast
+setup before the out_clk rising edge, min      4.0 ns  1.331 ns slow, 0.626 fast
+hold after the out_clk rising edge, min        1.0 ns  0.568 ns slow, 2.017 fast
 ============================================== ======= ==========================
 
 Each output pad drives the 8 pF board load with the delay and slew in the
@@ -88,7 +88,8 @@ clock and the data. Board traces of out_clk, out_data and out_valid should
 be matched in length, because their skew adds to the setup and hold figures.
 The link_clk bounds matter because out_clk starts from the falling edge of
 link_clk, while the data starts from the rising edge. A link_clk edge as slow
-as 1.5 ns would take about 0.7 ns of hold margin at the slow corner.
+as 1.5 ns would take about 0.7 ns of hold margin at the slow corner, more than
+the 0.568 ns of run R30.
 
 4. Resets and Power-Up
 ======================
@@ -187,7 +188,7 @@ port budgets        10 ns in and out of the 40 ns shift period
 The tester holds the reset pins high while it shifts and changes them only
 with the scan clock stopped, because in test mode they act directly on the
 flops and their paths are not timed against the scan clock. A shift of 1,584
-cycles through all eight chains passed on the final netlist of run R20
+cycles through all eight chains passed on the final netlist of run R30
 (``make own-scan``, build/own/scan.log), and so did a four-state reset
 simulation from unknown values (``make own-reset-state``).
 
@@ -224,7 +225,7 @@ identity correction (the output time is twice the arrival time) until it is
 loaded. STATUS bit 3 is set when every bank passed and stays set until the
 next memory write. Register reads and writes proceed during BIST, and a memory
 command sent during BIST runs after it ends. BIST on the final netlist of run
-R20 (``make own-bist``, build/own/bist.log) ended within 43.8 us with STATUS
+R30 (``make own-bist``, build/own/bist.log) ended within 43.8 us with STATUS
 0x0000000a (done, identity) and every BIST_RESULT register zero.
 
 9. Power and IR Drop
@@ -235,25 +236,26 @@ The power of the chip at idle, with one port at line rate and at full load
 ring's full rate) is given at the typical and slow corners, split into clock
 tree, registers, logic, SRAMs and pads, in the Banyoles-TWC Power document,
 which ``make power-table`` generates from a run. The following table gives the
-main figures of run R22 at the typical corner.
+main figures of run R30 (release 1.1) at the typical corner.
 
 =========================================== ================== =======================================================
-Item                                        Run R22            Limit
+Item                                        Run R30            Limit
 =========================================== ================== =======================================================
-standard cells at full load                 18.99 mW           \-
+standard cells at full load                 16.97 mW           \-
+of which the clock tree                     4.73 mW            \-
 SRAMs at full load                          7.19 mW            \-
 pads at full load, 8 pF on each output      83.1 mW            \-
-idle power                                  13.6%              at most 15% of full-load standard-cell power
-one port at line rate                       45.5%              at most 50% of full-load standard-cell power
-static drop, VDD and VSS, at full load      0.13% and 0.18%    2% at 1.25 times full-load power, 1.6% at full load,
+idle power                                  13.9%              at most 15% of full-load standard-cell power
+one port at line rate                       45.6%              at most 50% of full-load standard-cell power
+static drop, VDD and VSS, at full load      0.12% and 0.19%    2% at 1.25 times full-load power, 1.6% at full load,
                                                                fed from five VDD and five VSS pads
 =========================================== ================== =======================================================
 
 Each SRAM is charged its Liberty energy for every access and pin event that
-the workload's simulation counts in the power window, so the SRAM figures are
-no longer estimates. The power ratios take standard-cell power alone and are
-those of release 1.0. The drop at full load is scaled from the sign-off's
-own load, and the Power document marks that scaling as an estimate.
+the workload's simulation counts in the power window. The power ratios take
+standard-cell power alone. The drop at full load is scaled from the sign-off's
+own load, and the Power document marks that scaling as an estimate. The spare
+cells of section 11 draw leakage only.
 
 10. Hand-Off Views
 ==================
@@ -286,18 +288,18 @@ or fast_1p32V_m40C) are those copies. The
 models are written from the functional constraints without set_driving_cell,
 because a driving cell on a clock port would be counted into every arc.
 
-The LEF check compares the abstract with the final DEF. On run R22 the outline
+The LEF check compares the abstract with the final DEF. On run R30 the outline
 (2,407 x 2,407 um) and all 67 pins with their 77 shapes matched. The model
 check times every port through the model and through the flat netlist with
 its SPEF, at each of the three corners. The following table gives its results
-on run R22.
+on run R30.
 
 ======== ======= ======= =============== ==================================
 Corner   Inputs  Outputs Largest diff.   Common clock credit (outputs)
 ======== ======= ======= =============== ==================================
-slow     28      26      0.030 ns        0.223 ns, out_valid 0.383 ns
-typical  28      26      0.012 ns        0.140 ns, out_valid 0.239 ns
-fast     28      26      0.009 ns        0.092 ns, out_valid 0.157 ns
+slow     28      26      0.029 ns        0.255 ns, out_valid 0.374 ns
+typical  28      26      0.011 ns        0.165 ns, out_valid 0.238 ns
+fast     28      26      0.009 ns        0.112 ns, out_valid 0.159 ns
 ======== ======= ======= =============== ==================================
 
 The tolerance is 0.05 ns. A model cannot hold the credit for the clock path
@@ -355,3 +357,7 @@ unchanged.
 * The corrected time wraps modulo 2^14 half arrival LSBs.
 * The SRAM power figures rest on the kit's SRAM Liberty data, which has no
   slew or load dependence and folds the array supply into VDD.
+* core_clk reaches the test inputs of the three clock muxes in functional mode
+  too, so that route and its delay cells toggle in every cycle.
+* Every clock gate, the bank gates included, opens while scan_en is high, so
+  the SRAM clocks run during scan shift with enables taken from scan flops.

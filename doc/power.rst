@@ -1,8 +1,8 @@
 .. ----------------------------------------------------------------------------
 .. power.rst    Chip power at each workload and corner
 .. ----------------------------------------------------------------------------
-.. Written by scripts/signoff/power_table.py (make power-table) from run R22,
-.. commit dd9f909. Regenerate it from the run rather than editing it.
+.. Written by scripts/signoff/power_table.py (make power-table) from run R30,
+.. commit 6399713. Regenerate it from the run rather than editing it.
 
 ==================
 Banyoles-TWC Power
@@ -11,7 +11,7 @@ Banyoles-TWC Power
 1. Workloads
 ============
 
-The figures below belong to run R22, commit dd9f909. Each of the testbench's
+The figures below belong to run R30, commit 6399713. Each of the testbench's
 three workloads runs on the routed netlist from a random start of the chip's
 registers. The activity of its steady window is dumped once and analysed at the
 typical corner (1.20 V, 25 C) and at the slow corner (1.08 V, 125 C), each with
@@ -43,23 +43,25 @@ and latches, with the internal power of their clock pins. Logic is every other
 standard cell. SRAMs are the eight macros, and pads are the pad cells with the
 8 pF board load on each output.
 
-The following table lists the clock-tree cells of run R22, commit dd9f909, at
+The following table lists the clock-tree cells of run R30, commit 6399713, at
 full load and the typical corner. They add up to the clock-tree figure of
 section 3.
 
 ==================== ===== ==========
 Cell                 Count Power (mW)
 ==================== ===== ==========
-sg13g2_antennanp        11      0.000
-sg13g2_buf_16          207      0.571
-sg13g2_buf_2           386      0.684
-sg13g2_buf_4         2,342      2.817
-sg13g2_buf_8           685      2.127
-sg13g2_dlygate4sd3_1    88      0.232
-sg13g2_mux2_2            3      0.024
+sg13g2_antennanp        19      0.000
+sg13g2_buf_16           25      0.709
+sg13g2_buf_2         1,134      1.219
+sg13g2_buf_4           494      1.555
+sg13g2_buf_8            22      0.306
+sg13g2_dlygate4sd1_1    32      0.065
+sg13g2_dlygate4sd2_1    48      0.108
+sg13g2_dlygate4sd3_1   116      0.289
+sg13g2_mux2_2            3      0.008
 sg13g2_nor2_2            1      0.002
-sg13g2_slgcp_1         219      0.501
-Sum                  3,942      6.958
+sg13g2_slgcp_1         219      0.467
+Sum                  2,113      4.726
 ==================== ===== ==========
 
 Antenna diodes have no output, so the analysis counts them with the clock tree.
@@ -68,7 +70,7 @@ They add leakage only.
 3. Power
 ========
 
-The following table gives the power of run R22, commit dd9f909, in mW. The
+The following table gives the power of run R30, commit 6399713, in mW. The
 cells column is the sum of the clock tree, registers and logic. The SRAM column
 is charged from counted accesses (section 6), and the total is the sum of
 cells, SRAMs and pads.
@@ -76,12 +78,12 @@ cells, SRAMs and pads.
 ========= ======= ========== ========= ===== ====== ===== ====== =======
 Workload  Corner  Clock tree Registers Logic Cells  SRAMs Pads   Total
 ========= ======= ========== ========= ===== ====== ===== ====== =======
-Idle      typical      1.954     0.622 0.003  2.579 0.002 15.482  18.063
-Idle      slow         1.542     0.511 0.012  2.065 0.013 12.434  14.512
-One port  typical      3.982     3.529 1.137  8.648 2.387 40.329  51.364
-One port  slow         3.123     3.114 0.907  7.144 1.970 32.387  41.500
-Full load typical      6.958     8.891 3.141 18.990 7.192 83.126 109.308
-Full load slow         5.448     7.937 2.483 15.867 5.926 66.753  88.547
+Idle      typical      1.735     0.621 0.003  2.359 0.002 15.491  17.852
+Idle      slow         1.364     0.510 0.013  1.887 0.013 12.442  14.342
+One port  typical      2.959     3.522 1.256  7.737 2.387 40.340  50.464
+One port  slow         2.318     3.104 1.001  6.423 1.970 32.395  40.788
+Full load typical      4.726     8.854 3.388 16.969 7.192 83.139 107.300
+Full load slow         3.701     7.895 2.678 14.273 5.926 66.764  86.963
 ========= ======= ========== ========= ===== ====== ===== ====== =======
 
 4. Budgets
@@ -92,13 +94,13 @@ of full-load standard-cell power. The budgets are judged at the typical corner,
 and the slow corner is given for comparison. They take standard-cell power
 alone, so the SRAM figures do not enter them.
 
-The following table gives the ratios of run R22, commit dd9f909.
+The following table gives the ratios of run R30, commit 6399713.
 
 ======================= ======= ===== ===== ======
 Ratio                   Typical Slow  Limit Result
 ======================= ======= ===== ===== ======
-Idle over full load       13.6% 13.0%   15% pass
-One port over full load   45.5% 45.0%   50% pass
+Idle over full load       13.9% 13.2%   15% pass
+One port over full load   45.6% 45.0%   50% pass
 ======================= ======= ===== ===== ======
 
 5. Static IR Drop
@@ -107,19 +109,19 @@ One port over full load   45.5% 45.0%   50% pass
 Static drop scales with current. The sign-off analyses the core grid of the
 same layout at the load given below, which leaves out the pads' own current.
 Its drop is therefore scaled to 1.25 times that load, and to 1.25 times full
-load of section 3 at the typical corner, which is 26.182 mW of standard-cell
+load of section 3 at the typical corner, which is 24.160 mW of standard-cell
 and SRAM power. The limit of 2% per rail applies to the latter. The sign-off
 spreads its load over the chip by its own activity, and the last scaling
 assumes that spread, so the figures at full load are estimates (marked ~).
 
 The following table gives the worst static drop per rail from the sign-off
-report of run R22, commit dd9f909.
+report of run R30, commit 6399713.
 
 ==== ========= ====== ============== =================== ===== ======
 Rail Load (mW) Drop   At 1.25 x load At 1.25 x full load Limit Result
 ==== ========= ====== ============== =================== ===== ======
-VDD       9.02 0.131%         0.164%             ~0.476%    2% pass
-VSS       9.02 0.182%         0.227%             ~0.659%    2% pass
+VDD        8.2 0.121%         0.151%             ~0.445%    2% pass
+VSS        8.2 0.190%         0.237%             ~0.700%    2% pass
 ==== ========= ====== ============== =================== ===== ======
 
 6. SRAM Power
@@ -139,7 +141,7 @@ product of its enables' duty cycles, taken apart, which misses most accesses
 behind a gated bank clock. On the same window at full load and the typical
 corner the analysis gives 2.078 mW for the eight macros.
 
-The following table gives the counts of run R22, commit dd9f909, summed over
+The following table gives the counts of run R30, commit 6399713, summed over
 the four macros of each kind, and the SRAM power of each workload at the
 typical corner.
 
@@ -179,8 +181,8 @@ figure depends on slew or load, so the SRAM figures leave out any effect of the
 input slews and the load on A_DOUT. All of it is referred to VDD, so the array
 supply VDDARRAY has no figure of its own and its current is folded into VDD.
 
-The following table gives the data of the files read for run R22, commit
-dd9f909.
+The following table gives the data of the files read for run R30, commit
+6399713.
 
 =============================== ======= ========= ========== ============
 Macro                           Corner  Read (pJ) Write (pJ) Leakage (uW)

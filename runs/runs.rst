@@ -39,6 +39,15 @@ R19   R18 with trunk trees      sign-off    +0.547    \-         +0.126     0   
 R20   ecec543, whole sign-off   sign-off    +0.546    \-         +0.121     0          0         30,950      r11_closure_signoff
 R21   b83215b, release run      sign-off    +0.546    \-         +0.121     0          0         30,950      r12_release
 R22   dd9f909, release 1.0.1    sign-off    +0.546    \-         +0.121     0          0         30,950      r13_release_1_0_1
+R23   R22 placed, own trees     clock tree  \-        \-         \-         \-         \-        \-          r14_release_1_1
+R24   own trees, spares         sign-off    +0.336    \-         +0.136     0          \-        \-          r14_release_1_1
+R25   R24, groups split, no     sign-off    +0.548    \-         +0.085     0          \-        \-          r14_release_1_1
+      padding, 25% margin
+R26   R25, medium delays        sign-off    +0.611    \-         +0.095     0          \-        \-          r14_release_1_1
+R27   R26, no lone drivers      sign-off    +0.632    \-         +0.117     0          \-        \-          r14_release_1_1
+R28   R27, root window 0.6 ns   sign-off    +0.488    \-         +0.081     0          \-        \-          r14_release_1_1
+R29   14de27a, whole sign-off   sign-off    +0.488    \-         +0.081     0          0         29,767      r14_release_1_1
+R30   6399713, release 1.1      sign-off    +0.488    \-         +0.081     0          0         29,767      r14_release_1_1
 ===== ========================= =========== ========= ========== ========== ========== ========= =========== =====================
 
 In the WNS column, est marks the synthesis estimate of the layout and id the
@@ -50,3 +59,6 @@ the WNS and hold columns give the sign-off figures over every mode and corner
 (the output checks included); R16, R18 and R19 ran the slack and clock checks
 alone on layouts outside the record, and R17 was judged at the tree stage with
 estimated wires.
+From R23 on the runs judge the clock trees of release 1.1: R23 at the tree
+stage with estimated wires, R24 to R28 on routed layouts with the slack, clock
+and electrical checks alone, and R29 and R30 with the whole sign-off.
