@@ -262,8 +262,10 @@ is {offset[15:0], gain[10:0], group[3:0], reference}, offset in bits 31:16.
 A hit is picked in cycle 0 and reads both of its words at the end of that
 cycle. A_MEN of a bank is high only in a cycle that reads or writes it, and
 A_REN or A_WEN is high with it. A_BM, A_BIST_BM and A_DLY are tied high, and
-A_BIST_CLK is on the same gated clock net as A_CLK. Memory contents are not
-reset. After power-up they are unknown until written or tested.
+A_BIST_CLK is on the same gated clock net as A_CLK. While scan_en is high,
+A_MEN and A_BIST_MEN of every bank are held low, so the macro is enabled on
+neither port (section 12.2). Memory contents are not reset. After power-up
+they are unknown until written or tested.
 
 6.3 Updates
 -----------
@@ -628,6 +630,17 @@ mux per domain, the reset synchronizers are bypassed so that each reset pad
 acts directly, and every clock gate is open while scan_en is high. No chain
 ends on the first stage of a synchronizer.
 
+No SRAM is enabled in shift. The bank gates open on scan_en like every other
+gate, so the SRAM clocks run at the shift rate, but A_MEN and A_BIST_MEN are
+each gated with scan_en next to the macro. The macro's own multiplexer
+(A_BIST_EN) then selects a low enable from either port, whatever the shifting
+flops decode. The banks keep their contents through scan loads, and a capture
+cycle, with scan_en low, reads and writes them as in functional mode. scan_en
+must settle at the macros before the first shift edge, and its paths to A_MEN
+and A_BIST_MEN are timed in mode shift. A_BIST_EN has no timing arc in the
+macro's Liberty, which is why the enables of both ports are gated rather than
+the select.
+
 Every output of the output port passes one equal mux (sg13g2_mux2_1) between
 its register and its pad, so every bit has the same path. In test mode these
 muxes pass the chain outputs to out_data[7:0] and drive out_data[23:8] and
@@ -653,7 +666,8 @@ for one cycle, A_BIST_EN falls, and the merger resumes one cycle later. The
 last element writes zeros, so the banks give the identity correction until
 reloaded. STATUS.identity is set when every bank passed and stays set until
 the next memory write. Hits that arrive during BIST wait in the receive FIFOs,
-which overflow at line rate.
+which overflow at line rate. BIST runs with scan_en low, where the gating of
+section 12.2 passes the engine's memory enable unchanged.
 
 13. Clock Gating and Power
 ==========================
@@ -663,6 +677,15 @@ is hierarchical: one gate per unit near the clock root, and below it one gate
 per register group (each FIFO entry, each pipeline stage, each capture row, the
 tracker phases). At least 90% of flops are behind a clock gate. A unit gate's
 enable comes from a register, so no gate enable hangs on the pick logic.
+
+In mode shift every gate is open, the eight bank gates included, so the SRAM
+clocks run at 25 MHz while the chains shift. The clocks are left running,
+because a low A_MEN and A_BIST_MEN already stop every access, and stopping
+them would need both the enable and the test enable of each bank gate to
+change. Release 1.2 is a change in the metal layers that keeps the cells of
+the clock tree as they are (section 14.7). No SRAM is therefore read or
+written in a shift cycle, and the coefficient and parameter banks are not
+overwritten by scan loads.
 
 Power is measured on the final netlist with parasitics, on three workloads.
 Full load is all three ports at line rate over all banks, with coefficient
@@ -945,6 +968,13 @@ farthest sampled point from a group 149.5 um of 150 um
 The RTL is frozen at commit a34f31a, with RX_DEPTH 32 and the outline of
 section 14.1. A later RTL change needs a reason from a report, a review or a
 failing test, and is recorded with it.
+
+Release 1.2 changes bank_channel alone, for review row CT-15 of release 1.1:
+the bank gates open in shift, and the SRAM enables were decoded from shifting
+flops. A_MEN and A_BIST_MEN are gated with scan_en (section 12.2). The layout
+of release 1.2 is that of release 1.1 with this change made on its spare
+cells (section 14.7), and the RTL's synthesis serves only as the reference of
+the equivalence checks.
 
 16. Budgets
 ===========
