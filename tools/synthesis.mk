@@ -99,20 +99,31 @@ $(SYNTH_DIR)/equivalence.pass: $(EQUIV_JOB)
 # (p2c = pad). Without the stages the search ran for over 30 minutes. The
 # copies must lie one folder below build, like the synthesis results.
 FLOW_BUILD      ?= build/flow
-PLACED_NETLIST  := $(FLOW_BUILD)/5_place.v
-PLACED_FOLDER   := $(patsubst build/%,%,$(FLOW_BUILD))
-PLACED_JOB      := $(FLOW_BUILD)/equivalence.yaml
+FLOW_PLACED     ?= $(FLOW_BUILD)/5_place
+FLOW_FINAL      ?= $(FLOW_BUILD)/8_finish
+HELD_FOLDER     := $(patsubst build/%,%,$(FLOW_BUILD))
 HELD_PORTS      := scan_en test_mode
 HELD_REFERENCE  := $(FLOW_BUILD)/reference_held.v
-HELD_PLACED     := $(FLOW_BUILD)/5_place_held.v
 HELD_HINTS      := $(FLOW_BUILD)/hints_held
 
+.PHONY: equivalence-final
+
 equivalence-placed: $(FLOW_BUILD)/equivalence.pass
+
+# The final netlist, changed in the metal layers, is proved against the same
+# reference in the same way.
+equivalence-final: $(FLOW_BUILD)/equivalence_final.pass
 
 $(HELD_REFERENCE): $(SYNTH_NETLIST) tools/open_input_pads.py
 	python3 tools/open_input_pads.py $(SYNTH_DIR)/reference.v $@ $(HELD_PORTS)
 
-$(HELD_PLACED): $(PLACED_NETLIST) tools/open_input_pads.py
+HELD_PLACED     := $(FLOW_BUILD)/$(notdir $(FLOW_PLACED))_held.v
+HELD_FINAL      := $(FLOW_BUILD)/$(notdir $(FLOW_FINAL))_held.v
+
+$(HELD_PLACED): $(FLOW_PLACED).v tools/open_input_pads.py
+	python3 tools/open_input_pads.py $< $@ $(HELD_PORTS)
+
+$(HELD_FINAL): $(FLOW_FINAL).v tools/open_input_pads.py
 	python3 tools/open_input_pads.py $< $@ $(HELD_PORTS)
 
 $(HELD_HINTS)/ladder.txt: $(SYNTH_NETLIST) tools/open_input_pads.py
@@ -124,12 +135,13 @@ $(HELD_HINTS)/ladder.txt: $(SYNTH_NETLIST) tools/open_input_pads.py
 	done
 	cp $(SYNTH_DIR)/hints/ladder.txt $@
 
-$(PLACED_JOB): $(HELD_REFERENCE) $(HELD_PLACED) $(HELD_HINTS)/ladder.txt tools/synthesis.mk
-	@test $(words $(subst /, ,$(PLACED_FOLDER))) = 1 || { echo "FLOW_BUILD must be one folder below build"; exit 1; }
+# Job file of a held netlist: $(1) job, $(2) held netlist, $(3) name of the results
+define held_job
+	@test $(words $(subst /, ,$(HELD_FOLDER))) = 1 || { echo "FLOW_BUILD must be one folder below build"; exit 1; }
 	@{ \
 	  echo "input_paths:"; \
-	  echo "  - ['$(PLACED_FOLDER)/reference_held.v', 'synth/reference.v.boxes']"; \
-	  echo "  - ['$(PLACED_FOLDER)/5_place_held.v', 'synth/reference.v.boxes']"; \
+	  echo "  - ['$(HELD_FOLDER)/reference_held.v', 'synth/reference.v.boxes']"; \
+	  echo "  - ['$(HELD_FOLDER)/$(notdir $(2))', 'synth/reference.v.boxes']"; \
 	  echo "verilog_design1_top: '$(DESIGN_TOP)'"; \
 	  echo "verilog_design2_top: '$(DESIGN_TOP)'"; \
 	  echo "liberty_files: [$(subst $() ,$(comma) ,$(strip $(SLOW_LIBERTY)))]"; \
@@ -139,14 +151,21 @@ $(PLACED_JOB): $(HELD_REFERENCE) $(HELD_PLACED) $(HELD_HINTS)/ladder.txt tools/s
 	  echo "clock: [$(subst $() ,$(comma) ,$(EQUIV_CLOCKS))]"; \
 	  echo "control_rule: off"; \
 	  echo "constants: {$(subst |, ,$(subst $() ,$(comma)|,$(foreach port,$(HELD_PORTS),$(port):|0)))}"; \
-	  echo "hints: ['$(PLACED_FOLDER)/hints_held']"; \
+	  echo "hints: ['$(HELD_FOLDER)/hints_held']"; \
 	  echo "threads: $(EQUIV_THREADS)"; \
 	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
-	  echo "report_json: $(PLACED_FOLDER)/equivalence.json"; \
-	  echo "log_file: $(PLACED_FOLDER)/equivalence.log"; \
-	} > $@
+	  echo "report_json: $(HELD_FOLDER)/$(3).json"; \
+	  echo "log_file: $(HELD_FOLDER)/$(3).log"; \
+	} > $(1)
+endef
 
-$(FLOW_BUILD)/equivalence.pass: $(PLACED_JOB)
+$(FLOW_BUILD)/equivalence.yaml: $(HELD_REFERENCE) $(HELD_PLACED) $(HELD_HINTS)/ladder.txt tools/synthesis.mk
+	$(call held_job,$@,$(HELD_PLACED),equivalence)
+
+$(FLOW_BUILD)/equivalence_final.yaml: $(HELD_REFERENCE) $(HELD_FINAL) $(HELD_HINTS)/ladder.txt tools/synthesis.mk
+	$(call held_job,$@,$(HELD_FINAL),equivalence_final)
+
+$(FLOW_BUILD)/equivalence.pass $(FLOW_BUILD)/equivalence_final.pass: $(FLOW_BUILD)/%.pass: $(FLOW_BUILD)/%.yaml
 	@rm -f $@
-	cd $(EQUIV_ROOT) && eqcheck --config $(PLACED_FOLDER)/equivalence.yaml
+	cd $(EQUIV_ROOT) && eqcheck --config $(HELD_FOLDER)/$*.yaml
 	@touch $@
