@@ -4,10 +4,19 @@
 
 SHELL := /bin/bash
 
+# Release 1.2 is the routed layout of release 1.1, rebuilt from that commit
+# under build/base, changed in the metal layers. Its placement and final
+# layout are set here, ahead of every include that reads them.
+FLOW_BUILD  := build/flow
+BASE_FLOW   := build/base/src/build/flow
+FLOW_PLACED := $(BASE_FLOW)/5_place
+FLOW_FINAL  := $(FLOW_BUILD)/9_eco
+
 include tools/synthesis.mk
 include tools/layout.mk
 include tools/simulation.mk
 include flow/flow.mk
+include flow/eco.mk
 include flow/route.mk
 include flow/views.mk
 include scripts/signoff/own.mk
@@ -19,9 +28,9 @@ SIGNOFF_OUT    := build/signoff
 # Everything
 # ==============================================================================
 
-.PHONY: all test model unit rx-depth power-cases spares function early signoff images clean
+.PHONY: all test model unit rx-depth power-cases scan-sram-cases spares function early signoff images clean
 
-all: synth flow-place flow-timing flow-gds flow-clocks images views pad-map-check
+all: synth base-place flow-gds flow-clocks images views pad-map-check
 
 # The README's pictures, reduced from the placed and the routed chip's
 images: doc/images/placed.png doc/images/routed.png doc/images/clock_tree.png
@@ -40,7 +49,7 @@ doc/images/clock_tree.png: $(FLOW_BUILD)/clock_tree.png
 # ==============================================================================
 
 # Steps of 'make test', in order; each is a make target of its own.
-TEST_STEPS := unit rx-depth power-cases function synth flow-place flow-gate flow-check spares pad-map-check-placed equivalence-placed early
+TEST_STEPS := unit rx-depth power-cases function synth base-place flow-gate flow-check flow-eco spares own-scan scan-sram-cases pad-map-check-placed equivalence-placed early
 
 test:
 	@bash scripts/run_tests.sh $(TEST_STEPS)
@@ -55,8 +64,12 @@ power-cases:
 	sh tests/power/sram_power_cases.sh
 	sh tests/power/release_tables_cases.sh
 
-spares: $(FLOW_BUILD)/5_place.odb
-	FLOW_BUILD=$(FLOW_BUILD) sh tests/spares/spares_cases.sh
+# The scan check must fail on release 1.1, which enables its SRAMs in shift.
+scan-sram-cases: $(BASE_FLOW)/8_finish.def
+	sh tests/gate/scan_sram_cases.sh $(BASE_FLOW)/8_finish.v
+
+spares: $(FLOW_PLACED).def $(FLOW_FINAL).def
+	FLOW_PLACED=$(FLOW_PLACED) FLOW_FINAL=$(FLOW_FINAL) BASE_FLOW=$(BASE_FLOW) sh tests/spares/spares_cases.sh
 
 # Function checks of the sign-off command on the RTL and bench
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
@@ -64,8 +77,8 @@ FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 function:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j 8 --out $(SIGNOFF_OUT)/function
 
-early: $(FLOW_BUILD)/5_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/5_place.def --out $(SIGNOFF_OUT)/early
+early: $(FLOW_PLACED).def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_PLACED).def --out $(SIGNOFF_OUT)/early
 
 # ==============================================================================
 # Protocol models, outside CI
@@ -87,4 +100,4 @@ signoff: flow-gds views pad-map-check
 	exit $$status
 
 clean:
-	rm -rf build/synth build/flow build/signoff build/unit build/tests build/murphi build/views
+	rm -rf build/synth build/flow build/signoff build/unit build/tests build/murphi build/views build/base

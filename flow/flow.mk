@@ -17,6 +17,9 @@ PYTHON          ?= python3
 
 export PDK_ROOT FLOW_HOME FLOW_NETLIST FLOW_SDC FLOW_RESOLUTION
 
+# The placement that the checks below read
+FLOW_PLACED     ?= $(FLOW_BUILD)/5_place
+
 # The mode's constraints source the other files of their folder.
 flow_common := flow/settings.tcl flow/open.tcl flow/query.tcl $(wildcard $(dir $(FLOW_SDC))*.sdc)
 
@@ -75,12 +78,12 @@ $(FLOW_BUILD)/5_place.v: $(FLOW_BUILD)/5_place.odb
 FLOW_MODES      ?= func shift bist
 flow_gate_reports := $(foreach mode,$(FLOW_MODES),$(FLOW_BUILD)/gate_$(mode).rpt)
 
-$(FLOW_BUILD)/gate_%.rpt: $(FLOW_BUILD)/5_place.odb flow/gate.tcl $(flow_common)
-	FLOW_SDC=$(dir $(FLOW_SDC))$*.sdc FLOW_IN=$(FLOW_BUILD)/5_place FLOW_OUT=$(FLOW_BUILD)/gate_$* \
+$(FLOW_BUILD)/gate_%.rpt: $(FLOW_PLACED).odb flow/gate.tcl $(flow_common)
+	FLOW_SDC=$(dir $(FLOW_SDC))$*.sdc FLOW_IN=$(FLOW_PLACED) FLOW_OUT=$(FLOW_BUILD)/gate_$* \
 	  $(LAYOUT) -log $(FLOW_BUILD)/gate_$*.log flow/gate.tcl > /dev/null
 
-$(FLOW_BUILD)/placed.png: $(FLOW_BUILD)/5_place.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen FLOW_IN=$(FLOW_BUILD)/5_place FLOW_OUT=$@ \
+$(FLOW_BUILD)/placed.png: $(FLOW_PLACED).odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_IN=$(FLOW_PLACED) FLOW_OUT=$@ \
 	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1
 
 # ==============================================================================
@@ -101,14 +104,14 @@ flow-place:     $(FLOW_BUILD)/5_place.odb $(FLOW_BUILD)/5_place.v
 flow-timing:    $(FLOW_BUILD)/6_timing.rpt
 flow-picture:   $(FLOW_BUILD)/placed.png
 
-flow-check: $(FLOW_BUILD)/5_place.odb
-	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_BUILD)/5_place.def --settings flow/settings.tcl \
+flow-check: $(FLOW_PLACED).odb
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_PLACED).def --settings flow/settings.tcl \
 	  --spec doc/specification.rst
 
 # Spare cell groups, their ties and their reach over the placed design
 .PHONY: flow-spares-check
-flow-spares-check: $(FLOW_BUILD)/5_place.odb
-	$(PYTHON) scripts/check_spares.py --def $(FLOW_BUILD)/5_place.def --settings flow/settings.tcl
+flow-spares-check: $(FLOW_PLACED).odb
+	$(PYTHON) scripts/check_spares.py --def $(FLOW_PLACED).def --settings flow/settings.tcl
 
 flow-gate: $(flow_gate_reports)
 	$(PYTHON) scripts/check_flow_gate.py $(flow_gate_reports)

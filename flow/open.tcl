@@ -11,7 +11,12 @@ foreach corner {slow fast} {
   }
 }
 
-if {$::env(FLOW_IN) eq ""} {
+if {[info exists ::env(FLOW_DEF)]} {
+  foreach file $lef_files {
+    read_lef $file
+  }
+  read_def $::env(FLOW_DEF)
+} elseif {$::env(FLOW_IN) eq ""} {
   foreach file $lef_files {
     read_lef $file
   }

@@ -4,6 +4,9 @@
 
 # Included after flow.mk, whose checksum rule and flow_stage it uses.
 
+# The layout that the views, pictures and checks read
+FLOW_FINAL   ?= $(FLOW_BUILD)/8_finish
+
 KLAYOUT      ?= klayout
 DESIGN_TOP   ?= banyoles_twc
 KIT_KLAYOUT  := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
@@ -46,9 +49,9 @@ $(FLOW_BUILD)/6_cts.clocks: $(FLOW_BUILD)/6_cts.odb flow/clocks.tcl
 	FLOW_IN=$(FLOW_BUILD)/6_cts FLOW_OUT=$@ \
 	  $(LAYOUT) -log $(FLOW_BUILD)/6_cts.clocks.log flow/clocks.tcl > /dev/null
 
-$(FLOW_BUILD)/8_finish.clocks: $(FLOW_BUILD)/8_finish.odb flow/clocks.tcl
-	FLOW_IN=$(FLOW_BUILD)/8_finish FLOW_OUT=$@ FLOW_SPEF=$(FLOW_BUILD)/8_finish.spef \
-	  $(LAYOUT) -log $(FLOW_BUILD)/8_finish.clocks.log flow/clocks.tcl > /dev/null
+$(FLOW_FINAL).clocks: $(FLOW_FINAL).odb flow/clocks.tcl
+	FLOW_IN=$(FLOW_FINAL) FLOW_OUT=$@ FLOW_SPEF=$(FLOW_FINAL).spef \
+	  $(LAYOUT) -log $(FLOW_FINAL).clocks.log flow/clocks.tcl > /dev/null
 
 # ==============================================================================
 # GDS
@@ -58,8 +61,8 @@ gds_lefs  := $(KIT_REFS)/sg13g2_stdcell/lef/sg13g2_tech.lef,$(KIT_REFS)/sg13g2_s
 gds_cells := $(KIT_REFS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds,$(KIT_REFS)/sg13g2_io/gds/sg13g2_io.gds,$(PLATFORM_DIR)/gds/bondpad_70x70.gds,$(KIT_REFS)/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds,$(KIT_REFS)/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds
 kit_env   := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT)
 
-$(FLOW_BUILD)/$(DESIGN_TOP).def: $(FLOW_BUILD)/8_finish.odb
-	cp $(FLOW_BUILD)/8_finish.def $@
+$(FLOW_BUILD)/$(DESIGN_TOP).def: $(FLOW_FINAL).odb
+	cp $(FLOW_FINAL).def $@
 
 $(FLOW_BUILD)/8_merged.gds: $(FLOW_BUILD)/$(DESIGN_TOP).def flow/gds.py
 	$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$< -rd lef_files=$(gds_lefs) \
@@ -92,21 +95,21 @@ flow-cts:    $(FLOW_BUILD)/6_cts.odb
 flow-route:  $(FLOW_BUILD)/7_route.odb
 flow-hold:   $(FLOW_BUILD)/7_hold.odb
 flow-finish: $(FLOW_BUILD)/8_finish.odb
-flow-clocks: $(FLOW_BUILD)/6_cts.clocks $(FLOW_BUILD)/8_finish.clocks
+flow-clocks: $(FLOW_FINAL).clocks
 flow-gds:    $(FLOW_BUILD)/$(DESIGN_TOP).def $(FLOW_BUILD)/$(DESIGN_TOP).gds
 
 route-clean:
 	rm -f $(FLOW_BUILD)/[6-8]_*.* $(FLOW_BUILD)/$(DESIGN_TOP).def $(FLOW_BUILD)/$(DESIGN_TOP).gds
 
 # Picture of the routed chip
-$(FLOW_BUILD)/routed.png: $(FLOW_BUILD)/8_finish.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen FLOW_IN=$(FLOW_BUILD)/8_finish FLOW_OUT=$@ \
+$(FLOW_BUILD)/routed.png: $(FLOW_FINAL).odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_IN=$(FLOW_FINAL) FLOW_OUT=$@ \
 	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(FLOW_BUILD)/routed_picture.log 2>&1
 
 .PHONY: flow-routed-picture
 flow-routed-picture: $(FLOW_BUILD)/routed.png
 
 # Picture of the clock trees of the routed chip
-$(FLOW_BUILD)/clock_tree.png: $(FLOW_BUILD)/8_finish.odb flow/clock_picture.tcl
-	QT_QPA_PLATFORM=offscreen FLOW_IN=$(FLOW_BUILD)/8_finish FLOW_OUT=$@ \
+$(FLOW_BUILD)/clock_tree.png: $(FLOW_FINAL).odb flow/clock_picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_IN=$(FLOW_FINAL) FLOW_OUT=$@ \
 	  $(OPENROAD) -no_splash -exit flow/clock_picture.tcl > $(FLOW_BUILD)/clock_picture.log 2>&1

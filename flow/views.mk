@@ -10,7 +10,7 @@ VIEWS_THREADS ?= 4
 STA           ?= sta -threads $(VIEWS_THREADS) -no_splash -exit
 PAD_MAP_DOC   ?= doc/pad_map.rst
 
-views_in      := $(FLOW_BUILD)/8_finish
+views_in      := $(FLOW_FINAL)
 views_kit     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 views_macros  := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 views_modes   := func shift bist
@@ -172,9 +172,9 @@ $(VIEWS_DIR)/pad_map.rst: $(FLOW_BUILD)/$(DESIGN_TOP).def $(VIEWS_DIR)/verilog/$
 
 # Pads and scan chains stand from placement on, so the landing tests compare
 # the placed design with the committed map as well.
-$(VIEWS_DIR)/placed/pad_map.rst: $(FLOW_BUILD)/5_place.def $(FLOW_BUILD)/5_place.v scripts/pad_map.py
+$(VIEWS_DIR)/placed/pad_map.rst: $(FLOW_PLACED).def $(FLOW_PLACED).v scripts/pad_map.py
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/pad_map.py --def $(FLOW_BUILD)/5_place.def --netlist $(FLOW_BUILD)/5_place.v \
+	$(PYTHON) scripts/pad_map.py --def $(FLOW_PLACED).def --netlist $(FLOW_PLACED).v \
 	  --lef $(views_kit)/sg13g2_io/lef/sg13g2_io.lef --top $(DESIGN_TOP) --output $@
 
 # ==============================================================================

@@ -114,6 +114,37 @@ def read_def(path):
 
 
 # ==============================================================================
+# Change list
+# ==============================================================================
+
+def read_changes(path, prefix):
+    """Used spares by instance, each with its role, gate and macro loads."""
+    used = {}
+    for line in open(path):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) != 6:
+            raise ValueError(f"{path}: six fields expected in '{line.strip()}'")
+        gate, group, kind, cells, scan_en, loads = words
+        names = [f"{prefix}{int(group):02d}_{cell}" for cell in cells.split(",")]
+        roles = {"buffer": ["buffer"], "mux": ["mux"], "inv_nor": ["inverter", "nor"]}.get(kind)
+        if roles is None or len(roles) != len(names):
+            raise ValueError(f"{path}: {gate} has kind {kind} with cells {cells}")
+        scan_buffer = None if kind == "buffer" else f"{prefix}{int(group):02d}_{scan_en}"
+        pins = [] if loads == "-" else [load.split("/") for load in loads.split(",")]
+        for name, role in zip(names, roles):
+            used[name] = {"gate": gate, "role": role, "cells": names, "scan_buffer": scan_buffer, "loads": pins}
+    return used
+
+
+def macro_instance(components, classes, key):
+    found = [name for name, component in components.items()
+             if classes.get(component["master"]) == "BLOCK" and f".{key}." in name.replace("\\", "")]
+    return found[0] if len(found) == 1 else None
+
+
+# ==============================================================================
 # Checks
 # ==============================================================================
 
@@ -121,6 +152,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--changes", help="change list whose spares are connected in the DEF")
+    parser.add_argument("--start", help="DEF before the change, whose nets the gates must take")
     args = parser.parse_args()
 
     try:
@@ -129,6 +162,8 @@ def main():
         directions = read_lef_pins(lef_files)
         sizes, classes = read_outlines(lef_files)
         design = read_def(args.def_file)
+        used = read_changes(args.changes, settings["spare_prefix"][0]) if args.changes else {}
+        start = read_def(args.start) if args.start else None
     except (OSError, subprocess.CalledProcessError, AttributeError, KeyError, ValueError) as error:
         print(f"spares: FAIL, cannot read the inputs: {error}")
         return 1
@@ -183,10 +218,77 @@ def main():
 
     # Ties, outputs and flops
     spare = {name for names in groups.values() for name in names}
+    check(set(used) <= spare, f"used spares not in the layout: {sorted(set(used) - spare)[:3]}")
+
+    def driver(net):
+        for inst, pin in nets.get(net, []):
+            if directions.get(components.get(inst, {}).get("master"), {}).get(pin) == "OUTPUT":
+                return inst, pin
+        return None
+
+    def on_tie(net):
+        source = driver(net)
+        return source is not None and components[source[0]]["master"] == tie_cell
+
+    def loads_of(net):
+        return sorted(p for p in nets.get(net, []) if p != driver(net))
+
+    start_pin_net = {}
+    if start:
+        for net, pins in start["nets"].items():
+            for pin in pins:
+                start_pin_net[pin] = net
+
     for name in sorted(spare):
         master = components[name]["master"]
         pins = directions.get(master, {})
         check(pins, f"{name}: cell {master} is in no LEF")
+        if name in used:
+            change = used[name]
+            gate, role = change["gate"], change["role"]
+            inputs = {pin: pin_net.get((name, pin)) for pin, d in pins.items() if d == "INPUT"}
+            output = next((pin for pin, d in pins.items() if d == "OUTPUT"), None)
+            out_net = pin_net.get((name, output))
+            check(out_net is not None, f"{name} ({gate}): output {output} is not connected")
+            for pin, net in inputs.items():
+                check(net is not None, f"{name} ({gate}): input {pin} is not connected")
+            if role == "buffer":
+                enables = [p for p in nets.get(inputs.get("A"), []) if p[1] == "SCE"]
+                check(enables, f"{name} ({gate}): A is on {inputs.get('A')}, which reaches no test enable")
+                gates = [n for n, c in used.items() if c["scan_buffer"] == name and c["role"] in ("mux", "nor")]
+                expected = sorted((n, "S" if used[n]["role"] == "mux" else "B") for n in gates)
+                check(loads_of(out_net) == expected, f"{name} ({gate}): X drives {loads_of(out_net)}, "
+                                                     f"not the scan_en inputs {expected}")
+                continue
+            scan_net = pin_net.get((change["scan_buffer"], "X"))
+            macro_pins = []
+            for key, pin in change["loads"]:
+                instance = macro_instance(components, classes, key)
+                check(instance is not None, f"{gate}: no single macro matches {key}")
+                macro_pins.append((instance, pin))
+            enable_nets = {start_pin_net.get(p) for p in macro_pins} if start else set()
+            check(not start or len(enable_nets) == 1, f"{gate}: its macro pins were on {enable_nets} at the start")
+            enable_net = next(iter(enable_nets)) if enable_nets else None
+            if role == "mux":
+                check(on_tie(inputs.get("A1")), f"{name} ({gate}): A1 is on {inputs.get('A1')}, not on a tie")
+                check(inputs.get("S") == scan_net, f"{name} ({gate}): S is not on the scan_en buffer's output")
+                source = inputs.get("A0")
+            elif role == "inverter":
+                nor = change["cells"][1]
+                check(loads_of(out_net) == [(nor, "A")], f"{name} ({gate}): Y drives {loads_of(out_net)}, "
+                                                         f"not {nor}/A")
+                source = inputs.get("A")
+            else:
+                check(inputs.get("B") == scan_net, f"{name} ({gate}): B is not on the scan_en buffer's output")
+                source = None
+            if source is not None:
+                check(not on_tie(source), f"{name} ({gate}): its enable input is on a tie")
+                check(not start or source == enable_net,
+                      f"{name} ({gate}): its enable input is on {source}, the macro pins were on {enable_net}")
+            if role in ("mux", "nor"):
+                check(loads_of(out_net) == sorted(macro_pins), f"{name} ({gate}): {output} drives "
+                                                              f"{loads_of(out_net)}, not {sorted(macro_pins)}")
+            continue
         if master == tie_cell:
             for pin, direction in pins.items():
                 if direction != "OUTPUT":
@@ -263,6 +365,10 @@ def main():
         print(f"spares: {len(failures) - 20} more failures")
     cells = ", ".join(f"{count} {cell}" for cell, count in sorted(total.items()))
     verdict = "PASS" if not failures else f"FAIL ({len(failures)})"
+    if args.changes:
+        used_groups = sorted({name[len(prefix):len(prefix) + 2] for name in used})
+        print(f"spares: {len(used)} cells of groups {' '.join(used_groups)} used by the change list, "
+              f"{sum(total.values()) - len(used)} left")
     print(f"spares: {len(groups)} groups, {sum(total.values())} cells ({cells}), {area:.1f} um2, "
           f"farthest of {samples} samples {worst:.1f} um from a group (limit {reach:.1f}): {verdict}")
     return 0 if not failures else 1

@@ -6,11 +6,13 @@ ifeq ($(origin sim_netlist),undefined)
 include tools/simulation.mk
 endif
 
-PDK_ROOT   ?= /opt/pdk
-FLOW_HOME  ?= /opt/orfs/flow
-FLOW_BUILD ?= build/flow
-OPENROAD   ?= openroad
-PYTHON     ?= python3
+PDK_ROOT    ?= /opt/pdk
+FLOW_HOME   ?= /opt/orfs/flow
+FLOW_BUILD  ?= build/flow
+FLOW_FINAL  ?= $(FLOW_BUILD)/8_finish
+FLOW_PLACED ?= $(FLOW_BUILD)/5_place
+OPENROAD    ?= openroad
+PYTHON      ?= python3
 
 # ==============================================================================
 # Inputs and limits
@@ -18,16 +20,16 @@ PYTHON     ?= python3
 
 # Final layout. own-checks-placed points these at the placed design.
 OWN_DIR        ?= build/own
-OWN_NETLIST    ?= $(FLOW_BUILD)/8_finish.v
+OWN_NETLIST    ?= $(FLOW_FINAL).v
 OWN_DEF        ?= $(FLOW_BUILD)/banyoles_twc.def
-OWN_SPEF       ?= $(FLOW_BUILD)/8_finish.spef
+OWN_SPEF       ?= $(FLOW_FINAL).spef
 OWN_GDS        ?= $(FLOW_BUILD)/banyoles_twc.gds
 OWN_TM2_INPUT  ?= --gds $(OWN_GDS)
 
 # The core is sized for 50% utilization of the placed netlist. Clock-tree and
 # repair buffers add to it later, so the band is held at placement, and the
 # final figure is the sign-off placement check's utilisation_pct.
-OWN_UTIL_DEF   ?= $(FLOW_BUILD)/5_place.def
+OWN_UTIL_DEF   ?= $(FLOW_PLACED).def
 OWN_PARASITICS ?= spef
 OWN_THREADS    ?= 4
 
@@ -78,8 +80,8 @@ own-checks:
 # placement and TopMetal2 is read from the DEF.
 own-checks-placed:
 	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k --no-print-directory $(addprefix own-,$(OWN_CHECKS)) OWN_DIR=build/own/placed \
-	  OWN_NETLIST=$(FLOW_BUILD)/5_place.v OWN_DEF=$(FLOW_BUILD)/5_place.def OWN_SPEF= OWN_GDS= \
-	  OWN_PARASITICS=placement OWN_TM2_INPUT="--def $(FLOW_BUILD)/5_place.def"
+	  OWN_NETLIST=$(FLOW_PLACED).v OWN_DEF=$(FLOW_PLACED).def OWN_SPEF= OWN_GDS= \
+	  OWN_PARASITICS=placement OWN_TM2_INPUT="--def $(FLOW_PLACED).def"
 
 # ==============================================================================
 # Simulations of the netlist
@@ -90,7 +92,7 @@ own-scan:
 	@mkdir -p $(OWN_DIR)
 	@flops=$$(grep -cE '^\s*sg13g2_sdf\w+\s' $(OWN_NETLIST)); start=$$(date +%s); \
 	$(call sim_netlist,scan_shift_tb,tests/gate/scan_shift_tb.sv $(OWN_NETLIST) $(own_models),+flops=$$flops) \
-	  > $(OWN_DIR)/scan.log 2>&1 || { tail -20 $(OWN_DIR)/scan.log; exit 1; }; \
+	  > $(OWN_DIR)/scan.log 2>&1 || { grep -E '^(scan|SCAN|ERROR)' $(OWN_DIR)/scan.log || tail -20 $(OWN_DIR)/scan.log; exit 1; }; \
 	echo "own: scan simulation of $(OWN_NETLIST) took $$(( $$(date +%s) - start )) s"
 	@grep -E '^(scan|SCAN)' $(OWN_DIR)/scan.log
 	@$(call own_verdict,$(OWN_DIR)/scan.log,SCAN PASS)

@@ -11,7 +11,7 @@ import sys
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--fault", choices=["group", "output", "clock"], required=True)
+    parser.add_argument("--fault", choices=["group", "output", "clock", "unhooked"], required=True)
     parser.add_argument("--group", default="00")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
@@ -29,6 +29,12 @@ def main():
         start = text.index("\nNETS ")
         text = text[:start] + re.sub(r"^(\s*- _\S+ )", rf"\1( {group}nand_0 Y ) ", text[start:], count=1,
                                      flags=re.M)
+    elif args.fault == "unhooked":
+        # The used mux of the group loses its output connection.
+        text, count = re.subn(rf"\( {group}mux_0 X \) ", "", text)
+        if count != 1:
+            print(f"break_def: {group}mux_0 X is on {count} nets", file=sys.stderr)
+            return 1
     else:
         # The flop clock leaves its tie for the net of the core clock pad.
         text, count = re.subn(rf"\( {group}flop_0 CLK \) ", "", text)
