@@ -45,7 +45,7 @@ $(BASE_FLOW)/8_finish.odb $(BASE_FLOW)/8_finish.def: base-route
 # ==============================================================================
 
 flow_inputs_9_eco := $(flow_common) flow/eco.tcl flow/eco_changes.tsv flow/eco_splice.py \
-                     flow/eco_finish.tcl $(BASE_FLOW)/8_finish.odb $(BASE_FLOW)/8_finish.def
+                     flow/eco_finish.tcl $(FLOW_TOOL_HOOKS) $(BASE_FLOW)/8_finish.odb $(BASE_FLOW)/8_finish.def
 
 $(FLOW_BUILD)/9_eco.sum: $(BASE_FLOW)/8_finish.odb $(BASE_FLOW)/8_finish.def
 

@@ -382,12 +382,9 @@ puts "nets free over the used spares: [llength $freed] ([join $freed { }])"
 # Detailed route
 # ==============================================================================
 
-# Antennas are cured by metal alone, since no cell may be added.
-detailed_route \
-  -output_drc         $::env(FLOW_OUT).drc.rpt \
-  -droute_end_iter    $route_iterations \
-  -droute_time_limit  $route_time_limit \
-  -bridge_antennas
+# No cell may be added, so antennas are cured by metal alone.
+source $::env(FLOW_TOOL_HOOKS)
+route_metal_only $::env(FLOW_OUT).drc.rpt $route_iterations $route_time_limit
 
 # The held wires are dropped again before the DEF is written, since the
 # writer takes a special wire only as a path, and they are not taken from it.

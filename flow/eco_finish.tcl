@@ -14,11 +14,8 @@ set_propagated_clock [all_clocks]
 # ==============================================================================
 
 check_placement
-set faults [check_wiring]
-if {$faults > 0} {
-  error "$faults wiring faults in the changed layout"
-}
-set markers [detailed_route -check_only -output_drc $::env(FLOW_OUT).drc.rpt]
+source $::env(FLOW_TOOL_HOOKS)
+check_routed_layout $::env(FLOW_OUT).drc.rpt
 check_antennas
 check_power_grid -net VDD
 check_power_grid -net VSS
