@@ -61,8 +61,57 @@ $(FLOW_BUILD)/9_eco.odb: $(FLOW_BUILD)/9_eco.sum
 	  $(LAYOUT) -log $(FLOW_BUILD)/9_eco_finish.log flow/eco_finish.tcl > /dev/null
 	@grep -E '^(setup worst|hold worst)' $(FLOW_BUILD)/9_eco_finish.log
 
-$(FLOW_FINAL).def $(FLOW_FINAL).v $(FLOW_FINAL).spef: $(FLOW_FINAL).odb
+$(FLOW_FINAL).def $(FLOW_FINAL).v $(FLOW_FINAL).spef $(FLOW_BUILD)/9_eco.nets $(FLOW_BUILD)/9_eco.gates: $(FLOW_FINAL).odb
 	@test -f $@
 
 .PHONY: flow-eco
 flow-eco: $(FLOW_FINAL).odb
+
+# ==============================================================================
+# Paths through the change
+# ==============================================================================
+
+# Worst setup at slow and hold at fast through each net of the change, before
+# and after it, in every mode. Each corner is timed in a session of its own,
+# on the flow's extraction with the sign-off's capacitance scale.
+ECO_PATHS      := $(FLOW_BUILD)/eco_paths
+eco_path_runs  := $(foreach layout,before after,$(foreach mode,func shift bist,\
+                    $(foreach corner,slow fast,$(ECO_PATHS)/$(layout)_$(mode)_$(corner).tsv)))
+eco_netlist_before := $(BASE_FLOW)/8_finish
+eco_netlist_after  := $(FLOW_FINAL)
+eco_delay_slow     := max
+eco_delay_fast     := min
+
+$(ECO_PATHS)/%.spef: $(FLOW_FINAL).spef $(BASE_FLOW)/8_finish.spef
+	@mkdir -p $(@D)
+	awk -v scale=$(views_cap_scale_$(word 2,$(subst _, ,$*))) \
+	  'NR <= 20 && $$0 == "*C_UNIT 1 PF" { print "*C_UNIT " scale " PF"; found++; next } { print } \
+	   END { if (!found) exit 1 }' $(eco_netlist_$(word 1,$(subst _, ,$*))).spef > $@
+
+# layout, mode, corner
+define eco_path_run
+$(ECO_PATHS)/$(1)_$(2)_$(3).tsv: $(ECO_PATHS)/$(1)_$(3).spef $(FLOW_FINAL).v $(ECO_PATHS)/points.txt \
+                                 scripts/eco_paths.tcl
+	rm -f $$@
+	PATHS_LIBERTY="$$(views_liberty_$(3)) $$(views_bondpad_lib)" PATHS_NETLIST=$(eco_netlist_$(1)).v \
+	  PATHS_SDC=$(dir $(FLOW_SDC))$(2).sdc PATHS_SPEF=$$< PATHS_DELAY=$(eco_delay_$(3)) \
+	  PATHS_POINTS=$(ECO_PATHS)/points.txt PATHS_OUT=$$@ \
+	  $$(STA) scripts/eco_paths.tcl > $(ECO_PATHS)/$(1)_$(2)_$(3).log 2>&1
+	@test -s $$@
+endef
+
+$(foreach layout,before after,$(foreach mode,func shift bist,$(foreach corner,slow fast,\
+  $(eval $(call eco_path_run,$(layout),$(mode),$(corner))))))
+
+# Nets through which, and macro pins to which, the paths are timed
+$(ECO_PATHS)/points.txt: $(FLOW_BUILD)/9_eco.gates
+	@mkdir -p $(@D)
+	awk -F '\t' '$$2 == "buffer" { print "net", $$3; print "net", $$4; next } \
+	  { n = split($$5, pins, ","); for (i = 1; i <= n; i++) print "pin", pins[i] }' $< > $@
+
+$(ECO_PATHS)/paths.rst: $(eco_path_runs) scripts/eco_paths.py
+	$(PYTHON) scripts/eco_paths.py --runs $(ECO_PATHS) --gates $(FLOW_BUILD)/9_eco.gates --output $@
+
+.PHONY: eco-paths
+eco-paths: $(ECO_PATHS)/paths.rst
+	@cat $<

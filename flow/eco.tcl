@@ -241,6 +241,7 @@ foreach name [dict keys $used] {
 
 global_route -start_incremental
 
+set gates [open $::env(FLOW_OUT).gates w]
 foreach step $plan {
   lassign $step gate kind insts source load_pins scan_buffer
   switch -- $kind {
@@ -271,8 +272,13 @@ foreach step $plan {
   }
   if {$kind ne "buffer"} {
     puts "$gate: [join [lmap inst $insts {$inst getName}] ,] gate [$source getName] into [$output getName] for [llength $load_pins] macro pins"
+  } else {
+    set output [[spare_pin $buffer X] getNet]
   }
+  set pins [lmap iterm $load_pins {string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+  puts $gates [join [list $gate $kind [$source getName] [$output getName] [expr {[llength $pins] ? [join $pins ,] : "-"}]] \t]
 }
+close $gates
 
 foreach name [dict keys $used] {
   [$block findInst $name] setDoNotTouch 1
