@@ -185,6 +185,12 @@ shift clock         core_clk at 25 MHz, scan_en high
 port budgets        10 ns in and out of the 40 ns shift period
 =================== ===================================================================
 
+No SRAM is enabled while scan_en is high. The bank clocks run with the shift
+clock, but the memory enables of both macro ports are held low, so the
+coefficient and parameter banks keep their contents through scan loads, and
+only capture cycles (scan_en low) read or write them. scan_en must have
+settled at the macros before the first shift edge.
+
 The tester holds the reset pins high while it shifts and changes them only
 with the scan clock stopped, because in test mode they act directly on the
 flops and their paths are not timed against the scan clock. A shift of 1,584
@@ -335,7 +341,97 @@ draw leakage only and are seen at no port. The spare flops are held in reset
 and are on no scan chain, so the chains and their lengths in section 7 are
 unchanged.
 
-12. Known Limitations
+12. Metal-Only Change of Release 1.2
+====================================
+
+Release 1.2 holds the SRAM enables low in scan shift (specification, sections
+12.2 and 14.7) by a change in the metal layers of release 1.1. This section is
+the plan of that change. The start is the final layout of release 1.1 (commit
+6399713, run R30), rebuilt from that commit, whose DEF has the SHA-256
+e1379059999ded8badf3ded33e2417739a05d24063c7c3f1b4f640b06e3f3d15. The change
+list is flow/eco_changes.tsv.
+
+12.1 Nets Cut
+-------------
+
+Each enable net is cut at the macro pins that it reaches. The pins move to
+the output of a spare gate, whose enable input stays on the old net, so the
+old driver and its other loads keep their wiring. The following table gives
+the nets as named in the layout of release 1.1.
+
+=============== ========================== ============================================
+Net             Macro pins                 Other loads kept on the net
+=============== ========================== ============================================
+_01175_         coef0 A_MEN                none
+_01236_         coef1 A_MEN                none
+net10834        coef2 A_MEN                none
+_01260_         coef3 A_MEN                none
+net4228         param0 A_MEN               none
+_01603_         param1 A_MEN               none
+_01625_         param2 A_MEN               none
+_01641_         param3 A_MEN               none
+net2647         coef0, coef1 A_BIST_MEN    two gates of the bank logic
+net2650         coef2 A_BIST_MEN           none
+net13813        coef3 A_BIST_MEN           none
+net3523         param0, param2 A_BIST_MEN  two gates of the bank logic
+net3521         param1, param3 A_BIST_MEN  a buffer and three gates of the bank logic
+=============== ========================== ============================================
+
+Five leaves of the scan_en tree gain one load each, the buffer of a group:
+net515 (group 19), net770 (39), net767 (40), net6205 (55) and net863 (57).
+The tie nets of the used groups lose the inputs that the change takes and
+keep the rest.
+
+12.2 Spare Cells Used
+---------------------
+
+The gates come from the groups nearest the macro pins. Groups 19, 39, 55 and
+57 stand in the channels between the macro pairs, within 100 um of the pins
+that they serve. Group 40, 180 um from the pins of coef3, takes the fourth
+enable of channel b, because group 39 has one mux and two inverter-gate
+pairs. A net to two macros takes
+the mux2_1, whose output stage keeps the slew at both pins within the limit.
+A first placement of a nor2_1 there broke the slew limit at the slow corner
+(0.617 ns against 0.595 ns at param1 and param3). Each group's buffer gives
+the gates one scan_en load on the tree. The following table gives the cells.
+
+===== ======= ======= ======= ======= ========================================
+Group buf_2   mux2_1  inv_2   nor2_1  Left in the group
+===== ======= ======= ======= ======= ========================================
+19    1       1       2       2       1 buf_2, 2 nand2_1, a21oi_1, flop, 3 ties
+39    1       1       2       2       1 buf_2, 2 nand2_1, a21oi_1, flop, 3 ties
+40    1       1       0       0       all but these two
+55    1       1       2       2       1 buf_2, 2 nand2_1, a21oi_1, flop, 3 ties
+57    1       1       2       2       1 buf_2, 2 nand2_1, a21oi_1, flop, 3 ties
+===== ======= ======= ======= ======= ========================================
+
+The change uses 26 cells of 5 groups and leaves 996 of the 1,022 spare cells,
+with 68 groups untouched.
+
+12.3 Paths That Gain Delay
+--------------------------
+
+Every changed path ends at a macro enable pin. In modes func and bist, where
+scan_en is 0, each enable passes one more gate: a mux2_1 (about 0.3 ns at the
+slow corner) or an inv_2 and a nor2_1 (about 0.45 ns), plus the wire to the
+group and back, up to 0.2 ns. Hold at the macro pins gains the same delay. In
+mode shift the paths from scan_en through the group buffers to the macro pins
+are new, against a 40 ns period. The following table gives the estimate from
+the timing of release 1.1's layout, at the slow corner in mode func, on the
+flow's extraction with the sign-off's capacitance scale.
+
+=================== =========================== ==================== ==========
+Path end            Worst setup slack, R30 (ns) Estimated delay (ns) Estimate
+=================== =========================== ==================== ==========
+coef2 A_MEN         +1.511                      0.3 to 0.5           +1.0
+coef0 A_MEN         +1.885                      0.45 to 0.65         +1.2
+param2 A_MEN        +1.890                      0.45 to 0.65         +1.2
+param3 A_MEN        +1.950                      0.45 to 0.65         +1.3
+other A_MEN         +1.985 to +2.644            0.45 to 0.65         +1.3 or more
+A_BIST_MEN          +4.689 to +5.627            0.3 to 0.65          +4.0 or more
+=================== =========================== ==================== ==========
+
+13. Known Limitations
 =====================
 
 * The 8 pF board load is above the output pad's Liberty limits (2.63 pF and
@@ -360,4 +456,5 @@ unchanged.
 * core_clk reaches the test inputs of the three clock muxes in functional mode
   too, so that route and its delay cells toggle in every cycle.
 * Every clock gate, the bank gates included, opens while scan_en is high, so
-  the SRAM clocks run during scan shift with enables taken from scan flops.
+  the SRAM clocks run during scan shift. The memory enables are held low
+  then, so no access takes place, but the macros' clock pins still toggle.

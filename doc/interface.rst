@@ -57,6 +57,9 @@ test mode                   scan chain outputs on bits 7 to 0, zero on bits  low
                             23 to 8
 =========================== ================================================ ================= =================
 
+In test mode no SRAM is read or written while scan_en is high, so a scan load
+leaves the coefficients and parameters as they were.
+
 The link domain enters reset at the second or third link edge after link_rst_n
 falls and leaves it at the second or third edge after it rises, as its
 synchronizer resolves. The setup and hold figures hold only while link_clk

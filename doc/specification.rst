@@ -962,6 +962,42 @@ area                                11,656 um2, 2.1% of standard-cell area
 farthest sampled point from a group 149.5 um of 150 um
 =================================== =====================================
 
+14.7 Metal-Only Change of Release 1.2
+-------------------------------------
+
+Release 1.2 is the routed layout of release 1.1 (commit 6399713, run R30)
+with the scan gating of section 12.2 made on its spare cells. The base layers,
+the cells and their places, the clock tree, the pins and the outline are
+those of release 1.1. Only wires and vias on Metal1 to Metal5 change, and the
+power grid, TopMetal1 and TopMetal2 stay as they are.
+
+Each memory enable net of the macros is cut at the macro pins, which move to
+a spare gate whose output is the enable while scan_en is low and 0 while it is
+high. Thirteen nets are cut: the eight A_MEN nets and the five nets that carry
+A_BIST_MEN (channel a shares one net between its two banks, channel c one
+between banks 0 and 2 and one between banks 1 and 3). A net that reaches two
+macros takes the group's mux2_1 with its second input on the tie, and a net to
+one macro takes an inv_2 and a nor2_1. In every group used, a buf_2 taps the
+nearest leaf of the scan_en tree and drives the scan_en inputs of the group's
+gates, so the tree gains one load in each group. The following table gives the
+spare cells used.
+
+===== ================================ ============================================
+Group Cells                            Enables
+===== ================================ ============================================
+19    buf_2, mux2_1, 2 inv_2, 2 nor2_1 A_MEN of coef0 and coef1, A_BIST_MEN of both
+39    buf_2, mux2_1, 2 inv_2, 2 nor2_1 A_MEN of coef2 and coef3, A_BIST_MEN of coef2
+40    buf_2, mux2_1                    A_BIST_MEN of coef3
+55    buf_2, mux2_1, 2 inv_2, 2 nor2_1 A_MEN of param0 and param2, A_BIST_MEN of both
+57    buf_2, mux2_1, 2 inv_2, 2 nor2_1 A_MEN of param1 and param3, A_BIST_MEN of both
+===== ================================ ============================================
+
+The 26 cells leave 996 spare cells in the 73 groups. The ECO stage of the flow
+reads the change list, checks that it starts from the final DEF of release 1.1
+by its SHA-256, connects the cells, and routes the touched nets while every
+other wire is held. The sign-off's frozen comparison with that DEF admits
+changes on the touched nets alone.
+
 15. RTL Freeze
 ==============
 
