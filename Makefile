@@ -33,7 +33,7 @@ SIGNOFF_OUT    := build/signoff
 all: synth base-place flow-gds flow-clocks images views pad-map-check
 
 # The README's pictures, reduced from the placed and the routed chip's
-images: doc/images/placed.png doc/images/routed.png doc/images/clock_tree.png
+images: doc/images/placed.png doc/images/routed.png doc/images/clock_tree.png doc/images/eco.png
 
 doc/images/placed.png: $(FLOW_BUILD)/placed.png
 	convert $< -resize 480x480 $@
@@ -43,6 +43,9 @@ doc/images/routed.png: $(FLOW_BUILD)/routed.png
 
 doc/images/clock_tree.png: $(FLOW_BUILD)/clock_tree.png
 	convert $< -resize 480x480 $@
+
+doc/images/eco.png: $(FLOW_BUILD)/eco.png
+	convert $< -resize 640x640 $@
 
 # ==============================================================================
 # Tests run on every landing

@@ -115,3 +115,11 @@ $(ECO_PATHS)/paths.rst: $(eco_path_runs) scripts/eco_paths.py
 .PHONY: eco-paths
 eco-paths: $(ECO_PATHS)/paths.rst
 	@cat $<
+
+# ==============================================================================
+# Picture
+# ==============================================================================
+
+$(FLOW_BUILD)/eco.png: $(FLOW_FINAL).odb $(FLOW_BUILD)/9_eco.gates flow/eco_picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_IN=$(FLOW_FINAL) FLOW_OUT=$@ \
+	  $(OPENROAD) -no_splash -exit flow/eco_picture.tcl > $(FLOW_BUILD)/eco_picture.log 2>&1
