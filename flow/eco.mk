@@ -107,7 +107,8 @@ $(foreach layout,before after,$(foreach mode,func shift bist,$(foreach corner,sl
 $(ECO_PATHS)/points.txt: $(FLOW_BUILD)/9_eco.gates
 	@mkdir -p $(@D)
 	awk -F '\t' '$$2 == "buffer" { print "net", $$3; print "net", $$4; next } \
-	  { n = split($$5, pins, ","); for (i = 1; i <= n; i++) print "pin", pins[i] }' $< > $@
+	  { n = split($$5, pins, ","); for (i = 1; i <= n; i++) { print "pin", pins[i]; print "scan", pins[i] } }' \
+	  $< > $@
 
 $(ECO_PATHS)/paths.rst: $(eco_path_runs) scripts/eco_paths.py
 	$(PYTHON) scripts/eco_paths.py --runs $(ECO_PATHS) --gates $(FLOW_BUILD)/9_eco.gates --output $@

@@ -28,8 +28,8 @@ while {[gets $table line] >= 0} {
   if {$line eq "" || [string index $line 0] eq "#"} {
     continue
   }
-  if {[llength $line] != 6} {
-    error "$eco_table: six fields expected in '$line'"
+  if {[llength $line] != 7} {
+    error "$eco_table: seven fields expected in '$line'"
   }
   lappend rows $line
 }
@@ -150,7 +150,7 @@ proc nearest_leaf {inst} {
 set plan {}
 set used [dict create]
 foreach row $rows {
-  lassign $row gate group kind cells scan_en loads
+  lassign $row gate group kind cells scan_en expected loads
   set insts {}
   foreach cell [split $cells ,] {
     set inst [spare $group $cell]
@@ -166,6 +166,9 @@ foreach row $rows {
         error "$gate: a buffer takes the tree and has no loads"
       }
       set source [nearest_leaf [lindex $insts 0]]
+      if {[$source getName] ne $expected} {
+        error "$gate: the nearest scan_en leaf is [$source getName], not $expected"
+      }
       lappend plan [list $gate $kind $insts $source {} {}]
     }
     mux -
@@ -180,6 +183,9 @@ foreach row $rows {
           error "$gate: $load is not on the net of the other loads"
         }
         lappend load_pins $iterm
+      }
+      if {[$enable_net getName] ne $expected} {
+        error "$gate: the macro pins are on [$enable_net getName], not $expected"
       }
       # No macro enable may stay on the ungated net.
       foreach iterm [$enable_net getITerms] {

@@ -124,9 +124,9 @@ def read_changes(path, prefix):
         words = line.split()
         if not words or words[0].startswith("#"):
             continue
-        if len(words) != 6:
-            raise ValueError(f"{path}: six fields expected in '{line.strip()}'")
-        gate, group, kind, cells, scan_en, loads = words
+        if len(words) != 7:
+            raise ValueError(f"{path}: seven fields expected in '{line.strip()}'")
+        gate, group, kind, cells, scan_en, net, loads = words
         names = [f"{prefix}{int(group):02d}_{cell}" for cell in cells.split(",")]
         roles = {"buffer": ["buffer"], "mux": ["mux"], "inv_nor": ["inverter", "nor"]}.get(kind)
         if roles is None or len(roles) != len(names):
@@ -134,7 +134,8 @@ def read_changes(path, prefix):
         scan_buffer = None if kind == "buffer" else f"{prefix}{int(group):02d}_{scan_en}"
         pins = [] if loads == "-" else [load.split("/") for load in loads.split(",")]
         for name, role in zip(names, roles):
-            used[name] = {"gate": gate, "role": role, "cells": names, "scan_buffer": scan_buffer, "loads": pins}
+            used[name] = {"gate": gate, "role": role, "cells": names, "scan_buffer": scan_buffer, "loads": pins,
+                          "net": net}
     return used
 
 
@@ -253,6 +254,8 @@ def main():
             for pin, net in inputs.items():
                 check(net is not None, f"{name} ({gate}): input {pin} is not connected")
             if role == "buffer":
+                check(inputs.get("A") == change["net"], f"{name} ({gate}): A is on {inputs.get('A')}, "
+                                                        f"the list gives {change['net']}")
                 enables = [p for p in nets.get(inputs.get("A"), []) if p[1] == "SCE"]
                 check(enables, f"{name} ({gate}): A is on {inputs.get('A')}, which reaches no test enable")
                 gates = [n for n, c in used.items() if c["scan_buffer"] == name and c["role"] in ("mux", "nor")]
@@ -267,7 +270,8 @@ def main():
                 check(instance is not None, f"{gate}: no single macro matches {key}")
                 macro_pins.append((instance, pin))
             enable_nets = {start_pin_net.get(p) for p in macro_pins} if start else set()
-            check(not start or len(enable_nets) == 1, f"{gate}: its macro pins were on {enable_nets} at the start")
+            check(not start or enable_nets == {change["net"]},
+                  f"{gate}: its macro pins were on {enable_nets} at the start, the list gives {change['net']}")
             enable_net = next(iter(enable_nets)) if enable_nets else None
             if role == "mux":
                 check(on_tie(inputs.get("A1")), f"{name} ({gate}): A1 is on {inputs.get('A1')}, not on a tie")

@@ -83,6 +83,22 @@ def main():
     text += table(["change", "kind", "net before", "net after", "setup slow before", "setup slow after",
                    "hold fast before", "hold fast after"], rows)
 
+    # Paths from the scan_en pad through the group buffers and gates to the
+    # macro pins exist only after the change, and only mode shift times them.
+    scan_rows = []
+    for name, kind, source, output, loads in gates:
+        if kind == "buffer":
+            continue
+        values = []
+        for corner in ("slow", "fast"):
+            found = [runs[("after", "shift", corner)].get(f"scan:{pin}", ("absent", None, "", ""))[1]
+                     for pin in loads.split(",")]
+            found = [value for value in found if value is not None]
+            values.append(f"{min(found):+.3f}" if found else "-")
+        scan_rows.append([name, loads.split("/")[-1]] + values)
+    text += "\n\nWorst slack from scan_en to the macro pins of each gate in mode shift, after the change, in ns.\n\n"
+    text += table(["change", "pin", "setup slow", "hold fast"], scan_rows)
+
     modes = []
     for mode in MODES:
         modes.append([mode] + [f"{runs[(layout, mode, corner)]['*'][1]:+.3f}"
@@ -94,6 +110,7 @@ def main():
 
     # The change must leave every path through it with positive slack.
     missed = [row[0] for row in rows if any(value.startswith("-") and value != "-" for value in (row[5], row[7]))]
+    missed += [row[0] for row in scan_rows if "-" in row[2:] or any(value.startswith("-") for value in row[2:])]
     if missed:
         print(f"eco_paths: negative slack after the change through {' '.join(missed)}")
         return 1

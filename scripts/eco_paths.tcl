@@ -24,18 +24,23 @@ set report [open $::env(PATHS_OUT) w]
 set points [open $::env(PATHS_POINTS)]
 foreach line [split [string trim [read $points]] \n] {
   lassign $line kind name
+  set from {}
   if {$kind eq "net"} {
     set object [get_nets -quiet [string map {\\ {}} $name]]
     set option -through
   } else {
     set object [get_pins -quiet $name]
     set option -to
+    if {$kind eq "scan"} {
+      set from [list -from [get_ports scan_en]]
+    }
   }
   if {[llength $object] == 0} {
     puts $report "$kind:$name\tabsent\t-\t-\t-"
     continue
   }
-  set ends [find_timing_paths $option $object -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+  set ends [find_timing_paths {*}$from $option $object -path_delay $delay -group_path_count 1 \
+    -endpoint_path_count 1]
   if {[llength $ends] == 0} {
     puts $report "$kind:$name\tuntimed\t-\t-\t-"
     continue
