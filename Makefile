@@ -28,7 +28,7 @@ SIGNOFF_OUT    := build/signoff
 # Everything
 # ==============================================================================
 
-.PHONY: all test model unit rx-depth power-cases scan-sram-cases spares function early signoff images clean
+.PHONY: all test model unit rx-depth power-cases scan-sram-cases base-layers-cases spares function early signoff images clean
 
 all: synth base-place flow-gds flow-clocks images views pad-map-check
 
@@ -52,7 +52,7 @@ doc/images/eco.png: $(FLOW_BUILD)/eco.png
 # ==============================================================================
 
 # Steps of 'make test', in order; each is a make target of its own.
-TEST_STEPS := unit rx-depth power-cases function synth base-place flow-gate flow-check flow-eco spares own-scan scan-sram-cases pad-map-check-placed equivalence-placed early
+TEST_STEPS := unit rx-depth power-cases function synth base-place flow-gate flow-check flow-eco spares own-scan scan-sram-cases base-layers-cases pad-map-check-placed equivalence-placed early
 
 test:
 	@bash scripts/run_tests.sh $(TEST_STEPS)
@@ -70,6 +70,11 @@ power-cases:
 # The scan check must fail on release 1.1, which enables its SRAMs in shift.
 scan-sram-cases: $(BASE_FLOW)/8_finish.def
 	sh tests/gate/scan_sram_cases.sh $(BASE_FLOW)/8_finish.v
+
+# The base-layer comparison must fail on a copy of the final GDS with a shape
+# added outside the changed layers.
+base-layers-cases: $(BASE_FLOW)/banyoles_twc.gds $(FLOW_BUILD)/$(DESIGN_TOP).gds
+	sh tests/frozen/base_layers_cases.sh $(BASE_FLOW)/banyoles_twc.gds $(FLOW_BUILD)/$(DESIGN_TOP).gds
 
 spares: $(FLOW_PLACED).def $(FLOW_FINAL).def
 	FLOW_PLACED=$(FLOW_PLACED) FLOW_FINAL=$(FLOW_FINAL) BASE_FLOW=$(BASE_FLOW) sh tests/spares/spares_cases.sh

@@ -27,12 +27,18 @@ $(BASE_SOURCE)/.commit:
 	echo $(BASE_COMMIT) > $@
 
 # The base's own make decides what is out of date there.
-.PHONY: base-place base-route
+.PHONY: base-place base-route base-gds
 base-place: $(BASE_SOURCE)/.commit
 	$(MAKE) -C $(BASE_SOURCE) --no-print-directory flow-place
 
 base-route: $(BASE_SOURCE)/.commit
 	$(MAKE) -C $(BASE_SOURCE) --no-print-directory build/flow/banyoles_twc.def
+
+base-gds: $(BASE_SOURCE)/.commit
+	$(MAKE) -C $(BASE_SOURCE) --no-print-directory flow-gds
+
+$(BASE_FLOW)/banyoles_twc.gds: base-gds
+	@test -f $@
 
 $(FLOW_PLACED).odb $(FLOW_PLACED).def $(FLOW_PLACED).v: base-place
 	@test -f $@

@@ -69,7 +69,7 @@ own_require = for file in $(1); do test -f "$$file" || { echo "own: $$file is mi
 own_verdict = tail -n 1 $(1) | grep -qxF "$(2)" || { grep -E 'ERROR|FAIL|Error|error' $(1) | head -20; \
                 echo "own: $(1) does not end in \"$(2)\""; exit 1; }
 
-OWN_CHECKS := scan reset-state bist clock-gates utilization topmetal2 power
+OWN_CHECKS := scan reset-state bist clock-gates utilization topmetal2 base-layers power
 
 .PHONY: own-checks own-checks-placed $(addprefix own-,$(OWN_CHECKS))
 
@@ -79,7 +79,8 @@ own-checks:
 # The placed design, while the layout is being built: wires are estimated from
 # placement and TopMetal2 is read from the DEF.
 own-checks-placed:
-	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k --no-print-directory $(addprefix own-,$(OWN_CHECKS)) OWN_DIR=build/own/placed \
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k --no-print-directory \
+	  $(addprefix own-,$(filter-out base-layers,$(OWN_CHECKS))) OWN_DIR=build/own/placed \
 	  OWN_NETLIST=$(FLOW_PLACED).v OWN_DEF=$(FLOW_PLACED).def OWN_SPEF= OWN_GDS= \
 	  OWN_PARASITICS=placement OWN_TM2_INPUT="--def $(FLOW_PLACED).def"
 
@@ -129,6 +130,17 @@ own-topmetal2:
 	$(PYTHON) scripts/signoff/topmetal2_spacing.py $(OWN_TM2_INPUT) --lef $(own_tech_lef) $(own_cell_lef) \
 	  --wide-um $(OWN_TM2_WIDE_UM) --spacing-um $(OWN_TM2_SPACING_UM) --run-um $(OWN_TM2_RUN_UM) \
 	  --report $(OWN_DIR)/topmetal2.rpt
+
+# Layers outside the metal-only change, against the GDS of its start. The
+# GDS numbers are those of Metal1 to Metal5 and Via1 to Via4.
+OWN_START_GDS      ?= build/base/src/build/flow/banyoles_twc.gds
+OWN_CHANGED_LAYERS := 8,19,10,29,30,49,50,66,67
+
+own-base-layers: $(OWN_START_GDS)
+	@$(call own_require,$(OWN_START_GDS) $(OWN_GDS))
+	@mkdir -p $(OWN_DIR)
+	klayout -zz -r scripts/signoff/base_layers_xor.py -rd start=$(OWN_START_GDS) -rd final=$(OWN_GDS) \
+	  -rd changed=$(OWN_CHANGED_LAYERS) -rd report=$(OWN_DIR)/base_layers.rpt
 
 # ==============================================================================
 # Power
