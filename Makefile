@@ -101,9 +101,12 @@ model:
 
 # The sign-off command, then the project's own checks on the final layout;
 # both run even if the first fails, and either failing fails the target.
-signoff: flow-gds views pad-map-check
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
+SIGNOFF_ARGS ?=
+
+signoff: synth flow-gds views pad-map-check
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/banyoles_twc || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/banyoles_twc || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
