@@ -187,9 +187,10 @@ port budgets        10 ns in and out of the 40 ns shift period
 
 No SRAM is enabled while scan_en is high. The bank clocks run with the shift
 clock, but the memory enables of both macro ports are held low, so the
-coefficient and parameter banks keep their contents through scan loads, and
-only capture cycles (scan_en low) read or write them. scan_en must have
-settled at the macros before the first shift edge.
+coefficient and parameter banks keep their contents through the shift cycles.
+Capture cycles (scan_en low) enable the SRAMs as the captured state decodes,
+so after a scan test the banks must be reloaded or tested by BIST. scan_en
+must have settled at the macros before the first shift edge.
 
 The tester holds the reset pins high while it shifts and changes them only
 with the scan clock stopped, because in test mode they act directly on the
@@ -430,6 +431,39 @@ param3 A_MEN        +1.950                      0.45 to 0.65         +1.3
 other A_MEN         +1.985 to +2.644            0.45 to 0.65         +1.3 or more
 A_BIST_MEN          +4.689 to +5.627            0.3 to 0.65          +4.0 or more
 =================== =========================== ==================== ==========
+
+12.4 Verification
+-----------------
+
+The change is accepted on the following runs, each on the final layout.
+
+================================ =============================================================
+Run                              Pass criterion
+================================ =============================================================
+start (ECO stage)                the rebuilt DEF of release 1.1 has the recorded SHA-256, and
+                                 every net of the change list is found as named
+sign-off frozen                  no cell added, removed, resized or moved, the clock tree,
+                                 pins and outline unchanged, and Metal1 to Metal5 changed only
+                                 on the listed nets
+own base-layers                  the final GDS equals release 1.1's on every layer but Metal1
+                                 to Metal5 and Via1 to Via4
+make spares                      each used spare is connected as the change list gives, from
+                                 the net that fed the macro pins, and the rest are tied
+own scan                         no macro enable high or unknown at any clock edge in shift
+sign-off equiv, rtl; make        the final netlist equals the new RTL with scan_en and
+equivalence-final                test_mode at 0
+sign-off slack, electrical,      every mode at every corner, as in release 1.1
+routing, antenna, drc, lvs
+make eco-paths                   positive setup and hold through every changed net, in every
+                                 mode, and from scan_en to every macro pin in mode shift
+own power; sign-off power        the workloads move only by the new cells and wires
+================================ =============================================================
+
+Group 40 stands 180 um from the pins of coef3, beyond the 150 um for which the
+spare drivers were sized. Its mux2_1 drives 245 um of wire to the macro pin,
+and the enable net runs 232 um to it. Both nets meet the slew limit, and the
+path keeps over 4.7 ns of setup slack. The alternative in group 39, a gate of
+two nand2_1 and the a21oi_1, would be slower and use three more cells.
 
 13. Known Limitations
 =====================

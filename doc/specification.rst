@@ -632,14 +632,20 @@ ends on the first stage of a synchronizer.
 
 No SRAM is enabled in shift. The bank gates open on scan_en like every other
 gate, so the SRAM clocks run at the shift rate, but A_MEN and A_BIST_MEN are
-each gated with scan_en next to the macro. The macro's own multiplexer
-(A_BIST_EN) then selects a low enable from either port, whatever the shifting
-flops decode. The banks keep their contents through scan loads, and a capture
-cycle, with scan_en low, reads and writes them as in functional mode. scan_en
-must settle at the macros before the first shift edge, and its paths to A_MEN
-and A_BIST_MEN are timed in mode shift. A_BIST_EN has no timing arc in the
-macro's Liberty, which is why the enables of both ports are gated rather than
-the select.
+each gated with scan_en at the macro pins. The gating acts on the macro pins
+alone, so every other load of the decoded enables, and of the BIST engine's
+memory enable, sees them ungated. The macro's own multiplexer (A_BIST_EN) then
+selects a low enable from either port, whatever the shifting flops decode.
+A_BIST_EN has no timing arc in the macro's Liberty, which is why the enables
+of both ports are gated rather than the select. scan_en must settle at the
+macros before the first shift edge, and its paths to A_MEN and A_BIST_MEN are
+timed in mode shift for setup and hold.
+
+The banks keep their contents through the shift cycles. A capture cycle, with
+scan_en low, enables the SRAMs as the captured state decodes, as in release
+1.1, so a scan test may read and write any bank. A test program that needs the
+bank contents afterwards reloads them or runs BIST. The completion of an
+update's two writes (section 6.3) holds in functional mode only.
 
 Every output of the output port passes one equal mux (sg13g2_mux2_1) between
 its register and its pad, so every bit has the same path. In test mode these
@@ -976,8 +982,10 @@ a spare gate whose output is the enable while scan_en is low and 0 while it is
 high. Thirteen nets are cut: the eight A_MEN nets and the five nets that carry
 A_BIST_MEN (channel a shares one net between its two banks, channel c one
 between banks 0 and 2 and one between banks 1 and 3). A net that reaches two
-macros takes the group's mux2_1 with its second input on the tie, and a net to
-one macro takes an inv_2 and a nor2_1. In every group used, a buf_2 taps the
+macros takes the group's mux2_1 with its second input on the tie. Group 39,
+whose channel has no such net, and group 40 give their mux2_1 to a net to one
+macro, and the other nets take an inv_2 and a nor2_1. In every group used, a
+buf_2 taps the
 nearest leaf of the scan_en tree and drives the scan_en inputs of the group's
 gates, so the tree gains one load in each group. The following table gives the
 spare cells used.
