@@ -20,6 +20,7 @@ include flow/eco.mk
 include flow/route.mk
 include flow/views.mk
 include scripts/signoff/own.mk
+include tests/formal/formal.mk
 
 SIGNOFF_CONFIG := signoff/banyoles_twc.toml
 SIGNOFF_OUT    := build/signoff
@@ -52,7 +53,7 @@ doc/images/eco.png: $(FLOW_BUILD)/eco.png
 # ==============================================================================
 
 # Steps of 'make test', in order; each is a make target of its own.
-TEST_STEPS := unit rx-depth power-cases function synth base-place flow-gate flow-check flow-eco spares own-scan scan-sram-cases base-layers-cases pad-map-check-placed equivalence-placed equivalence-final early
+TEST_STEPS := unit rx-depth power-cases mutant-proofs mutant-proofs-cases function synth base-place flow-gate flow-check flow-eco spares own-scan scan-sram-cases base-layers-cases pad-map-check-placed equivalence-placed equivalence-final early
 
 test:
 	@bash scripts/run_tests.sh $(TEST_STEPS)
