@@ -79,10 +79,12 @@ FLOW_MODES      ?= func shift bist
 flow_gate_reports := $(foreach mode,$(FLOW_MODES),$(FLOW_BUILD)/gate_$(mode).rpt)
 
 $(FLOW_BUILD)/gate_%.rpt: $(FLOW_PLACED).odb flow/gate.tcl $(flow_common)
+	@mkdir -p $(FLOW_BUILD)
 	FLOW_SDC=$(dir $(FLOW_SDC))$*.sdc FLOW_IN=$(FLOW_PLACED) FLOW_OUT=$(FLOW_BUILD)/gate_$* \
 	  $(LAYOUT) -log $(FLOW_BUILD)/gate_$*.log flow/gate.tcl > /dev/null
 
 $(FLOW_BUILD)/placed.png: $(FLOW_PLACED).odb flow/picture.tcl
+	@mkdir -p $(FLOW_BUILD)
 	QT_QPA_PLATFORM=offscreen FLOW_IN=$(FLOW_PLACED) FLOW_OUT=$@ \
 	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1
 
