@@ -542,6 +542,78 @@ task automatic core_clock_held_ring_reset();
   expect_reg(REG_ID, ID_VALUE, "ID after a ring reset with the core clock held");
 endtask
 
+// Every port gets the same beats, and the last malformed frame ends on the
+// beat that link_rx samples just after link_rst_n falls. Its count lands on
+// the edge at which the link domain enters reset, so a read while the core
+// half of the receive FIFO is out of RUN may show it or not. The ports count
+// and cross alike on one reset, so RX_MALFORMED0 to 2 must read the same.
+task automatic malformed_into_link_reset(port_item_t items [$]);
+  ring_request reads [3];
+  window       item;
+  realtime     t_frame;
+  realtime     t_enter;
+  realtime     t_first;
+  int          beats = 0;
+  int          last_read = ring_queued + 3;
+
+  foreach (items[i])
+    beats += items[i].kind == BEATS_HIT ? 4 : items[i].count;
+  t_frame = ring_edge_after($realtime, 3);
+  t_enter = link_edge_after(t_frame + 45.0 * RING_PERIOD, 1);
+  t_first = t_enter - real'(beats) * LINK_PERIOD;
+
+  fork
+    // Reads, the first in flight before the fall
+    begin
+      wait_until(t_frame - 2.0 * RING_PERIOD + 1.0);
+      for (int p = 0; p < 3; p++) begin
+        reads[p] = new_request(OP_READ, REG_RX_MALFORMED + 12'(p), 32'h0);
+        ring_issue(reads[p]);
+      end
+    end
+
+    // Beats, then two idle beats into the reset
+    begin
+      wait_until(t_first - LINK_PERIOD - 1.0);
+      for (int p = 0; p < 3; p++) begin
+        foreach (items[i]) begin
+          port_item_t beat_item;
+          beat_item = items[i];
+          if (beat_item.kind == BEATS_HIT)
+            beat_item.hit = random_hit(p);
+          port_queue[p].push(beat_item);
+          port_queued[p]++;
+        end
+        port_queue[p].push('{BEATS_IDLE, 32'h0, 2});
+        port_queued[p]++;
+      end
+      for (int p = 0; p < 3; p++)
+        port_wait(p, port_queued[p]);
+    end
+
+    // The domain enters reset on the second link edge after the fall. The
+    // reset is held until the last read has been executed, because the
+    // held counts are cleared when it ends.
+    begin
+      wait_until(t_enter - 1.5 * LINK_PERIOD);
+      item = new(WINDOW_LINK, $realtime);
+      sb.add_window(item);
+      link_rst_n = 1'b0;
+      last_link_reset = $realtime;
+      wait (ring_started >= last_read);
+      link_rst_n = 1'b1;
+      item.t_rise  = $realtime;
+      item.t_edge3 = link_edge_after($realtime, 3);
+      item.t_edge8 = link_edge_after($realtime, 8);
+    end
+  join
+  ring_wait(last_read);
+
+  if (reads[1].read_data != reads[0].read_data || reads[2].read_data != reads[0].read_data)
+    fail($sformatf("RX_MALFORMED0 to 2 read %0d, %0d and %0d during a link reset after the same beats on every port",
+                   reads[0].read_data, reads[1].read_data, reads[2].read_data));
+endtask
+
 task automatic test_resets();
   realtime     t_rise;
   realtime     t_edge;
@@ -749,6 +821,17 @@ task automatic test_resets();
   expect_reg(REG_OUT_DROPPED, 32'h0, "OUT_DROPPED after all resets");
   for (int p = 0; p < 3; p++)
     expect_reg(REG_RX_MALFORMED + 12'(p), 32'h0, $sformatf("RX_MALFORMED%0d after all resets", p));
+
+  // Malformed frames into a link reset. A plain link reset first clears the
+  // counters, which the traffic above may have left different by port. The two
+  // patterns leave an even and an odd number of counts before the last one,
+  // which the counter toggle carries in different ways.
+  link_reset();
+  malformed_into_link_reset('{'{BEATS_MALFORMED, 32'h0, 1}, '{BEATS_MALFORMED, 32'h0, 2},
+                              '{BEATS_MALFORMED, 32'h0, 3}, '{BEATS_MALFORMED, 32'h0, 1}});
+  malformed_into_link_reset('{'{BEATS_MALFORMED, 32'h0, 1}, '{BEATS_HIT, 32'h0, 0}, '{BEATS_IDLE, 32'h0, 3},
+                              '{BEATS_MALFORMED, 32'h0, 3}, '{BEATS_MALFORMED, 32'h0, 1}});
+  settle(3'b000);
 
   core_clock_held_ring_reset();
 endtask
