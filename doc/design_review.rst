@@ -146,8 +146,9 @@ OUT-3 medium   A cut g in the gated subtrees lowers only    Flops that remain un
 
 The mutant check of release 1.0 kept three survivors. Each was answered from
 the specification's behaviour, and the following table lists the outcome and
-the one question about the specification that the work raised. The reasons of
-the two that stay are given in the specification, section 17.
+the one question about the specification that the work raised. MU-2 and MU-3
+stayed until release 1.2, which settled them by miters and a bench check
+(specification, section 17).
 
 ===== ======== ============================================ ============================================ ====================================== =================
 ID    Severity Failing case                                 Fix                                          Covered by                             State
@@ -156,11 +157,15 @@ MU-1  low      other_stopping of the mailbox's core-side    Specification 11.1 s
                bridge stuck at 0 changed no run: no run     may stop during a reset. The resets run now  check catches the mutant
                left the core half in RUN while the ring     ends by holding core_clk low through a ring
                half was already in STOP without a request.  reset, then reads CONTROL and ID.
-MU-2  low      settled_safe of receive FIFO 2 stuck at 1    None in the bench. Only a torn sample        no run can; stays listed in the        open, with reason
-               admits samples outside RUN.                  differs, which a zero-delay simulation       mutant check's output
-                                                            cannot make.
-MU-3  low      count_toggle of receive FIFO 1 never reset.  None in the bench. The window that the       no run can; stays listed in the        open, with reason
-                                                            missing drop would open loads no sample.     mutant check's output
+MU-2  low      settled_safe of receive FIFO 2 stuck at 1    Release 1.2: a miter of the FIFO against the bench run test=resets; the mutant      closed, R32
+               admits samples outside RUN.                  mutant found a difference at its outputs     check catches the mutant
+                                                            (make mutant-proofs). The resets run now
+                                                            drives the same beats into all ports around
+                                                            a link reset and compares RX_MALFORMED0 to
+                                                            2.
+MU-3  low      count_toggle of receive FIFO 1 never reset.  As MU-2: the miter keeps a count that lands  bench run test=resets; the mutant      closed, R32
+                                                            on the link edge at which the link reset     check catches the mutant
+                                                            asserts.
 RX-1  low      After a core reset the held copy of          Specification 8.3 states it. The RTL is      no bench run reads the counters        open, documented
                RX_DROPPED is zero. A link reset that keeps  frozen.                                      during a link reset
                the receive FIFO's core half out of RUN
@@ -226,12 +231,75 @@ CT-14 medium   The windows are met on placement estimates   The receive and tran
                and not measured after routing.              again on the global-route estimate. The      routed skew per tree in the run        core skew 0.98 ns
                                                             other windows are reported routed, not       record                                 routed at slow
                                                             corrected.
-CT-15 low      Every clock gate, the bank gates included,   None: the RTL is frozen.                     none                                   open, documented
-               opens while scan_en is high, so the SRAMs
-               run during shift with enables from scan
-               flops.
+CT-15 low      Every clock gate, the bank gates included,   Release 1.2 gates A_MEN and A_BIST_MEN with  own scan simulation on the final       closed, R32: no
+               opens while scan_en is high, so the SRAMs    scan_en at the macro pins, on spare cells in netlist; scan-sram-cases on the 1.1    enabled edge of
+               run during shift with enables from scan      the metal layers (specification 12.2 and     netlist                                12,672 (1.1:
+               flops.                                       14.7). The clocks still run.                                                        6,103)
 CT-16 low      The plan leaves out what a rebuild needs:    Specification 14.3 gives the cells, limits,  review of the text                     closed
                cells, limits, windows and steps.            windows and order of the steps.
 CT-17 low      The die side in 14.1 adds up to 2,403 um,    The text gives the corner snapped to the     review of the text                     closed
                not 2,407 um.                                row grid and the rounding.
+===== ======== ============================================ ============================================ ====================================== =================
+
+
+6. Metal-Only Change of Release 1.2
+===================================
+
+The plan of the change (integration notes, section 12) was reviewed from the
+requirements, the specification and the plan with its change list alone,
+before the results of the change were known, and without running tools. The
+review worked eight cases through it: full load in mode func, BIST entry and
+exit, shift with random loads, a capture cycle, a core reset in test mode,
+setup at slow on the slowest changed enable path, hold at fast on the new
+nets, and the frozen comparison. The following table lists its findings and
+the run that covers each. Run R32 is the release run of 1.2, and make
+eco-paths times the layouts of R30 and R32 on the flow's extraction.
+
+===== ======== ============================================ ============================================ ====================================== =================
+ID    Severity Failing case                                 Fix                                          Covered by                             State
+===== ======== ============================================ ============================================ ====================================== =================
+EC-1  low      Full load: the gates pass the enables with   None needed. The power workloads are run     sign-off gatesim and bench; project    closed, R32
+               scan_en low, but the plan does not say that  again on the final netlist.                  power check
+               the power figures are measured again.
+EC-2  medium   BIST entry and exit: the enables gain delay  The specification says that BIST runs with   make eco-paths in mode bist at both    partly closed:
+               against A_BIST_EN, which has no timing arc,  scan_en low, where the gates pass the        corners; own BIST simulation on the    A_BIST_EN stays
+               and mode bist timing is not given.           enables. The A_BIST_EN nets are untouched.   final netlist                          untimed, as in
+                                                                                                                                                1.1
+EC-3  medium   Shift with random loads depends on the       Both ports' enables are gated, so the        own scan simulation from unknown       partly closed:
+               macro's multiplexer with A_BIST_EN toggling, multiplexer sees two lows. The scan          flops, every shift edge                zero-delay only
+               and on unknown flops before shift.           simulation counts unknown enables as
+                                                            failures too.
+EC-4  medium   A capture cycle enables the SRAMs as the     Specification 12.2 and the integration notes review of the text                     closed,
+               captured state decodes, so a scan test may   say so, and that the banks are reloaded or                                          documented
+               write any bank.                              tested after a scan test.
+EC-5  low      A core reset in test mode acts directly, and The reset pins change only with the scan     review of the text; own reset-state    closed,
+               an update's second write may be lost.        clock stopped (integration notes, 7), and    simulation                             documented
+                                                            the write guarantee holds in mode func only.
+EC-6  low      Setup at slow on the slowest changed path is Measured after routing.                      make eco-paths; sign-off slack and     closed: coef2
+               only estimated (+1.0 ns).                                                                 electrical                             A_MEN +1.232 ns
+EC-7  high     Hold from scan_en through the group buffers  Timed in mode shift at both corners.         make eco-paths; sign-off slack hold in closed: +3.028 ns
+               to the macro pins in mode shift is not                                                    mode shift                             at least
+               checked.
+EC-8  low      Hold behind the three shared enable nets,    None needed.                                 sign-off slack and electrical          closed, R32
+               and the slew of the five tapped leaves, are
+               not given.
+EC-9  medium   The frozen comparison admits the touched     The admitted nets are listed by name, the    sign-off frozen; make spares; own      closed, R32
+               nets without checking their connections, and spare check follows the change list, and the base-layers
+               a DEF comparison cannot see the masks.       GDS is compared layer by layer.
+EC-10 medium   The start rests on a deterministic rebuild   The rebuilt DEF matches that of R28 to R30,  ECO stage start check; own base-layers closed
+               of 1.1, and a DEF match does not tie it to   and the base layers are compared with the
+               the masks.                                   rebuilt 1.1 GDS.
+EC-11 medium   The plan does not say how the change is      Section 12.4 of the integration notes lists  review of the text                     closed
+               verified.                                    the runs and their pass criteria.
+EC-12 medium   RTL gating at the source would differ from   The RTL gates the macro pin connections      sign-off equiv and rtl; make           closed, the proof
+               the layout on the shared nets' other loads,  alone (specification 12.2). Shift is covered equivalence-final; own scan            covers func only
+               and a proof with scan_en at 0 says nothing   by the scan simulation and the bench.        simulation; bench test_mode
+               about shift.
+EC-13 low      Group 40 stands 180 um from coef3, beyond    Kept: both nets meet the slew limit, with    sign-off electrical; make eco-paths    closed
+               the 150 um that the spares were sized for.   245 and 232 um of wire and +4.767 ns of
+                                                            setup.
+EC-14 low      The documents disagree on which nets take a  Sections 12.2 and 14.7 corrected.            review of the text                     closed
+               mux and where the gates stand.
+EC-15 low      The change list does not name the leaves and Each row names its start net, and the stage  ECO stage, seen stopping on a wrong    closed
+               nets that its queries pick.                  and the spare check stop on another.         name
 ===== ======== ============================================ ============================================ ====================================== =================

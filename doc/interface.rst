@@ -25,8 +25,10 @@ frame low while no hit is in progress           ignored
 hit while the receive FIFO is full              hit dropped, RX_DROPPED + 1
 hit while the receive FIFO is in reset          hit refused, RX_DROPPED + 1
 (core reset)
-beats while link_rst_n is low or in the first   ignored, not counted
-two link edges after it rises
+beats from the link edge at which the link      ignored, not counted
+domain enters reset (the second or third after
+link_rst_n falls) to the second link edge after
+it rises
 =============================================== ==============================================================
 
 Counters saturate at 255. A port may send one hit every four link cycles, back
@@ -124,7 +126,9 @@ register read or write during BIST           Executed at once.
 BIST_START while BIST runs                   No effect, status 0.
 counter read against its increment           Returns a value that the counter held between the arrival of the
                                              command and the start of the response. A Gray-coded crossing never
-                                             returns a torn value.
+                                             returns a torn value. While the port's receive FIFO is out of RUN,
+                                             and in its first two cycles back, a value from before it left RUN
+                                             may be returned instead (specification, section 8.3).
 PHASE read against a reference update        Returns the phase before or after that update, never a mix.
 reset against a transfer                     As the specification's reset section gives: a shared block stops in
                                              both halves before it clears, so no half sees a torn pointer, a

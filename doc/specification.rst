@@ -1052,31 +1052,18 @@ The self-checking testbench runs the chip from its pins against the reference
 model. Its twelve runs are the workloads of section 13 (full load, idle, one
 port), updates, resets, BIST, errors, latency, banks, test mode and two random
 runs. The resets run ends with a ring reset during which core_clk is held low
-(section 11.1). The sign-off mutant check draws 30 mutants over all modules
+(section 11.1). The test mode run raises scan_en while BIST would clear a row
+of every bank, and then checks that the row kept its words (section 12.2). The sign-off mutant check draws 30 mutants over all modules
 and 20 in control logic. On run R22 the benches caught 28 of 30 and 20 of 20.
 
-The following table gives the two survivors and the reason each stays. Both
-were tried with a link reset at 60 offsets around the end of a core reset and
-with 30 pairs of back-to-back link resets, ports 1 and 2 at line rate and
-RX_DROPPED1 and RX_DROPPED2 read during and after each reset. Every read
-matched the design without the mutant. That exploring run is not part of the
-bench, because it catches neither mutant. The reasons are argued from the RTL
-and are not proved.
-
-============================================ ==================================================================
-Mutant                                       Reason
-============================================ ==================================================================
-receive FIFO port 2, settled_safe stuck at   The flag admits only samples taken on the edge into RUN, so that a
-1 (rtl/rx_fifo.sv line 397)                  sample is never torn while the link half clears its counters
-                                             (section 8.3). A zero-delay simulation samples every multi-bit
-                                             change whole, so no torn value can appear. Every other sample
-                                             that the mutant admits is a recent one, within the eight core
-                                             cycles that section 8.3 allows.
-receive FIFO port 1, count_toggle never      Only a change of the toggle opens the core half's sampling
-reset (rtl/rx_fifo.sv line 228)              window. The drop that the link reset gives the toggle reaches
-                                             the core half on the same edge as the link half's reset
-                                             request, so the core half is already leaving RUN, and the window
-                                             that the drop opens loads no sample into the held copy. After
-                                             the reset both toggles change on the same counts.
-============================================ ==================================================================
+The resets run also drives the same beats into all three ports around the
+fall of link_rst_n, with malformed frames whose counts land before and on the
+link edge at which the link domain enters reset, and reads RX_MALFORMED0 to 2
+during the reset. The three counters must read the same, because the counting
+rule, the reset and the crossing are the same for every port (sections 3.1,
+8.3 and 10.2). This check catches the two mutants of the receive FIFO that
+release 1.1 left as survivors (settled_safe of port 2 stuck at 1, and
+count_toggle of port 1 never reset). Miters of the FIFO against each mutant
+(tests/formal) first showed that both are observable at its outputs. The
+benches now catch 30 of 30 and 20 of 20.
 
