@@ -12,11 +12,11 @@ banyoles_twc,core_area_um2,2.70165e+06
 banyoles_twc,die_area_um2,5.79365e+06
 banyoles_twc,excepted_endpoints,6390
 banyoles_twc,exceptions,19
-banyoles_twc,hold_slack_ns,0.080548
+banyoles_twc,hold_slack_ns,0.07715
 banyoles_twc,max_delays_ns,8
 banyoles_twc,period_ns,8.695
-banyoles_twc,power_mw,41.4225
-banyoles_twc,setup_slack_ns,0.48809
-banyoles_twc,synth_cells,18012
+banyoles_twc,power_mw,41.4286
+banyoles_twc,setup_slack_ns,0.468803
+banyoles_twc,synth_cells,18005
 banyoles_twc,timed_endpoints,51346
-banyoles_twc,wire_length_um,2.18454e+06
+banyoles_twc,wire_length_um,2.1864e+06
