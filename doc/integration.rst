@@ -65,7 +65,7 @@ table into 8 pF on every output, at both corners, while link_clk keeps to the
 bounds of section 2.
 
 ============================================== ======= ==========================
-Parameter                                      Value   Slack, run R30
+Parameter                                      Value   Slack, run R32
 ============================================== ======= ==========================
 setup before the out_clk rising edge, min      4.0 ns  1.331 ns slow, 0.626 fast
 hold after the out_clk rising edge, min        1.0 ns  0.568 ns slow, 2.017 fast
@@ -89,7 +89,7 @@ be matched in length, because their skew adds to the setup and hold figures.
 The link_clk bounds matter because out_clk starts from the falling edge of
 link_clk, while the data starts from the rising edge. A link_clk edge as slow
 as 1.5 ns would take about 0.7 ns of hold margin at the slow corner, more than
-the 0.568 ns of run R30.
+the 0.568 ns of run R32.
 
 4. Resets and Power-Up
 ======================
@@ -195,8 +195,9 @@ must have settled at the macros before the first shift edge.
 The tester holds the reset pins high while it shifts and changes them only
 with the scan clock stopped, because in test mode they act directly on the
 flops and their paths are not timed against the scan clock. A shift of 1,584
-cycles through all eight chains passed on the final netlist of run R30
-(``make own-scan``, build/own/scan.log), and so did a four-state reset
+cycles through all eight chains passed on the final netlist of run R32
+(``make own-scan``, build/own/scan.log), with no SRAM enable high or unknown at
+any of the 12,672 SRAM clock edges of the shift, and so did a four-state reset
 simulation from unknown values (``make own-reset-state``).
 
 8. Memory BIST
@@ -232,7 +233,7 @@ identity correction (the output time is twice the arrival time) until it is
 loaded. STATUS bit 3 is set when every bank passed and stays set until the
 next memory write. Register reads and writes proceed during BIST, and a memory
 command sent during BIST runs after it ends. BIST on the final netlist of run
-R30 (``make own-bist``, build/own/bist.log) ended within 43.8 us with STATUS
+R32 (``make own-bist``, build/own/bist.log) ended within 43.8 us with STATUS
 0x0000000a (done, identity) and every BIST_RESULT register zero.
 
 9. Power and IR Drop
@@ -243,12 +244,12 @@ The power of the chip at idle, with one port at line rate and at full load
 ring's full rate) is given at the typical and slow corners, split into clock
 tree, registers, logic, SRAMs and pads, in the Banyoles-TWC Power document,
 which ``make power-table`` generates from a run. The following table gives the
-main figures of run R30 (release 1.1) at the typical corner.
+main figures of run R32 (release 1.2) at the typical corner.
 
 =========================================== ================== =======================================================
-Item                                        Run R30            Limit
+Item                                        Run R32            Limit
 =========================================== ================== =======================================================
-standard cells at full load                 16.97 mW           \-
+standard cells at full load                 16.98 mW           \-
 of which the clock tree                     4.73 mW            \-
 SRAMs at full load                          7.19 mW            \-
 pads at full load, 8 pF on each output      83.1 mW            \-
@@ -295,11 +296,11 @@ or fast_1p32V_m40C) are those copies. The
 models are written from the functional constraints without set_driving_cell,
 because a driving cell on a clock port would be counted into every arc.
 
-The LEF check compares the abstract with the final DEF. On run R30 the outline
+The LEF check compares the abstract with the final DEF. On run R32 the outline
 (2,407 x 2,407 um) and all 67 pins with their 77 shapes matched. The model
 check times every port through the model and through the flat netlist with
 its SPEF, at each of the three corners. The following table gives its results
-on run R30.
+on run R32.
 
 ======== ======= ======= =============== ==================================
 Corner   Inputs  Outputs Largest diff.   Common clock credit (outputs)
@@ -338,7 +339,8 @@ sg13g2_tielo    3
 =============== =====
 
 Every spare input is tied low and every output is open, so the spare cells
-draw leakage only and are seen at no port. The spare flops are held in reset
+draw leakage only and are seen at no port. Release 1.2 uses 26 of them, in
+groups 19, 39, 40, 55 and 57 (section 12), and leaves 996. The spare flops are held in reset
 and are on no scan chain, so the chains and their lengths in section 7 are
 unchanged.
 
@@ -431,6 +433,11 @@ param3 A_MEN        +1.950                      0.45 to 0.65         +1.3
 other A_MEN         +1.985 to +2.644            0.45 to 0.65         +1.3 or more
 A_BIST_MEN          +4.689 to +5.627            0.3 to 0.65          +4.0 or more
 =================== =========================== ==================== ==========
+
+On the layout of run R32 the slowest of these paths, coef2 A_MEN, keeps
++1.232 ns, and coef0, param2 and param3 keep +1.764, +1.302 and +1.235 ns.
+Hold at the macro pins is +0.316 ns or more at the fast corner, and from
+scan_en to the macro pins +3.028 ns or more (runs/r15_release_1_2.rst).
 
 12.4 Verification
 -----------------

@@ -48,6 +48,9 @@ R27   R26, no lone drivers      sign-off    +0.632    \-         +0.117     0   
 R28   R27, root window 0.6 ns   sign-off    +0.488    \-         +0.081     0          \-        \-          r14_release_1_1
 R29   14de27a, whole sign-off   sign-off    +0.488    \-         +0.081     0          0         29,767      r14_release_1_1
 R30   6399713, release 1.1      sign-off    +0.488    \-         +0.081     0          0         29,767      r14_release_1_1
+R31   45110d9, metal-only       sign-off    +0.469    \-         +0.077     0          0         29,767      r15_release_1_2
+      change, whole sign-off
+R32   a19078c, release 1.2      sign-off    +0.469    \-         +0.077     0          0         29,767      r15_release_1_2
 ===== ========================= =========== ========= ========== ========== ========== ========= =========== =====================
 
 In the WNS column, est marks the synthesis estimate of the layout and id the
@@ -61,4 +64,6 @@ alone on layouts outside the record, and R17 was judged at the tree stage with
 estimated wires.
 From R23 on the runs judge the clock trees of release 1.1: R23 at the tree
 stage with estimated wires, R24 to R28 on routed layouts with the slack, clock
-and electrical checks alone, and R29 and R30 with the whole sign-off.
+and electrical checks alone, and R29 and R30 with the whole sign-off. R31 and R32 change the layout of R30
+in the metal layers alone. R31 failed the size, equivalence and gate
+simulation checks for want of the RTL's synthesis, and passed the rest.

@@ -10,54 +10,103 @@ channel's phase group. Corrected 24-bit hits leave on a forwarded clock. A
 10 MHz register ring loads coefficients during running, reads counters and runs
 the memory BIST. The chip is flat, with 77 pads.
 
-<img src="doc/images/routed.png" width="320" alt="Routed chip, release 1.1"> <img src="doc/images/clock_tree.png" width="290" alt="Clock trees, release 1.1">
+<img src="doc/images/routed.png" width="320" alt="Routed chip, release 1.2"> <img src="doc/images/eco.png" width="300" alt="Metal-only change of release 1.2">
 
-The pictures show the routed chip of release 1.1, runs R29 and R30, drawn by
-flow/picture.tcl and flow/clock_picture.tcl and reduced by `make images`. The
+The pictures show the routed chip of release 1.2, run R32, drawn by
+flow/picture.tcl and flow/eco_picture.tcl and reduced by `make images`. The
 first shows the pad ring with its bond pads, the northwest keep-out, and the
 macro column of four coefficient and four parameter banks in R0/MX pairs with
-the channels between them. The second shows the clock trees: the always-on
-trunks and clock muxes in yellow, the clock gates in red, the trees behind the
-gates in green, the test clock in cyan and the balancing delay cells in
-magenta.
+the channels between them. The second shows the metal-only change of release
+1.2 over the dimmed signal layers: the 26 spare cells used, in red, in the
+channels of the macro column; their new nets in green; the enable nets that
+now feed the gates in yellow; and the five scan_en leaves that the group
+buffers tap in cyan. doc/images/clock_tree.png shows the clock trees.
 
 ## Status
 
-Release 1.1 is **signed off**. Its release run R30 started from a clean clone
-of commit 6399713, placed beside the customer's locked limits, and ran
-`make signoff` once: `SIGNOFF PASS` with 30 checks passed (the lock among
-them), and every own check passing. `signoff run signoff/banyoles_twc.toml
---release` then passed the release bars on the same build. runs/r14_release_1_1.rst
-records both, with the trials that led to the layout. signoff/pending is empty.
+Release 1.2 is **signed off**. Its release run R32 started from a clean
+clone of commit a19078c, placed beside the customer's locked limits, and ran
+`make signoff` once: it rebuilt the layout of release 1.1 from commit 6399713,
+made the metal-only change on its spare cells, and ended in `SIGNOFF PASS`
+with 30 checks passed (the lock and the frozen comparison among them)
+and every own check passing. The run was made with `SIGNOFF_ARGS=--record`,
+which renewed runs/signoff.csv. `signoff run signoff/banyoles_twc.toml
+--release` then passed the release bars on the same build.
+runs/r15_release_1_2.rst records the change, its trials and both runs.
+signoff/pending is empty.
 
 The following table gives the targets against measured results of the release
-run R30 (commit 6399713).
+run R32 (commit a19078c).
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
-| setup, every mode and corner | >= 0 ns | +0.488 ns (func, slow) | closed |
-| hold, every mode and corner | >= 0 ns | +0.081 ns (shift, fast) | closed |
+| no SRAM enabled in scan shift | 0 enabled edges | 0 of 12,672 SRAM clock edges (1.1: 1,773, and 4,330 unknown) | closed |
+| metal-only change (frozen comparison with 1.1) | no cell added, removed, resized or moved | 0, 0, 0, 0; 60 nets rerouted; GDS equal outside Metal1 to Metal5 and Via1 to Via4 | closed |
+| setup, every mode and corner | >= 0 ns | +0.469 ns (func, slow; 1.1: +0.488) | closed |
+| hold, every mode and corner | >= 0 ns | +0.077 ns (shift, fast; 1.1: +0.081) | closed |
+| changed enable paths | >= 0 ns | setup +1.232 ns at slow, hold +0.316 ns at fast; scan_en to the macros +3.028 ns hold | closed |
 | output setup and hold at the pins | >= 0, aim +0.5 ns | setup +1.331 / +0.626 ns, hold +0.568 / +2.017 ns (slow / fast) | closed |
-| port skew, shift mode | <= 1.2 ns, aim 1.0 | 0.510 ns at slow | closed |
+| port skew, shift mode | <= 1.2 ns, aim 1.0 | 0.529 ns at slow (1.1: 0.510) | closed |
 | clock-pin slew at typical | <= 150 ps | 128.8 ps | closed |
 | DRC (main rules, density) and LVS | clean | 0 markers; LVS 24 of 24 | closed |
 | static IR drop at full load | <= 1.6% per rail | 0.12% VDD, 0.19% VSS | closed |
 | throughput, three ports at line rate | >= 650 hits per 1,000 core cycles | 652 | closed |
 | latency, isolated hit, pins | 15 to 19 link cycles | 15 to 16 | closed |
 | flops behind clock gates | >= 97% (release 1.1), 90% (specification) | 97.35% | closed |
-| clock-tree power, full load, typical | <= 5.0 mW, aim 4.5 | 4.726 mW (R22: 6.958) | closed, aim missed |
-| standard-cell power, full load, typical | <= 17.2 mW, aim 16.7 | 16.969 mW (R22: 18.990) | closed, aim missed |
+| clock-tree power, full load, typical | <= 5.0 mW, aim 4.5 | 4.731 mW (1.1: 4.726) | closed, aim missed |
+| standard-cell power, full load, typical | <= 17.2 mW, aim 16.7 | 16.982 mW (1.1: 16.969) | closed, aim missed |
 | idle power | <= 15% of full load, aim 14% | 13.9% | closed |
 | one port at line rate | <= 50% of full load | 45.6% | closed |
-| spare cells | a group within about 150 um of every point | 73 groups, 1,022 cells, farthest point 149.5 um | closed |
-| utilization, sizing at placement | 50% | 51.70% placed | closed |
-| cells | 18,000 planned, 36,000 ceiling | 18,012 synthesized (sign-off count) | closed |
-| coverage, mutants | 90% lines and branches; 85% and 70% | 98.4% and 97.0%; 28 of 30, 20 of 20 | closed |
+| spare cells | a group within about 150 um of every point | 73 groups; 26 cells of 5 groups used, 996 left | closed |
+| cells | 18,000 planned, 36,000 ceiling | 18,005 synthesized (sign-off count) | closed |
+| coverage, mutants | 90% lines and branches; 85% and 70% | 98.4% and 97.3%; 30 of 30, 20 of 20 (1.1: 28 of 30) | closed |
 | scan, four-state reset, BIST on netlist | pass | pass | closed |
 | hand-off views, pad map | built and checked | LEF passes, models within 0.029 ns (slow), 0.011 ns (typical), 0.009 ns (fast); map matches | closed |
 
 The power table at the typical and slow corners is in doc/power.rst and the
-pad map in doc/pad_map.rst; both are generated from run R30 and say so.
+pad map in doc/pad_map.rst; both are generated from run R32 and say so.
+
+## Release 1.2
+
+Release 1.2 is commit a19078c. It changes the RTL in one place and the layout
+of release 1.1 in the metal layers alone. Against release 1.1 (run R30):
+
+- While scan_en is high, A_MEN and A_BIST_MEN of every SRAM are held low at
+  the macro pins, so no SRAM is enabled in shift and scan loads leave the
+  banks as they were (specification, section 12.2). The bank clocks still
+  run. Capture cycles and modes func and bist are unchanged. On the final
+  netlist the scan simulation counts no enabled SRAM clock edge in shift,
+  against 1,773 enabled and 4,330 unknown in release 1.1.
+- The layout is that of release 1.1, rebuilt from its commit and checked by
+  the SHA-256 of its final DEF, with 26 spare cells of groups 19, 39, 40, 55
+  and 57 connected from flow/eco_changes.tsv (specification, section 14.7,
+  and integration notes, section 12). The sign-off's frozen comparison finds
+  no cell added, removed, resized or moved, and 60 nets rerouted on Metal1 to
+  Metal5. The own comparison of the GDS finds the other 30 layers unchanged.
+- The slowest changed enable path keeps +1.232 ns of setup at slow (coef2
+  A_MEN, from +1.511 ns); worst setup fell from +0.488 to +0.469 ns and hold
+  from +0.081 to +0.077 ns, by the coupling of the new wires.
+- Full-load standard-cell power rose from 16.969 to 16.982 mW with the new
+  cells and wires; idle and one port keep 13.9% and 45.6%.
+- The receive FIFO survivors MU-2 and MU-3 are killable: miters of the FIFO
+  against each (make mutant-proofs) find a difference at its outputs, and a
+  new check of the resets run, which compares RX_MALFORMED0 to 2 during a
+  link reset after the same beats on every port, catches both: the mutant
+  check catches 30 of 30 (release 1.1: 28 of 30) and 20 of 20.
+- The test_mode run checks that a scan shift leaves the banks as they were.
+- Review of the change: 15 findings (EC-1 to EC-15 of doc/design_review.rst),
+  closed or documented; CT-15 is closed.
+
+The following stay open: the aims of 4.5 mW and 16.7 mW; the SRAM figures
+rest on the kit's SRAM Liberty data, which has no slew or load dependence and
+folds the array supply into VDD; the IR drop at full load is scaled from the
+sign-off's own load; the 8 pF board load lies above the output pads' own
+Liberty limits; the test clock routes to the clock muxes run in functional
+mode; capture cycles in test mode still enable the SRAMs as the captured state
+decodes; A_BIST_EN has no timing arc, and the netlist simulations have no cell
+delays (EC-2, EC-3); the bench's twelve runs take about 46 s together in
+R32, over the sign-off's 40 s guidance; and the review findings CT-2, CT-5,
+CT-7 and CT-14 and RX-1 of doc/design_review.rst.
 
 ## Release 1.1
 
@@ -124,23 +173,28 @@ SRAM power, on the typical timing model and on the mailbox mutant.
 
 ## Use
 
-    make            # synthesis, layout to GDS, clock reports, pictures, views
-    make flow-gds   # layout to the filled and sealed GDS
+    make            # synthesis, release 1.1 rebuilt, the metal-only change to GDS, pictures, views
+    make flow-eco   # release 1.1 rebuilt under build/base and changed on its spare cells
+    make flow-gds   # the changed layout to the filled and sealed GDS
+    make eco-paths  # paths through the change, before and after, in every mode
     make views      # hand-off views into build/views, with their checks
     make test       # the landing tests, as CI runs them (.ci/run)
     make model      # protocol model check (needs the Debian package rumur)
-    make signoff    # layout to GDS, views, pad map check, sign-off, own checks
+    make signoff    # all of the above, pad map check, sign-off, own checks
     make power-table OWN_RUN="..."   # power table of the last own checks
-    make spares     # spare cell check of the placed design
+    make spares     # spare cell check of the placed and the changed layout
+    make mutant-proofs   # miters of the receive FIFO against MU-2 and MU-3
 
 `make test` runs the unit benches, the receive FIFO depth check, the SRAM
 power script and the release tables script on good and bad inputs
-(tests/cases), the sign-off command's lock, design, bench, coverage and
-mutant checks, synthesis, the layout through placement with its constraint,
-macro and supply gate, the floorplan and scan check, the spare cell check on
-the placed design and on faulty copies of it, the pad map check of the placed design,
-equivalence of the placed netlist with the RTL, and the early sign-off of the
-placed design. It ends with a line `N passed, N failed`.
+(tests/cases), the receive FIFO miters and their failure case, the sign-off
+command's lock, design, bench, coverage and mutant checks, synthesis, release
+1.1's placement with its constraint, macro and supply gate and its floorplan
+and scan check, the metal-only change, the spare cell check on both layouts
+and on faulty copies, the scan check on the changed netlist and its failure on
+release 1.1's, the base-layer comparison on faulty copies, the pad map check,
+the equivalence of the placed and the final netlist with the RTL, and the
+early sign-off of the placement. It ends with a line `N passed, N failed`.
 
 ## Tools
 
@@ -156,9 +210,9 @@ with their versions and the steps each one runs.
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file; top banyoles_twc |
 | tb/, model/ | top-level bench, bit-exact reference model, Murphi protocol models |
-| tests/ | unit benches, elaboration test, netlist benches of the own checks, failure cases of the project's scripts |
+| tests/ | unit benches, elaboration test, netlist benches of the own checks, receive FIFO miters, failure cases of the project's scripts |
 | constraints/ | SDC by mode (func, shift, bist) |
-| flow/ | layout stages from setup to GDS, and the flow gate |
+| flow/ | layout stages from setup to GDS, the metal-only change and its change list, and the flow gate |
 | views/ | timing and behavioural views of the bond pad (the chip's hand-off views are built into build/views) |
 | scripts/ | floorplan, flow-gate, spare cell and own sign-off checks, release tables |
 | tools/ | synthesis script, tool make includes, hooks and notes |
