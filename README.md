@@ -63,8 +63,9 @@ run R32 (commit a19078c).
 | scan, four-state reset, BIST on netlist | pass | pass | closed |
 | hand-off views, pad map | built and checked | LEF passes, models within 0.029 ns (slow), 0.011 ns (typical), 0.009 ns (fast); map matches | closed |
 
-The power table at the typical and slow corners is in doc/power.rst and the
-pad map in doc/pad_map.rst; both are generated from run R32 and say so.
+The power table at the typical and slow corners is in doc/power.rst,
+generated from run R32, and the pad map in doc/pad_map.rst, which the pad map
+check found equal to R32's layout.
 
 ## Release 1.2
 
