@@ -2,10 +2,14 @@
 # synth.tcl    Chip synthesis with gatesyn at the slow corner
 # ------------------------------------------------------------------------------
 
-# Usage: gatesyn tools/synth.tcl SOURCES.. (from the project root)
+# Usage: gatesyn tools/synth.tcl SOURCES.. (from the project root); SYNTH_DIR
+# names another output folder than build/synth.
 
 set top      banyoles_twc
 set out      build/synth
+if {[info exists ::env(SYNTH_DIR)]} {
+  set out $::env(SYNTH_DIR)
+}
 set kit      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set threads  4
 

@@ -13,7 +13,16 @@ SYNTH_SCRIPT    := tools/synth.tcl
 EQUIV_THREADS   := 4
 comma           := ,
 
-RTL_FILES       := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# The metal-only change is synthesized from its patched copy of the sources,
+# as the reference of its final netlist.
+ECO_DESIGN      ?= build/eco/src/design.json
+ECO_SOURCE_STAMP ?= build/eco/src/.applied
+ECO_SYNTH_DIR   := build/eco_synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(DESIGN_TOP).v
+
+# RTL files of a design description, read when a recipe runs
+design_rtl      = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
 SYNTH_SDC       := constraints/synthesis.sdc constraints/clocks.sdc constraints/ports.sdc constraints/crossings.sdc
 
 KIT_LIBS        := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -26,7 +35,6 @@ SLOW_LIBERTY    := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C
 # eqcheck refuses paths through a link and inputs in its own folder, so it
 # runs in the real build folder with every input one level below.
 EQUIV_ROOT      = $(realpath build)
-EQUIV_JOB       := $(SYNTH_DIR)/equivalence.yaml
 EQUIV_CLOCKS    := core_clk link_clk ring_clk
 EQUIV_WALL_S    := 3600
 
@@ -34,26 +42,33 @@ EQUIV_WALL_S    := 3600
 # Synthesis
 # ==============================================================================
 
-.PHONY: synth equivalence equivalence-placed
+.PHONY: synth eco-synth equivalence equivalence-placed synth-force
 
 synth: $(SYNTH_NETLIST)
 
-# Synthesis reruns only when the content of its inputs changes: the sum file
-# is rewritten only then, so its date moves only then.
-$(SYNTH_DIR)/inputs.sum: synth-force
-	@mkdir -p $(SYNTH_DIR)
-	@md5sum $(RTL_FILES) $(SYNTH_SCRIPT) $(SYNTH_SDC) design.json > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+eco-synth: $(ECO_SYNTH_NETLIST)
 
-.PHONY: synth-force
 synth-force:
 
-$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sum
-	@mkdir -p $(SYNTH_DIR)
-	gatesyn --run-record $(SYNTH_DIR)/run.json $(SYNTH_SCRIPT) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
-	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
-	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
-	@sed -n '2,5p' $(SYNTH_DIR)/results.rpt
+# Synthesis reruns only when the content of its inputs changes: the sum file
+# is rewritten only then, so its date moves only then.
+# $(1) output folder, $(2) design description, $(3) what makes the description
+define synth_rules
+$(1)/inputs.sum: synth-force $(3)
+	@mkdir -p $(1)
+	@md5sum $$(call design_rtl,$(2)) $(SYNTH_SCRIPT) $(SYNTH_SDC) $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(1)/$(DESIGN_TOP).v: $(1)/inputs.sum
+	@mkdir -p $(1)
+	SYNTH_DIR=$(1) gatesyn --run-record $(1)/run.json $(SYNTH_SCRIPT) $$(call design_rtl,$(2)) > $(1)/synth.log 2>&1 \
+	  || { tail -20 $(1)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(1)/synth.log
+	@sed -n '2,5p' $(1)/results.rpt
+endef
+
+$(eval $(call synth_rules,$(SYNTH_DIR),design.json,))
+$(eval $(call synth_rules,$(ECO_SYNTH_DIR),$(ECO_DESIGN),$(ECO_SOURCE_STAMP)))
 
 # ==============================================================================
 # Equivalence of the synthesized netlist with the RTL
@@ -61,11 +76,13 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sum
 
 equivalence: $(SYNTH_DIR)/equivalence.pass
 
-$(EQUIV_JOB): $(SYNTH_NETLIST) tools/synthesis.mk
+# $(1) synthesis folder
+define synth_equivalence
+$(1)/equivalence.yaml: $(1)/$(DESIGN_TOP).v tools/synthesis.mk
 	@{ \
 	  echo "input_paths:"; \
-	  echo "  - ['synth/reference.v', 'synth/reference.v.boxes']"; \
-	  echo "  - ['synth/$(DESIGN_TOP).v', 'synth/reference.v.boxes']"; \
+	  echo "  - ['$(notdir $(1))/reference.v', '$(notdir $(1))/reference.v.boxes']"; \
+	  echo "  - ['$(notdir $(1))/$(DESIGN_TOP).v', '$(notdir $(1))/reference.v.boxes']"; \
 	  echo "verilog_design1_top: '$(DESIGN_TOP)'"; \
 	  echo "verilog_design2_top: '$(DESIGN_TOP)'"; \
 	  echo "liberty_files: [$(subst $() ,$(comma) ,$(strip $(SLOW_LIBERTY)))]"; \
@@ -74,18 +91,21 @@ $(EQUIV_JOB): $(SYNTH_NETLIST) tools/synthesis.mk
 	  echo "coarse_cells: true"; \
 	  echo "clock: [$(subst $() ,$(comma) ,$(EQUIV_CLOCKS))]"; \
 	  echo "control_rule: off"; \
-	  echo "hints: ['synth/hints']"; \
+	  echo "hints: ['$(notdir $(1))/hints']"; \
 	  echo "threads: $(EQUIV_THREADS)"; \
 	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
-	  echo "report_json: synth/equivalence.json"; \
-	  echo "log_file: synth/equivalence.log"; \
-	} > $@
+	  echo "report_json: $(notdir $(1))/equivalence.json"; \
+	  echo "log_file: $(notdir $(1))/equivalence.log"; \
+	} > $$@
 
-$(SYNTH_DIR)/equivalence.pass: $(EQUIV_JOB)
-	@rm -f $@
-	cd $(EQUIV_ROOT) && eqcheck --config synth/equivalence.yaml
-	@touch $@
+$(1)/equivalence.pass: $(1)/equivalence.yaml
+	@rm -f $$@
+	cd $$(EQUIV_ROOT) && eqcheck --config $(notdir $(1))/equivalence.yaml
+	@touch $$@
+endef
 
+$(eval $(call synth_equivalence,$(SYNTH_DIR)))
+$(eval $(call synth_equivalence,$(ECO_SYNTH_DIR)))
 
 # ==============================================================================
 # Equivalence of the placed netlist with the RTL
@@ -100,48 +120,41 @@ $(SYNTH_DIR)/equivalence.pass: $(EQUIV_JOB)
 # copies must lie one folder below build, like the synthesis results.
 FLOW_BUILD      ?= build/flow
 FLOW_PLACED     ?= $(FLOW_BUILD)/5_place
-FLOW_FINAL      ?= $(FLOW_BUILD)/8_finish
-HELD_FOLDER     := $(patsubst build/%,%,$(FLOW_BUILD))
+ECO_BUILD       ?= build/eco
+ECO_FINAL       ?= $(ECO_BUILD)/9_eco
 HELD_PORTS      := scan_en test_mode
-HELD_REFERENCE  := $(FLOW_BUILD)/reference_held.v
-HELD_HINTS      := $(FLOW_BUILD)/hints_held
 
 .PHONY: equivalence-final
 
+# The placed netlist of release 1.1 against its RTL, and the final netlist of
+# the metal-only change against the patched RTL
 equivalence-placed: $(FLOW_BUILD)/equivalence.pass
+equivalence-final: $(ECO_BUILD)/equivalence_final.pass
 
-# The final netlist, changed in the metal layers, is proved against the same
-# reference in the same way.
-equivalence-final: $(FLOW_BUILD)/equivalence_final.pass
+# $(1) results name, $(2) held folder, $(3) netlist without .v, $(4) synthesis folder
+define held_equivalence
+$(2)/reference_held.v: $(4)/$(DESIGN_TOP).v tools/open_input_pads.py
+	@mkdir -p $(2)
+	python3 tools/open_input_pads.py $(4)/reference.v $$@ $(HELD_PORTS)
 
-$(HELD_REFERENCE): $(SYNTH_NETLIST) tools/open_input_pads.py
-	python3 tools/open_input_pads.py $(SYNTH_DIR)/reference.v $@ $(HELD_PORTS)
+$(2)/$(notdir $(3))_held.v: $(3).v tools/open_input_pads.py
+	python3 tools/open_input_pads.py $$< $$@ $(HELD_PORTS)
 
-HELD_PLACED     := $(FLOW_BUILD)/$(notdir $(FLOW_PLACED))_held.v
-HELD_FINAL      := $(FLOW_BUILD)/$(notdir $(FLOW_FINAL))_held.v
-
-$(HELD_PLACED): $(FLOW_PLACED).v tools/open_input_pads.py
-	python3 tools/open_input_pads.py $< $@ $(HELD_PORTS)
-
-$(HELD_FINAL): $(FLOW_FINAL).v tools/open_input_pads.py
-	python3 tools/open_input_pads.py $< $@ $(HELD_PORTS)
-
-$(HELD_HINTS)/ladder.txt: $(SYNTH_NETLIST) tools/open_input_pads.py
-	rm -rf $(HELD_HINTS)
-	mkdir -p $(HELD_HINTS)
-	cp $(SYNTH_DIR)/hints/*.lec $(HELD_HINTS)/
-	for file in $(SYNTH_DIR)/hints/*.v; do \
-	  python3 tools/open_input_pads.py $$file $(HELD_HINTS)/$$(basename $$file) $(HELD_PORTS) || exit 1; \
+$(2)/hints_held/ladder.txt: $(4)/$(DESIGN_TOP).v tools/open_input_pads.py
+	rm -rf $(2)/hints_held
+	mkdir -p $(2)/hints_held
+	cp $(4)/hints/*.lec $(2)/hints_held/
+	for file in $(4)/hints/*.v; do \
+	  python3 tools/open_input_pads.py $$$$file $(2)/hints_held/$$$$(basename $$$$file) $(HELD_PORTS) || exit 1; \
 	done
-	cp $(SYNTH_DIR)/hints/ladder.txt $@
+	cp $(4)/hints/ladder.txt $$@
 
-# Job file of a held netlist: $(1) job, $(2) held netlist, $(3) name of the results
-define held_job
-	@test $(words $(subst /, ,$(HELD_FOLDER))) = 1 || { echo "FLOW_BUILD must be one folder below build"; exit 1; }
+$(2)/$(1).yaml: $(2)/reference_held.v $(2)/$(notdir $(3))_held.v $(2)/hints_held/ladder.txt tools/synthesis.mk
+	@test $(words $(subst /, ,$(patsubst build/%,%,$(2)))) = 1 || { echo "$(2) must be one folder below build"; exit 1; }
 	@{ \
 	  echo "input_paths:"; \
-	  echo "  - ['$(HELD_FOLDER)/reference_held.v', 'synth/reference.v.boxes']"; \
-	  echo "  - ['$(HELD_FOLDER)/$(notdir $(2))', 'synth/reference.v.boxes']"; \
+	  echo "  - ['$(notdir $(2))/reference_held.v', '$(notdir $(4))/reference.v.boxes']"; \
+	  echo "  - ['$(notdir $(2))/$(notdir $(3))_held.v', '$(notdir $(4))/reference.v.boxes']"; \
 	  echo "verilog_design1_top: '$(DESIGN_TOP)'"; \
 	  echo "verilog_design2_top: '$(DESIGN_TOP)'"; \
 	  echo "liberty_files: [$(subst $() ,$(comma) ,$(strip $(SLOW_LIBERTY)))]"; \
@@ -151,21 +164,18 @@ define held_job
 	  echo "clock: [$(subst $() ,$(comma) ,$(EQUIV_CLOCKS))]"; \
 	  echo "control_rule: off"; \
 	  echo "constants: {$(subst |, ,$(subst $() ,$(comma)|,$(foreach port,$(HELD_PORTS),$(port):|0)))}"; \
-	  echo "hints: ['$(HELD_FOLDER)/hints_held']"; \
+	  echo "hints: ['$(notdir $(2))/hints_held']"; \
 	  echo "threads: $(EQUIV_THREADS)"; \
 	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
-	  echo "report_json: $(HELD_FOLDER)/$(3).json"; \
-	  echo "log_file: $(HELD_FOLDER)/$(3).log"; \
-	} > $(1)
+	  echo "report_json: $(notdir $(2))/$(1).json"; \
+	  echo "log_file: $(notdir $(2))/$(1).log"; \
+	} > $$@
+
+$(2)/$(1).pass: $(2)/$(1).yaml
+	@rm -f $$@
+	cd $$(EQUIV_ROOT) && eqcheck --config $(notdir $(2))/$(1).yaml
+	@touch $$@
 endef
 
-$(FLOW_BUILD)/equivalence.yaml: $(HELD_REFERENCE) $(HELD_PLACED) $(HELD_HINTS)/ladder.txt tools/synthesis.mk
-	$(call held_job,$@,$(HELD_PLACED),equivalence)
-
-$(FLOW_BUILD)/equivalence_final.yaml: $(HELD_REFERENCE) $(HELD_FINAL) $(HELD_HINTS)/ladder.txt tools/synthesis.mk
-	$(call held_job,$@,$(HELD_FINAL),equivalence_final)
-
-$(FLOW_BUILD)/equivalence.pass $(FLOW_BUILD)/equivalence_final.pass: $(FLOW_BUILD)/%.pass: $(FLOW_BUILD)/%.yaml
-	@rm -f $@
-	cd $(EQUIV_ROOT) && eqcheck --config $(HELD_FOLDER)/$*.yaml
-	@touch $@
+$(eval $(call held_equivalence,equivalence,$(FLOW_BUILD),$(FLOW_PLACED),$(SYNTH_DIR)))
+$(eval $(call held_equivalence,equivalence_final,$(ECO_BUILD),$(ECO_FINAL),$(ECO_SYNTH_DIR)))
