@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------------------
 
 source flow/open.tcl
+source flow/eco_settings.tcl
 
 # The start is the routed layout of release 1.1 and nothing else: a database
 # whose DEF differs from the recorded one is refused.
@@ -395,7 +396,7 @@ puts "nets free over the used spares: [llength $freed] ([join $freed { }])"
 # ==============================================================================
 
 # No cell may be added, so antennas are cured by metal alone.
-source $::env(FLOW_TOOL_HOOKS)
+source $::env(ECO_TOOL_HOOKS)
 route_metal_only $::env(FLOW_OUT).drc.rpt $route_iterations $route_time_limit
 
 # The held wires are dropped again before the DEF is written, since the

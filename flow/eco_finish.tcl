@@ -14,7 +14,7 @@ set_propagated_clock [all_clocks]
 # ==============================================================================
 
 check_placement
-source $::env(FLOW_TOOL_HOOKS)
+source $::env(ECO_TOOL_HOOKS)
 check_routed_layout $::env(FLOW_OUT).drc.rpt
 check_antennas
 check_power_grid -net VDD

@@ -2,7 +2,7 @@
 # views.mk    Hand-off views and pad map of the routed chip
 # ------------------------------------------------------------------------------
 
-# Included after flow.mk and route.mk, whose FLOW_BUILD, FLOW_SDC, LAYOUT,
+# Included after flow.mk and route.mk, whose FINAL_BUILD, FLOW_SDC, LAYOUT,
 # DESIGN_TOP and kit paths it uses.
 
 VIEWS_DIR     ?= build/views
@@ -59,7 +59,7 @@ views_targets  := $(VIEWS_DIR)/gds/$(DESIGN_TOP).gds \
                   $(foreach corner,$(views_corners),$(VIEWS_DIR)/lib/$(DESIGN_TOP)_$(corner).lib) \
                   $(foreach mode,$(views_modes),$(VIEWS_DIR)/sdc/$(mode).sdc)
 
-$(VIEWS_DIR)/gds/$(DESIGN_TOP).gds: $(FLOW_BUILD)/$(DESIGN_TOP).gds
+$(VIEWS_DIR)/gds/$(DESIGN_TOP).gds: $(FINAL_BUILD)/$(DESIGN_TOP).gds
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -125,9 +125,9 @@ views_checks := $(VIEWS_DIR)/checks/lef.rpt \
 # A report is kept only when its check passes.
 views_report = rm -f $@; $(1) > $@.new; status=$$?; cat $@.new; test $$status -eq 0 && mv $@.new $@
 
-$(VIEWS_DIR)/checks/lef.rpt: $(VIEWS_DIR)/lef/$(DESIGN_TOP).lef $(FLOW_BUILD)/$(DESIGN_TOP).def scripts/views/check_lef.py
+$(VIEWS_DIR)/checks/lef.rpt: $(VIEWS_DIR)/lef/$(DESIGN_TOP).lef $(FINAL_BUILD)/$(DESIGN_TOP).def scripts/views/check_lef.py
 	@mkdir -p $(@D)
-	@$(call views_report,$(PYTHON) scripts/views/check_lef.py --lef $< --def $(FLOW_BUILD)/$(DESIGN_TOP).def)
+	@$(call views_report,$(PYTHON) scripts/views/check_lef.py --lef $< --def $(FINAL_BUILD)/$(DESIGN_TOP).def)
 
 $(VIEWS_DIR)/checks/func_ports.sdc: $(VIEWS_DIR)/sdc/func.sdc scripts/views/sdc_filter.py
 	@mkdir -p $(@D)
@@ -166,8 +166,8 @@ $(VIEWS_DIR)/checks/liberty_%.rpt: $(VIEWS_DIR)/checks/flat_%.txt $(VIEWS_DIR)/c
 # Pad map
 # ==============================================================================
 
-$(VIEWS_DIR)/pad_map.rst: $(FLOW_BUILD)/$(DESIGN_TOP).def $(VIEWS_DIR)/verilog/$(DESIGN_TOP).v scripts/pad_map.py
-	$(PYTHON) scripts/pad_map.py --def $(FLOW_BUILD)/$(DESIGN_TOP).def --netlist $(VIEWS_DIR)/verilog/$(DESIGN_TOP).v \
+$(VIEWS_DIR)/pad_map.rst: $(FINAL_BUILD)/$(DESIGN_TOP).def $(VIEWS_DIR)/verilog/$(DESIGN_TOP).v scripts/pad_map.py
+	$(PYTHON) scripts/pad_map.py --def $(FINAL_BUILD)/$(DESIGN_TOP).def --netlist $(VIEWS_DIR)/verilog/$(DESIGN_TOP).v \
 	  --lef $(views_kit)/sg13g2_io/lef/sg13g2_io.lef --top $(DESIGN_TOP) --output $@
 
 # Pads and scan chains stand from placement on, so the landing tests compare

@@ -37,13 +37,8 @@ module bank_channel #(
   logic [WIDTH-1:0] bank_data    [BANKS];
   logic [BANKS-1:0][WIDTH-1:0] capture_data;
   logic [WIDTH-1:0] bist_word;
-  logic             sram_bist_memory_enable;
 
   assign bist_word = {WIDTH{bist_pattern}};
-
-  // Both macro enables are held low while scan_enable is high, so no shift
-  // cycle reaches an SRAM whichever port A_BIST_EN selects.
-  assign sram_bist_memory_enable = bist_memory_enable & ~scan_enable;
 
   // ==========================================================================
   // Channel control registers
@@ -81,7 +76,7 @@ module bank_channel #(
     );
 
     // address select
-    assign memory_enable = (read_select[bank] | write_select[bank]) & ~scan_enable;
+    assign memory_enable = read_select[bank] | write_select[bank];
     assign address       = write_select[bank] ? write_address : read_address;
 
     if (WIDTH == 64) begin : g_coef
@@ -94,7 +89,7 @@ module bank_channel #(
         .write_data         (write_data),
         .read_data          (bank_data[bank]),
         .bist_enable        (bist_enable),
-        .bist_memory_enable (sram_bist_memory_enable),
+        .bist_memory_enable (bist_memory_enable),
         .bist_write_enable  (bist_write),
         .bist_read_enable   (bist_read),
         .bist_address       (bist_address),
@@ -110,7 +105,7 @@ module bank_channel #(
         .write_data         (write_data),
         .read_data          (bank_data[bank]),
         .bist_enable        (bist_enable),
-        .bist_memory_enable (sram_bist_memory_enable),
+        .bist_memory_enable (bist_memory_enable),
         .bist_write_enable  (bist_write),
         .bist_read_enable   (bist_read),
         .bist_address       (bist_address),
@@ -165,8 +160,6 @@ module bank_channel #(
       !(read_select[bank] && write_select[bank]));
     a_no_access_in_bist : assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
       !(bist_enable && memory_enable));
-    a_no_access_in_shift : assert property (@(posedge clock)
-      scan_enable |-> !(bist_enable ? sram_bist_memory_enable : memory_enable));
   end
 
   // ==========================================================================

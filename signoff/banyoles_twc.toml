@@ -11,29 +11,6 @@ def   = "build/flow/banyoles_twc.def"
 gds   = "build/flow/banyoles_twc.gds"
 
 # ------------------------------------------------------------------------------
-# Metal-only change of release 1.2 on the routed layout of release 1.1
-# ------------------------------------------------------------------------------
-
-[frozen]
-start  = "build/base/src/build/flow/banyoles_twc.def"
-keep   = ["ports", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
-except = [
-  # outputs of the spare gates and buffers
-  "eco_spare_*",
-  # memory enables, now the gates' inputs
-  "_01175_", "_01236_", "_01260_", "_01603_", "_01625_", "_01641_",
-  "net10834", "net13813", "net2647", "net2650", "net3521", "net3523", "net4228",
-  # scan_en leaves tapped by the group buffers
-  "net515", "net767", "net770", "net863", "net6205",
-  # tie nets of the used groups, which keep their other spare inputs
-  "spare_19_low_*", "spare_39_low_*", "spare_40_low_*", "spare_55_low_*", "spare_57_low_*",
-  # the one neighbour with wire over a used spare (group 57) that the router moved
-  "_00337_",
-]
-reason = "the nets of the change list of release 1.2 and their tie nets are routed anew on the signal layers, with every other wire held in place except one neighbour over a used spare cell"
-
-# ------------------------------------------------------------------------------
 # Corners, with the pad library beside the cells
 # ------------------------------------------------------------------------------
 

@@ -1035,7 +1035,7 @@ module banyoles_twc_tb;
       "random":    return 700.0e3;
       "errors":    return 950.0e3;
       "banks":     return 800.0e3;
-      "test_mode": return 150.0e3;
+      "test_mode": return 100.0e3;
       default:     return 1600.0e3;
     endcase
   endfunction

@@ -9,7 +9,6 @@ endif
 PDK_ROOT    ?= /opt/pdk
 FLOW_HOME   ?= /opt/orfs/flow
 FLOW_BUILD  ?= build/flow
-FLOW_FINAL  ?= $(FLOW_BUILD)/8_finish
 FLOW_PLACED ?= $(FLOW_BUILD)/5_place
 OPENROAD    ?= openroad
 PYTHON      ?= python3
@@ -18,13 +17,17 @@ PYTHON      ?= python3
 # Inputs and limits
 # ==============================================================================
 
-# Final layout. own-checks-placed points these at the placed design.
+# Final layout of release 1.1 and its sources. own-checks-placed points these
+# at the placed design, and the change's checks at its layout and patched copy.
 OWN_DIR        ?= build/own
-OWN_NETLIST    ?= $(FLOW_FINAL).v
+OWN_FINAL      ?= $(FLOW_BUILD)/8_finish
+OWN_NETLIST    ?= $(OWN_FINAL).v
 OWN_DEF        ?= $(FLOW_BUILD)/banyoles_twc.def
-OWN_SPEF       ?= $(FLOW_FINAL).spef
+OWN_SPEF       ?= $(OWN_FINAL).spef
 OWN_GDS        ?= $(FLOW_BUILD)/banyoles_twc.gds
 OWN_TM2_INPUT  ?= --gds $(OWN_GDS)
+OWN_DESIGN     ?= design.json
+OWN_GATE_DIR   ?= tests/gate
 
 # The core is sized for 50% utilization of the placed netlist. Clock-tree and
 # repair buffers add to it later, so the band is held at placement, and the
@@ -59,8 +62,8 @@ own_models := $(own_kit)/sg13g2_stdcell/verilog/sg13g2_udp.v \
               $(own_kit)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
               views/bondpad_70x70.v
 
-own_bench_files := $(shell $(PYTHON) -c 'import json; b = json.load(open("design.json"))["bench"]; \
-                     print(" ".join(b["files"] + ["+incdir+" + d for d in b["inc"]]))')
+own_bench_files = $(shell $(PYTHON) -c 'import json, sys; b = json.load(open(sys.argv[1]))["bench"]; \
+                    print(" ".join(b["files"] + ["+incdir+" + d for d in b["inc"]]))' $(OWN_DESIGN))
 
 # A missing input fails the check that needs it.
 own_require = for file in $(1); do test -f "$$file" || { echo "own: $$file is missing"; exit 1; }; done
@@ -69,7 +72,7 @@ own_require = for file in $(1); do test -f "$$file" || { echo "own: $$file is mi
 own_verdict = tail -n 1 $(1) | grep -qxF "$(2)" || { grep -E 'ERROR|FAIL|Error|error' $(1) | head -20; \
                 echo "own: $(1) does not end in \"$(2)\""; exit 1; }
 
-OWN_CHECKS := scan reset-state bist clock-gates utilization topmetal2 base-layers power
+OWN_CHECKS ?= scan reset-state bist clock-gates utilization topmetal2 power
 
 .PHONY: own-checks own-checks-placed $(addprefix own-,$(OWN_CHECKS))
 
@@ -89,20 +92,20 @@ own-checks-placed:
 # ==============================================================================
 
 own-scan:
-	@$(call own_require,$(OWN_NETLIST) tests/gate/scan_shift_tb.sv)
+	@$(call own_require,$(OWN_NETLIST) $(OWN_GATE_DIR)/scan_shift_tb.sv)
 	@mkdir -p $(OWN_DIR)
 	@flops=$$(grep -cE '^\s*sg13g2_sdf\w+\s' $(OWN_NETLIST)); start=$$(date +%s); \
-	$(call sim_netlist,scan_shift_tb,tests/gate/scan_shift_tb.sv $(OWN_NETLIST) $(own_models),+flops=$$flops) \
+	$(call sim_netlist,scan_shift_tb,$(OWN_GATE_DIR)/scan_shift_tb.sv $(OWN_NETLIST) $(own_models),+flops=$$flops) \
 	  > $(OWN_DIR)/scan.log 2>&1 || { grep -E '^(scan|SCAN|ERROR)' $(OWN_DIR)/scan.log || tail -20 $(OWN_DIR)/scan.log; exit 1; }; \
 	echo "own: scan simulation of $(OWN_NETLIST) took $$(( $$(date +%s) - start )) s"
 	@grep -E '^(scan|SCAN)' $(OWN_DIR)/scan.log
 	@$(call own_verdict,$(OWN_DIR)/scan.log,SCAN PASS)
 
 own-reset-state own-bist: own-%:
-	@$(call own_require,$(OWN_NETLIST) tests/gate/gate_tb.sv)
+	@$(call own_require,$(OWN_NETLIST) $(OWN_GATE_DIR)/gate_tb.sv)
 	@mkdir -p $(OWN_DIR)
 	@start=$$(date +%s); \
-	$(call sim_netlist,gate_tb,tests/gate/gate_tb.sv $(OWN_NETLIST) $(own_models),+test=$(subst -,_,$*)) \
+	$(call sim_netlist,gate_tb,$(OWN_GATE_DIR)/gate_tb.sv $(OWN_NETLIST) $(own_models),+test=$(subst -,_,$*)) \
 	  > $(OWN_DIR)/$*.log 2>&1 || { grep -v '^ *Time' $(OWN_DIR)/$*.log | head -30; exit 1; }; \
 	echo "own: $* simulation of $(OWN_NETLIST) took $$(( $$(date +%s) - start )) s"
 	@tail -n 12 $(OWN_DIR)/$*.log
@@ -133,7 +136,7 @@ own-topmetal2:
 
 # Layers outside the metal-only change, against the GDS of its start. The
 # GDS numbers are those of Metal1 to Metal5 and Via1 to Via4.
-OWN_START_GDS      ?= build/base/src/build/flow/banyoles_twc.gds
+OWN_START_GDS      ?= $(FLOW_BUILD)/banyoles_twc.gds
 OWN_CHANGED_LAYERS := 8,19,10,29,30,49,50,66,67
 
 own-base-layers: $(OWN_START_GDS)
@@ -178,7 +181,7 @@ own-power:
 	  test -n "$$from" -a -n "$$to" || { echo "own: $$log gives no window for $$workload"; exit 1; }; \
 	  window=$(own_power_dir)/$$workload.window.log; \
 	  $(call sim_netlist_random,banyoles_twc_tb activity_window sram_access_binds,$(own_bench_files) \
-	    tests/gate/activity_window.sv tests/gate/sram_access.sv \
+	    $(OWN_GATE_DIR)/activity_window.sv $(OWN_GATE_DIR)/sram_access.sv \
 	    $(OWN_NETLIST) $(own_models),+test=$$workload +activity_vcd=$(own_power_dir)/$$workload.vcd \
 	    +activity_from_ns=$$from +activity_to_ns=$$to) > $$window 2>&1 || { tail -20 $$window; exit 1; }; \
 	  grep -qx "FIGURE $${workload}_start_ns $$from" $$window || { echo "own: $$window starts elsewhere"; exit 1; }; \

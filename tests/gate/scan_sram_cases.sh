@@ -3,13 +3,15 @@
 # scan_sram_cases.sh    Scan check on the netlist of release 1.1
 # ----------------------------------------------------------------------------
 
-# Release 1.1 enables its SRAMs in shift, so the scan simulation must fail on
-# its final netlist and count the enabled clock edges.
+# Release 1.1 enables its SRAMs in shift, so the change's scan simulation,
+# from the patched copy, must fail on its final netlist and count the enabled
+# clock edges.
 netlist=${1:?netlist of release 1.1}
+gate_dir=${2:?folder of the change's netlist testbenches}
 work=build/tests/scan_sram
 mkdir -p $work
 
-if make --no-print-directory own-scan OWN_NETLIST=$netlist OWN_DIR=$work > $work/make.log 2>&1; then
+if make --no-print-directory own-scan OWN_NETLIST=$netlist OWN_GATE_DIR=$gate_dir OWN_DIR=$work > $work/make.log 2>&1; then
   echo "scan_sram_cases: the scan check passed on $netlist"
   exit 1
 fi

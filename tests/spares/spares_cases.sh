@@ -6,8 +6,8 @@
 set -u
 
 placed=${FLOW_PLACED:-build/flow/5_place}.def
-final=${FLOW_FINAL:-build/flow/9_eco}.def
-start=${BASE_FLOW:-build/base/src/build/flow}/8_finish.def
+final=${FLOW_FINAL:-build/eco/9_eco}.def
+start=${START_DEF:-build/flow/8_finish.def}
 changes=flow/eco_changes.tsv
 work=build/tests/spares
 failed=0
