@@ -25,7 +25,7 @@ include flow/route.mk
 include flow/eco.mk
 include flow/views.mk
 include scripts/signoff/own.mk
--include scripts/signoff/bist_enable.mk
+include scripts/signoff/bist_enable.mk
 include tests/formal/formal.mk
 
 SIGNOFF_OUT    := build/signoff
@@ -37,7 +37,7 @@ SIGNOFF_ECO    := signoff/banyoles_twc_eco.toml
 # ==============================================================================
 
 .PHONY: all test model unit rx-depth power-cases eco-source-cases scan-sram-cases base-layers-cases spares \
-        function function-eco early signoff own-checks-eco own-scan-eco images clean
+        bist-enable-cases-eco function function-eco early signoff own-checks-eco own-scan-eco images clean
 
 all: synth eco-synth flow-place flow-gds eco-gds flow-clocks images views pad-map-check
 
@@ -62,7 +62,7 @@ doc/images/eco.png: $(ECO_BUILD)/eco.png
 
 # Steps of 'make test', in order; each is a make target of its own.
 TEST_STEPS := unit rx-depth power-cases mutant-proofs mutant-proofs-cases eco-source-cases function function-eco \
-              synth flow-place flow-gate flow-check flow-eco spares own-scan-eco scan-sram-cases base-layers-cases \
+              synth flow-place flow-gate flow-check flow-eco bist-enable-cases-eco spares own-scan-eco scan-sram-cases base-layers-cases \
               pad-map-check-placed equivalence-placed eco-synth equivalence-final early
 
 test:
@@ -81,6 +81,12 @@ power-cases:
 # A patch that no longer applies cleanly must stop the copy.
 eco-source-cases: $(ECO_BUILD)/src/.applied
 	sh tests/eco/eco_source_cases.sh
+
+# The window check of A_BIST_EN and its failure cases on the change's own
+# extraction at slow, since the landing tests build no views
+bist-enable-cases-eco: $(ECO_PATHS)/after_slow.spef $(ECO_FINAL).v
+	@$(MAKE) --no-print-directory bist-enable-cases BIST_ENABLE_NETLIST=$(ECO_FINAL).v \
+	  BIST_ENABLE_SPEF=$(ECO_PATHS)/after_slow.spef
 
 # The change's scan check must fail on release 1.1, which enables its SRAMs
 # in shift.

@@ -7,7 +7,7 @@
 # from the patched copy, must fail on its final netlist and count the enabled
 # clock edges.
 netlist=${1:?netlist of release 1.1}
-gate_dir=${2:?folder of the change's netlist testbenches}
+gate_dir=${2:?folder of the patched netlist testbenches}
 work=build/tests/scan_sram
 mkdir -p $work
 
