@@ -16,7 +16,7 @@ Applied with patch -p1 to a copy of the frozen sources of release 1.1.
    endfunction
 --- a/tb/banyoles_twc_tests.svh
 +++ b/tb/banyoles_twc_tests.svh
-@@ -1072,6 +1072,147 @@
+@@ -1072,6 +1072,148 @@
    repeat (39) @(posedge core_clk);
    expect_scan_clock_read(REG_CONTROL, 32'h4, "CONTROL after a core reset");
    expect_scan_clock_read(REG_ID, ID_VALUE, "ID after a core reset");
@@ -103,10 +103,11 @@ Applied with patch -p1 to a copy of the frozen sources of release 1.1.
 +  scan_en = 1'b1;
 +  wait_core_cycle(frame_end + 312);
 +
-+  // The resets act directly with the clock stopped, as between scan loads,
-+  // so no capture cycle meets the march. The clock then runs in reset for a
-+  // few cycles, so that the logic has been clocked in its cleared state
-+  // before its reset passes to the synchronizers.
++  // Test mode is left in the order of the specification: the resets act
++  // directly with the clock stopped, as between scan loads, so no capture
++  // cycle meets the march, and the clock then runs seven capture cycles in
++  // reset, so that the synchronizers and the core reset sequence follow the
++  // pins before test_mode falls.
 +  core_clock_on = 1'b0;
 +  #(core_period);
 +  scan_en    = 1'b0;
@@ -115,7 +116,7 @@ Applied with patch -p1 to a copy of the frozen sources of release 1.1.
 +  ring_rst_n = 1'b0;
 +  #(core_period);
 +  core_clock_on = 1'b1;
-+  repeat (4) @(posedge core_clk);
++  repeat (7) @(posedge core_clk);
 +  #(core_period / 2.0);
 +  core_clock_on = 1'b0;
 +  #(core_period);

@@ -1168,6 +1168,7 @@ initial begin
   wait (test_go);
   if (test_name == "test_mode") begin
     test_test_mode();
+    test_test_mode_exit();
     test_done = 1'b1;
   end
 end
@@ -1183,4 +1184,87 @@ task automatic run_test(string name);
   end
   test_go = 1'b1;
   wait (test_done);
+endtask
+
+// -----------------------------------------------------------------------------
+// test_mode: leaving test mode during a march (design review EC-16)
+// -----------------------------------------------------------------------------
+
+// From any mode, every reset low for the minimum length on the scan clock
+task automatic enter_test_mode();
+  out_check_on  = 1'b0;
+  core_clock_on = 1'b0;
+  link_clock_on = 1'b0;
+  ring_clock_on = 1'b0;
+  #(RING_PERIOD);
+  core_rst_n = 1'b0;
+  link_rst_n = 1'b0;
+  ring_rst_n = 1'b0;
+  scan_en    = 1'b0;
+  #(core_period);
+  test_mode   = 1'b1;
+  core_period = 40.0;
+  #(core_period);
+  core_clock_on = 1'b1;
+  repeat (int'($ceil(RESET_MIN / core_period)) + 2) @(posedge core_clk);
+  #(core_period / 2.0);
+  core_rst_n = 1'b1;
+  link_rst_n = 1'b1;
+  ring_rst_n = 1'b1;
+  repeat (39) @(posedge core_clk);
+endtask
+
+// BIST marches on the scan clock when the resets fall, so the direct resets
+// clear the engine with its enables high. Once test_mode has fallen, the core
+// reset comes from the core sequence again, whose flops follow core_rst_n only
+// after seven capture cycles in reset.
+task automatic leave_test_mode(int cycles_in_reset);
+  logic [3:0]  status;
+  logic [31:0] value;
+  realtime     period = 8.695;
+
+  scan_clock_command(OP_WRITE, REG_BIST_START, 32'h1, status, value);
+  if (status !== STATUS_DONE)
+    fail($sformatf("BIST_START write in test mode: status %0d", status));
+  expect_scan_clock_read(REG_STATUS, 32'h1, $sformatf("STATUS before leaving with %0d cycles in reset",
+                                                       cycles_in_reset));
+
+  // Exit, every pin change with the clock stopped
+  core_clock_on = 1'b0;
+  #(core_period);
+  core_rst_n = 1'b0;
+  link_rst_n = 1'b0;
+  ring_rst_n = 1'b0;
+  #(core_period);
+  if (cycles_in_reset > 0) begin
+    core_clock_on = 1'b1;
+    repeat (cycles_in_reset) @(posedge core_clk);
+    #(core_period / 2.0);
+    core_clock_on = 1'b0;
+    #(core_period);
+  end
+  test_mode = 1'b0;
+  #(core_period);
+
+  // Functional mode, every reset low for the minimum length
+  void'($value$plusargs("period_ns=%f", period));
+  core_period   = period;
+  core_clock_on = 1'b1;
+  link_clock_on = 1'b1;
+  ring_clock_on = 1'b1;
+  #(RESET_MIN + 5.0);
+  ring_rst_n = 1'b1;
+  link_rst_n = 1'b1;
+  @(posedge core_clk);
+  #1.0;
+  core_rst_n = 1'b1;
+  repeat (8) @(posedge core_clk);
+endtask
+
+// The specified order, then test_mode falling before the clock runs in reset
+task automatic test_test_mode_exit();
+  enter_test_mode();
+  leave_test_mode(7);
+  enter_test_mode();
+  leave_test_mode(0);
 endtask
