@@ -261,10 +261,16 @@ ID    Severity Failing case                                 Fix                 
 EC-1  low      Full load: the gates pass the enables with   None needed. The power workloads are run     sign-off gatesim and bench; project    closed, R32
                scan_en low, but the plan does not say that  again on the final netlist.                  power check
                the power figures are measured again.
-EC-2  medium   BIST entry and exit: the enables gain delay  The specification says that BIST runs with   make eco-paths in mode bist at both    partly closed:
-               against A_BIST_EN, which has no timing arc,  scan_en low, where the gates pass the        corners; own BIST simulation on the    A_BIST_EN stays
-               and mode bist timing is not given.           enables. The A_BIST_EN nets are untouched.   final netlist                          untimed, as in
-                                                                                                                                                1.1
+EC-2  medium   BIST entry and exit: the enables gain delay  The specification says that BIST runs with   make eco-paths in mode bist at both    closed at slow in
+               against A_BIST_EN, which has no timing arc,  scan_en low, where the gates pass the        corners; own BIST simulation on the    run R33: worst
+               and mode bist timing is not given.           enables. The A_BIST_EN nets are untouched.   final netlist; own-bist-enable at      3.186 ns (coef1),
+                                                            The assertion a_enable_changes_quietly       slow on the change's final netlist     margin +12.970 ns,
+                                                            keeps A_BIST_MEN low in the cycle of a BIST  and parasitics                         hold margin
+                                                            enable change and in the one before. Neither                                        +8.314 ns
+                                                            enable passes a register, so A_BIST_EN must
+                                                            settle at the macro within two periods less
+                                                            the uncertainty and the largest A_MEN or
+                                                            A_BIST_MEN setup (16.155 ns at slow).
 EC-3  medium   Shift with random loads depends on the       Both ports' enables are gated, so the        own scan simulation from unknown       partly closed:
                macro's multiplexer with A_BIST_EN toggling, multiplexer sees two lows. The scan          flops, every shift edge                zero-delay only
                and on unknown flops before shift.           simulation counts unknown enables as
@@ -302,4 +308,17 @@ EC-14 low      The documents disagree on which nets take a  Sections 12.2 and 14
                mux and where the gates stand.
 EC-15 low      The change list does not name the leaves and Each row names its start net, and the stage  ECO stage, seen stopping on a wrong    closed
                nets that its queries pick.                  and the spare check stop on another.         name
+EC-16 medium   test_mode falls with the resets low before   Exit order specified (specification 11.1 and bench run test=test_mode, task         open, listed: the
+               core_clk has run seven capture cycles in     12.2): scan_en and the resets low, seven     test_test_mode_exit: seven cycles in   test_mode run
+               reset. The domains then take their resets    core_clk cycles, then test_mode low with the reset pass, none fails. The bench      fails
+               from their synchronizers and from the core   clock stopped. The RTL is frozen, so the     starts from known values, so the
+               reset sequence, whose flops have no reset    defect is listed. Two cases still fail:      power-up case is not in it.
+               and can still hold 1, so they leave reset    test_mode falling before the clock runs in
+               with their pins low, the core for up to      reset, which the reset rules alone allowed,
+               seven edges. After a march on the scan clock and a power-up from arbitrary register
+               the check a_enable_changes_quietly fails on  values.
+               the first functional edge. Resets that fall
+               with test_mode let a scan load enable and
+               write SRAMs, and a power-up from arbitrary
+               register values fails the same checks.
 ===== ======== ============================================ ============================================ ====================================== =================

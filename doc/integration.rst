@@ -121,7 +121,9 @@ At power-up all three reset pins are held low together for at least 1.0 us
 with every clock running. After that, each domain can be reset alone. No reset
 clears the SRAMs, so after power-up the host runs the memory BIST, which
 leaves every bank at zero and gives the identity correction, and then loads
-the channels in use.
+the channels in use. The reset synchronizers and the core reset sequence have
+no reset of their own, so in the first edges of the power-up reset a domain
+can run from the state it powered up in (section 13).
 
 5. Register Ring
 ================
@@ -169,7 +171,7 @@ full rate are part of the full-load workload for which the power is given.
 =====================
 
 test_mode is static. It must be low in normal operation and is set high only
-for scan test. In test mode every flop is clocked from core_clk, the reset
+for scan test, with every reset low. In test mode every flop is clocked from core_clk, the reset
 synchronizers are bypassed so that each reset pin acts directly, and every
 clock gate is open while scan_en is high. The following table gives the scan
 interface.
@@ -195,10 +197,25 @@ must have settled at the macros before the first shift edge.
 The tester holds the reset pins high while it shifts and changes them only
 with the scan clock stopped, because in test mode they act directly on the
 flops and their paths are not timed against the scan clock. A shift of 1,584
-cycles through all eight chains passed on the final netlist of run R32
-(``make own-scan``, build/own/scan.log), with no SRAM enable high or unknown at
-any of the 12,672 SRAM clock edges of the shift, and so did a four-state reset
-simulation from unknown values (``make own-reset-state``).
+cycles through all eight chains passed on the final netlist of run R33
+(``make own-scan-eco``, build/own/banyoles_twc_eco/scan.log), with no SRAM
+enable high or unknown at any of the 12,672 SRAM clock edges of the shift, and
+so did a four-state reset simulation from unknown values (``make
+own-reset-state``).
+
+Test mode is left in the following order (specification, section 12.2).
+
+1. scan_en falls after the last shift edge, with core_clk held low.
+2. core_rst_n, link_rst_n and ring_rst_n fall, with core_clk held low.
+3. core_clk gives at least seven rising edges at 25 MHz or less, with
+   test_mode high and scan_en and every reset low.
+4. test_mode falls, with core_clk held low.
+5. Every clock runs with the resets low for at least 1.0 us, and the resets
+   are released as section 4 gives.
+
+The edges of step 3 clear the reset synchronizers and the core reset
+sequence, which have no reset of their own and hold what the last shift left.
+With fewer edges a domain leaves reset while its pin is still low (section 13).
 
 8. Memory BIST
 ==============
@@ -349,10 +366,12 @@ unchanged.
 
 Release 1.2 holds the SRAM enables low in scan shift (specification, sections
 12.2 and 14.7) by a change in the metal layers of release 1.1. This section is
-the plan of that change. The start is the final layout of release 1.1 (commit
-6399713, run R30), rebuilt from that commit, whose DEF has the SHA-256
+the plan of that change. The start is the final layout of release 1.1 (run
+R30), which make builds from the frozen RTL and scripts of the repository and
+whose DEF has the SHA-256
 e1379059999ded8badf3ded33e2417739a05d24063c7c3f1b4f640b06e3f3d15. The change
-list is flow/eco_changes.tsv.
+list is flow/eco_changes.tsv, and section 12.5 gives where each part of the
+change is kept.
 
 12.1 Nets Cut
 -------------
@@ -456,12 +475,13 @@ own base-layers                  the final GDS equals release 1.1's on every lay
                                  to Metal5 and Via1 to Via4
 make spares                      each used spare is connected as the change list gives, from
                                  the net that fed the macro pins, and the rest are tied
-own scan                         no macro enable high or unknown at any clock edge in shift
-sign-off equiv, rtl; make        the final netlist equals the new RTL with scan_en and
+own scan                         no macro enable high or unknown at any clock edge in shift,
+                                 by the patched scan simulation
+sign-off equiv, rtl; make        the final netlist equals the patched RTL with scan_en and
 equivalence-final                test_mode at 0
 sign-off slack, electrical,      every mode at every corner, as in release 1.1
 routing, antenna, drc, lvs
-make eco-paths                   positive setup and hold through every changed net, in every
+own eco-paths                    positive setup and hold through every changed net, in every
                                  mode, and from scan_en to every macro pin in mode shift
 own power; sign-off power        the workloads move only by the new cells and wires
 ================================ =============================================================
@@ -471,6 +491,38 @@ spare drivers were sized. Its mux2_1 drives 245 um of wire to the macro pin,
 and the enable net runs 232 um to it. Both nets meet the slew limit, and the
 path keeps over 4.7 ns of setup slack. The alternative in group 39, a gate of
 two nand2_1 and the a21oi_1, would be slower and use three more cells.
+
+12.5 Sources and Build
+----------------------
+
+The frozen design keeps its RTL, constraints and layout scripts as released
+in release 1.1, and its testbench with the tests that hold on both designs.
+The RTL change and the tests that hold only on it are patches in eco/, which
+make applies with patch -p1 to a copy of the sources. A patch that needs an
+offset or fuzz, or does not apply, stops the build. The following table gives
+the make targets and their results.
+
+=================== ====================== ===================================================
+Target              Result                 Built from
+=================== ====================== ===================================================
+synth, flow-gds     build/synth,           the frozen RTL, constraints and layout scripts
+                    build/flow             (release 1.1)
+eco-source          build/eco/src          rtl/, tb/, model/ and the netlist testbenches,
+                                           with the patches of eco/ applied
+eco-synth           build/eco_synth        the patched RTL, the reference of the change's
+                                           equivalence checks
+flow-eco, eco-gds   build/eco              the change list on the routed database of
+                                           release 1.1
+views               build/views            the change's final layout
+signoff             build/signoff,         the sign-off of banyoles_twc (release 1.1) and
+                    build/own              of banyoles_twc_eco (the change), each followed
+                                           by its own checks
+=================== ====================== ===================================================
+
+The change's sign-off configuration includes the same limits as release 1.1,
+takes its design and testbench from the patched copy, and holds the frozen
+table and the change's targets. make signoff passes only when both give
+SIGNOFF PASS and every own check of both passes.
 
 13. Known Limitations
 =====================
@@ -496,6 +548,15 @@ two nand2_1 and the a21oi_1, would be slower and use three more cells.
   slew or load dependence and folds the array supply into VDD.
 * core_clk reaches the test inputs of the three clock muxes in functional mode
   too, so that route and its delay cells toggle in every cycle.
+* The reset synchronizers and the registers of the core reset sequence have no
+  reset. At power-up, and when test mode is left other than in the order of
+  the specification (section 12.2), a domain can leave reset while its pin is
+  low, for up to seven core_clk edges in the core and two edges of its own
+  clock in the link and ring domains, and run from the state that it holds.
+  SRAMs can then be enabled and written during the reset pulse. Every domain
+  is in reset once those edges have passed. This is a listed defect of the
+  frozen RTL (design review, finding EC-16), and the test_mode run of the
+  testbench fails on it.
 * Every clock gate, the bank gates included, opens while scan_en is high, so
   the SRAM clocks run during scan shift. The memory enables are held low
   then, so no access takes place, but the macros' clock pins still toggle.

@@ -62,6 +62,19 @@ test mode                   scan chain outputs on bits 7 to 0, zero on bits  low
 In test mode no SRAM is read or written while scan_en is high, so a scan load
 leaves the coefficients and parameters as they were.
 
+Test mode is left with every reset pin low. scan_en falls after the last shift
+edge, and then core_rst_n, link_rst_n and ring_rst_n, each with core_clk held
+low. With test_mode still high, core_clk then gives at least seven rising edges
+at 25 MHz or less, and test_mode falls with core_clk held low again. Every
+clock then runs with the resets low for at least 1.0 us. The edges are needed
+because, once test_mode has fallen, each domain takes its reset from its
+synchronizer, and the core from its reset sequence, and these flops keep what
+the scan load left until they are clocked with the pins low (specification,
+section 12.2). With fewer edges a domain leaves reset while its pin is still
+low. If the resets fall together with test_mode or after it, the core runs
+from the loaded state and can write the SRAMs, so the coefficients and
+parameters are not kept.
+
 The link domain enters reset at the second or third link edge after link_rst_n
 falls and leaves it at the second or third edge after it rises, as its
 synchronizer resolves. The setup and hold figures hold only while link_clk

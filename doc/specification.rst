@@ -508,6 +508,12 @@ The other clocks may stop meanwhile. A shared block whose other half was
 stopped, for example the mailbox during a ring reset with core_clk held low,
 completes the handshake of section 11.2 once that clock runs again.
 
+In test mode each reset pad acts directly on its domain (section 12.2). The
+synchronizers and the registers of the core reset sequence (section 11.3)
+have no reset, and a scan shift loads them like every other flop. They follow
+the pads again only after core_clk has run with the pads low, so test mode is
+left with every reset pad low and in the steps of section 12.2.
+
 11.2 Shared Blocks
 ------------------
 
@@ -586,6 +592,18 @@ shorter than 1.0 us is outside this specification, because the model check
 shows that a half released too early can clear while the other half still
 reads its pointers or toggles.
 
+At power-up the reset synchronizers and the registers of the core reset
+sequence (section 11.3) hold arbitrary values, because they have no reset. A
+domain whose flops power up released runs from its power-up state, with its
+pin low, until they have been clocked with the pin low: two edges of its own
+clock in the link and ring domains, and seven core_clk edges in the core.
+Within those edges a pick, an update or a march left in the power-up state can
+enable and write SRAMs, and the RTL's assertions of the bank and BIST orders
+can fail. Every domain is in reset for the rest of the pulse. This breaks the
+rule that no SRAM is enabled in a cycle without an access, and it is a defect
+of the frozen RTL (design review, finding EC-16), to be fixed by a later ECO.
+The exit from test mode of section 12.2 avoids the same cause.
+
 After a reset pin rises, the following rules give the first accepted access.
 
 ============== ==============================================================================
@@ -652,6 +670,41 @@ its register and its pad, so every bit has the same path. In test mode these
 muxes pass the chain outputs to out_data[7:0] and drive out_data[23:8] and
 out_valid low. out_clk is held low in test mode (section 14.4).
 
+Test mode is left in the steps of the following table.
+
+===== ============================================== ==============================================
+Step  Pins                                           core_clk
+===== ============================================== ==============================================
+1     scan_en falls after the last shift edge        held low
+2     core_rst_n, link_rst_n and ring_rst_n fall     held low
+3     test_mode high, scan_en and every reset low    at least seven rising edges, at most 25 MHz
+4     test_mode falls                                held low
+5     every reset low for at least 1.0 us, then      115 MHz, with link_clk and ring_clk running
+      released as section 11.5 gives
+===== ============================================== ==============================================
+
+While test_mode is high, each domain takes its reset from its pad. Once
+test_mode has fallen, it takes it from flops without a reset: the second
+synchronizer stage in the link and ring domains, and in the core domain the
+reset register at the end of the sequence of section 11.3. These flops hold
+what the last shift left until they are clocked with the pads low. A
+synchronizer output is then low after two core_clk edges, and the core reset
+register after seven, which are the two synchronizer stages, four counting
+stages and the register itself. The edges of step 3 must be capture edges,
+because with scan_en high the same flops take chain data instead of the pads.
+
+With fewer edges a domain leaves reset at the fall of test_mode while its pad
+is still low, the core for up to seven core_clk edges and the link and ring
+domains for up to two edges of their own clocks. If BIST was marching on the
+scan clock, the direct resets of step 2 have cleared A_BIST_EN together with
+the BIST enables, against the order of section 12.3, and the RTL's assertion
+of that order fails on the first functional edge. If the resets fall together
+with test_mode or after it, no reset acts before the fall, and the core runs in
+functional mode from the loaded state. A loaded pick, update or march then
+enables and writes SRAMs with scan_en low, so the banks do not keep their
+contents. After the steps of the table every domain is in reset when
+test_mode falls, and no SRAM is enabled.
+
 12.3 Memory BIST
 ----------------
 
@@ -674,6 +727,30 @@ reloaded. STATUS.identity is set when every bank passed and stays set until
 the next memory write. Hits that arrive during BIST wait in the receive FIFOs,
 which overflow at line rate. BIST runs with scan_en low, where the gating of
 section 12.2 passes the engine's memory enable unchanged.
+
+The kit's SRAM Liberty gives A_BIST_EN no timing arc, so its timing follows
+from this order. The BIST enable changes only in a cycle in which the BIST
+memory enable is low and was low in the cycle before (the RTL's assertion
+a_enable_changes_quietly), and neither reaches the macro through a register.
+After a change of A_BIST_EN launched at core_clk edge k, A_BIST_MEN is
+therefore low at the macro's edges k and k+1, and was last high at edge k-1.
+This gives A_BIST_EN the window of the following table in mode bist, where the
+largest setup and hold of the macro's A_MEN and A_BIST_MEN pins at the slow
+corner stand in for its own.
+
+================= ============================================ ============
+Bound             Rule                                         Slow corner
+================= ============================================ ============
+latest arrival    two periods less the setup uncertainty and   16.155 ns
+                  the largest setup (2 x 8.695 - 0.261 -
+                  0.974 ns) after the macro's A_CLK edge k
+earliest arrival  one period before edge k, plus the hold      -7.738 ns
+                  uncertainty and the largest hold (-8.695 +
+                  0.050 + 0.907 ns)
+================= ============================================ ============
+
+The project's own check own-bist-enable times every macro's A_BIST_EN against
+this window on the final netlist and parasitics at the slow corner.
 
 13. Clock Gating and Power
 ==========================
@@ -1006,6 +1083,30 @@ by its SHA-256, connects the cells, and routes the touched nets while every
 other wire is held. The sign-off's frozen comparison with that DEF admits
 changes on the touched nets alone.
 
+The frozen design and the change are kept apart. The RTL, constraints and
+layout scripts of release 1.1 stay in the repository as they were released,
+and make builds its routed database from them in the flow's build folder. The
+change is held in the following places.
+
+=================== =============================================================
+Part                Where it is kept
+=================== =============================================================
+RTL change          a patch in eco/ for bank_channel
+test changes        patches in eco/ for the tests that hold only on the changed
+                    RTL (the test_mode run's bank check, the scan simulation's
+                    SRAM enable count)
+patched sources     a copy of rtl/, tb/, model/ and the netlist testbenches
+                    under build/eco/src, made by make with patch -p1, which
+                    stops on a patch that does not apply cleanly
+layout change       the ECO stage on the routed database of release 1.1, in
+                    build/eco
+sign-off            a configuration of its own, banyoles_twc_eco, with the same
+                    limits, the frozen table and the change's targets
+=================== =============================================================
+
+Tests that hold on both designs, such as the resets run's comparison of the
+malformed counters, stay in the frozen design's testbench.
+
 15. RTL Freeze
 ==============
 
@@ -1015,10 +1116,11 @@ failing test, and is recorded with it.
 
 Release 1.2 changes bank_channel alone, for review row CT-15 of release 1.1:
 the bank gates open in shift, and the SRAM enables were decoded from shifting
-flops. A_MEN and A_BIST_MEN are gated with scan_en (section 12.2). The layout
-of release 1.2 is that of release 1.1 with this change made on its spare
-cells (section 14.7), and the RTL's synthesis serves only as the reference of
-the equivalence checks.
+flops. A_MEN and A_BIST_MEN are gated with scan_en (section 12.2). The change
+is a patch on the frozen RTL, which stays that of release 1.1. The layout of
+release 1.2 is that of release 1.1 with this change made on its spare cells
+(section 14.7), and the synthesis of the patched RTL serves only as the
+reference of the change's equivalence checks.
 
 16. Budgets
 ===========

@@ -33,7 +33,12 @@ and every own check passing. The run was made with `SIGNOFF_ARGS=--record`,
 which renewed runs/signoff.csv. `signoff run signoff/banyoles_twc.toml
 --release` then passed the release bars on the same build.
 runs/r15_release_1_2.rst records the change, its trials and both runs.
-signoff/pending is empty.
+
+Since R32 the testbench has a test of the exit from test mode that fails on
+the frozen RTL (design review, finding EC-16). It is listed in
+signoff/pending, with the coverage measurement that it stops, so a sign-off
+of this checkout ends in `SIGNOFF OPEN` until a later ECO fixes the reset
+paths.
 
 The following table gives the targets against measured results of the release
 run R32 (commit a19078c).
@@ -174,28 +179,45 @@ SRAM power, on the typical timing model and on the mailbox mutant.
 
 ## Use
 
-    make            # synthesis, release 1.1 rebuilt, the metal-only change to GDS, pictures, views
-    make flow-eco   # release 1.1 rebuilt under build/base and changed on its spare cells
-    make flow-gds   # the changed layout to the filled and sealed GDS
+    make            # both syntheses, release 1.1 and the change to GDS, pictures, views
+    make flow-gds   # release 1.1 from the frozen RTL and scripts, into build/flow
+    make eco-source # the patches of eco/ applied to a copy of the sources, build/eco/src
+    make flow-eco   # the metal-only change on the routed database of 1.1, into build/eco
+    make eco-gds    # the changed layout to the filled and sealed GDS
     make eco-paths  # paths through the change, before and after, in every mode
-    make views      # hand-off views into build/views, with their checks
+    make views      # hand-off views of the changed layout into build/views, with their checks
     make test       # the landing tests, as CI runs them (.ci/run)
     make model      # protocol model check (needs the Debian package rumur)
-    make signoff    # all of the above, pad map check, sign-off, own checks
+    make signoff    # all of the above, pad map check, both sign-offs, own checks of each
     make power-table OWN_RUN="..."   # power table of the last own checks
     make spares     # spare cell check of the placed and the changed layout
     make mutant-proofs   # miters of the receive FIFO against MU-2 and MU-3
 
+Release 1.1 is the frozen design: rtl/, constraints/ and the layout scripts
+are those of its commit 6399713, and make builds its database in build/flow
+from them. The change of release 1.2 lives apart from it. Its RTL change and
+the two tests that hold only on the changed RTL are patches in eco/, which
+make applies with `patch -p1` to a copy of the sources and which stop the
+build if they need an offset or fuzz. Its layout is the ECO stage on the
+routed database of 1.1. signoff/banyoles_twc.toml is the sign-off
+configuration of release 1.1, and signoff/banyoles_twc_eco.toml that of the
+change, with the same limits, the frozen table and the change's targets.
+`make signoff` passes only when both give `SIGNOFF PASS` and every own check
+of both passes.
+
 `make test` runs the unit benches, the receive FIFO depth check, the SRAM
 power script and the release tables script on good and bad inputs
-(tests/cases), the receive FIFO miters and their failure case, the sign-off
-command's lock, design, bench, coverage and mutant checks, synthesis, release
-1.1's placement with its constraint, macro and supply gate and its floorplan
-and scan check, the metal-only change, the spare cell check on both layouts
-and on faulty copies, the scan check on the changed netlist and its failure on
-release 1.1's, the base-layer comparison on faulty copies, the pad map check,
-the equivalence of the placed and the final netlist with the RTL, and the
-early sign-off of the placement. It ends with a line `N passed, N failed`.
+(tests/cases), the receive FIFO miters and their failure case, the patch
+application and its refusal of faulty patches, the sign-off command's lock,
+design, bench, coverage and mutant checks on both configurations, synthesis,
+release 1.1's placement with its constraint, macro and supply gate and its
+floorplan and scan check, the metal-only change, the A_BIST_EN window check
+and its failure cases, the spare cell check on both layouts and on faulty
+copies, the scan check on the changed netlist and its failure on release
+1.1's, the base-layer comparison on faulty copies, the pad map check, the
+equivalence of the placed netlist with the frozen RTL and of the final
+netlist with the patched RTL, and the early sign-off of the placement. It
+ends with a line `N passed, N failed`.
 
 ## Tools
 
@@ -209,14 +231,15 @@ with their versions and the steps each one runs.
 
 | Folder | Content |
 |---|---|
-| rtl/ | SystemVerilog RTL, one module per file; top banyoles_twc |
+| rtl/ | SystemVerilog RTL of release 1.1, one module per file; top banyoles_twc |
+| eco/ | the change of release 1.2 as patches on rtl/, tb/ and tests/gate |
 | tb/, model/ | top-level bench, bit-exact reference model, Murphi protocol models |
 | tests/ | unit benches, elaboration test, netlist benches of the own checks, receive FIFO miters, failure cases of the project's scripts |
 | constraints/ | SDC by mode (func, shift, bist) |
 | flow/ | layout stages from setup to GDS, the metal-only change and its change list, and the flow gate |
 | views/ | timing and behavioural views of the bond pad (the chip's hand-off views are built into build/views) |
-| scripts/ | floorplan, flow-gate, spare cell and own sign-off checks, release tables |
+| scripts/ | floorplan, flow-gate, spare cell and own sign-off checks, the patched copy, release tables |
 | tools/ | synthesis script, tool make includes, hooks and notes |
-| signoff/ | sign-off configuration, locked limits and open items |
+| signoff/ | sign-off configurations of release 1.1 and of the change, locked limits and open items |
 | doc/ | specification, interface, integration notes, design review, model check, pad map, power table |
 | runs/ | table of runs and a record of each that decided something |
