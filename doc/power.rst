@@ -1,8 +1,8 @@
 .. ----------------------------------------------------------------------------
 .. power.rst    Chip power at each workload and corner
 .. ----------------------------------------------------------------------------
-.. Written by scripts/signoff/power_table.py (make power-table) from run R32,
-.. commit a19078c. Regenerate it from the run rather than editing it.
+.. Written by scripts/signoff/power_table.py (make power-table) from run R34,
+.. commit 7bb9b75. Regenerate it from the run rather than editing it.
 
 ==================
 Banyoles-TWC Power
@@ -11,7 +11,7 @@ Banyoles-TWC Power
 1. Workloads
 ============
 
-The figures below belong to run R32, commit a19078c. Each of the testbench's
+The figures below belong to run R34, commit 7bb9b75. Each of the testbench's
 three workloads runs on the routed netlist from a random start of the chip's
 registers. The activity of its steady window is dumped once and analysed at the
 typical corner (1.20 V, 25 C) and at the slow corner (1.08 V, 125 C), each with
@@ -43,7 +43,7 @@ and latches, with the internal power of their clock pins. Logic is every other
 standard cell. SRAMs are the eight macros, and pads are the pad cells with the
 8 pF board load on each output.
 
-The following table lists the clock-tree cells of run R32, commit a19078c, at
+The following table lists the clock-tree cells of run R34, commit 7bb9b75, at
 full load and the typical corner. They add up to the clock-tree figure of
 section 3.
 
@@ -70,7 +70,7 @@ They add leakage only.
 3. Power
 ========
 
-The following table gives the power of run R32, commit a19078c, in mW. The
+The following table gives the power of run R34, commit 7bb9b75, in mW. The
 cells column is the sum of the clock tree, registers and logic. The SRAM column
 is charged from counted accesses (section 6), and the total is the sum of
 cells, SRAMs and pads.
@@ -94,7 +94,7 @@ of full-load standard-cell power. The budgets are judged at the typical corner,
 and the slow corner is given for comparison. They take standard-cell power
 alone, so the SRAM figures do not enter them.
 
-The following table gives the ratios of run R32, commit a19078c.
+The following table gives the ratios of run R34, commit 7bb9b75.
 
 ======================= ======= ===== ===== ======
 Ratio                   Typical Slow  Limit Result
@@ -115,7 +115,7 @@ spreads its load over the chip by its own activity, and the last scaling
 assumes that spread, so the figures at full load are estimates (marked ~).
 
 The following table gives the worst static drop per rail from the sign-off
-report of run R32, commit a19078c.
+report of run R34, commit 7bb9b75.
 
 ==== ========= ====== ============== =================== ===== ======
 Rail Load (mW) Drop   At 1.25 x load At 1.25 x full load Limit Result
@@ -141,7 +141,7 @@ product of its enables' duty cycles, taken apart, which misses most accesses
 behind a gated bank clock. On the same window at full load and the typical
 corner the analysis gives 2.078 mW for the eight macros.
 
-The following table gives the counts of run R32, commit a19078c, summed over
+The following table gives the counts of run R34, commit 7bb9b75, summed over
 the four macros of each kind, and the SRAM power of each workload at the
 typical corner.
 
@@ -181,8 +181,8 @@ figure depends on slew or load, so the SRAM figures leave out any effect of the
 input slews and the load on A_DOUT. All of it is referred to VDD, so the array
 supply VDDARRAY has no figure of its own and its current is folded into VDD.
 
-The following table gives the data of the files read for run R32, commit
-a19078c.
+The following table gives the data of the files read for run R34, commit
+7bb9b75.
 
 =============================== ======= ========= ========== ============
 Macro                           Corner  Read (pJ) Write (pJ) Leakage (uW)

@@ -12,11 +12,32 @@ banyoles_twc,core_area_um2,2.70165e+06
 banyoles_twc,die_area_um2,5.79365e+06
 banyoles_twc,excepted_endpoints,6390
 banyoles_twc,exceptions,19
-banyoles_twc,hold_slack_ns,0.07715
+banyoles_twc,hold_slack_ns,0.080548
 banyoles_twc,max_delays_ns,8
 banyoles_twc,period_ns,8.695
-banyoles_twc,power_mw,41.4286
-banyoles_twc,setup_slack_ns,0.468803
-banyoles_twc,synth_cells,18005
+banyoles_twc,power_mw,41.4225
+banyoles_twc,setup_slack_ns,0.48809
+banyoles_twc,synth_cells,18012
 banyoles_twc,timed_endpoints,51346
-banyoles_twc,wire_length_um,2.1864e+06
+banyoles_twc,wire_length_um,2.18454e+06
+banyoles_twc_eco,bench_full_load_end_ns,192377
+banyoles_twc_eco,bench_full_load_start_ns,137377
+banyoles_twc_eco,bench_hits_per_kcycle,652
+banyoles_twc_eco,bench_idle_end_ns,157377
+banyoles_twc_eco,bench_idle_start_ns,137377
+banyoles_twc_eco,bench_latency_max_link_cycles,16
+banyoles_twc_eco,bench_one_port_end_ns,169377
+banyoles_twc_eco,bench_one_port_start_ns,137377
+banyoles_twc_eco,cell_area_um2,614822
+banyoles_twc_eco,core_area_um2,2.70165e+06
+banyoles_twc_eco,die_area_um2,5.79365e+06
+banyoles_twc_eco,excepted_endpoints,6390
+banyoles_twc_eco,exceptions,19
+banyoles_twc_eco,hold_slack_ns,0.07715
+banyoles_twc_eco,max_delays_ns,8
+banyoles_twc_eco,period_ns,8.695
+banyoles_twc_eco,power_mw,41.4286
+banyoles_twc_eco,setup_slack_ns,0.468803
+banyoles_twc_eco,synth_cells,18005
+banyoles_twc_eco,timed_endpoints,51346
+banyoles_twc_eco,wire_length_um,2.1864e+06
