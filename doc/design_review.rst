@@ -262,7 +262,7 @@ EC-1  low      Full load: the gates pass the enables with   None needed. The pow
                scan_en low, but the plan does not say that  again on the final netlist.                  power check
                the power figures are measured again.
 EC-2  medium   BIST entry and exit: the enables gain delay  The specification says that BIST runs with   make eco-paths in mode bist at both    closed at slow in
-               against A_BIST_EN, which has no timing arc,  scan_en low, where the gates pass the        corners; own BIST simulation on the    run R33: worst
+               against A_BIST_EN, which has no timing arc,  scan_en low, where the gates pass the        corners; own BIST simulation on the    R33 and R34: worst
                and mode bist timing is not given.           enables. The A_BIST_EN nets are untouched.   final netlist; own-bist-enable at      3.186 ns (coef1),
                                                             The assertion a_enable_changes_quietly       slow on the change's final netlist     margin +12.970 ns,
                                                             keeps A_BIST_MEN low in the cycle of a BIST  and parasitics                         hold margin
@@ -310,7 +310,7 @@ EC-15 low      The change list does not name the leaves and Each row names its s
                nets that its queries pick.                  and the spare check stop on another.         name
 EC-16 medium   test_mode falls with the resets low before   Exit order specified (specification 11.1 and bench run test=test_mode, task         open, listed: the
                core_clk has run seven capture cycles in     12.2): scan_en and the resets low, seven     test_test_mode_exit: seven cycles in   test_mode run
-               reset. The domains then take their resets    core_clk cycles, then test_mode low with the reset pass, none fails. The bench      fails
+               reset. The domains then take their resets    core_clk cycles, then test_mode low with the reset pass, none fails. The bench      fails in R34
                from their synchronizers and from the core   clock stopped. The RTL is frozen, so the     starts from known values, so the
                reset sequence, whose flops have no reset    defect is listed. Two cases still fail:      power-up case is not in it.
                and can still hold 1, so they leave reset    test_mode falling before the clock runs in

@@ -197,7 +197,7 @@ must have settled at the macros before the first shift edge.
 The tester holds the reset pins high while it shifts and changes them only
 with the scan clock stopped, because in test mode they act directly on the
 flops and their paths are not timed against the scan clock. A shift of 1,584
-cycles through all eight chains passed on the final netlist of run R33
+cycles through all eight chains passed on the final netlist of run R34
 (``make own-scan-eco``, build/own/banyoles_twc_eco/scan.log), with no SRAM
 enable high or unknown at any of the 12,672 SRAM clock edges of the shift, and
 so did a four-state reset simulation from unknown values (``make
@@ -261,7 +261,8 @@ The power of the chip at idle, with one port at line rate and at full load
 ring's full rate) is given at the typical and slow corners, split into clock
 tree, registers, logic, SRAMs and pads, in the Banyoles-TWC Power document,
 which ``make power-table`` generates from a run. The following table gives the
-main figures of run R32 (release 1.2) at the typical corner.
+main figures of run R32 (release 1.2) at the typical corner. The release run
+R34 of release 1.2.1, on the same layout, gave the same figures.
 
 =========================================== ================== =======================================================
 Item                                        Run R32            Limit

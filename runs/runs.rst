@@ -51,6 +51,9 @@ R30   6399713, release 1.1      sign-off    +0.488    \-         +0.081     0   
 R31   45110d9, metal-only       sign-off    +0.469    \-         +0.077     0          0         29,767      r15_release_1_2
       change, whole sign-off
 R32   a19078c, release 1.2      sign-off    +0.469    \-         +0.077     0          0         29,767      r15_release_1_2
+R33   4db8c50 files, 1.1 and    sign-off    +0.469    \-         +0.077     0          0         29,767      r16_release_1_2_1
+      the change in ECO form
+R34   7bb9b75, release 1.2.1    sign-off    +0.469    \-         +0.077     0          0         29,767      r16_release_1_2_1
 ===== ========================= =========== ========= ========== ========== ========== ========= =========== =====================
 
 In the WNS column, est marks the synthesis estimate of the layout and id the
@@ -67,3 +70,7 @@ stage with estimated wires, R24 to R28 on routed layouts with the slack, clock
 and electrical checks alone, and R29 and R30 with the whole sign-off. R31 and R32 change the layout of R30
 in the metal layers alone. R31 failed the size, equivalence and gate
 simulation checks for want of the RTL's synthesis, and passed the rest.
+R33 and R34 sign off release 1.1 and the change under their own
+configurations; their rows give the change's figures, and release 1.1 gave
+those of R30 (+0.488 ns and +0.081 ns). R34 ended in SIGNOFF OPEN on both,
+with only the listed failing test_mode run and the coverage that it stops.

@@ -10,43 +10,55 @@ channel's phase group. Corrected 24-bit hits leave on a forwarded clock. A
 10 MHz register ring loads coefficients during running, reads counters and runs
 the memory BIST. The chip is flat, with 77 pads.
 
-<img src="doc/images/routed.png" width="320" alt="Routed chip, release 1.2"> <img src="doc/images/eco.png" width="300" alt="Metal-only change of release 1.2">
+<img src="doc/images/routed.png" width="320" alt="Routed chip, release 1.2.1"> <img src="doc/images/eco.png" width="300" alt="Metal-only change of release 1.2">
 
-The pictures show the routed chip of release 1.2, run R32, drawn by
-flow/picture.tcl and flow/eco_picture.tcl and reduced by `make images`. The
-first shows the pad ring with its bond pads, the northwest keep-out, and the
-macro column of four coefficient and four parameter banks in R0/MX pairs with
-the channels between them. The second shows the metal-only change of release
-1.2 over the dimmed signal layers: the 26 spare cells used, in red, in the
-channels of the macro column; their new nets in green; the enable nets that
-now feed the gates in yellow; and the five scan_en leaves that the group
-buffers tap in cyan. doc/images/clock_tree.png shows the clock trees.
+The pictures show the routed chip of release 1.2, which release 1.2.1 keeps
+byte for byte, drawn from run R32 by flow/picture.tcl and flow/eco_picture.tcl
+and reduced by `make images`. The first shows the pad ring with its bond pads,
+the northwest keep-out, and the macro column of four coefficient and four
+parameter banks in R0/MX pairs with the channels between them. The second
+shows the metal-only change of release 1.2 over the dimmed signal layers: the
+26 spare cells used, in red, in the channels of the macro column; their new
+nets in green; the enable nets that now feed the gates in yellow; and the five
+scan_en leaves that the group buffers tap in cyan. doc/images/clock_tree.png
+shows the clock trees.
 
 ## Status
 
-Release 1.2 is **signed off**. Its release run R32 started from a clean
-clone of commit a19078c, placed beside the customer's locked limits, and ran
-`make signoff` once: it rebuilt the layout of release 1.1 from commit 6399713,
-made the metal-only change on its spare cells, and ended in `SIGNOFF PASS`
-with 30 checks passed (the lock and the frozen comparison among them)
-and every own check passing. The run was made with `SIGNOFF_ARGS=--record`,
-which renewed runs/signoff.csv. `signoff run signoff/banyoles_twc.toml
---release` then passed the release bars on the same build.
-runs/r15_release_1_2.rst records the change, its trials and both runs.
+Release 1.2.1 is **not signed off**. Its release run R34 started from an
+export of commit 7bb9b75 (`git archive` into an empty folder beside the
+customer's locked limits, with an empty build folder and HOME) and ran `make
+signoff SIGNOFF_ARGS=--record` once. It built release 1.1 from the frozen
+sources, with the final DEF of runs R28 to R32 (SHA-256 e1379059...), and the
+change on it, with the final DEF of R32 (ef3ee888...). Both sign-off
+configurations, banyoles_twc (release 1.1) and banyoles_twc_eco (the change),
+ended in `SIGNOFF OPEN`: every check passed except the test_mode run of the
+testbench, which fails on a listed defect of the frozen RTL (design review,
+finding EC-16), and the coverage check, which measures only when every run
+passes. Every own check of both configurations passed. make signoff, which
+asks for `SIGNOFF PASS` on both, therefore failed. `signoff run --release`
+on the same build failed the release bars of both on the same two items alone
+(28 and 29 checks passed, the record check among them). The run
+renewed both names' rows of runs/signoff.csv, and every recorded figure equals
+that of R30 (release 1.1) or R32 (release 1.2). runs/r16_release_1_2_1.rst
+records the runs. CI (`.ci/run`, 23 steps) passed on a clean clone of 7bb9b75
+with an empty HOME in 32 minutes.
 
-Since R32 the testbench has a test of the exit from test mode that fails on
-the frozen RTL (design review, finding EC-16). It is listed in
-signoff/pending, with the coverage measurement that it stops, so a sign-off
+Release 1.2 (commit a19078c, run R32) was signed off and is unchanged in
+layout; the testbench has since gained the failing exit test, so a sign-off
 of this checkout ends in `SIGNOFF OPEN` until a later ECO fixes the reset
 paths.
 
 The following table gives the targets against measured results of the release
-run R32 (commit a19078c).
+run R34 (commit 7bb9b75), for the change unless release 1.1 is named.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
+| frozen design rebuilt from the checkout | final DEF of release 1.1 | SHA-256 e1379059..., as R28 to R32; rtl/ and constraints/ equal to commit 6399713 | closed |
 | no SRAM enabled in scan shift | 0 enabled edges | 0 of 12,672 SRAM clock edges (1.1: 1,773, and 4,330 unknown) | closed |
-| metal-only change (frozen comparison with 1.1) | no cell added, removed, resized or moved | 0, 0, 0, 0; 60 nets rerouted; GDS equal outside Metal1 to Metal5 and Via1 to Via4 | closed |
+| metal-only change (frozen comparison with 1.1) | no cell added, removed, resized or moved | 0, 0, 0, 0 (goals); 60 nets rerouted; GDS equal outside Metal1 to Metal5 and Via1 to Via4 | closed |
+| exit from test mode, power-up | no domain out of reset with its pin low | fails with no core_clk edge in reset and from arbitrary power-up values (EC-16); the specified exit passes | open, listed |
+| A_BIST_EN window in mode bist | arrival within 16.155 ns after A_CLK at slow | 3.186 ns (coef1), margin +12.970 ns; hold margin +8.314 ns | closed |
 | setup, every mode and corner | >= 0 ns | +0.469 ns (func, slow; 1.1: +0.488) | closed |
 | hold, every mode and corner | >= 0 ns | +0.077 ns (shift, fast; 1.1: +0.081) | closed |
 | changed enable paths | >= 0 ns | setup +1.232 ns at slow, hold +0.316 ns at fast; scan_en to the macros +3.028 ns hold | closed |
@@ -63,18 +75,69 @@ run R32 (commit a19078c).
 | idle power | <= 15% of full load, aim 14% | 13.9% | closed |
 | one port at line rate | <= 50% of full load | 45.6% | closed |
 | spare cells | a group within about 150 um of every point | 73 groups; 26 cells of 5 groups used, 996 left | closed |
-| cells | 18,000 planned, 36,000 ceiling | 18,005 synthesized (sign-off count) | closed |
-| coverage, mutants | 90% lines and branches; 85% and 70% | 98.4% and 97.3%; 30 of 30, 20 of 20 (1.1: 28 of 30) | closed |
+| cells | 18,000 planned, 36,000 ceiling | 18,005 synthesized (sign-off count; 1.1: 18,012) | closed |
+| testbench | every run passes | 11 of 12 runs; the test_mode run fails on EC-16 | open, listed |
+| coverage | 90% lines and branches | not measured in R34, since a run fails; R33: 98.4% and 97.3% (1.1: 97.0%) | open, listed |
+| mutants | 85% and 70% | 30 of 30, 20 of 20 on both configurations | closed |
 | scan, four-state reset, BIST on netlist | pass | pass | closed |
 | hand-off views, pad map | built and checked | LEF passes, models within 0.029 ns (slow), 0.011 ns (typical), 0.009 ns (fast); map matches | closed |
 
 The power table at the typical and slow corners is in doc/power.rst,
-generated from run R32, and the pad map in doc/pad_map.rst, which the pad map
-check found equal to R32's layout.
+generated from run R34, and the pad map in doc/pad_map.rst, which the pad map
+check found equal to R34's layout.
+
+## Release 1.2.1
+
+Release 1.2.1 is commit 7bb9b75. It keeps the layout of release 1.2 and
+changes the form in which the change is kept, the documents and the
+testbench.
+
+- The frozen design is release 1.1 again: rtl/ and constraints/ equal commit
+  6399713, and make builds its database in build/flow from the checkout's own
+  files, with no call to the version history. The settings and router
+  commands of the change moved to files of their own, so the scripts that
+  release 1.1 reads differ from 6399713 only in their make rules and one
+  input branch that its stages never take.
+- The change is kept as the requirements' ECO form: the RTL change and the
+  two tests that hold only on it are patches in eco/, which make applies to
+  a copy of the sources (build/eco/src) and which stop the build on an offset
+  or fuzz; the patched RTL is synthesized as the reference of the change's
+  equivalence checks; the ECO stage runs on the routed database of 1.1; and
+  signoff/banyoles_twc_eco.toml is its own sign-off configuration with the
+  same limits, the frozen table and goals on the frozen figures. make signoff
+  runs both configurations and the own checks of each, and CI runs lock,
+  design, bench, coverage and mutants on both and the patch application.
+- The exit from test mode is specified (specification, sections 11.1, 11.5
+  and 12.2, and the interface specification): scan_en and every reset low
+  with the clock stopped, at least seven core_clk edges at 25 MHz or less,
+  then test_mode low. The cause is that the reset synchronizers and the core
+  reset sequence have no reset, so the domains leave reset with their pins
+  low until clocked. The same cause reaches the exit with no edge in reset
+  and a power-up from arbitrary register values: a defect of the frozen RTL
+  (EC-16), whose failing test stays in the test_mode run and is listed in
+  signoff/pending. The fix is a later ECO.
+- A_BIST_EN has a stated window in mode bist (specification, section 12.3),
+  and the own check own-bist-enable times it on the final netlist and
+  parasitics at slow: the latest arrival, 3.186 ns after the macro clock,
+  lies 12.970 ns inside the bound of 16.155 ns. EC-2 is closed at slow.
+
+The following stay open: EC-16 and the coverage measurement that its failing
+run stops; A_BIST_EN is timed at slow only, with the other enable pins' setup
+and hold in its place; the aims of 4.5 mW and 16.7 mW; the SRAM figures rest
+on the kit's SRAM Liberty data, which has no slew or load dependence and
+folds the array supply into VDD; the IR drop at full load is scaled from the
+sign-off's own load; the 8 pF board load lies above the output pads' own
+Liberty limits; the test clock routes to the clock muxes run in functional
+mode; capture cycles in test mode still enable the SRAMs as the captured
+state decodes; the netlist simulations have no cell delays (EC-3); the
+bench's twelve runs take 43 to 50 s together, over the sign-off's 40 s
+guidance; and the review findings CT-2, CT-5, CT-7 and CT-14 and RX-1 of
+doc/design_review.rst.
 
 ## Release 1.2
 
-Release 1.2 is commit a19078c. It changes the RTL in one place and the layout
+Release 1.2 is commit a19078c, signed off by the release run R32
+(runs/r15_release_1_2.rst). It changes the RTL in one place and the layout
 of release 1.1 in the metal layers alone. Against release 1.1 (run R30):
 
 - While scan_en is high, A_MEN and A_BIST_MEN of every SRAM are held low at
