@@ -20,6 +20,12 @@ ECO_SOURCE_STAMP ?= build/eco/src/.applied
 ECO_SYNTH_DIR   := build/eco_synth
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(DESIGN_TOP).v
 
+# So is the reset change of release 1.3.
+RESET_DESIGN      ?= build/reset/src/design.json
+RESET_SOURCE_STAMP ?= build/reset/src/.applied
+RESET_SYNTH_DIR   := build/reset_synth
+RESET_SYNTH_NETLIST := $(RESET_SYNTH_DIR)/$(DESIGN_TOP).v
+
 # RTL files of a design description, read when a recipe runs
 design_rtl      = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
@@ -42,11 +48,13 @@ EQUIV_WALL_S    := 3600
 # Synthesis
 # ==============================================================================
 
-.PHONY: synth eco-synth equivalence equivalence-placed synth-force
+.PHONY: synth eco-synth reset-synth equivalence equivalence-placed synth-force
 
 synth: $(SYNTH_NETLIST)
 
 eco-synth: $(ECO_SYNTH_NETLIST)
+
+reset-synth: $(RESET_SYNTH_NETLIST)
 
 synth-force:
 
@@ -69,6 +77,7 @@ endef
 
 $(eval $(call synth_rules,$(SYNTH_DIR),design.json,))
 $(eval $(call synth_rules,$(ECO_SYNTH_DIR),$(ECO_DESIGN),$(ECO_SOURCE_STAMP)))
+$(eval $(call synth_rules,$(RESET_SYNTH_DIR),$(RESET_DESIGN),$(RESET_SOURCE_STAMP)))
 
 # ==============================================================================
 # Equivalence of the synthesized netlist with the RTL
@@ -122,14 +131,17 @@ FLOW_BUILD      ?= build/flow
 FLOW_PLACED     ?= $(FLOW_BUILD)/5_place
 ECO_BUILD       ?= build/eco
 ECO_FINAL       ?= $(ECO_BUILD)/9_eco
+RESET_BUILD     ?= build/reset
+RESET_FINAL     ?= $(RESET_BUILD)/9_reset
 HELD_PORTS      := scan_en test_mode
 
-.PHONY: equivalence-final
+.PHONY: equivalence-final equivalence-reset
 
 # The placed netlist of release 1.1 against its RTL, and the final netlist of
 # the metal-only change against the patched RTL
 equivalence-placed: $(FLOW_BUILD)/equivalence.pass
 equivalence-final: $(ECO_BUILD)/equivalence_final.pass
+equivalence-reset: $(RESET_BUILD)/equivalence_reset.pass
 
 # $(1) results name, $(2) held folder, $(3) netlist without .v, $(4) synthesis folder
 define held_equivalence
@@ -179,3 +191,4 @@ endef
 
 $(eval $(call held_equivalence,equivalence,$(FLOW_BUILD),$(FLOW_PLACED),$(SYNTH_DIR)))
 $(eval $(call held_equivalence,equivalence_final,$(ECO_BUILD),$(ECO_FINAL),$(ECO_SYNTH_DIR)))
+$(eval $(call held_equivalence,equivalence_reset,$(RESET_BUILD),$(RESET_FINAL),$(RESET_SYNTH_DIR)))
