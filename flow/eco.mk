@@ -11,7 +11,8 @@
 ECO_BUILD   ?= build/eco
 ECO_SOURCE  := $(ECO_BUILD)/src
 ECO_FINAL   ?= $(ECO_BUILD)/9_eco
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES := eco/01_rtl_sram_enables_low_in_shift.patch eco/02_bench_banks_kept_through_shift.patch \
+               eco/03_scan_sram_enables_in_shift.patch
 ECO_DESIGN  ?= $(ECO_SOURCE)/design.json
 eco_start   := $(FLOW_BUILD)/8_finish
 
@@ -19,7 +20,7 @@ eco_start   := $(FLOW_BUILD)/8_finish
 # Patched sources
 # ==============================================================================
 
-eco_source_files := $(shell find rtl tb model tests/gate -type f) design.json
+eco_source_files := $(shell find rtl tb model constraints tests/gate -type f) design.json
 
 $(ECO_SOURCE)/.applied: $(eco_source_files) $(ECO_PATCHES) scripts/eco_copy.sh
 	sh scripts/eco_copy.sh $(ECO_SOURCE) $(ECO_PATCHES)

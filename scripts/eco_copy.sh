@@ -19,7 +19,7 @@ work=$(mktemp -d "${TMPDIR:-/tmp}/eco_copy.XXXXXX")
 trap 'rm -rf "$work"' EXIT
 
 mkdir -p "$work/tests"
-cp -r rtl tb model "$work/"
+cp -r rtl tb model constraints "$work/"
 cp -r tests/gate "$work/tests/"
 
 for patch in "$@"; do
