@@ -23,6 +23,7 @@ include tools/simulation.mk
 include flow/flow.mk
 include flow/route.mk
 include flow/eco.mk
+include flow/reset.mk
 include flow/views.mk
 include scripts/signoff/own.mk
 include scripts/signoff/bist_enable.mk
