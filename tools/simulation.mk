@@ -17,3 +17,12 @@ sim_netlist = poppy sim --threads $(SIM_THREADS) -nospecify --timescale 1ns/1ps 
 sim_netlist_random = poppy sim --threads $(SIM_THREADS) -nospecify --timescale 1ns/1ps \
                        --two-state=random:$(SIM_SEED) --two-state-module banyoles_twc \
                        $(foreach top,$(1),--top $(top)) $(2) $(3)
+
+# Command prefixes of the project's own reset runners, which append the test
+# files, netlist or sources and plusargs. The runner sets SIM_SEED and SIM_TOP
+# for each run, so they are left to its shell.
+export SIM_NETLIST_RANDOM := poppy sim --threads 1 -nospecify --timescale 1ns/1ps \
+                               --two-state=random:$$SIM_SEED --two-state-module banyoles_twc --top $$SIM_TOP
+export SIM_NETLIST        := poppy sim --threads $(SIM_THREADS) -nospecify --timescale 1ns/1ps --top $$SIM_TOP
+export SIM_BENCH_RANDOM   := poppy sim --threads 1 -nospecify --timescale 1ns/1ps \
+                               --two-state=random:$$SIM_SEED --two-state-module banyoles_twc --top banyoles_twc_tb
