@@ -1,31 +1,29 @@
 Release 1.3 change to the RTL: each reset pad clears the first stage of its
-synchronizer at once, and core_rst_n both stages of the core's, so every domain
-is in reset from its first clock edge after the pad falls, whatever its flops
-held. The core reset register takes the request on that edge, unless an update
-is between its two writes or BIST is leaving, which hold it off for one more
-edge. BIST stops its march on the request itself. In test mode the pads also
-clear the registers that drive each domain reset, so leaving test mode needs
-no edge in reset. Applied with patch -p1 after the patches of release 1.2.
+synchronizer at once. In the link and ring domains the second stage, which is
+the domain reset, takes that on the next edge. In the core the pad clears both
+stages, so the request rises ahead of the next edge, and the core reset
+register takes it on that edge, unless an update's first write is under way,
+which holds it one more edge for the second write. In test mode the pads
+also clear the registers that drive each domain reset, so leaving test mode
+needs no edge in reset. Applied with patch -p1 after the patches of release 1.2.
 
 --- a/rtl/core_reset.sv
 +++ b/rtl/core_reset.sv
-@@ -6,7 +6,10 @@ module core_reset (
+@@ -6,6 +6,8 @@ module core_reset (
    input  logic clock,
    input  logic pad_reset_n,
    input  logic test_mode,
-+  input  logic write_pair,
++  input  logic second_write,
 +  input  logic bist_enable,
    output logic core_quiesce,
-+  output logic bist_quiesce,
    output logic reset_n
  );
- 
-@@ -17,11 +20,13 @@ module core_reset (
+@@ -17,11 +19,13 @@ module core_reset (
    logic synchronized;
    logic request;
  
-+  // core_rst_n is timed against core_clk, so the pad clears both stages and
-+  // the request rises ahead of the next edge.
++  // core_rst_n is timed against core_clk. It clears both stages, so the
++  // request rises ahead of the next edge.
    synchronizer #(
      .WIDTH (1)
    ) u_sync (
@@ -35,7 +33,7 @@ no edge in reset. Applied with patch -p1 after the patches of release 1.2.
      .data_in  (pad_reset_n),
      .data_out (synchronized)
    );
-@@ -32,18 +37,23 @@ module core_reset (
+@@ -32,18 +36,23 @@ module core_reset (
    // Quiesce, then clear
    // ==========================================================================
  
@@ -54,15 +52,15 @@ no edge in reset. Applied with patch -p1 after the patches of release 1.2.
  
    assign busy = request || active;
  
-+  // An update between its two writes, or BIST on its way out, keeps the core
-+  // out of reset for one edge after the request, so the second write is made
-+  // and A_BIST_EN falls after A_BIST_MEN. The first count bounds the hold.
-+  assign hold = (write_pair || bist_enable) && !elapsed[0];
++  // An update whose first write is under way keeps the core out of reset for
++  // one more edge, so its second write is made. The first count bounds the
++  // hold, and BIST, which never overlaps an update, stops it.
++  assign hold = second_write && !bist_enable && !elapsed[0];
 +
    always_ff @(posedge clock) begin
      elapsed[0]   <= busy;
      elapsed[1]   <= elapsed[0] && busy;
-@@ -51,15 +61,32 @@ module core_reset (
+@@ -51,10 +60,24 @@ module core_reset (
      elapsed[3]   <= elapsed[2] && busy;
      active       <= busy && !(clear_issued && !request);
      quiesce_q    <= busy;
@@ -88,14 +86,6 @@ no edge in reset. Applied with patch -p1 after the patches of release 1.2.
    // ==========================================================================
    // Test bypass
    // ==========================================================================
- 
-+  // The march stops on the request itself, so that its last access is made
-+  // on the first edge after the pad falls.
-   assign core_quiesce = test_mode ? 1'b0 : quiesce_q;
-+  assign bist_quiesce = test_mode ? 1'b0 : busy;
- 
-   test_mux u_bypass (
-     .functional_value (reset_n_q),
 --- a/rtl/reset_synchronizer.sv
 +++ b/rtl/reset_synchronizer.sv
 @@ -11,13 +11,21 @@ module reset_synchronizer (
@@ -146,8 +136,8 @@ no edge in reset. Applied with patch -p1 after the patches of release 1.2.
    logic [WIDTH-1:0] stage2;
 +  logic             stage2_reset_n;
 +
-+  // Without CLEAR_SECOND the second stage takes its own clear, so reset_n
-+  // reaches the output only through the first stage, on the next edge.
++  // Without CLEAR_SECOND the second stage takes its clear from
++  // second_reset_n, and reset_n clears the first stage alone.
 +  assign stage2_reset_n = CLEAR_SECOND ? reset_n : second_reset_n;
  
    always_ff @(posedge clock or negedge reset_n) begin
@@ -168,26 +158,23 @@ no edge in reset. Applied with patch -p1 after the patches of release 1.2.
    end
 --- a/rtl/twc_core.sv
 +++ b/rtl/twc_core.sv
-@@ -70,12 +70,18 @@ module twc_core #(
+@@ -70,11 +70,15 @@ module twc_core #(
    logic receive_reset_n;
    logic transmit_reset_n;
    logic ring_reset_n;
-+  logic bist_quiesce;
 +  logic bist_enable;
-+  logic write_pair;
++  logic second_write;
  
    core_reset u_core_reset (
      .clock        (core_clock),
      .pad_reset_n  (core_rst_n),
      .test_mode    (test_mode),
-+    .write_pair   (write_pair),
++    .second_write (second_write),
 +    .bist_enable  (bist_enable),
      .core_quiesce (core_quiesce),
-+    .bist_quiesce (bist_quiesce),
      .reset_n      (core_reset_n)
    );
- 
-@@ -201,7 +207,6 @@ module twc_core #(
+@@ -201,7 +205,6 @@ module twc_core #(
    logic [63:0] write_data;
    logic [63:0] coef_word;
    logic [31:0] param_word;
@@ -195,38 +182,31 @@ no edge in reset. Applied with patch -p1 after the patches of release 1.2.
    logic        bist_memory_enable;
    logic        bist_write;
    logic        bist_read;
-@@ -388,6 +393,7 @@ module twc_core #(
+@@ -388,6 +391,7 @@ module twc_core #(
      .coef_stage          (coef_stage),
      .bist_request        (bist_request),
      .update_idle         (update_idle),
-+    .write_pair          (write_pair),
++    .second_write        (second_write),
      .bank_lock           (bank_lock),
      .write_valid         (write_valid),
      .write_bank          (write_bank),
-@@ -428,7 +434,7 @@ module twc_core #(
-     .clock              (core_clock),
-     .reset_n            (core_reset_n),
-     .scan_enable        (scan_en),
--    .core_quiesce       (core_quiesce),
-+    .core_quiesce       (bist_quiesce),
-     .bist_start         (bist_start),
-     .lane_empty         (lane_empty),
-     .update_idle        (update_idle),
 --- a/rtl/update_engine.sv
 +++ b/rtl/update_engine.sv
 @@ -25,6 +25,7 @@ module update_engine (
  
    input  logic             bist_request,
    output logic             update_idle,
-+  output logic             write_pair,
++  output logic             second_write,
  
    output logic [3:0]       bank_lock,
    output logic             write_valid,
-@@ -151,6 +152,7 @@ module update_engine (
+@@ -150,7 +151,8 @@ module update_engine (
+                 | ((state == WRITE_FIRST) & write_kind)
                  | (state == WRITE_SECOND);
  
-   assign update_idle = (state == IDLE);
-+  assign write_pair  = (state == WRITE_FIRST) || (state == WRITE_SECOND);
+-  assign update_idle = (state == IDLE);
++  assign update_idle  = (state == IDLE);
++  assign second_write = (state == WRITE_FIRST) && write_valid && !write_kind;
  
    always_ff @(posedge unit_clock or negedge reset_n) begin
      if (!reset_n) begin

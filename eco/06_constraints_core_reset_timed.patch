@@ -44,7 +44,7 @@ Applied with patch -p1 after the RTL patch of release 1.3.
 +source [file join [file dirname [info script]] crossings.sdc]
 --- a/constraints/ports.sdc
 +++ b/constraints/ports.sdc
-@@ -41,12 +41,17 @@ set_output_delay -clock ring_clk -min  0.0 [get_ports ring_out]
+@@ -41,12 +41,18 @@ set_output_delay -clock ring_clk -min  0.0 [get_ports ring_out]
  # Reset pads
  # ==============================================================================
  
@@ -55,9 +55,10 @@ Applied with patch -p1 after the RTL patch of release 1.3.
 -set_input_delay -clock core_clk 0.0 [get_ports core_rst_n]
 +# core_rst_n is driven from core_clk, and its clear of the core synchronizer
 +# reaches the quiesce and reset registers within the cycle, so it is timed
-+# as an input of that clock.
-+set_input_delay -clock core_clk -max 6.0 [get_ports core_rst_n]
-+set_input_delay -clock core_clk -min 2.5 [get_ports core_rst_n]
++# as an input of that clock. The core clock tree's 4.4 ns of latency at slow
++# sets the earliest change that meets removal at the synchronizer.
++set_input_delay -clock core_clk -max 8.0 [get_ports core_rst_n]
++set_input_delay -clock core_clk -min 4.0 [get_ports core_rst_n]
 +
 +# link_rst_n and ring_rst_n have no timing relation to any clock. Each clears
 +# the first stage of its synchronizer alone, so its path is bounded instead of

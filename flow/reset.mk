@@ -60,3 +60,11 @@ $(eval $(call gds_rules,$(RESET_BUILD)))
 .PHONY: flow-reset reset-gds
 flow-reset: $(RESET_FINAL).odb
 reset-gds:  $(RESET_BUILD)/$(DESIGN_TOP).def $(RESET_BUILD)/$(DESIGN_TOP).gds
+
+# ==============================================================================
+# Picture
+# ==============================================================================
+
+$(RESET_BUILD)/eco.png: $(RESET_FINAL).odb $(RESET_FINAL).gates flow/reset_picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_IN=$(RESET_FINAL) FLOW_OUT=$@ \
+	  $(OPENROAD) -no_splash -exit flow/reset_picture.tcl > $(RESET_BUILD)/eco_picture.log 2>&1

@@ -69,39 +69,6 @@ proc microns_between {a b} {
   return [expr {(abs($ax - $bx) + abs($ay - $by)) / double($::dbu)}]
 }
 
-# Registers and clock gates carry their module's name; every other cell is
-# combinational and is passed through.
-proc endpoints {net depth} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set name [string map {\\ {}} [$inst getName]]
-    if {[string match u_core.* $name] || $depth == 0} {
-      lappend found $name
-      continue
-    }
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend found {*}[endpoints [$output getNet] [expr {$depth - 1}]]
-      }
-    }
-  }
-  return [lsort -unique $found]
-}
-
-proc cone {iterm} {
-  set found {}
-  foreach output [[$iterm getInst] getITerms] {
-    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-      lappend found {*}[endpoints [$output getNet] 8]
-    }
-  }
-  return [lsort -unique $found]
-}
-
 # A spare group's tie net reaches its flop's clock pin but is no clock.
 proc clock_net {net} {
   if {[string match ${::spare_prefix}*_low_* [$net getName]]} {
@@ -272,23 +239,20 @@ set core_sync1   [inst_named $reset_core_sync1]
 set core_sync2   [inst_named $reset_core_sync2]
 set core_reg     [inst_named $reset_core_reg]
 set core_count   [inst_named $reset_core_count]
-set core_quiesce [inst_named $reset_core_quiesce]
 set core_mux     [inst_named $reset_core_mux]
-set update_state [inst_named $reset_update_state]
 set bist_enable  [inst_named $reset_bist_enable]
+set update_high  [inst_named $reset_update_high]
+set update_low   [inst_named $reset_update_low]
+set update_valid [inst_named $reset_update_valid]
+set update_kind  [inst_named $reset_update_kind]
 set core_point   [centre $core_reg]
-set far_point    [centre $update_state]
+set far_point    [centre $update_high]
 
 # Pads: each synchronizer's first stage takes its pad as data.
 set core_pad  [net_of $core_sync1 D]
 set core_test [net_of $core_mux S]
 set busy      [net_of $core_count D]
 set idle      [net_of [[driver_of $busy] getInst] A]
-
-# Core synchronizer, both stages
-foreach stage [list $core_sync1 $core_sync2] {
-  join_pin [pin_of $stage RESET_B] $core_pad
-}
 
 # Link and ring synchronizers: the pad clears the first stage, and in test
 # mode the second through (pad or not test_mode).
@@ -309,18 +273,34 @@ foreach {domain first second mux} $reset_domains {
   join_pin [pin_of $first RESET_B] $pad
   test_clear $second $pad [net_of [inst_named $mux] S] $domain
 }
+
+# Core synchronizer: the pad clears both stages. reset_n_q takes the test
+# clear.
+foreach stage [list $core_sync1 $core_sync2] {
+  join_pin [pin_of $stage RESET_B] $core_pad
+}
 test_clear $core_reg $core_pad $core_test core
 
-# Hold: reset_n_q takes (not busy) or ((write pair or BIST enable) and not
-# elapsed[0]), as a mux on elapsed[0] between (not busy) and (not busy or
-# write pair or BIST enable).
-set pair_nor [take nor $far_point "hold write pair or BIST"]
-join_pin [pin_of $pair_nor A] [net_of $update_state Q]
-join_pin [pin_of $pair_nor B] [net_of $bist_enable Q]
-set quiet [drive [pin_of $pair_nor Y] eco_core_hold_quiet]
-set pair_buffer [take buffer $far_point "hold driver"]
-join_pin [pin_of $pair_buffer A] $quiet
-set quiet [drive [pin_of $pair_buffer X] eco_core_hold_quiet_far]
+# Hold: reset_n_q takes (not busy) or (second write and not BIST enable and
+# not elapsed[0]), as a mux on elapsed[0] between (not busy) and (not busy or
+# second write and not BIST enable). The term is formed beside the update
+# engine as its inverse, quiet.
+set valid_nand [take nand $far_point "hold state[1] and write_valid"]
+join_pin [pin_of $valid_nand A] [net_of $update_high Q]
+join_pin [pin_of $valid_nand B] [net_of $update_valid Q]
+set enable_nor [take nor $far_point "hold not BIST enable"]
+join_pin [pin_of $enable_nor A] [drive [pin_of $valid_nand Y] eco_core_hold_valid_low]
+join_pin [pin_of $enable_nor B] [net_of $bist_enable Q]
+set kind_nor [take nor $far_point "hold not state[0] and not write_kind"]
+join_pin [pin_of $kind_nor A] [net_of $update_low Q]
+join_pin [pin_of $kind_nor B] [net_of $update_kind Q]
+set quiet_nand [take nand $far_point "hold quiet"]
+join_pin [pin_of $quiet_nand A] [drive [pin_of $enable_nor Y] eco_core_hold_pair]
+join_pin [pin_of $quiet_nand B] [drive [pin_of $kind_nor Y] eco_core_hold_first]
+set quiet [drive [pin_of $quiet_nand Y] eco_core_hold_quiet]
+set quiet_buffer [take buffer $far_point "hold driver"]
+join_pin [pin_of $quiet_buffer A] $quiet
+set quiet [drive [pin_of $quiet_buffer X] eco_core_hold_quiet_far]
 set quiet [carry $quiet $far_point $core_point eco_core_hold_quiet_near]
 
 set hold_nand [take nand $core_point "hold not busy or pending"]
@@ -332,75 +312,6 @@ join_pin [pin_of $hold_mux A0] $pending
 join_pin [pin_of $hold_mux A1] $idle
 join_pin [pin_of $hold_mux S] [net_of $core_count Q]
 join_pin [pin_of $core_reg D] [drive [pin_of $hold_mux X] eco_core_reset_next]
-
-# BIST quiesce: the loads of core_quiesce whose cone ends in the BIST engine
-# alone take (busy and not test_mode), in both polarities.
-set quiesce_net [net_of $core_quiesce Q]
-set quiesce_low ""
-foreach iterm [$quiesce_net getITerms] {
-  if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_nand2_1"} {
-    set quiesce_low [[pin_of [$iterm getInst] Y] getNet]
-  }
-}
-if {$quiesce_low eq ""} {
-  error "no nand2 of quiesce_q and not test_mode"
-}
-set quiesce_high ""
-set bist_low_pins {}
-set bist_high_pins {}
-foreach iterm [$quiesce_low getITerms] {
-  if {[$iterm isOutputSignal]} {
-    continue
-  }
-  set master [[[$iterm getInst] getMaster] getName]
-  if {[string match sg13g2_inv_* $master] && $quiesce_high eq ""} {
-    set quiesce_high [[pin_of [$iterm getInst] Y] getNet]
-    continue
-  }
-  lappend bist_low_pins $iterm
-}
-foreach iterm [$quiesce_high getITerms] {
-  if {![$iterm isOutputSignal]} {
-    lappend bist_high_pins $iterm
-  }
-}
-proc bist_only {pins polarity} {
-  set kept {}
-  foreach iterm $pins {
-    set ends [cone $iterm]
-    set bist [lsearch -all -inline -glob $ends u_core.u_mbist.*]
-    if {[llength $bist] == [llength $ends] && [llength $ends] > 0} {
-      lappend kept $iterm
-    } elseif {[llength $bist] > 0} {
-      error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] reaches the BIST engine and [lindex [lsearch -all -inline -not -glob $ends u_core.u_mbist.*] 0]"
-    }
-  }
-  puts "quiesce $polarity: [llength $kept] of [llength $pins] loads reach the BIST engine alone"
-  return $kept
-}
-set bist_low_pins  [bist_only $bist_low_pins low]
-set bist_high_pins [bist_only $bist_high_pins high]
-if {[llength $bist_low_pins] + [llength $bist_high_pins] == 0} {
-  error "no load of core_quiesce reaches the BIST engine"
-}
-
-set bist_point [centre [[lindex [concat $bist_low_pins $bist_high_pins] 0] getInst]]
-set idle_far [take buffer $core_point "BIST quiesce driver"]
-join_pin [pin_of $idle_far A] $idle
-set idle_net [carry [drive [pin_of $idle_far X] eco_core_idle_far] $core_point $bist_point eco_core_idle_near]
-set bist_nor [take nor $bist_point "BIST quiesce"]
-join_pin [pin_of $bist_nor A] $idle_net
-join_pin [pin_of $bist_nor B] $core_test
-set bist_high [drive [pin_of $bist_nor Y] eco_bist_quiesce]
-set bist_inverter [take inverter $bist_point "BIST quiesce inverted"]
-join_pin [pin_of $bist_inverter A] $bist_high
-set bist_low [drive [pin_of $bist_inverter Y] eco_bist_quiesce_low]
-foreach iterm $bist_low_pins {
-  join_pin $iterm $bist_low
-}
-foreach iterm $bist_high_pins {
-  join_pin $iterm $bist_high
-}
 
 # ==============================================================================
 # Record

@@ -11,10 +11,15 @@ set reset_core_sync1   {u_core.u_core_reset.u_sync.stage1$_DFF_P_}
 set reset_core_sync2   {u_core.u_core_reset.u_sync.stage2$_DFF_P_}
 set reset_core_reg     {u_core.u_core_reset.reset_n_q$_DFF_P_}
 set reset_core_count   {u_core.u_core_reset.elapsed[0]$_DFF_P_}
-set reset_core_quiesce {u_core.u_core_reset.quiesce_q$_DFF_P_}
 set reset_core_mux     {u_core.u_core_reset.u_bypass.u_cell}
-set reset_update_state {u_core.u_update_engine.state[1]$_DFFE_PN0P_}
 set reset_bist_enable  {u_core.u_mbist.bist_enable$_DFFE_PN0P_}
+
+# Update engine registers whose state says that a second write follows:
+# WRITE_FIRST (state 10) with write_valid and not write_kind
+set reset_update_high  {u_core.u_update_engine.state[1]$_DFFE_PN0P_}
+set reset_update_low   {u_core.u_update_engine.state[0]$_DFFE_PN0P_}
+set reset_update_valid {u_core.u_update_engine.write_valid$_DFFE_PN0P_}
+set reset_update_kind  {u_core.u_update_engine.write_kind$_DFFE_PN0P_}
 
 # Link and ring synchronizers, each with its test mux
 set reset_domains {

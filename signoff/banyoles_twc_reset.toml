@@ -28,21 +28,20 @@ except = [
   "net1657", "net1658", "net1661", "net1665", "net1666",
   # reset pads, which now also clear the synchronizers
   "net2061", "net4887", "net6255",
-  # test_mode at the test muxes, now also an input of the test clears
+  # test_mode at the test muxes, now also an input of the clears
   "net6252", "net6253",
-  # core reset sequence: busy, its inverse, elapsed[0] and the old next state of reset_n_q
-  "_10736_", "_10737_", "_12320_", "u_core.u_core_reset.elapsed?0?",
-  # quiesce nets whose BIST loads move to the BIST quiesce
-  "_00738_", "_00739_",
-  # update engine write pair and BIST enable, now inputs of the hold
-  "u_core.u_update_engine.state?1?", "u_core.u_mbist.bist_enable",
+  # core reset: busy, its inverse, elapsed[0] and the old next state of reset_n_q
+  "_10736_", "_10737_", "_12320_", "u_core.u_core_reset.elapsed*0*",
+  # update engine and BIST registers that tell whether a second write follows
+  "u_core.u_update_engine.state*", "u_core.u_update_engine.write_valid", "u_core.u_update_engine.write_kind",
+  "u_core.u_mbist.bist_enable",
   # tie nets of the used groups, which keep their other spare inputs
-  "spare_18_low_*", "spare_34_low_*", "spare_36_low_*", "spare_39_low_*", "spare_40_low_*",
-  "spare_42_low_*", "spare_46_low_*", "spare_47_low_*",
+  "spare_18_low_*", "spare_34_low_*", "spare_36_low_*", "spare_39_low_*", "spare_42_low_*", "spare_46_low_*",
   # neighbours with wire over a used spare cell that the router moved
-  "net10337", "net10376", "net2567", "net2940", "net4734", "net799",
+  "_09674_", "net10337", "net10376", "net10682", "net10684", "net2160", "net2567", "net2747", "net2846",
+  "net2940", "net3559", "net3564", "net358",
 ]
-reason = "the nets of the reset change and their tie nets are routed anew on the signal layers, with every other wire held in place except six neighbours over used spare cells"
+reason = "the nets of the reset change and their tie nets are routed anew on the signal layers, with every other wire held in place except thirteen neighbours over used spare cells"
 
 # ------------------------------------------------------------------------------
 # Targets of the change
@@ -72,7 +71,23 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 53
+max    = 57
+
+# ------------------------------------------------------------------------------
+# Core reset pad
+# ------------------------------------------------------------------------------
+
+# core_rst_n is driven from core_clk in release 1.3 (specification, section
+# 11.3), and clears both stages of the core synchronizer.
+[[timing.port]]
+name     = "core_rst_n"
+modes    = ["func", "bist"]
+input_ns = [4.0, 8.0]
+driver   = "sg13g2_buf_8"
+
+[[timing.offset]]
+name   = ["u_core.u_core_reset.u_sync.stage1$_DFF_P_", "u_core.u_core_reset.u_sync.stage2$_DFF_P_"]
+reason = "the core reset pad's two registers sit on leaves of the frozen core clock tree up to 0.60 ns after the tree's mean at slow, which a metal-only change cannot move; their setup, hold, recovery and removal are timed at their own arrival and pass"
 
 # ------------------------------------------------------------------------------
 # Corners, with the pad library beside the cells
