@@ -7,15 +7,19 @@ SHELL := /bin/bash
 # Release 1.1 is built in build/flow from the checkout's own RTL and scripts.
 # Release 1.2 is its metal-only change: patches in eco/ applied to a copy of
 # the sources under build/eco/src, and a stage on the routed database of 1.1
-# in build/eco. The final layout, which the views and pictures read, is the
-# change's.
+# in build/eco. Release 1.3 is the reset change on the routed database of 1.2,
+# with the later patches in build/reset. The final layout, which the views and
+# pictures read, is that of 1.3.
 FLOW_BUILD  := build/flow
 FLOW_PLACED := $(FLOW_BUILD)/5_place
 ECO_BUILD   := build/eco
 ECO_FINAL   := $(ECO_BUILD)/9_eco
 ECO_DESIGN  := $(ECO_BUILD)/src/design.json
-FLOW_FINAL  := $(ECO_FINAL)
-FINAL_BUILD := $(ECO_BUILD)
+RESET_BUILD  := build/reset
+RESET_FINAL  := $(RESET_BUILD)/9_reset
+RESET_DESIGN := $(RESET_BUILD)/src/design.json
+FLOW_FINAL   := $(RESET_FINAL)
+FINAL_BUILD  := $(RESET_BUILD)
 
 include tools/synthesis.mk
 include tools/layout.mk
@@ -27,47 +31,74 @@ include flow/reset.mk
 include flow/views.mk
 include scripts/signoff/own.mk
 include scripts/signoff/bist_enable.mk
+include scripts/signoff/reset.mk
 include tests/formal/formal.mk
 
 SIGNOFF_OUT    := build/signoff
 SIGNOFF_CONFIG := signoff/banyoles_twc.toml
 SIGNOFF_ECO    := signoff/banyoles_twc_eco.toml
+SIGNOFF_RESET  := signoff/banyoles_twc_reset.toml
 
 # ==============================================================================
 # Everything
 # ==============================================================================
 
 .PHONY: all test model unit rx-depth power-cases eco-source-cases scan-sram-cases base-layers-cases spares \
-        bist-enable-cases-eco function function-eco early signoff own-checks-eco own-scan-eco images clean
+        bist-enable-cases-eco function function-frozen function-eco function-reset early signoff own-checks-eco \
+        own-scan-eco own-checks-reset own-scan-reset reset-transfer reset-start-cases reset-x-cases reset-start-final \
+        reset-x-final reset-mutant-cases reset-clear-cases syntheses images clean
 
-all: synth eco-synth flow-place flow-gds eco-gds flow-clocks images views pad-map-check
+all: synth eco-synth reset-synth flow-place flow-gds eco-gds reset-gds flow-clocks images views pad-map-check
 
-# The README's pictures: the placement of release 1.1 and the final layout
-images: doc/images/placed.png doc/images/routed.png doc/images/clock_tree.png doc/images/eco.png
+# The README's pictures: the placement of release 1.1, the final layout and
+# the two changes
+images: doc/images/placed.png doc/images/routed.png doc/images/clock_tree.png doc/images/eco.png \
+        doc/images/reset.png
 
 doc/images/placed.png: $(FLOW_BUILD)/placed.png
 	convert $< -resize 480x480 $@
 
-doc/images/routed.png: $(ECO_BUILD)/routed.png
+doc/images/routed.png: $(RESET_BUILD)/routed.png
 	convert $< -resize 480x480 $@
 
-doc/images/clock_tree.png: $(ECO_BUILD)/clock_tree.png
+doc/images/clock_tree.png: $(RESET_BUILD)/clock_tree.png
 	convert $< -resize 480x480 $@
 
 doc/images/eco.png: $(ECO_BUILD)/eco.png
+	convert $< -resize 640x640 $@
+
+doc/images/reset.png: $(RESET_BUILD)/eco.png
 	convert $< -resize 640x640 $@
 
 # ==============================================================================
 # Tests run on every landing
 # ==============================================================================
 
-# Steps of 'make test', in order; each is a make target of its own.
-TEST_STEPS := unit rx-depth power-cases mutant-proofs mutant-proofs-cases eco-source-cases function function-eco \
-              synth flow-place flow-gate flow-check flow-eco bist-enable-cases-eco spares own-scan-eco scan-sram-cases base-layers-cases \
-              pad-map-check-placed equivalence-placed eco-synth equivalence-final early
+# Steps of 'make test': the patched copies and the three syntheses first, then
+# two lanes side by side, the function checks and simulations, and the layout
+# of releases 1.1, 1.2 and 1.3 with its checks. Each step is a make target of
+# its own. The frozen releases keep only their lock, design and bench checks
+# here; make signoff runs the rest.
+TEST_FIRST    := eco-source reset-source syntheses
+TEST_FUNCTION := unit rx-depth power-cases mutant-proofs mutant-proofs-cases eco-source-cases \
+                 function-frozen function-reset reset-transfer reset-start-cases reset-x-cases
+TEST_LAYOUT   := flow-place flow-gate flow-check early pad-map-check-placed equivalence-placed \
+                 flow-eco bist-enable-cases-eco spares own-scan-eco scan-sram-cases base-layers-cases equivalence-final \
+                 flow-reset equivalence-reset own-scan-reset reset-start-final reset-x-final reset-mutant-cases \
+                 reset-clear-cases
+
+syntheses:
+	@$(MAKE) --no-print-directory -j 3 synth eco-synth reset-synth
 
 test:
-	@bash scripts/run_tests.sh $(TEST_STEPS)
+	@mkdir -p build/tests
+	@bash scripts/run_tests.sh $(TEST_FIRST) > build/tests/first.log 2>&1; first=$$?; \
+	cat build/tests/first.log; test $$first -eq 0 || exit 1; \
+	bash scripts/run_tests.sh $(TEST_FUNCTION) > build/tests/function.log 2>&1 & function=$$!; \
+	bash scripts/run_tests.sh $(TEST_LAYOUT) > build/tests/layout.log 2>&1; layout=$$?; \
+	wait $$function; function=$$?; \
+	echo "lane function:"; cat build/tests/function.log; echo "lane layout:"; cat build/tests/layout.log; \
+	test $$function -eq 0 -a $$layout -eq 0
 
 unit:
 	sh tests/unit/run.sh
@@ -110,8 +141,16 @@ FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 function:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j 8 --out $(SIGNOFF_OUT)/function
 
+# The frozen releases end open on their listed defect (EC-16), which exits 0.
+function-frozen: $(ECO_BUILD)/src/.applied
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/function-frozen-1.1
+	signoff run $(SIGNOFF_ECO) --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/function-frozen-1.2
+
 function-eco: $(ECO_BUILD)/src/.applied
 	signoff run $(SIGNOFF_ECO) --only $(FUNCTION_CHECKS) -j 8 --out $(SIGNOFF_OUT)/function-eco
+
+function-reset: $(RESET_BUILD)/src/.applied
+	signoff run $(SIGNOFF_RESET) --only $(FUNCTION_CHECKS) -j 8 --out $(SIGNOFF_OUT)/function-reset
 
 early: $(FLOW_PLACED).odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_PLACED).def --out $(SIGNOFF_OUT)/early
@@ -130,14 +169,30 @@ model:
 # Own checks of the change: those of release 1.1 on its final layout and
 # patched copy, its base layers against 1.1, the paths through it and the
 # window of the BIST enable.
-OWN_CHECKS_ECO := $(OWN_CHECKS) base-layers eco-paths bist-enable
+OWN_CHECKS_ECO := $(OWN_CHECKS) base-layers eco-paths bist-enable reset-start-frozen
 ECO_OWN_ARGS   := OWN_DIR=build/own/banyoles_twc_eco OWN_FINAL=$(ECO_FINAL) \
                   OWN_DEF=$(ECO_BUILD)/$(DESIGN_TOP).def OWN_GDS=$(ECO_BUILD)/$(DESIGN_TOP).gds \
                   OWN_DESIGN=$(ECO_DESIGN) OWN_GATE_DIR=$(ECO_BUILD)/src/tests/gate \
-                  OWN_SIGNOFF_DIR=$(SIGNOFF_OUT)/banyoles_twc_eco
+                  OWN_SIGNOFF_DIR=$(SIGNOFF_OUT)/banyoles_twc_eco \
+                  BIST_ENABLE_NETLIST=$(ECO_FINAL).v BIST_ENABLE_SPEF=$(ECO_PATHS)/after_slow.spef
 
-own-checks-eco: $(ECO_BUILD)/src/.applied
+own-checks-eco: $(ECO_BUILD)/src/.applied $(ECO_PATHS)/after_slow.spef
 	@$(MAKE) --no-print-directory own-checks $(ECO_OWN_ARGS) OWN_CHECKS="$(OWN_CHECKS_ECO)"
+
+# Own checks of the reset change: those of release 1.1 on its final layout and
+# patched copy, its base layers against 1.2 and the window of the BIST enable
+# on its views.
+OWN_CHECKS_RESET := $(OWN_CHECKS) base-layers bist-enable reset-start reset-x reset-transfer reset-clear
+RESET_OWN_ARGS   := OWN_DIR=build/own/banyoles_twc_reset OWN_FINAL=$(RESET_FINAL) \
+                    OWN_DEF=$(RESET_BUILD)/$(DESIGN_TOP).def OWN_GDS=$(RESET_BUILD)/$(DESIGN_TOP).gds \
+                    OWN_DESIGN=$(RESET_DESIGN) OWN_GATE_DIR=$(RESET_BUILD)/src/tests/gate \
+                    OWN_SIGNOFF_DIR=$(SIGNOFF_OUT)/banyoles_twc_reset OWN_START_GDS=$(ECO_BUILD)/$(DESIGN_TOP).gds
+
+own-checks-reset: $(RESET_BUILD)/src/.applied
+	@$(MAKE) --no-print-directory own-checks $(RESET_OWN_ARGS) OWN_CHECKS="$(OWN_CHECKS_RESET)"
+
+own-scan-reset: $(RESET_FINAL).odb $(RESET_BUILD)/src/.applied
+	@$(MAKE) --no-print-directory own-scan $(RESET_OWN_ARGS)
 
 own-scan-eco: $(ECO_FINAL).odb $(ECO_BUILD)/src/.applied
 	@$(MAKE) --no-print-directory own-scan $(ECO_OWN_ARGS)
@@ -147,25 +202,42 @@ own-scan-eco: $(ECO_FINAL).odb $(ECO_BUILD)/src/.applied
 signoff_verdict = $(PYTHON) -c 'import json, sys; verdict = json.load(open(sys.argv[1]))["verdict"]; \
                     print("verdict of", sys.argv[1], verdict); sys.exit(verdict != "PASS")' $(1)/report.json
 
-# The sign-off command on release 1.1 and on the change, each followed by its
-# own checks; the checks of 1.1 run beside the change's sign-off. Every part
-# runs even if an earlier one fails, and any failure fails the target.
-# SIGNOFF_ARGS=--record renews both names' rows of runs/signoff.csv.
+# A frozen release must end in SIGNOFF OPEN on its listed defect alone: the
+# test_mode run of the bench and the coverage that it stops (EC-16).
+signoff_open = $(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+                 other = {name: check["status"] for name, check in report["checks"].items() \
+                          if check["status"] not in ("pass", "n/a")}; \
+                 runs = [item["name"] for item in report["checks"]["bench"]["items"] if item["status"] != "pass"]; \
+                 ok = report["verdict"] == "OPEN" and other == {"bench": "open", "coverage": "open"} \
+                      and runs == ["run/test=test_mode"]; \
+                 print("verdict of", sys.argv[1], report["verdict"], other, runs, "as listed" if ok else "NOT as listed"); \
+                 sys.exit(not ok)' $(1)/report.json
+
+# The sign-off command on releases 1.1, 1.2 and 1.3 in turn, each followed by
+# its own checks, which run beside the next release's sign-off. Every part
+# runs even if an earlier one fails, and any failure fails the target. Only
+# release 1.3 must pass; the two frozen releases must end open on EC-16.
+# SIGNOFF_ARGS=--record renews the three names' rows of runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-signoff: synth eco-synth flow-gds eco-gds views pad-map-check
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/banyoles_twc || status=1; \
-	$(call signoff_verdict,$(SIGNOFF_OUT)/banyoles_twc) || status=1; \
-	mkdir -p build/own; \
+signoff: synth eco-synth reset-synth flow-gds eco-gds reset-gds views pad-map-check $(ECO_PATHS)/after_slow.spef
+	status=0; mkdir -p build/own; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/banyoles_twc || true; \
+	$(call signoff_open,$(SIGNOFF_OUT)/banyoles_twc) || status=1; \
 	$(MAKE) --no-print-directory own-checks OWN_DIR=build/own/banyoles_twc > build/own/banyoles_twc.log 2>&1 & own=$$!; \
-	signoff run $(SIGNOFF_ECO) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/banyoles_twc_eco || status=1; \
-	$(call signoff_verdict,$(SIGNOFF_OUT)/banyoles_twc_eco) || status=1; \
+	signoff run $(SIGNOFF_ECO) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/banyoles_twc_eco || true; \
+	$(call signoff_open,$(SIGNOFF_OUT)/banyoles_twc_eco) || status=1; \
 	wait $$own || { echo "own checks of banyoles_twc failed"; status=1; }; \
 	cat build/own/banyoles_twc.log; \
-	$(MAKE) --no-print-directory own-checks-eco || { echo "own checks of banyoles_twc_eco failed"; status=1; }; \
+	$(MAKE) --no-print-directory own-checks-eco > build/own/banyoles_twc_eco.log 2>&1 & own=$$!; \
+	signoff run $(SIGNOFF_RESET) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/banyoles_twc_reset || status=1; \
+	$(call signoff_verdict,$(SIGNOFF_OUT)/banyoles_twc_reset) || status=1; \
+	wait $$own || { echo "own checks of banyoles_twc_eco failed"; status=1; }; \
+	cat build/own/banyoles_twc_eco.log; \
+	$(MAKE) --no-print-directory own-checks-reset || { echo "own checks of banyoles_twc_reset failed"; status=1; }; \
 	exit $$status
 
 clean:
-	rm -rf build/synth build/eco_synth build/flow build/eco build/signoff build/own build/unit build/tests \
+	rm -rf build/synth build/eco_synth build/reset_synth build/flow build/eco build/reset build/signoff build/own \
+	  build/unit build/tests \
 	  build/murphi build/views

@@ -1,0 +1,33 @@
+#!/bin/sh
+# ----------------------------------------------------------------------------
+# reset_x_cases.sh    Four-state reset test on release 1.3 and 1.2
+# ----------------------------------------------------------------------------
+
+# Usage: reset_x_cases.sh GATE_DIR NETLIST_1_3 NETLIST_1_2 OUTDIR
+# The four-state start must pass on release 1.3's netlist and must fail on
+# release 1.2's.
+
+set -u
+
+gate_dir=${1:?gate folder}
+changed=${2:?netlist of release 1.3}
+frozen=${3:?netlist of release 1.2}
+outdir=${4:?output folder}
+
+mkdir -p "$outdir"
+
+if ! sh "$gate_dir/reset_x.sh" "$changed" "$outdir/changed" > "$outdir/changed.log" 2>&1; then
+  tail -n 20 "$outdir/changed.log"
+  echo "reset_x_cases: the four-state start fails on $changed"
+  exit 1
+fi
+tail -n 1 "$outdir/changed.log"
+
+sh "$gate_dir/reset_x.sh" "$frozen" "$outdir/frozen" > "$outdir/frozen.log" 2>&1
+status=$?
+tail -n 3 "$outdir/frozen.log"
+if [ "$status" -ne 1 ]; then
+  echo "reset_x_cases: the four-state start does not fail on $frozen (exit $status)"
+  exit 1
+fi
+echo "reset_x_cases: passes on release 1.3 and fails on release 1.2, as it must"
