@@ -78,13 +78,14 @@ doc/images/reset.png: $(RESET_BUILD)/eco.png
 # two lanes side by side, the function checks and simulations, and the layout
 # of releases 1.1, 1.2 and 1.3 with its checks. Each step is a make target of
 # its own. The frozen releases keep only their lock, design and bench checks
-# here; make signoff runs the rest.
+# here; make signoff runs the rest, and the equivalence of release 1.3's final
+# netlist, which takes too long for a landing.
 TEST_FIRST    := eco-source reset-source syntheses
 TEST_FUNCTION := unit rx-depth power-cases mutant-proofs mutant-proofs-cases eco-source-cases \
                  function-frozen function-reset reset-transfer reset-start-cases reset-x-cases
 TEST_LAYOUT   := flow-place flow-gate flow-check early pad-map-check-placed equivalence-placed \
                  flow-eco bist-enable-cases-eco spares own-scan-eco scan-sram-cases base-layers-cases equivalence-final \
-                 flow-reset equivalence-reset own-scan-reset reset-start-final reset-x-final reset-mutant-cases \
+                 flow-reset own-scan-reset reset-start-final reset-x-final reset-mutant-cases \
                  reset-clear-cases
 
 syntheses:
@@ -235,6 +236,7 @@ signoff: synth eco-synth reset-synth flow-gds eco-gds reset-gds views pad-map-ch
 	wait $$own || { echo "own checks of banyoles_twc_eco failed"; status=1; }; \
 	cat build/own/banyoles_twc_eco.log; \
 	$(MAKE) --no-print-directory own-checks-reset || { echo "own checks of banyoles_twc_reset failed"; status=1; }; \
+	$(MAKE) --no-print-directory equivalence-reset || { echo "equivalence of banyoles_twc_reset failed"; status=1; }; \
 	exit $$status
 
 clean:

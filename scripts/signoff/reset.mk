@@ -34,10 +34,12 @@ own-reset-x:
 # Resets in every cycle of a transfer, on the RTL
 # ==============================================================================
 
+# The runner takes the file list of the frozen design description and finds
+# each file in the patched copy, which holds the same files.
 own-reset-transfer:
 	@$(call own_require,$(RESET_COPY)/tb/reset_transfer.sh)
 	@mkdir -p $(OWN_DIR)
-	DESIGN_JSON=$(RESET_COPY)/design.json sh $(RESET_COPY)/tb/reset_transfer.sh $(OWN_DIR)/reset_transfer \
+	DESIGN_JSON=$(CURDIR)/design.json sh $(RESET_COPY)/tb/reset_transfer.sh $(OWN_DIR)/reset_transfer \
 	  $(RESET_BENCH_SEEDS)
 
 # ==============================================================================
