@@ -215,7 +215,8 @@ signoff_open = $(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[
                  sys.exit(not ok)' $(1)/report.json
 
 # The sign-off command on releases 1.1, 1.2 and 1.3 in turn, each followed by
-# its own checks, which run beside the next release's sign-off. Every part
+# its own checks, which run beside the next release's sign-off, and the proof
+# of release 1.3's final netlist beside them all. Every part
 # runs even if an earlier one fails, and any failure fails the target. Only
 # release 1.3 must pass; the two frozen releases must end open on EC-16.
 # SIGNOFF_ARGS=--record renews the three names' rows of runs/signoff.csv.
@@ -223,6 +224,7 @@ SIGNOFF_ARGS ?=
 
 signoff: synth eco-synth reset-synth flow-gds eco-gds reset-gds views pad-map-check $(ECO_PATHS)/after_slow.spef
 	status=0; mkdir -p build/own; \
+	$(MAKE) --no-print-directory equivalence-reset > build/own/equivalence_reset.log 2>&1 & equivalence=$$!; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/banyoles_twc || true; \
 	$(call signoff_open,$(SIGNOFF_OUT)/banyoles_twc) || status=1; \
 	$(MAKE) --no-print-directory own-checks OWN_DIR=build/own/banyoles_twc > build/own/banyoles_twc.log 2>&1 & own=$$!; \
@@ -236,7 +238,8 @@ signoff: synth eco-synth reset-synth flow-gds eco-gds reset-gds views pad-map-ch
 	wait $$own || { echo "own checks of banyoles_twc_eco failed"; status=1; }; \
 	cat build/own/banyoles_twc_eco.log; \
 	$(MAKE) --no-print-directory own-checks-reset || { echo "own checks of banyoles_twc_reset failed"; status=1; }; \
-	$(MAKE) --no-print-directory equivalence-reset || { echo "equivalence of banyoles_twc_reset failed"; status=1; }; \
+	wait $$equivalence || { echo "equivalence of banyoles_twc_reset failed"; status=1; }; \
+	tail -n 3 build/own/equivalence_reset.log; \
 	exit $$status
 
 clean:
