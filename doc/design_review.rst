@@ -148,7 +148,9 @@ The mutant check of release 1.0 kept three survivors. Each was answered from
 the specification's behaviour, and the following table lists the outcome and
 the one question about the specification that the work raised. MU-2 and MU-3
 stayed until release 1.2, which settled them by miters and a bench check
-(specification, section 17).
+(specification, section 17). Release 1.3 moved the edge at which the link
+domain enters reset, and the bench check moved with it, so it catches MU-2
+and MU-3 again. MU-4 and MU-5 are the two survivors of release 1.3's draw.
 
 ===== ======== ============================================ ============================================ ====================================== =================
 ID    Severity Failing case                                 Fix                                          Covered by                             State
@@ -166,6 +168,16 @@ MU-2  low      settled_safe of receive FIFO 2 stuck at 1    Release 1.2: a miter
 MU-3  low      count_toggle of receive FIFO 1 never reset.  As MU-2: the miter keeps a count that lands  bench run test=resets; the mutant      closed, R32
                                                             on the link edge at which the link reset     check catches the mutant
                                                             asserts.
+MU-4  low      Release 1.3: the receive synchronizer's      The bench starts from known values, where    own reset-start (link and all cases);  closed by own
+               first stage never reset. The link domain     the mutant only moves the reset by one edge  make test (reset-mutant-cases) kills   tests; survives
+               then enters reset on the second edge.        with no effect at the pins. The random       a netlist copy with the clear tied off the bench
+                                                            start shows it: the link reset must be low
+                                                            from the first edge.
+MU-5  low      Release 1.3: elapsed[0] stuck at 0 in the    Equivalent in two-state simulation, because  own reset-x; make test                 closed by own
+               hold of the core reset. The hold is then     the update engine leaves WRITE_FIRST on the  (reset-mutant-cases) kills a netlist   tests; survives
+               bounded only by the update engine.           next edge from any state. From all X the     copy with the bound removed            the bench
+                                                            hold stays unknown, which the four-state
+                                                            start catches.
 RX-1  low      After a core reset the held copy of          Specification 8.3 states it. The RTL is      no bench run reads the counters        open, documented
                RX_DROPPED is zero. A link reset that keeps  frozen.                                      during a link reset
                the receive FIFO's core half out of RUN
@@ -308,17 +320,68 @@ EC-14 low      The documents disagree on which nets take a  Sections 12.2 and 14
                mux and where the gates stand.
 EC-15 low      The change list does not name the leaves and Each row names its start net, and the stage  ECO stage, seen stopping on a wrong    closed
                nets that its queries pick.                  and the spare check stop on another.         name
-EC-16 medium   test_mode falls with the resets low before   Exit order specified (specification 11.1 and bench run test=test_mode, task         open, listed: the
-               core_clk has run seven capture cycles in     12.2): scan_en and the resets low, seven     test_test_mode_exit: seven cycles in   test_mode run
-               reset. The domains then take their resets    core_clk cycles, then test_mode low with the reset pass, none fails. The bench      fails in R34
-               from their synchronizers and from the core   clock stopped. The RTL is frozen, so the     starts from known values, so the
-               reset sequence, whose flops have no reset    defect is listed. Two cases still fail:      power-up case is not in it.
-               and can still hold 1, so they leave reset    test_mode falling before the clock runs in
-               with their pins low, the core for up to      reset, which the reset rules alone allowed,
-               seven edges. After a march on the scan clock and a power-up from arbitrary register
-               the check a_enable_changes_quietly fails on  values.
+EC-16 medium   test_mode falls with the resets low before   Release 1.3: each pad clears its             release 1.3: own reset-start (100      closed in 1.3
+               core_clk has run seven capture cycles in     synchronizer's first stage, the core reset   random starts per case), own reset-x,  (section 7);
+               reset. The domains then take their resets    register takes the request on the first      own reset-transfer, bench run          open in 1.1 and
+               from their synchronizers and from the core   edge, and in test mode the pads clear the    test=test_mode with no edge in reset;  1.2, listed
+               reset sequence, whose flops have no reset    registers that drive the domain resets.      releases 1.1 and 1.2 fail the same
+               and can still hold 1, so they leave reset    Releases 1.1 and 1.2 are frozen, so the      tests (test_mode run; random start on
+               with their pins low, the core for up to      defect stays listed for them.                release 1.2's netlist)
+               seven edges. After a march on the scan clock
+               the check a_enable_changes_quietly fails on
                the first functional edge. Resets that fall
                with test_mode let a scan load enable and
                write SRAMs, and a power-up from arbitrary
                register values fails the same checks.
+===== ======== ============================================ ============================================ ====================================== =================
+
+7. Reset Change of Release 1.3
+==============================
+
+The plan of the reset change (finding EC-16) was reviewed from the
+requirements, the specification and the plan alone, before any run of the
+change. The review worked power-up with the clocks stopped and running, each
+reset alone in mid-traffic (a core reset in each cycle of an update among
+them), all resets together, the entry into test mode and the exit with no
+edge in reset, scan shift and capture, BIST in mid-march, and the timing of
+the new arcs. The first random-start runs of the revised plan added RS-8, and
+the first sign-off run of the change RS-9. The following table lists the
+findings and the run that covers each.
+
+===== ======== ============================================ ============================================ ====================================== =================
+ID    Severity Failing case                                 Fix                                          Covered by                             State
+===== ======== ============================================ ============================================ ====================================== =================
+RS-1  high     All-X start: the pad held the request count  The count has no reset and settles within    own-reset-x (four-state start)         closed
+               in reset, so the hold of the core reset      two edges; the hold is bounded by its
+               stayed unknown and the core was released     first stage.
+               without a clear.
+RS-2  high     A core reset in mid-march cleared A_BIST_EN  The last access is sampled at e1, and the    own-reset-clear at slow and fast;      closed
+               and A_BIST_MEN together, outside the order   reset after e1 clears both; every SRAM pin,  own-reset-start
+               of the BIST section, with nothing timing it. A_BIST_EN included, is timed to change
+                                                            after the macro's hold for e1.
+RS-3  medium   A combinational hold in the reset tree path  The hold enters through the D pin of the     sign-off slack (recovery, removal);    closed
+               could pulse the core reset, and its loop     core reset register, so the tree is driven   own-reset-start
+               needed a disabled arc.                       by a register and has no loop.
+RS-4  medium   The sequence held in reset by the pad would  The sequence runs during the pulse as in     bench run test=resets (first accesses) closed
+               move the release and the first accesses.     release 1.1, so the release edge and the
+                                                            first-access table are unchanged.
+RS-5  medium   core_rst_n, treated as asynchronous, reached core_rst_n is an input of core_clk (4.0 to  sign-off slack and sdc                 closed
+               the quiesce and reset registers within one   8.0 ns after the edge), timed for setup,
+               cycle with no hold or removal check.         hold, recovery and removal.
+RS-6  medium   An asynchronous clear of the link and ring   The pad clears the first stage only, so the  reset_transfer runs (out_valid,        closed
+               domains changed out_valid and ring_out       domain reset comes from the second stage on  ring_out, mailbox and FIFO cuts)
+               mid-cycle and could tear a mailbox command   the next edge, as in release 1.1.
+               or a FIFO entry.
+RS-7  low      test_mode falling before the pads lets a     The order scan_en, resets, test_mode stays   bench run test=test_mode (exit with    closed
+               domain run from the scan load.               required; the seven edges in reset are no    no edge in reset)
+                                                            longer needed.
+RS-8  high     From a random start, a hold taken from the   The hold is taken only when the update       own-reset-start, 100 starts per case   closed
+               update's write pair or the BIST enable let   engine is in WRITE_FIRST with a coefficient
+               stale enables write or read SRAMs at e2 (10  write pending and the BIST enable low, so a
+               of 100 starts).                              second write follows; BIST is cleared at e1.
+RS-9  medium   The core reset pad's two synchronizer        The window starts at 4.0 ns, and the two     sign-off clocks and slack              closed
+               stages stand 0.60 ns after the core tree's   registers are listed as clocked apart, with
+               mean, over the port-register bound, and      their own timing passing; the frozen tree
+               missed removal at slow with a 2.5 ns         cannot be rebalanced by metal alone.
+               minimum.
 ===== ======== ============================================ ============================================ ====================================== =================

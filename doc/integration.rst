@@ -94,8 +94,12 @@ the 0.568 ns of run R32.
 4. Resets and Power-Up
 ======================
 
-Each clock domain has its own active-low reset pin, sampled by a two-flop
-synchronizer in that domain. Each reset pin must stay low for at least 1.0 us,
+Each clock domain has its own active-low reset pin and a two-flop synchronizer
+in that domain, which the pin clears. A domain is in reset from the first
+edge of its clock after its pin falls, the core from the first or second
+core_clk edge, whatever the flops held. link_rst_n and ring_rst_n are
+asynchronous. core_rst_n must change between 4.0 and 8.0 ns after a rising
+edge of core_clk at the pins. Each reset pin must stay low for at least 1.0 us,
 which is ten ring cycles and covers the longest handshake that a reset starts
 (six ring cycles with the ring half of the mailbox). The following table gives
 what each reset alone does and the first access that is accepted after its
@@ -121,9 +125,9 @@ At power-up all three reset pins are held low together for at least 1.0 us
 with every clock running. After that, each domain can be reset alone. No reset
 clears the SRAMs, so after power-up the host runs the memory BIST, which
 leaves every bank at zero and gives the identity correction, and then loads
-the channels in use. The reset synchronizers and the core reset sequence have
-no reset of their own, so in the first edges of the power-up reset a domain
-can run from the state it powered up in (section 13).
+the channels in use. From the first edge of its clock each domain is in
+reset, whatever state it powered up in, so no SRAM is enabled and no port
+takes a transfer during the power-up reset (specification, section 11.5).
 
 5. Register Ring
 ================
@@ -197,25 +201,26 @@ must have settled at the macros before the first shift edge.
 The tester holds the reset pins high while it shifts and changes them only
 with the scan clock stopped, because in test mode they act directly on the
 flops and their paths are not timed against the scan clock. A shift of 1,584
-cycles through all eight chains passed on the final netlist of run R34
-(``make own-scan-eco``, build/own/banyoles_twc_eco/scan.log), with no SRAM
-enable high or unknown at any of the 12,672 SRAM clock edges of the shift, and
-so did a four-state reset simulation from unknown values (``make
-own-reset-state``).
+cycles through all eight chains passed on the final netlist of release 1.3
+in run R35 (``make own-scan-reset``, build/own/banyoles_twc_reset/scan.log),
+with no SRAM enable high or unknown at any of the 12,672 SRAM clock edges of
+the shift, and so did the four-state reset simulations from unknown values
+(``make own-reset-state`` and own reset-x).
 
 Test mode is left in the following order (specification, section 12.2).
 
-1. scan_en falls after the last shift edge, with core_clk held low.
+1. scan_en falls after the last shift edge, with core_clk held low and the hit
+   frames low.
 2. core_rst_n, link_rst_n and ring_rst_n fall, with core_clk held low.
-3. core_clk gives at least seven rising edges at 25 MHz or less, with
-   test_mode high and scan_en and every reset low.
-4. test_mode falls, with core_clk held low.
-5. Every clock runs with the resets low for at least 1.0 us, and the resets
+3. test_mode falls, with core_clk held low.
+4. Every clock runs with the resets low for at least 1.0 us, and the resets
    are released as section 4 gives.
 
-The edges of step 3 clear the reset synchronizers and the core reset
-sequence, which have no reset of their own and hold what the last shift left.
-With fewer edges a domain leaves reset while its pin is still low (section 13).
+In test mode each reset pin also clears the register that drives its domain
+reset, so no clock edge is needed between steps 2 and 3. Steps 2 and 3 must
+come in this order: a domain whose pin is still high when test_mode falls runs
+from the loaded state. Release 1.2 needs seven core_clk edges in reset before
+step 3.
 
 8. Memory BIST
 ==============
@@ -332,7 +337,8 @@ The tolerance is 0.05 ns. A model cannot hold the credit for the clock path
 that launch and capture share, so its output slack is that much pessimistic
 against flat timing. The reset inputs are not compared, because their bound
 ignores clock latency while the model's recovery arcs include it. Integration
-should treat the resets as asynchronous, as the specification gives them.
+should treat link_rst_n and ring_rst_n as asynchronous, and drive core_rst_n
+from core_clk within the window of section 4.
 
 11. Spare Cells
 ===============
@@ -508,24 +514,79 @@ Target              Result                 Built from
 =================== ====================== ===================================================
 synth, flow-gds     build/synth,           the frozen RTL, constraints and layout scripts
                     build/flow             (release 1.1)
-eco-source          build/eco/src          rtl/, tb/, model/ and the netlist testbenches,
-                                           with the patches of eco/ applied
+eco-source          build/eco/src          rtl/, constraints/, tb/, model/ and the netlist
+                                           testbenches, with patches 01 to 03 of eco/
 eco-synth           build/eco_synth        the patched RTL, the reference of the change's
                                            equivalence checks
 flow-eco, eco-gds   build/eco              the change list on the routed database of
                                            release 1.1
-views               build/views            the change's final layout
-signoff             build/signoff,         the sign-off of banyoles_twc (release 1.1) and
-                    build/own              of banyoles_twc_eco (the change), each followed
-                                           by its own checks
+views               build/views            the final layout of release 1.3
+signoff             build/signoff,         the sign-off of releases 1.1, 1.2 and 1.3, each
+                    build/own              followed by its own checks (section 13.2)
 =================== ====================== ===================================================
 
 The change's sign-off configuration includes the same limits as release 1.1,
 takes its design and testbench from the patched copy, and holds the frozen
-table and the change's targets. make signoff passes only when both give
-SIGNOFF PASS and every own check of both passes.
+table and the change's targets.
 
-13. Known Limitations
+13. Reset Change of Release 1.3
+===============================
+
+Release 1.3 corrects the reset defect of releases 1.1 and 1.2 (design review,
+finding EC-16) by a change in the metal layers of release 1.2, made on 16
+spare cells of groups 18, 34, 36, 39, 42 and 46 (specification, sections 11
+and 14.8). Every domain is in reset from the first edge of its clock after its
+pin falls, whatever its flops held, and the core from the second edge when an
+update's second write is due. core_rst_n becomes an input of core_clk
+(section 4), and test mode is left with no clock edge in reset (section 7).
+
+13.1 Verification
+-----------------
+
+The change is accepted on the following runs.
+
+================================ =============================================================
+Run                              Pass criterion
+================================ =============================================================
+start (reset stage)              the DEF of release 1.2 has the recorded SHA-256, and every
+                                 register of the change is found by name
+sign-off frozen                  no cell added, removed, resized or moved against release
+                                 1.2, and Metal1 to Metal5 changed only on the listed nets
+own base-layers                  the final GDS equals release 1.2's on every layer but Metal1
+                                 to Metal5 and Via1 to Via4
+sign-off equiv, rtl; make        the final netlist equals the patched RTL with scan_en and
+equivalence-reset                test_mode at 0
+own reset-start                  from 100 random starts of every flop, latch and SRAM word
+                                 for each reset alone and all together: the domain reset,
+                                 the SRAM enables and the port controls as the
+                                 specification's section 11.5 gives, every register with a
+                                 reset cleared by the end of 1.0 us, and the first accesses
+own reset-x                      from all X with the pins low: the resets, SRAM enables and
+                                 port controls known and inactive from e1 (link, ring) and
+                                 e2 (core)
+own reset-transfer               each reset in every cycle of a transfer through the receive
+                                 FIFOs, the output FIFO and the mailbox, from random starts
+own reset-clear                  every SRAM pin that the core reset moves changes after the
+                                 macro's hold for the last access, at slow and fast
+bench run test=test_mode         test mode left with no edge in reset
+sign-off slack, crossings,       every mode at every corner, with the new recovery and
+electrical, drc, lvs             removal arcs
+================================ =============================================================
+
+13.2 Sources and Build
+----------------------
+
+The RTL change, the constraint change and the tests that hold only on them
+are patches in eco/ after those of release 1.2, which make applies to a
+second copy of the sources (build/reset/src). The patched RTL is synthesized
+into build/reset_synth, the change is made in build/reset, and the views are
+built from its final layout. signoff/banyoles_twc_reset.toml is its sign-off
+configuration. make signoff runs the sign-off of releases 1.1, 1.2 and 1.3
+with the own checks of each, and passes only when release 1.3 gives SIGNOFF
+PASS with every own check passing, and releases 1.1 and 1.2 end in SIGNOFF
+OPEN on their listed EC-16 items alone.
+
+14. Known Limitations
 =====================
 
 * The 8 pF board load is above the output pad's Liberty limits (2.63 pF and
@@ -549,15 +610,13 @@ SIGNOFF PASS and every own check of both passes.
   slew or load dependence and folds the array supply into VDD.
 * core_clk reaches the test inputs of the three clock muxes in functional mode
   too, so that route and its delay cells toggle in every cycle.
-* The reset synchronizers and the registers of the core reset sequence have no
-  reset. At power-up, and when test mode is left other than in the order of
-  the specification (section 12.2), a domain can leave reset while its pin is
-  low, for up to seven core_clk edges in the core and two edges of its own
-  clock in the link and ring domains, and run from the state that it holds.
-  SRAMs can then be enabled and written during the reset pulse. Every domain
-  is in reset once those edges have passed. This is a listed defect of the
-  frozen RTL (design review, finding EC-16), and the test_mode run of the
-  testbench fails on it.
+* Releases 1.1 and 1.2 keep their reset synchronizers and core reset sequence
+  without a reset. At power-up, and when test mode is left without seven
+  core_clk edges in reset, a domain of those releases can leave reset while
+  its pin is low (design review, finding EC-16). Release 1.3 corrects this.
+* From an unknown start the core reset is known from the second core_clk edge,
+  not the first, because it waits one edge for an update between its two
+  writes or for BIST leaving (specification, section 11.3).
 * Every clock gate, the bank gates included, opens while scan_en is high, so
   the SRAM clocks run during scan shift. The memory enables are held low
   then, so no access takes place, but the macros' clock pins still toggle.

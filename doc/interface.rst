@@ -26,9 +26,8 @@ hit while the receive FIFO is full              hit dropped, RX_DROPPED + 1
 hit while the receive FIFO is in reset          hit refused, RX_DROPPED + 1
 (core reset)
 beats from the link edge at which the link      ignored, not counted
-domain enters reset (the second or third after
-link_rst_n falls) to the second link edge after
-it rises
+domain enters reset (the first after link_rst_n
+falls) to the second link edge after it rises
 =============================================== ==============================================================
 
 Counters saturate at 255. A port may send one hit every four link cycles, back
@@ -63,21 +62,25 @@ In test mode no SRAM is read or written while scan_en is high, so a scan load
 leaves the coefficients and parameters as they were.
 
 Test mode is left with every reset pin low. scan_en falls after the last shift
-edge, and then core_rst_n, link_rst_n and ring_rst_n, each with core_clk held
-low. With test_mode still high, core_clk then gives at least seven rising edges
-at 25 MHz or less, and test_mode falls with core_clk held low again. Every
-clock then runs with the resets low for at least 1.0 us. The edges are needed
-because, once test_mode has fallen, each domain takes its reset from its
-synchronizer, and the core from its reset sequence, and these flops keep what
-the scan load left until they are clocked with the pins low (specification,
-section 12.2). With fewer edges a domain leaves reset while its pin is still
-low. If the resets fall together with test_mode or after it, the core runs
-from the loaded state and can write the SRAMs, so the coefficients and
-parameters are not kept.
+edge, then core_rst_n, link_rst_n and ring_rst_n, and then test_mode, each with
+core_clk held low and the hit frames low. No clock edge is needed in between,
+because in test mode each reset pin also clears the register that drives its
+domain reset (specification, section 12.2). Every clock then runs with the
+resets low for at least 1.0 us. If test_mode falls while a reset pin is still
+high, that domain runs from the loaded state until its pin falls, and the core
+can then write the SRAMs, so the coefficients and parameters are not kept.
+Release 1.2 needs seven core_clk edges with the resets low before test_mode
+falls.
 
-The link domain enters reset at the second or third link edge after link_rst_n
-falls and leaves it at the second or third edge after it rises, as its
-synchronizer resolves. The setup and hold figures hold only while link_clk
+The link domain enters reset at the first link edge after link_rst_n falls,
+whatever its flops held, and leaves it at the second or third edge after the
+pin rises, as its synchronizer resolves. The ring domain does the same on
+ring_clk. core_rst_n is an input of core_clk: it must change between 4.0 and
+8.0 ns after a rising edge of core_clk at the pins, and the core is in reset
+from the first or second core_clk edge after it falls (specification, section
+11.3).
+
+The setup and hold figures hold only while link_clk
 keeps its high time between 45% and 55% of the period and its edges within the
 bound of the specification's clock section, because out_clk starts from the
 falling edge of link_clk.

@@ -50,7 +50,7 @@ ring_out             out   1      ring_clk   response frames
 out_data             out   24     out_clk    corrected hit, scan outputs 0 to 7 on bits 7 to 0
 out_valid            out   1      out_clk    out_data holds a hit
 out_clk              out   1      \-         forwarded 100 MHz output clock, the transmit clock inverted
-core_rst_n           in    1      async      core domain reset, active low
+core_rst_n           in    1      core_clk   core domain reset, active low (section 11.3)
 link_rst_n           in    1      async      link domain reset, active low
 ring_rst_n           in    1      async      ring domain reset, active low
 scan_en              in    1      core_clk   scan shift enable
@@ -487,7 +487,9 @@ output FIFO words to link                           qualified
 mailbox request toggle to core, acknowledge to ring two-flop synchronizer
 mailbox command, data and response                  qualified, held until acknowledged
 reset handshake levels (section 11.2)               two-flop synchronizer
-reset pads                                          reset synchronizers
+link_rst_n and ring_rst_n                           reset synchronizers, the pad clearing the
+                                                    first stage alone
+core_rst_n                                          none: an input of core_clk (section 11.3)
 test_mode                                           static
 =================================================== ============================================
 
@@ -500,19 +502,27 @@ most, with a false hold path.
 11.1 Domain Resets
 ------------------
 
-Each domain has its own reset pad. A reset pad is sampled by a two-flop
-synchronizer in its own domain, which gives the domain's reset request. The
-link and ring domains clear their own logic from the request. The core domain
-first quiesces (section 11.3). Each clock must run while its reset is low.
-The other clocks may stop meanwhile. A shared block whose other half was
-stopped, for example the mailbox during a ring reset with core_clk held low,
-completes the handshake of section 11.2 once that clock runs again.
+Each domain has its own reset pad and a two-flop synchronizer in its own
+clock. The pad clears the synchronizer's first stage at once. In the link and
+ring domains the second stage, which drives the domain reset, takes that
+value on the first edge of the domain's clock after the pad falls, so the
+domain is in reset from that edge, whatever its flops held before, and
+assertion and release both follow the domain's clock. In the core the pad
+clears both stages, so the reset request rises as the pad falls, and the core
+is cleared as section 11.3 gives. Each clock must run while its
+reset is low. The other clocks may stop meanwhile. A shared block whose other
+half was stopped, for example the mailbox during a ring reset with core_clk
+held low, completes the handshake of section 11.2 once that clock runs again.
 
-In test mode each reset pad acts directly on its domain (section 12.2). The
-synchronizers and the registers of the core reset sequence (section 11.3)
-have no reset, and a scan shift loads them like every other flop. They follow
-the pads again only after core_clk has run with the pads low, so test mode is
-left with every reset pad low and in the steps of section 12.2.
+In test mode each reset pad acts directly on its domain (section 12.2), and
+the pad also clears the register that drives the domain reset: the second
+synchronizer stage in the link and ring domains and the reset register of the
+core. When test_mode falls with a pad low, the domain therefore stays in reset
+with no clock edge, whatever a scan load left.
+
+Releases 1.1 and 1.2 lack these clears. Their synchronizers and core reset
+registers have no reset, so a domain runs from whatever they hold until they
+have been clocked with the pad low (design review, finding EC-16).
 
 11.2 Shared Blocks
 ------------------
@@ -555,13 +565,43 @@ new command until the update engine has answered the previous one.
 11.3 Core Reset
 ---------------
 
-core_rst_n is asserted and released synchronously to core_clk. When the
-synchronized request rises, the core quiesces: the merger stops picking, the
-update engine starts no new command, a started coefficient update completes
-its second write, BIST stops its march, and every A_MEN is low for one cycle.
-The core logic is then cleared, at most six core cycles after the request. The
-lane, the output FIFO core half and every core register are cleared, and no
-SRAM word other than those of a started update is written.
+core_rst_n is driven from core_clk and timed as an input of that clock: it
+changes between 4.0 and 8.0 ns after a rising edge of core_clk at the pins.
+Its fall clears the core synchronizer, so the request rises in the same cycle.
+Edge e1 is the first core_clk rising edge after the fall. The following table
+gives what the request does.
+
+====== ======================================================================================
+Edge   Action
+====== ======================================================================================
+e1     The merger stops picking, the update engine starts no new command and the mailbox
+       copies no new command (the quiesce register takes the request). The core reset
+       register takes the request, so the core, BIST included, is cleared after e1,
+       unless the first write of a coefficient update is sampled at e1.
+e2     In that case the second write is sampled at e2, and the core reset register takes
+       the request on e2, so the core is cleared after e2.
+====== ======================================================================================
+
+An update's first write is under way when the update engine is in
+WRITE_FIRST with a write pending of the coefficient kind and the BIST enable
+is low. The first stage of the request count, which is high from e1 on,
+bounds the hold to one edge whatever state the engines started from. A
+coefficient update in its lock cycle makes no write and ends with status 2. A
+started update completes both writes, so no hit mixes old and new words of one
+update, and every SRAM word written after the fall belongs to that update.
+
+BIST that is marching when the pad falls makes its last access at e1. The
+reset after e1 then clears A_BIST_EN and A_BIST_MEN in the same cycle, so the
+macro sees neither port enabled at e2. This is the one change of A_BIST_EN
+outside the order of section 12.3. It comes through the reset pins after e1,
+and the project's own check own-reset-clear shows that it, and every other SRAM
+pin that the reset moves, changes after the macro's hold time for e1 at both
+corners.
+
+While the request is held, the core stays in reset. When core_rst_n rises, the
+synchronizer rises on the second edge, the request count runs out, and the
+core leaves reset one edge after the request sequence ends, as in release 1.1.
+A request of one cycle still keeps the core in reset for the whole sequence.
 
 11.4 Effects at the Ports
 -------------------------
@@ -592,17 +632,18 @@ shorter than 1.0 us is outside this specification, because the model check
 shows that a half released too early can clear while the other half still
 reads its pointers or toggles.
 
-At power-up the reset synchronizers and the registers of the core reset
-sequence (section 11.3) hold arbitrary values, because they have no reset. A
-domain whose flops power up released runs from its power-up state, with its
-pin low, until they have been clocked with the pin low: two edges of its own
-clock in the link and ring domains, and seven core_clk edges in the core.
-Within those edges a pick, an update or a march left in the power-up state can
-enable and write SRAMs, and the RTL's assertions of the bank and BIST orders
-can fail. Every domain is in reset for the rest of the pulse. This breaks the
-rule that no SRAM is enabled in a cycle without an access, and it is a defect
-of the frozen RTL (design review, finding EC-16), to be fixed by a later ECO.
-The exit from test mode of section 12.2 avoids the same cause.
+At power-up, and whenever a pad falls, each domain is in reset from its first
+edge after the fall, whatever its flops held, except that the core waits one
+more edge for the second write of section 11.3. Accesses that an SRAM samples
+at e1 follow from the state before e1. From e2 on no SRAM is enabled except
+that second write, where an SRAM counts as enabled when the port that
+A_BIST_EN selects has its enable high, and no port of a domain in reset takes
+or gives a transfer. From an unknown start the core reset is therefore known
+from e2, not e1. Registers without a reset (FIFO words, pipeline data, and the
+pointers and toggles of the shared blocks, which CLEAR clears after the
+release) are not cleared by the reset, and nothing reads them before they are
+written or cleared. Every other register is in its reset state by the end of
+the minimum length.
 
 After a reset pin rises, the following rules give the first accepted access.
 
@@ -648,6 +689,12 @@ mux per domain, the reset synchronizers are bypassed so that each reset pad
 acts directly, and every clock gate is open while scan_en is high. No chain
 ends on the first stage of a synchronizer.
 
+The reset pads are held high during shift and capture. Each pad then clears
+nothing: the domain flops, the synchronizer stages and the core reset
+register, which in release 1.3 also take their clear from the pads, shift and
+capture like every other flop. A pad is taken low only with the scan clock
+stopped, to reset a domain directly or to leave test mode.
+
 No SRAM is enabled in shift. The bank gates open on scan_en like every other
 gate, so the SRAM clocks run at the shift rate, but A_MEN and A_BIST_MEN are
 each gated with scan_en at the macro pins. The gating acts on the macro pins
@@ -677,33 +724,23 @@ Step  Pins                                           core_clk
 ===== ============================================== ==============================================
 1     scan_en falls after the last shift edge        held low
 2     core_rst_n, link_rst_n and ring_rst_n fall     held low
-3     test_mode high, scan_en and every reset low    at least seven rising edges, at most 25 MHz
-4     test_mode falls                                held low
-5     every reset low for at least 1.0 us, then      115 MHz, with link_clk and ring_clk running
+3     test_mode falls                                held low
+4     every reset low for at least 1.0 us, then      115 MHz, with link_clk and ring_clk running
       released as section 11.5 gives
 ===== ============================================== ==============================================
 
-While test_mode is high, each domain takes its reset from its pad. Once
-test_mode has fallen, it takes it from flops without a reset: the second
-synchronizer stage in the link and ring domains, and in the core domain the
-reset register at the end of the sequence of section 11.3. These flops hold
-what the last shift left until they are clocked with the pads low. A
-synchronizer output is then low after two core_clk edges, and the core reset
-register after seven, which are the two synchronizer stages, four counting
-stages and the register itself. The edges of step 3 must be capture edges,
-because with scan_en high the same flops take chain data instead of the pads.
+While test_mode is high, each domain takes its reset from its pad, and the pad
+also clears the register that drives the domain reset once test_mode falls
+(section 11.1). After step 2 every domain is in reset and stays so through
+the fall of test_mode, with no clock edge in reset. The order of steps 2 and 3
+is required. If test_mode falls while a pad is still high, that domain runs in
+functional mode from the loaded state until its pad falls, and a loaded pick,
+update or march can enable and write SRAMs. Hit frames are held low from
+step 1, so no beat reaches a link domain.
 
-With fewer edges a domain leaves reset at the fall of test_mode while its pad
-is still low, the core for up to seven core_clk edges and the link and ring
-domains for up to two edges of their own clocks. If BIST was marching on the
-scan clock, the direct resets of step 2 have cleared A_BIST_EN together with
-the BIST enables, against the order of section 12.3, and the RTL's assertion
-of that order fails on the first functional edge. If the resets fall together
-with test_mode or after it, no reset acts before the fall, and the core runs in
-functional mode from the loaded state. A loaded pick, update or march then
-enables and writes SRAMs with scan_en low, so the banks do not keep their
-contents. After the steps of the table every domain is in reset when
-test_mode falls, and no SRAM is enabled.
+Release 1.2 needs seven capture edges of core_clk with every reset low between
+steps 2 and 3 (release notes of 1.2.1), because its synchronizers and core
+reset register have no clear.
 
 12.3 Memory BIST
 ----------------
@@ -732,6 +769,7 @@ The kit's SRAM Liberty gives A_BIST_EN no timing arc, so its timing follows
 from this order. The BIST enable changes only in a cycle in which the BIST
 memory enable is low and was low in the cycle before (the RTL's assertion
 a_enable_changes_quietly), and neither reaches the macro through a register.
+A core reset during a march is the one exception (section 11.3).
 After a change of A_BIST_EN launched at core_clk edge k, A_BIST_MEN is
 therefore low at the macro's edges k and k+1, and was last high at edge k-1.
 This gives A_BIST_EN the window of the following table in mode bist, where the
@@ -1106,6 +1144,54 @@ sign-off            a configuration of its own, banyoles_twc_eco, with the same
 
 Tests that hold on both designs, such as the resets run's comparison of the
 malformed counters, stay in the frozen design's testbench.
+
+14.8 Reset Change of Release 1.3
+--------------------------------
+
+Release 1.3 is the routed layout of release 1.2 with the reset change of
+section 11 made on its spare cells, as a stage of the flow that starts only
+from the final DEF of release 1.2 (SHA-256 ef3ee888...). As in release 1.2,
+no cell is added, removed, resized or moved, and only wires and vias on
+Metal1 to Metal5 change. The following table gives the connections.
+
+================================ ===========================================================
+Pins                             New connection
+================================ ===========================================================
+RESET_B of the first stage of    the reset pad's net at the first stage's data input
+all four synchronizers
+RESET_B of the second stage of   a spare nand2_1 of the pad inverted by a spare inv_2 and
+the link and ring synchronizers, test_mode, which is low only in test mode with the pad low
+and of reset_n_q
+RESET_B of the core              the core reset pad's net
+synchronizer's second stage
+D of reset_n_q                   a spare mux2_1 on elapsed[0] between not busy and a spare
+                                 nand2_1 of busy and the inverted hold term
+hold term                        two spare nand2_1 and two nor2_1 beside the update engine,
+                                 from state[1], state[0], write_valid, write_kind and the BIST
+                                 enable, driven to the core reset by two buf_2
+================================ ===========================================================
+
+Each spare cell is taken from the nearest group with a free cell of its kind
+whose signal pins no clock wire covers, since the clock wires are held. The
+following table gives the spare cells used.
+
+===== ========================================== ==========================================
+Group Cells                                      Use
+===== ========================================== ==========================================
+18    inv_2, nand2_1                             receive test clear
+34    2 nand2_1, 2 nor2_1, buf_2                 hold term and its driver
+36    inv_2, nand2_1                             ring test clear
+39    buf_2                                      hold term on its way to the core reset
+42    inv_2, nand2_1                             transmit test clear
+46    inv_2, 2 nand2_1, mux2_1                   core test clear and next state of
+                                                 reset_n_q
+===== ========================================== ==========================================
+
+The 16 cells leave 980 spare cells in the 73 groups. The changed nets are
+routed with every other wire held, as in release 1.2, and clock nets stay held
+even where they run over a used spare. The sign-off's frozen comparison with
+release 1.2's DEF admits changes on the 44 nets of the change and on 13
+neighbours that the router moved, which the configuration names.
 
 15. RTL Freeze
 ==============

@@ -115,6 +115,7 @@ endef
 
 $(eval $(call synth_equivalence,$(SYNTH_DIR)))
 $(eval $(call synth_equivalence,$(ECO_SYNTH_DIR)))
+$(eval $(call synth_equivalence,$(RESET_SYNTH_DIR)))
 
 # ==============================================================================
 # Equivalence of the placed netlist with the RTL
@@ -191,4 +192,45 @@ endef
 
 $(eval $(call held_equivalence,equivalence,$(FLOW_BUILD),$(FLOW_PLACED),$(SYNTH_DIR)))
 $(eval $(call held_equivalence,equivalence_final,$(ECO_BUILD),$(ECO_FINAL),$(ECO_SYNTH_DIR)))
-$(eval $(call held_equivalence,equivalence_reset,$(RESET_BUILD),$(RESET_FINAL),$(RESET_SYNTH_DIR)))
+
+# ==============================================================================
+# Equivalence of the reset change's final netlist, in two steps
+# ==============================================================================
+
+# Against the patched RTL directly the search had not ended after 40 minutes,
+# while each half below ends in seconds: the RTL against its own synthesis,
+# and that synthesis against the final netlist, gate for gate with scan_en
+# and test_mode held low. Each claims that every power-up of its candidate
+# acts as one of its golden, so the two together make that claim of the final
+# netlist against the RTL.
+$(RESET_BUILD)/synth_held.v: $(RESET_SYNTH_NETLIST) tools/open_input_pads.py
+	@mkdir -p $(@D)
+	python3 tools/open_input_pads.py $< $@ $(HELD_PORTS)
+
+$(RESET_BUILD)/$(notdir $(RESET_FINAL))_held.v: $(RESET_FINAL).v tools/open_input_pads.py
+	python3 tools/open_input_pads.py $< $@ $(HELD_PORTS)
+
+$(RESET_BUILD)/equivalence_reset.yaml: $(RESET_BUILD)/synth_held.v $(RESET_BUILD)/$(notdir $(RESET_FINAL))_held.v \
+                                       tools/synthesis.mk
+	@{ \
+	  echo "input_paths:"; \
+	  echo "  - ['$(notdir $(RESET_BUILD))/synth_held.v', '$(notdir $(RESET_SYNTH_DIR))/reference.v.boxes']"; \
+	  echo "  - ['$(notdir $(RESET_BUILD))/$(notdir $(RESET_FINAL))_held.v', '$(notdir $(RESET_SYNTH_DIR))/reference.v.boxes']"; \
+	  echo "verilog_design1_top: '$(DESIGN_TOP)'"; \
+	  echo "verilog_design2_top: '$(DESIGN_TOP)'"; \
+	  echo "liberty_files: [$(subst $() ,$(comma) ,$(strip $(SLOW_LIBERTY)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: dont_care"; \
+	  echo "clock: [$(subst $() ,$(comma) ,$(EQUIV_CLOCKS))]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {$(subst |, ,$(subst $() ,$(comma)|,$(foreach port,$(HELD_PORTS),$(port):|0)))}"; \
+	  echo "threads: $(EQUIV_THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
+	  echo "report_json: $(notdir $(RESET_BUILD))/equivalence_reset.json"; \
+	  echo "log_file: $(notdir $(RESET_BUILD))/equivalence_reset.log"; \
+	} > $@
+
+$(RESET_BUILD)/equivalence_reset.pass: $(RESET_SYNTH_DIR)/equivalence.pass $(RESET_BUILD)/equivalence_reset.yaml
+	@rm -f $@
+	cd $(EQUIV_ROOT) && eqcheck --config $(notdir $(RESET_BUILD))/equivalence_reset.yaml
+	@touch $@

@@ -10,81 +10,112 @@ channel's phase group. Corrected 24-bit hits leave on a forwarded clock. A
 10 MHz register ring loads coefficients during running, reads counters and runs
 the memory BIST. The chip is flat, with 77 pads.
 
-<img src="doc/images/routed.png" width="320" alt="Routed chip, release 1.2.1"> <img src="doc/images/eco.png" width="300" alt="Metal-only change of release 1.2">
+<img src="doc/images/routed.png" width="320" alt="Routed chip, release 1.3"> <img src="doc/images/reset.png" width="300" alt="Reset change of release 1.3">
 
-The pictures show the routed chip of release 1.2, which release 1.2.1 keeps
-byte for byte, drawn from run R32 by flow/picture.tcl and flow/eco_picture.tcl
-and reduced by `make images`. The first shows the pad ring with its bond pads,
-the northwest keep-out, and the macro column of four coefficient and four
-parameter banks in R0/MX pairs with the channels between them. The second
-shows the metal-only change of release 1.2 over the dimmed signal layers: the
-26 spare cells used, in red, in the channels of the macro column; their new
-nets in green; the enable nets that now feed the gates in yellow; and the five
-scan_en leaves that the group buffers tap in cyan. doc/images/clock_tree.png
-shows the clock trees.
+The pictures show the routed chip of release 1.3, drawn from run R35 by
+flow/picture.tcl and flow/reset_picture.tcl and reduced by `make images`. The
+first shows the pad ring with its bond pads, the northwest keep-out, and the
+macro column of four coefficient and four parameter banks in R0/MX pairs
+with the channels between them. The second shows the reset change of release
+1.3 over the dimmed signal layers: the 16 spare cells used, in red; their new
+nets in green; and the nets of the design that the change joins (the reset
+pads, test_mode, the synchronizers, the core reset register and the update
+engine and BIST registers of the hold) in yellow. doc/images/eco.png shows the
+change of release 1.2, and doc/images/clock_tree.png the clock trees.
 
 ## Status
 
-Release 1.2.1 is **not signed off**. Its release run R34 started from an
-export of commit 7bb9b75 (`git archive` into an empty folder beside the
-customer's locked limits, with an empty build folder and HOME) and ran `make
-signoff SIGNOFF_ARGS=--record` once. It built release 1.1 from the frozen
-sources, with the final DEF of runs R28 to R32 (SHA-256 e1379059...), and the
-change on it, with the final DEF of R32 (ef3ee888...). Both sign-off
-configurations, banyoles_twc (release 1.1) and banyoles_twc_eco (the change),
-ended in `SIGNOFF OPEN`: every check passed except the test_mode run of the
-testbench, which fails on a listed defect of the frozen RTL (design review,
-finding EC-16), and the coverage check, which measures only when every run
-passes. Every own check of both configurations passed. make signoff, which
-asks for `SIGNOFF PASS` on both, therefore failed. `signoff run --release`
-on the same build failed the release bars of both on the same two items alone
-(28 and 29 checks passed, the record check among them). The run
-renewed both names' rows of runs/signoff.csv, and every recorded figure equals
-that of R30 (release 1.1) or R32 (release 1.2). runs/r16_release_1_2_1.rst
-records the runs. CI (`.ci/run`, 23 steps) passed on a clean clone of 7bb9b75
-with an empty HOME in 32 minutes.
+Release 1.3 is the reset change of finding EC-16 on the routed database of
+release 1.2. Its whole sign-off was run once on the files of commit
+23cc648 beside the customer's locked limits (trial run R35): every check
+of the configuration banyoles_twc_reset passed except the record check,
+because runs/signoff.csv had no row of the new name yet, which a run with
+`--record` writes. Every own check of release 1.3 passed. The release run
+follows this commit; its record is runs/r17_release_1_3.rst.
 
-Release 1.2 (commit a19078c, run R32) was signed off and is unchanged in
-layout; the testbench has since gained the failing exit test, so a sign-off
-of this checkout ends in `SIGNOFF OPEN` until a later ECO fixes the reset
-paths.
+Releases 1.1 and 1.2 stay frozen and keep the defect EC-16: their
+configurations end in `SIGNOFF OPEN` on the listed test_mode run and the
+coverage that it stops, as in run R34, and make signoff requires exactly that.
 
 The following table gives the targets against measured results of the release
-run R34 (commit 7bb9b75), for the change unless release 1.1 is named.
+run R35 (commit 23cc648), for release 1.3 unless another release is named.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
-| frozen design rebuilt from the checkout | final DEF of release 1.1 | SHA-256 e1379059..., as R28 to R32; rtl/ and constraints/ equal to commit 6399713 | closed |
-| no SRAM enabled in scan shift | 0 enabled edges | 0 of 12,672 SRAM clock edges (1.1: 1,773, and 4,330 unknown) | closed |
-| metal-only change (frozen comparison with 1.1) | no cell added, removed, resized or moved | 0, 0, 0, 0 (goals); 60 nets rerouted; GDS equal outside Metal1 to Metal5 and Via1 to Via4 | closed |
-| exit from test mode, power-up | no domain out of reset with its pin low | fails with no core_clk edge in reset and from arbitrary power-up values (EC-16); the specified exit passes | open, listed |
-| A_BIST_EN window in mode bist | arrival within 16.155 ns after A_CLK at slow | 3.186 ns (coef1), margin +12.970 ns; hold margin +8.314 ns | closed |
-| setup, every mode and corner | >= 0 ns | +0.469 ns (func, slow; 1.1: +0.488) | closed |
-| hold, every mode and corner | >= 0 ns | +0.077 ns (shift, fast; 1.1: +0.081) | closed |
-| changed enable paths | >= 0 ns | setup +1.232 ns at slow, hold +0.316 ns at fast; scan_en to the macros +3.028 ns hold | closed |
-| output setup and hold at the pins | >= 0, aim +0.5 ns | setup +1.331 / +0.626 ns, hold +0.568 / +2.017 ns (slow / fast) | closed |
-| port skew, shift mode | <= 1.2 ns, aim 1.0 | 0.529 ns at slow (1.1: 0.510) | closed |
-| clock-pin slew at typical | <= 150 ps | 128.8 ps | closed |
+| frozen designs rebuilt from the checkout | final DEFs of releases 1.1 and 1.2 | SHA-256 e1379059... and ef3ee888..., as R28 to R34; rtl/ and constraints/ equal to commit 6399713 | closed |
+| every domain in reset from its first edge, from any state | random starts, 100 per case | 0 failing of 400 on the final netlist (release 1.2: 95, 72, 38 and 100 failing of 100 for core, link, ring and all, on its synthesized netlist) | closed |
+| resets known from an all-X start | link and ring from e1, core from e2 | known and inactive; release 1.2 fails | closed |
+| each reset in every cycle of a transfer | receive FIFOs, output FIFO, mailbox | 18 of 18 runs pass | closed |
+| exit from test mode | no edge in reset needed | bench run test=test_mode passes | closed |
+| metal-only change (frozen comparison with 1.2) | no cell added, removed, resized or moved | 0, 0, 0, 0 (goals); 57 nets rerouted; GDS equal outside Metal1 to Metal5 and Via1 to Via4 | closed |
+| recovery and removal, every mode and corner | >= 0 ns | removal +0.176 ns (link tree, fast), +0.488 ns at the core reset pad (slow); recovery +1.369 ns | closed |
+| SRAM pins after the core reset | change after the macro's hold | +0.855 ns (A_BIST_EN, fast), +2.518 ns (slow) | closed |
+| no SRAM enabled in scan shift | 0 enabled edges | 0 of 12,672 SRAM clock edges | closed |
+| setup, every mode and corner | >= 0 ns | +0.428 ns (func, slow; 1.2: +0.469) | closed |
+| hold, every mode and corner | >= 0 ns | +0.082 ns (shift, fast; 1.2: +0.077) | closed |
+| port skew, shift mode | <= 1.2 ns, aim 1.0 | 0.527 ns at slow (1.2: 0.529) | closed |
+| clock-pin slew at typical | <= 150 ps | 127.7 ps | closed |
 | DRC (main rules, density) and LVS | clean | 0 markers; LVS 24 of 24 | closed |
-| static IR drop at full load | <= 1.6% per rail | 0.12% VDD, 0.19% VSS | closed |
+| static IR drop at full load | <= 1.6% per rail | 0.19% | closed |
 | throughput, three ports at line rate | >= 650 hits per 1,000 core cycles | 652 | closed |
-| latency, isolated hit, pins | 15 to 19 link cycles | 15 to 16 | closed |
-| flops behind clock gates | >= 97% (release 1.1), 90% (specification) | 97.35% | closed |
-| clock-tree power, full load, typical | <= 5.0 mW, aim 4.5 | 4.731 mW (1.1: 4.726) | closed, aim missed |
-| standard-cell power, full load, typical | <= 17.2 mW, aim 16.7 | 16.982 mW (1.1: 16.969) | closed, aim missed |
+| standard-cell power, full load, typical | <= 17.2 mW, aim 16.7 | 16.984 mW (1.2: 16.982) | closed, aim missed |
 | idle power | <= 15% of full load, aim 14% | 13.9% | closed |
-| one port at line rate | <= 50% of full load | 45.6% | closed |
-| spare cells | a group within about 150 um of every point | 73 groups; 26 cells of 5 groups used, 996 left | closed |
-| cells | 18,000 planned, 36,000 ceiling | 18,005 synthesized (sign-off count; 1.1: 18,012) | closed |
-| testbench | every run passes | 11 of 12 runs; the test_mode run fails on EC-16 | open, listed |
-| coverage | 90% lines and branches | not measured in R34, since a run fails; R33: 98.4% and 97.3% (1.1: 97.0%) | open, listed |
-| mutants | 85% and 70% | 30 of 30, 20 of 20 on both configurations | closed |
-| scan, four-state reset, BIST on netlist | pass | pass | closed |
-| hand-off views, pad map | built and checked | LEF passes, models within 0.029 ns (slow), 0.011 ns (typical), 0.009 ns (fast); map matches | closed |
+| one port at line rate | <= 50% of full load | 45.5% | closed |
+| testbench | every run passes | 12 of 12 runs | closed |
+| coverage | 90% lines and branches | 98.5% lines, 97.4% branches | closed |
+| mutants | 85% and 70% | 28 of 30 and 20 of 20; the two survivors are killed by the own reset tests | closed |
+| equivalence of the final netlist with the patched RTL | proven | @EQUIV@ | @EQSTATE@ |
 
 The power table at the typical and slow corners is in doc/power.rst,
-generated from run R34, and the pad map in doc/pad_map.rst, which the pad map
-check found equal to R34's layout.
+generated from run R35, and the pad map in doc/pad_map.rst, which the pad map
+check found equal to that run's layout.
+
+## Release 1.3
+
+Release 1.3 corrects the reset defect EC-16 of releases 1.1 and 1.2 as a
+functional change on the routed database of release 1.2, in the metal layers
+alone.
+
+- Every domain is in reset from the first edge of its clock after its reset
+  pin falls, whatever its flops held: each pin clears the first stage of its
+  synchronizer, whose second stage is the link or ring domain reset. The core
+  reset register takes the request on the first core_clk edge, or on the
+  second when an update's second write is due, so a started coefficient
+  update still makes both writes and BIST is cleared with the core
+  (specification, sections 11.1, 11.3 and 11.5). The release of every domain
+  and the first accesses after it are unchanged.
+- core_rst_n is an input of core_clk, changing 4.0 to 8.0 ns after its rising
+  edge at the pins, and is timed for setup, hold, recovery and removal.
+  link_rst_n and ring_rst_n stay asynchronous.
+- In test mode each reset pin also clears the register that drives its domain
+  reset, so test mode is left with scan_en low, then the resets low, then
+  test_mode low, with no clock edge in reset (section 12.2). The test_mode run
+  of the bench, which fails on releases 1.1 and 1.2, passes.
+- The change uses 16 spare cells of groups 18, 34, 36, 39, 42 and 46 and
+  reroutes 57 nets (44 of the change and 13 neighbours); no cell is added,
+  removed, resized or moved (section 14.8). It is made by flow/reset_eco.tcl
+  on release 1.2's final DEF, which it checks by its SHA-256.
+- New tests, in the patched copy of the sources: random starts of every
+  flop, latch and SRAM word for each reset alone and all together, a
+  four-state start from all X, and each reset in every cycle of a transfer
+  through the receive FIFOs, the output FIFO and the mailbox. The own check
+  own-reset-clear times every SRAM pin that the core reset moves against the
+  macro's hold.
+- Review of the plan: nine findings, RS-1 to RS-9 of doc/design_review.rst,
+  all closed; EC-16 is closed for release 1.3.
+
+The following stay open: the aims of 4.5 mW and 16.7 mW; the SRAM figures
+rest on the kit's SRAM Liberty data, which has no slew or load dependence and
+folds the array supply into VDD; the IR drop at full load is scaled from the
+sign-off's own load; the 8 pF board load lies above the output pads' own
+Liberty limits; the test clock routes to the clock muxes run in functional
+mode; capture cycles in test mode still enable the SRAMs as the captured state
+decodes; the netlist simulations have no cell delays (EC-3); A_BIST_EN's
+window is timed at slow only; from an all-X start the core reset is known from
+the second edge, not the first, because a due second write holds it one edge;
+the bench's twelve runs take about 52 s together, over the sign-off's 40 s
+guidance; and the review findings CT-2, CT-5, CT-7 and CT-14 and RX-1 of
+doc/design_review.rst. EC-16 stays open in the frozen releases 1.1 and 1.2.
 
 ## Release 1.2.1
 
@@ -242,45 +273,56 @@ SRAM power, on the typical timing model and on the mailbox mutant.
 
 ## Use
 
-    make            # both syntheses, release 1.1 and the change to GDS, pictures, views
-    make flow-gds   # release 1.1 from the frozen RTL and scripts, into build/flow
-    make eco-source # the patches of eco/ applied to a copy of the sources, build/eco/src
-    make flow-eco   # the metal-only change on the routed database of 1.1, into build/eco
-    make eco-gds    # the changed layout to the filled and sealed GDS
-    make eco-paths  # paths through the change, before and after, in every mode
-    make views      # hand-off views of the changed layout into build/views, with their checks
-    make test       # the landing tests, as CI runs them (.ci/run)
-    make model      # protocol model check (needs the Debian package rumur)
-    make signoff    # all of the above, pad map check, both sign-offs, own checks of each
+    make              # the three syntheses, releases 1.1 to 1.3 to GDS, pictures, views
+    make flow-gds     # release 1.1 from the frozen RTL and scripts, into build/flow
+    make eco-source   # the patches of release 1.2 applied to a copy of the sources, build/eco/src
+    make flow-eco     # the metal-only change of release 1.2 on the routed database of 1.1, build/eco
+    make reset-source # every patch of eco/ applied to a second copy, build/reset/src
+    make flow-reset   # the reset change of release 1.3 on the routed database of 1.2, build/reset
+    make reset-gds    # release 1.3 to the filled and sealed GDS
+    make views        # hand-off views of release 1.3 into build/views, with their checks
+    make test         # the landing tests, as CI runs them (.ci/run)
+    make model        # protocol model check (needs the Debian package rumur)
+    make signoff      # all of the above, pad map check, the three sign-offs, own checks of each
     make power-table OWN_RUN="..."   # power table of the last own checks
-    make spares     # spare cell check of the placed and the changed layout
+    make spares       # spare cell check of the placed and the changed layouts
     make mutant-proofs   # miters of the receive FIFO against MU-2 and MU-3
 
 Release 1.1 is the frozen design: rtl/, constraints/ and the layout scripts
 are those of its commit 6399713, and make builds its database in build/flow
-from them. The change of release 1.2 lives apart from it. Its RTL change and
-the two tests that hold only on the changed RTL are patches in eco/, which
-make applies with `patch -p1` to a copy of the sources and which stop the
-build if they need an offset or fuzz. Its layout is the ECO stage on the
-routed database of 1.1. signoff/banyoles_twc.toml is the sign-off
-configuration of release 1.1, and signoff/banyoles_twc_eco.toml that of the
-change, with the same limits, the frozen table and the change's targets.
-`make signoff` passes only when both give `SIGNOFF PASS` and every own check
-of both passes.
+from them. The changes of releases 1.2 and 1.3 live apart from it. Their RTL,
+constraint and test changes are patches in eco/, which make applies with
+`patch -p1` to copies of the sources (the first three for release 1.2, all
+of them for release 1.3) and which stop the build if they need an offset or
+fuzz. Their layouts are stages on the routed database of the release before,
+each of which checks its start by the SHA-256 of its DEF.
+signoff/banyoles_twc.toml, signoff/banyoles_twc_eco.toml and
+signoff/banyoles_twc_reset.toml are the sign-off configurations of releases
+1.1, 1.2 and 1.3, with the same limits; the last two hold frozen tables and
+their change's targets. `make signoff` passes only when release 1.3 gives
+`SIGNOFF PASS` with every own check passing, and releases 1.1 and 1.2 end in
+`SIGNOFF OPEN` on their listed EC-16 items alone.
 
-`make test` runs the unit benches, the receive FIFO depth check, the SRAM
-power script and the release tables script on good and bad inputs
-(tests/cases), the receive FIFO miters and their failure case, the patch
-application and its refusal of faulty patches, the sign-off command's lock,
-design, bench, coverage and mutant checks on both configurations, synthesis,
-release 1.1's placement with its constraint, macro and supply gate and its
-floorplan and scan check, the metal-only change, the A_BIST_EN window check
-and its failure cases, the spare cell check on both layouts and on faulty
-copies, the scan check on the changed netlist and its failure on release
-1.1's, the base-layer comparison on faulty copies, the pad map check, the
-equivalence of the placed netlist with the frozen RTL and of the final
-netlist with the patched RTL, and the early sign-off of the placement. It
-ends with a line `N passed, N failed`.
+`make test` builds the two patched copies and the three syntheses, then runs
+two lanes side by side. The first runs the unit benches, the receive FIFO
+depth check, the SRAM power script and the release tables script on good and
+bad inputs (tests/cases), the receive FIFO miters and their failure case, the
+patch application and its refusal of faulty patches, the sign-off command's
+lock, design and bench checks on releases 1.1 and 1.2 and its lock, design,
+bench, coverage and mutant checks on release 1.3, the reset runs in every
+cycle of a transfer, and the random-start and four-state reset tests on the
+synthesized netlists of releases 1.3 (which must pass) and 1.2 (which must
+fail). The second runs release 1.1's placement with its constraint, macro and
+supply gate and its floorplan and scan check, the early sign-off and the pad
+map check of the placement, the equivalence of the placed netlist with the
+frozen RTL, the change of release 1.2 with its A_BIST_EN window cases, spare
+cell, scan and base-layer checks and equivalence, and the change of release
+1.3 with its equivalence, scan check, random-start and four-state tests on the
+final netlist, the netlist mutants that the bench leaves alive, and the hold
+check after the core reset with its failure case. CI leaves to make signoff
+the whole sign-off of each release, the own checks on the final layouts and
+views, the 100 random starts per case, and coverage and mutants of releases
+1.1 and 1.2. It ends with a line `N passed, N failed` for each lane.
 
 ## Tools
 
@@ -295,14 +337,14 @@ with their versions and the steps each one runs.
 | Folder | Content |
 |---|---|
 | rtl/ | SystemVerilog RTL of release 1.1, one module per file; top banyoles_twc |
-| eco/ | the change of release 1.2 as patches on rtl/, tb/ and tests/gate |
+| eco/ | the changes of releases 1.2 (01 to 03) and 1.3 (04 to 08) as patches on rtl/, constraints/, tb/ and tests/gate |
 | tb/, model/ | top-level bench, bit-exact reference model, Murphi protocol models |
-| tests/ | unit benches, elaboration test, netlist benches of the own checks, receive FIFO miters, failure cases of the project's scripts |
+| tests/ | unit benches, elaboration test, netlist benches of the own checks, receive FIFO miters, failure cases of the project's scripts and of the reset tests |
 | constraints/ | SDC by mode (func, shift, bist) |
-| flow/ | layout stages from setup to GDS, the metal-only change and its change list, and the flow gate |
+| flow/ | layout stages from setup to GDS, the metal-only changes of releases 1.2 and 1.3, and the flow gate |
 | views/ | timing and behavioural views of the bond pad (the chip's hand-off views are built into build/views) |
 | scripts/ | floorplan, flow-gate, spare cell and own sign-off checks, the patched copy, release tables |
 | tools/ | synthesis script, tool make includes, hooks and notes |
-| signoff/ | sign-off configurations of release 1.1 and of the change, locked limits and open items |
+| signoff/ | sign-off configurations of releases 1.1, 1.2 and 1.3, locked limits and open items |
 | doc/ | specification, interface, integration notes, design review, model check, pad map, power table |
 | runs/ | table of runs and a record of each that decided something |
