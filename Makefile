@@ -78,14 +78,13 @@ doc/images/reset.png: $(RESET_BUILD)/eco.png
 # two lanes side by side, the function checks and simulations, and the layout
 # of releases 1.1, 1.2 and 1.3 with its checks. Each step is a make target of
 # its own. The frozen releases keep only their lock, design and bench checks
-# here; make signoff runs the rest, and the equivalence of release 1.3's final
-# netlist, which takes too long for a landing.
+# here; make signoff runs the rest.
 TEST_FIRST    := eco-source reset-source syntheses
 TEST_FUNCTION := unit rx-depth power-cases mutant-proofs mutant-proofs-cases eco-source-cases \
                  function-frozen function-reset reset-transfer reset-start-cases reset-x-cases
 TEST_LAYOUT   := flow-place flow-gate flow-check early pad-map-check-placed equivalence-placed \
                  flow-eco bist-enable-cases-eco spares own-scan-eco scan-sram-cases base-layers-cases equivalence-final \
-                 flow-reset own-scan-reset reset-start-final reset-x-final reset-mutant-cases \
+                 flow-reset equivalence-reset own-scan-reset reset-start-final reset-x-final reset-mutant-cases \
                  reset-clear-cases
 
 syntheses:
@@ -216,7 +215,7 @@ signoff_open = $(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[
 
 # The sign-off command on releases 1.1, 1.2 and 1.3 in turn, each followed by
 # its own checks, which run beside the next release's sign-off, and the proof
-# of release 1.3's final netlist beside them all. Every part
+# of release 1.3's final netlist beside the first. Every part
 # runs even if an earlier one fails, and any failure fails the target. Only
 # release 1.3 must pass; the two frozen releases must end open on EC-16.
 # SIGNOFF_ARGS=--record renews the three names' rows of runs/signoff.csv.
