@@ -555,7 +555,7 @@ sign-off frozen                  no cell added, removed, resized or moved agains
 own base-layers                  the final GDS equals release 1.2's on every layer but Metal1
                                  to Metal5 and Via1 to Via4
 sign-off equiv, rtl; make        the final netlist equals the patched RTL with scan_en and
-equivalence-reset                test_mode at 0
+equivalence-reset                test_mode at 0, proven through the RTL's synthesis
 own reset-start                  from 100 random starts of every flop, latch and SRAM word
                                  for each reset alone and all together: the domain reset,
                                  the SRAM enables and the port controls as the

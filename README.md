@@ -64,7 +64,7 @@ run R35 (commit 23cc648), for release 1.3 unless another release is named.
 | testbench | every run passes | 12 of 12 runs | closed |
 | coverage | 90% lines and branches | 98.5% lines, 97.4% branches | closed |
 | mutants | 85% and 70% | 28 of 30 and 20 of 20; the two survivors are killed by the own reset tests | closed |
-| equivalence of the final netlist with the patched RTL | proven | @EQUIV@ | @EQSTATE@ |
+| equivalence of the final netlist with the patched RTL | proven | EQUIVALENT, through the patched RTL's synthesis (make equivalence-reset, 18 s) | closed |
 
 The power table at the typical and slow corners is in doc/power.rst,
 generated from run R35, and the pad map in doc/pad_map.rst, which the pad map
