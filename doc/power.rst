@@ -1,8 +1,8 @@
 .. ----------------------------------------------------------------------------
 .. power.rst    Chip power at each workload and corner
 .. ----------------------------------------------------------------------------
-.. Written by scripts/signoff/power_table.py (make power-table) from run R34,
-.. commit 7bb9b75. Regenerate it from the run rather than editing it.
+.. Written by scripts/signoff/power_table.py (make power-table) from run R36,
+.. commit e196c40. Regenerate it from the run rather than editing it.
 
 ==================
 Banyoles-TWC Power
@@ -11,7 +11,7 @@ Banyoles-TWC Power
 1. Workloads
 ============
 
-The figures below belong to run R34, commit 7bb9b75. Each of the testbench's
+The figures below belong to run R36, commit e196c40. Each of the testbench's
 three workloads runs on the routed netlist from a random start of the chip's
 registers. The activity of its steady window is dumped once and analysed at the
 typical corner (1.20 V, 25 C) and at the slow corner (1.08 V, 125 C), each with
@@ -43,7 +43,7 @@ and latches, with the internal power of their clock pins. Logic is every other
 standard cell. SRAMs are the eight macros, and pads are the pad cells with the
 8 pF board load on each output.
 
-The following table lists the clock-tree cells of run R34, commit 7bb9b75, at
+The following table lists the clock-tree cells of run R36, commit e196c40, at
 full load and the typical corner. They add up to the clock-tree figure of
 section 3.
 
@@ -51,17 +51,17 @@ section 3.
 Cell                 Count Power (mW)
 ==================== ===== ==========
 sg13g2_antennanp        19      0.000
-sg13g2_buf_16           25      0.710
+sg13g2_buf_16           25      0.711
 sg13g2_buf_2         1,134      1.219
-sg13g2_buf_4           494      1.557
-sg13g2_buf_8            22      0.307
-sg13g2_dlygate4sd1_1    32      0.065
+sg13g2_buf_4           494      1.563
+sg13g2_buf_8            22      0.308
+sg13g2_dlygate4sd1_1    32      0.066
 sg13g2_dlygate4sd2_1    48      0.108
-sg13g2_dlygate4sd3_1   116      0.289
+sg13g2_dlygate4sd3_1   116      0.288
 sg13g2_mux2_2            3      0.008
 sg13g2_nor2_2            1      0.002
 sg13g2_slgcp_1         219      0.467
-Sum                  2,113      4.731
+Sum                  2,113      4.740
 ==================== ===== ==========
 
 Antenna diodes have no output, so the analysis counts them with the clock tree.
@@ -70,7 +70,7 @@ They add leakage only.
 3. Power
 ========
 
-The following table gives the power of run R34, commit 7bb9b75, in mW. The
+The following table gives the power of run R36, commit e196c40, in mW. The
 cells column is the sum of the clock tree, registers and logic. The SRAM column
 is charged from counted accesses (section 6), and the total is the sum of
 cells, SRAMs and pads.
@@ -78,12 +78,12 @@ cells, SRAMs and pads.
 ========= ======= ========== ========= ===== ====== ===== ====== =======
 Workload  Corner  Clock tree Registers Logic Cells  SRAMs Pads   Total
 ========= ======= ========== ========= ===== ====== ===== ====== =======
-Idle      typical      1.737     0.621 0.003  2.361 0.002 15.491  17.854
-Idle      slow         1.366     0.510 0.013  1.889 0.013 12.442  14.343
-One port  typical      2.962     3.522 1.260  7.744 2.387 40.340  50.470
-One port  slow         2.321     3.104 1.003  6.428 1.970 32.395  40.793
-Full load typical      4.731     8.854 3.396 16.982 7.192 83.139 107.313
-Full load slow         3.705     7.895 2.684 14.284 5.926 66.764  86.974
+Idle      typical      1.738     0.621 0.003  2.362 0.002 15.493  17.857
+Idle      slow         1.367     0.510 0.013  1.890 0.013 12.443  14.346
+One port  typical      2.967     3.504 1.253  7.723 2.387 39.674  49.784
+One port  slow         2.325     3.086 0.998  6.409 1.970 31.860  40.239
+Full load typical      4.740     8.853 3.392 16.984 7.192 83.219 107.395
+Full load slow         3.712     7.893 2.681 14.286 5.926 66.828  87.041
 ========= ======= ========== ========= ===== ====== ===== ====== =======
 
 4. Budgets
@@ -94,13 +94,13 @@ of full-load standard-cell power. The budgets are judged at the typical corner,
 and the slow corner is given for comparison. They take standard-cell power
 alone, so the SRAM figures do not enter them.
 
-The following table gives the ratios of run R34, commit 7bb9b75.
+The following table gives the ratios of run R36, commit e196c40.
 
 ======================= ======= ===== ===== ======
 Ratio                   Typical Slow  Limit Result
 ======================= ======= ===== ===== ======
 Idle over full load       13.9% 13.2%   15% pass
-One port over full load   45.6% 45.0%   50% pass
+One port over full load   45.5% 44.9%   50% pass
 ======================= ======= ===== ===== ======
 
 5. Static IR Drop
@@ -109,19 +109,19 @@ One port over full load   45.6% 45.0%   50% pass
 Static drop scales with current. The sign-off analyses the core grid of the
 same layout at the load given below, which leaves out the pads' own current.
 Its drop is therefore scaled to 1.25 times that load, and to 1.25 times full
-load of section 3 at the typical corner, which is 24.174 mW of standard-cell
+load of section 3 at the typical corner, which is 24.176 mW of standard-cell
 and SRAM power. The limit of 2% per rail applies to the latter. The sign-off
 spreads its load over the chip by its own activity, and the last scaling
 assumes that spread, so the figures at full load are estimates (marked ~).
 
 The following table gives the worst static drop per rail from the sign-off
-report of run R34, commit 7bb9b75.
+report of run R36, commit e196c40.
 
 ==== ========= ====== ============== =================== ===== ======
 Rail Load (mW) Drop   At 1.25 x load At 1.25 x full load Limit Result
 ==== ========= ====== ============== =================== ===== ======
-VDD       8.21 0.121%         0.151%             ~0.445%    2% pass
-VSS       8.21 0.190%         0.237%             ~0.699%    2% pass
+VDD       8.21 0.121%         0.151%             ~0.446%    2% pass
+VSS       8.21 0.190%         0.238%             ~0.701%    2% pass
 ==== ========= ====== ============== =================== ===== ======
 
 6. SRAM Power
@@ -139,9 +139,9 @@ access, and Liberty charges such edges a small energy of their own. The count
 is used, because the power analysis weights each macro's clock energy by the
 product of its enables' duty cycles, taken apart, which misses most accesses
 behind a gated bank clock. On the same window at full load and the typical
-corner the analysis gives 2.078 mW for the eight macros.
+corner the analysis gives 2.084 mW for the eight macros.
 
-The following table gives the counts of run R34, commit 7bb9b75, summed over
+The following table gives the counts of run R36, commit e196c40, summed over
 the four macros of each kind, and the SRAM power of each workload at the
 typical corner.
 
@@ -152,8 +152,8 @@ Idle      coefficient     0      0           0        0.00      0.002
 Idle      parameter       0      0           0        0.00      0.000
 One port  coefficient   798      0           0       24.94      1.729
 One port  parameter     798      0           0       24.94      0.658
-Full load coefficient 4,119      4       2,861       74.89      5.208
-Full load parameter   4,119      0       2,865       74.89      1.983
+Full load coefficient 4,119      4       2,898       74.89      5.209
+Full load parameter   4,119      0       2,900       74.89      1.983
 ========= =========== ===== ====== =========== =========== ==========
 
 At full load and the typical corner the eight SRAMs draw 7.192 mW. A count by
@@ -168,8 +168,8 @@ Part                          Power (mW)
 ============================= ==========
 reads                              7.107
 writes                             0.006
-other clock edges                  0.034
-address, data and enable pins      0.043
+other clock edges                  0.035
+address, data and enable pins      0.042
 leakage                            0.002
 Sum                                7.192
 ============================= ==========
@@ -181,8 +181,8 @@ figure depends on slew or load, so the SRAM figures leave out any effect of the
 input slews and the load on A_DOUT. All of it is referred to VDD, so the array
 supply VDDARRAY has no figure of its own and its current is folded into VDD.
 
-The following table gives the data of the files read for run R34, commit
-7bb9b75.
+The following table gives the data of the files read for run R36, commit
+e196c40.
 
 =============================== ======= ========= ========== ============
 Macro                           Corner  Read (pJ) Write (pJ) Leakage (uW)

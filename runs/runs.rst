@@ -54,6 +54,9 @@ R32   a19078c, release 1.2      sign-off    +0.469    \-         +0.077     0   
 R33   4db8c50 files, 1.1 and    sign-off    +0.469    \-         +0.077     0          0         29,767      r16_release_1_2_1
       the change in ECO form
 R34   7bb9b75, release 1.2.1    sign-off    +0.469    \-         +0.077     0          0         29,767      r16_release_1_2_1
+R35   23cc648 files, reset      sign-off    +0.428    \-         +0.082     0          0         29,767      r17_release_1_3
+      change of release 1.3
+R36   e196c40, release 1.3      sign-off    +0.428    \-         +0.082     0          0         29,767      r17_release_1_3
 ===== ========================= =========== ========= ========== ========== ========== ========= =========== =====================
 
 In the WNS column, est marks the synthesis estimate of the layout and id the
@@ -74,3 +77,6 @@ R33 and R34 sign off release 1.1 and the change under their own
 configurations; their rows give the change's figures, and release 1.1 gave
 those of R30 (+0.488 ns and +0.081 ns). R34 ended in SIGNOFF OPEN on both,
 with only the listed failing test_mode run and the coverage that it stops.
+R35 and R36 sign off the reset change of release 1.3 under its own
+configuration; their rows give its figures. R36 also ran releases 1.1 and
+1.2, which ended open on EC-16 as in R34.

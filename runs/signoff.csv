@@ -41,3 +41,24 @@ banyoles_twc_eco,setup_slack_ns,0.468803
 banyoles_twc_eco,synth_cells,18005
 banyoles_twc_eco,timed_endpoints,51346
 banyoles_twc_eco,wire_length_um,2.1864e+06
+banyoles_twc_reset,bench_full_load_end_ns,192577
+banyoles_twc_reset,bench_full_load_start_ns,137577
+banyoles_twc_reset,bench_hits_per_kcycle,652
+banyoles_twc_reset,bench_idle_end_ns,157577
+banyoles_twc_reset,bench_idle_start_ns,137577
+banyoles_twc_reset,bench_latency_max_link_cycles,16
+banyoles_twc_reset,bench_one_port_end_ns,169577
+banyoles_twc_reset,bench_one_port_start_ns,137577
+banyoles_twc_reset,cell_area_um2,614822
+banyoles_twc_reset,core_area_um2,2.70165e+06
+banyoles_twc_reset,die_area_um2,5.79365e+06
+banyoles_twc_reset,excepted_endpoints,6420
+banyoles_twc_reset,exceptions,19
+banyoles_twc_reset,hold_slack_ns,0.082398
+banyoles_twc_reset,max_delays_ns,8
+banyoles_twc_reset,period_ns,8.695
+banyoles_twc_reset,power_mw,41.4165
+banyoles_twc_reset,setup_slack_ns,0.427875
+banyoles_twc_reset,synth_cells,18103
+banyoles_twc_reset,timed_endpoints,51367
+banyoles_twc_reset,wire_length_um,2.18766e+06

@@ -12,7 +12,7 @@ the memory BIST. The chip is flat, with 77 pads.
 
 <img src="doc/images/routed.png" width="320" alt="Routed chip, release 1.3"> <img src="doc/images/reset.png" width="300" alt="Reset change of release 1.3">
 
-The pictures show the routed chip of release 1.3, drawn from run R35 by
+The pictures show the routed chip of release 1.3, drawn from run R36 by
 flow/picture.tcl and flow/reset_picture.tcl and reduced by `make images`. The
 first shows the pad ring with its bond pads, the northwest keep-out, and the
 macro column of four coefficient and four parameter banks in R0/MX pairs
@@ -25,25 +25,33 @@ change of release 1.2, and doc/images/clock_tree.png the clock trees.
 
 ## Status
 
-Release 1.3 is the reset change of finding EC-16 on the routed database of
-release 1.2. Its whole sign-off was run once on the files of commit
-23cc648 beside the customer's locked limits (trial run R35): every check
-of the configuration banyoles_twc_reset passed except the record check,
-because runs/signoff.csv had no row of the new name yet, which a run with
-`--record` writes. Every own check of release 1.3 passed. The release run
-follows this commit; its record is runs/r17_release_1_3.rst.
-
-Releases 1.1 and 1.2 stay frozen and keep the defect EC-16: their
-configurations end in `SIGNOFF OPEN` on the listed test_mode run and the
-coverage that it stops, as in run R34, and make signoff requires exactly that.
+Release 1.3 is **signed off**. Its release run R36 started from an export of
+commit e196c40 (`git archive` into an empty folder beside the customer's
+locked limits, with an empty build folder and HOME) and ran `make signoff
+SIGNOFF_ARGS=--record` once, in 115 minutes, with exit 0. It built release
+1.1 from the frozen sources, with the final DEF of runs R28 to R34 (SHA-256
+e1379059...), the change of release 1.2 on it, with the final DEF of R32 to
+R34 (ef3ee888...), and the reset change of release 1.3 on that, with the final
+DEF of the trial run R35 (9875878d...). The configuration
+banyoles_twc_reset gave `SIGNOFF PASS` with 30 checks passed, and every own
+check of release 1.3 passed. The frozen configurations banyoles_twc (1.1) and
+banyoles_twc_eco (1.2) ended in `SIGNOFF OPEN` on the listed test_mode run
+of finding EC-16 and the coverage that it stops, as make signoff requires,
+and their own checks passed. `signoff run signoff/banyoles_twc_reset.toml
+--release` then passed the release bars on the same build, with 31 checks
+passed, the record check among them, in 28 minutes. The run wrote the rows of
+banyoles_twc_reset into runs/signoff.csv and left those of the two frozen
+names unchanged. runs/r17_release_1_3.rst records R35 and R36. CI
+(`.ci/run`, two lanes of 11 and 20 steps) passed on a clean clone of e196c40
+with an empty HOME in 19 minutes 34 seconds.
 
 The following table gives the targets against measured results of the release
-run R35 (commit 23cc648), for release 1.3 unless another release is named.
+run R36 (commit e196c40), for release 1.3 unless another release is named.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
-| frozen designs rebuilt from the checkout | final DEFs of releases 1.1 and 1.2 | SHA-256 e1379059... and ef3ee888..., as R28 to R34; rtl/ and constraints/ equal to commit 6399713 | closed |
-| every domain in reset from its first edge, from any state | random starts, 100 per case | 0 failing of 400 on the final netlist (release 1.2: 95, 72, 38 and 100 failing of 100 for core, link, ring and all, on its synthesized netlist) | closed |
+| frozen designs rebuilt from the checkout | final DEFs of releases 1.1 and 1.2 | SHA-256 e1379059... and ef3ee888..., as R28 to R34; release 1.3 9875878d..., as R35; rtl/ and constraints/ equal to commit 6399713 | closed |
+| every domain in reset from its first edge, from any state | random starts, 100 per case | 0 failing of 400 on the final netlist (release 1.2's final netlist: 95, 72, 38 and 100 failing of 100 for core, link, ring and all) | closed |
 | resets known from an all-X start | link and ring from e1, core from e2 | known and inactive; release 1.2 fails | closed |
 | each reset in every cycle of a transfer | receive FIFOs, output FIFO, mailbox | 18 of 18 runs pass | closed |
 | exit from test mode | no edge in reset needed | bench run test=test_mode passes | closed |
@@ -58,6 +66,7 @@ run R35 (commit 23cc648), for release 1.3 unless another release is named.
 | DRC (main rules, density) and LVS | clean | 0 markers; LVS 24 of 24 | closed |
 | static IR drop at full load | <= 1.6% per rail | 0.19% | closed |
 | throughput, three ports at line rate | >= 650 hits per 1,000 core cycles | 652 | closed |
+| clock-tree power, full load, typical | <= 5.0 mW, aim 4.5 | 4.740 mW (1.2: 4.731) | closed, aim missed |
 | standard-cell power, full load, typical | <= 17.2 mW, aim 16.7 | 16.984 mW (1.2: 16.982) | closed, aim missed |
 | idle power | <= 15% of full load, aim 14% | 13.9% | closed |
 | one port at line rate | <= 50% of full load | 45.5% | closed |
@@ -67,7 +76,7 @@ run R35 (commit 23cc648), for release 1.3 unless another release is named.
 | equivalence of the final netlist with the patched RTL | proven | EQUIVALENT, through the patched RTL's synthesis (make equivalence-reset, 18 s) | closed |
 
 The power table at the typical and slow corners is in doc/power.rst,
-generated from run R35, and the pad map in doc/pad_map.rst, which the pad map
+generated from run R36, and the pad map in doc/pad_map.rst, which the pad map
 check found equal to that run's layout.
 
 ## Release 1.3
