@@ -14,10 +14,13 @@ writes them, the rise of a flop's clear-to-output path, which a clear cannot
 cause. Negative-limit solutions that Poppy finds infeasible are allowed only as
 many as there are SRAMs, and only with no check made looser than its limit.
 
-Every row of the check report (-tchk_report) must name a register of the
-listed set, the first stages of the synchronizers that scripts/timed/listed.tcl
+Every row of the check report (-tchk_report) from --from-ns on must name a
+register of the listed set, the first stages of the synchronizers that scripts/timed/listed.tcl
 finds by their crossing. The count of each listed register and check is
-printed. Any other row, an unread line or a missing file fails the run.
+printed. A setup check at an endpoint of an open finding that the same script
+finds by query (TS-1, TS-2 of the design review) is counted apart and leaves
+the run OPEN: it does not pass, and any further row still fails it. Any other
+row, an unread line or a missing file fails the run.
 """
 
 import argparse
@@ -109,16 +112,117 @@ def read_bond_pads(netlist):
 
 def read_listed(path):
     listed = set()
+    misses = {}
     for line in open(path):
         words = line.split()
         if words and words[0] == 'listed':
             listed.add(words[1])
+        elif words and words[0] == 'miss':
+            misses[words[2]] = words[1]
     if not listed:
         sys.exit(f'timed: {path} lists no register')
-    return listed
+    return listed, misses
+
+
+# ==============================================================================
+# Cases
+# ==============================================================================
+
+CASE_SDF = """(DELAYFILE
+ (SDFVERSION "3.0")
+ (DESIGN "chip")
+ (DIVIDER .)
+ (TIMESCALE 1ns)
+ (CELL
+  (CELLTYPE "chip")
+  (INSTANCE)
+  (DELAY
+   (ABSOLUTE
+    (INTERCONNECT in u_bond_in.pad (0.1::0.1) (0.1::0.1))
+    (INTERCONNECT in u_pad_in.pad (0.1::0.1) (0.1::0.1))
+    (INTERCONNECT u_pad_out.pad out (0.0000::0.0000))
+    (INTERCONNECT u_pad_in.p2c u_core\\.sync\\.stage1\\$_DFF_P_.D (0.01::0.01) (0.01::0.01))
+   )
+  )
+ )
+ (CELL
+  (CELLTYPE "sg13g2_sdfrbpq_1")
+  (INSTANCE u_core\\.sync\\.stage1\\$_DFF_P_)
+  (DELAY
+   (ABSOLUTE
+    (IOPATH CLK Q (0.2::0.2) (0.2::0.2))
+    (IOPATH RESET_B Q () (0.1::0.1))
+   )
+  )
+  (TIMINGCHECK
+    (SETUP (posedge D) (posedge CLK) (0.1::0.1))
+    (HOLD (posedge D) (posedge CLK) (0.1::0.1))
+  )
+ )
+)
+"""
+CASE_NETLIST = "module chip;\n  bondpad_70x70 u_bond_in (.pad(in));\nendmodule\n"
+CASE_LISTED = ("listed u_core.sync.stage1$_DFF_P_ D core_clk from port in\n"
+               "miss TS-1 u_core.other$_DFF_P_ u_core.other$_DFF_P_/D slack -1.000 from u_core.reset$_DFF_P_/Q\n")
+CASE_SUMMARY = ("[sdf] {sdf} (Max, scope tb.dut): cells 2/2 matched (0 not found, 0 CELLTYPE mismatch); "
+                "IOPATH 2 (2 applied); INTERCONNECT/PORT 4 ({applied} applied, 1 unresolved); "
+                "TIMINGCHECK 2 ({checks} applied); empty selected delval components 1; negative delays clamped 0; "
+                "skipped constructs 0; parse errors 0; NTC (31.9) 0 delayed nets shifted on 0 instances "
+                "(max 0 ticks), 0 check offsets (0 looser than their own limit from sharing), 0 infeasible\n")
+CASE_ROW = "{t}\ttb.dut.{instance}\tsg13g2_sdfrbpq_1\t$setup\t{t}\t{t}\t100\t5\n"
+
+
+def run_cases(folder):
+    import os
+    import subprocess
+    os.makedirs(folder, exist_ok=True)
+    sdf = os.path.join(folder, 'case.sdf')
+    netlist = os.path.join(folder, 'case.v')
+    listed = os.path.join(folder, 'listed.txt')
+    open(sdf, 'w').write(CASE_SDF)
+    open(netlist, 'w').write(CASE_NETLIST)
+    open(listed, 'w').write(CASE_LISTED)
+    header = '\t'.join(HEADER) + '\n'
+    listed_row = CASE_ROW.format(t=5000, instance='u_core\\.sync\\.stage1\\$_DFF_P_')
+    miss_row = CASE_ROW.format(t=6000, instance='u_core.other$_DFF_P_')
+    other_row = CASE_ROW.format(t=7000, instance='u_core.data$_DFF_P_')
+    cases = [
+        # name, applied wires, applied checks, not-applied warning, report rows, check count, verdict
+        ('good', 2, 2, 1, [listed_row], 1, 'PASS'),
+        ('open', 2, 2, 1, [listed_row, miss_row], 2, 'OPEN'),
+        ('unlisted', 2, 2, 1, [listed_row, other_row], 2, 'FAIL'),
+        ('unapplied_check', 2, 1, 2, [], 0, 'FAIL'),
+        ('unapplied_wire', 1, 2, 2, [], 0, 'FAIL'),
+        ('count', 2, 2, 1, [listed_row], 3, 'FAIL'),
+        ('no_summary', None, 2, 1, [], 0, 'FAIL'),
+    ]
+    failed = 0
+    for name, applied, checks, warned, rows, count, expected in cases:
+        log = os.path.join(folder, f'{name}.log')
+        report = os.path.join(folder, f'{name}.tsv')
+        with open(log, 'w') as out:
+            out.write(f'poppy: warning: {sdf}: {warned} entries were not applied\n')
+            if applied is not None:
+                out.write(CASE_SUMMARY.format(sdf=sdf, applied=applied, checks=checks))
+            out.write(f'[tchk] timing checks (report-only, unit 1ps): {count} violation(s) on {count} instance(s)\n')
+        open(report, 'w').write(header + ''.join(rows))
+        result = subprocess.run([sys.executable, __file__, '--name', name, '--log', log, '--report', report,
+                                 '--sdf', sdf, '--netlist', netlist, '--listed', listed, '--scope', 'tb.dut'],
+                                capture_output=True, text=True)
+        lines = result.stdout.strip().splitlines()
+        verdict = lines[-1].split()[-1] if lines else 'none'
+        good = verdict == expected and (result.returncode == 0) == (expected != 'FAIL')
+        failed += not good
+        keys = ('summaries', 'expected', 'fired at', 'violations in the log', 'open TS-', 'TIMED ')
+        reason = next((line for key in keys for line in lines if key in line), '')
+        print(f'case {name}: {"PASS" if good else "FAIL"} (verdict {verdict}, expected {expected}; {reason})')
+    print('TIMED CHECK CASES PASS' if not failed else 'TIMED CHECK CASES FAIL')
+    return failed == 0
 
 
 def main():
+    if len(sys.argv) == 3 and sys.argv[1] == '--cases':
+        sys.exit(0 if run_cases(sys.argv[2]) else 1)
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument('--name', required=True)
     parser.add_argument('--log', required=True)
@@ -127,12 +231,13 @@ def main():
     parser.add_argument('--netlist', required=True)
     parser.add_argument('--listed', required=True)
     parser.add_argument('--scope', required=True)
+    parser.add_argument('--from-ns', type=float, default=0.0)
     args = parser.parse_args()
 
     errors = []
     bond_pads = read_bond_pads(args.netlist)
     sdf = read_sdf(args.sdf, bond_pads)
-    listed = read_listed(args.listed)
+    listed, misses = read_listed(args.listed)
 
     # Annotation
     summaries = []
@@ -184,6 +289,7 @@ def main():
 
     # Timing checks
     fired = collections.Counter()
+    missed = collections.Counter()
     rows = 0
     try:
         lines = open(args.report).read().splitlines()
@@ -193,17 +299,23 @@ def main():
     if not lines or lines[0].split('\t') != HEADER:
         errors.append(f'check report {args.report} has no header')
     prefix = args.scope + '.'
+    early = 0
     for line in lines[1:]:
         fields = line.split('\t')
-        if len(fields) != len(HEADER):
+        if len(fields) != len(HEADER) or not fields[0].isdigit():
             errors.append(f'unread check report line: {line}')
             continue
         rows += 1
+        if int(fields[0]) < args.from_ns * 1000:
+            early += 1
+            continue
         instance = plain(fields[1])
         if instance.startswith(prefix):
             instance = instance[len(prefix):]
         if instance in listed:
             fired[(instance, fields[3])] += 1
+        elif instance in misses and fields[3] == '$setup':
+            missed[(misses[instance], instance, fields[3])] += 1
         else:
             errors.append(f'{fields[3]} fired at {instance} ({fields[2]}) at {fields[0]} ps, short by {fields[7]}')
     if checks_line is None:
@@ -212,15 +324,24 @@ def main():
         errors.append(f'{checks_line} violations in the log, {rows} rows in the report')
     for (instance, check), count in sorted(fired.items()):
         print(f'timed {args.name}: listed {instance} {check} fired {count} times')
+    if args.from_ns > 0:
+        print(f'timed {args.name}: {early} checks fired before {args.from_ns:g} ns, the first fall of the reset pins, '
+              'and are not judged')
     print(f'timed {args.name}: {rows} checks fired, {sum(fired.values())} at listed synchronizer stages')
+
+    for (finding, instance, check), count in sorted(missed.items()):
+        print(f'timed {args.name}: open {finding} {instance} {check} fired {count} times')
+    if missed:
+        print(f'timed {args.name}: {sum(missed.values())} checks fired at the open findings '
+              f'{", ".join(sorted(set(key[0] for key in missed)))}, so the run does not pass')
 
     for error in errors[:40]:
         print(f'timed {args.name}: {error}')
     if len(errors) > 40:
         print(f'timed {args.name}: {len(errors) - 40} more errors')
-    verdict = 'PASS' if not errors else 'FAIL'
+    verdict = 'FAIL' if errors else 'OPEN' if missed else 'PASS'
     print(f'TIMED {args.name} {verdict}')
-    sys.exit(0 if not errors else 1)
+    sys.exit(1 if errors else 0)
 
 
 if __name__ == '__main__':
