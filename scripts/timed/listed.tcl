@@ -105,6 +105,40 @@ foreach cell [get_cells *] {
     }
   }
 }
-puts $out "registers $registers crossings $crossings listed $listed"
+
+# Second stages of the link and ring reset synchronizers. The pad clears the
+# first stage at once, so the second stage is the first to sample the
+# assertion, at any phase of its clock.
+set second 0
+foreach cell [get_cells -quiet *_reset.u_sync.stage1*] {
+  set q [get_pins -of_objects $cell -filter "name == Q"]
+  set reset [get_pins -of_objects $cell -filter "name == RESET_B"]
+  lassign [start_of $reset] type start
+  if {$type ne "port" || [timed_from_port $start $reset]} {
+    continue
+  }
+  foreach sink [get_cells -quiet [string map {stage1 stage2} [get_full_name $cell]]] {
+    lassign [start_of [get_pins -of_objects $sink -filter "name == D"]] type driver
+    if {$type eq "pin" && $driver eq $q} {
+      incr second
+      puts $out "miss TS-2 [get_full_name $sink] D [clocks_of [get_pins -of_objects $sink -filter "name == CLK"]] from [get_full_name $cell] cleared by [get_full_name $start]"
+    }
+  }
+}
+
+# Setup through the clear arcs. The timer leaves these arcs out by default, so
+# a reset register's clear and the logic behind the cleared flops are timed
+# here to the next edge, with the extraction of the final layout.
+read_spef $::env(LISTED_SPEF)
+set sta_preset_clear_arcs_enabled 1
+set misses 0
+foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+  set endpoint [get_full_name [get_property $path endpoint]]
+  set name [regsub {/[^/]+$} $endpoint ""]
+  incr misses
+  puts $out "miss TS-1 $name $endpoint slack [format %.3f [get_property $path slack]] from [get_full_name [get_property $path startpoint]]"
+}
+puts $out "registers $registers crossings $crossings listed $listed second $second clear $misses"
 close $out
-puts "listed: $registers registers, $crossings crossing endpoints, $listed synchronizer first stages"
+puts "listed: $registers registers, $crossings crossing endpoints, $listed synchronizer first stages,\
+  $second reset second stages, $misses endpoints missing setup through clear arcs"
