@@ -30,8 +30,10 @@ include flow/eco.mk
 include flow/reset.mk
 include flow/views.mk
 include scripts/signoff/own.mk
+include scripts/signoff/macro_power.mk
 include scripts/signoff/bist_enable.mk
 include scripts/signoff/reset.mk
+include scripts/signoff/timed.mk
 include tests/formal/formal.mk
 
 SIGNOFF_OUT    := build/signoff
@@ -80,7 +82,7 @@ doc/images/reset.png: $(RESET_BUILD)/eco.png
 # its own. The frozen releases keep only their lock, design and bench checks
 # here; make signoff runs the rest.
 TEST_FIRST    := eco-source reset-source syntheses
-TEST_FUNCTION := unit rx-depth power-cases mutant-proofs mutant-proofs-cases eco-source-cases \
+TEST_FUNCTION := unit rx-depth power-cases timed-check-cases mutant-proofs mutant-proofs-cases eco-source-cases \
                  function-frozen function-reset reset-transfer reset-start-cases reset-x-cases
 TEST_LAYOUT   := flow-place flow-gate flow-check early pad-map-check-placed equivalence-placed \
                  flow-eco bist-enable-cases-eco spares own-scan-eco scan-sram-cases base-layers-cases equivalence-final \
@@ -109,14 +111,15 @@ rx-depth:
 power-cases:
 	sh tests/power/sram_power_cases.sh
 	sh tests/power/release_tables_cases.sh
+	sh tests/power/power_table_cases.sh
 
 # A patch that no longer applies cleanly must stop the copy.
 eco-source-cases: $(ECO_BUILD)/src/.applied
 	sh tests/eco/eco_source_cases.sh
 
 # The window check of A_BIST_EN and its failure cases on the change's own
-# extraction at slow, since the landing tests build no views
-bist-enable-cases-eco: $(ECO_PATHS)/after_slow.spef $(ECO_FINAL).v
+# extraction at slow and fast, since the landing tests build no views
+bist-enable-cases-eco: $(ECO_PATHS)/after_slow.spef $(ECO_PATHS)/after_fast.spef $(ECO_FINAL).v
 	@$(MAKE) --no-print-directory bist-enable-cases BIST_ENABLE_NETLIST=$(ECO_FINAL).v \
 	  BIST_ENABLE_SPEF=$(ECO_PATHS)/after_slow.spef
 
@@ -174,7 +177,8 @@ ECO_OWN_ARGS   := OWN_DIR=build/own/banyoles_twc_eco OWN_FINAL=$(ECO_FINAL) \
                   OWN_DEF=$(ECO_BUILD)/$(DESIGN_TOP).def OWN_GDS=$(ECO_BUILD)/$(DESIGN_TOP).gds \
                   OWN_DESIGN=$(ECO_DESIGN) OWN_GATE_DIR=$(ECO_BUILD)/src/tests/gate \
                   OWN_SIGNOFF_DIR=$(SIGNOFF_OUT)/banyoles_twc_eco \
-                  BIST_ENABLE_NETLIST=$(ECO_FINAL).v BIST_ENABLE_SPEF=$(ECO_PATHS)/after_slow.spef
+                  BIST_ENABLE_NETLIST=$(ECO_FINAL).v BIST_ENABLE_SPEF=$(ECO_PATHS)/after_slow.spef \
+                  BIST_ENABLE_CORNERS=slow
 
 own-checks-eco: $(ECO_BUILD)/src/.applied $(ECO_PATHS)/after_slow.spef
 	@$(MAKE) --no-print-directory own-checks $(ECO_OWN_ARGS) OWN_CHECKS="$(OWN_CHECKS_ECO)"
@@ -182,7 +186,8 @@ own-checks-eco: $(ECO_BUILD)/src/.applied $(ECO_PATHS)/after_slow.spef
 # Own checks of the reset change: those of release 1.1 on its final layout and
 # patched copy, its base layers against 1.2 and the window of the BIST enable
 # on its views.
-OWN_CHECKS_RESET := $(OWN_CHECKS) base-layers bist-enable reset-start reset-x reset-transfer reset-clear
+OWN_CHECKS_RESET := $(OWN_CHECKS) macro-power base-layers bist-enable reset-start reset-x reset-transfer reset-clear \
+                    timed timed-cases
 RESET_OWN_ARGS   := OWN_DIR=build/own/banyoles_twc_reset OWN_FINAL=$(RESET_FINAL) \
                     OWN_DEF=$(RESET_BUILD)/$(DESIGN_TOP).def OWN_GDS=$(RESET_BUILD)/$(DESIGN_TOP).gds \
                     OWN_DESIGN=$(RESET_DESIGN) OWN_GATE_DIR=$(RESET_BUILD)/src/tests/gate \

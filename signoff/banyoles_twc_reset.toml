@@ -90,6 +90,24 @@ name   = ["u_core.u_core_reset.u_sync.stage1$_DFF_P_", "u_core.u_core_reset.u_sy
 reason = "the core reset pad's two registers sit on leaves of the frozen core clock tree up to 0.60 ns after the tree's mean at slow, which a metal-only change cannot move; their setup, hold, recovery and removal are timed at their own arrival and pass"
 
 # ------------------------------------------------------------------------------
+# Power and static drop at full load
+# ------------------------------------------------------------------------------
+
+# Power is taken over the steady window of the full_load run, which is full
+# load at the typical corner. The analysis charges each macro its clock energy
+# weighted by its enables' duty cycles taken apart, which misses most accesses
+# behind the gated bank clock, so each macro kind is charged the rest of its
+# counted-access power per macro on top (Banyoles-TWC Power, section 6). The
+# check own-macro-power fails when these values drift from the current runs.
+[power]
+from_ns = "full_load_start_ns"
+to_ns   = "full_load_end_ns"
+
+[power.macro_mw]
+RM_IHPSG13_1P_512x64_c2_bm_bist = 0.931
+RM_IHPSG13_1P_256x32_c2_bm_bist = 0.349
+
+# ------------------------------------------------------------------------------
 # Corners, with the pad library beside the cells
 # ------------------------------------------------------------------------------
 

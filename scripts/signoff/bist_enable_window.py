@@ -109,6 +109,8 @@ def main():
     parser.add_argument("--setup-cycles", type=int, required=True)
     parser.add_argument("--hold-cycles", type=int, required=True)
     parser.add_argument("--setup-bound", type=float)
+    parser.add_argument("--hold-bound", type=float)
+    parser.add_argument("--corner", required=True)
     args = parser.parse_args()
 
     problems = []
@@ -134,7 +136,8 @@ def main():
     hold_allowance = max((limit["hold_rising"] for limit in limits.values()), default=0.0)
     derived_bound = args.setup_cycles * period - setup_uncertainty - setup_allowance
     setup_bound = derived_bound if args.setup_bound is None else args.setup_bound
-    hold_bound = -args.hold_cycles * period + hold_uncertainty + hold_allowance
+    derived_hold_bound = -args.hold_cycles * period + hold_uncertainty + hold_allowance
+    hold_bound = derived_hold_bound if args.hold_bound is None else args.hold_bound
 
     if len({row[0] for row in rows}) != len(rows):
         problems.append("a macro is listed twice")
@@ -182,17 +185,20 @@ def main():
 
     cell_names = ", ".join(cells)
     header = f"{'instance':<{width}}  {'rise':>7}  {'fall':>7}  {'A_CLK':>7}  {'difference':>10}  {'bound':>7}  {'margin':>7}"
-    bound_note = "given" if args.setup_bound is not None else "derived"
-    lines = [f"clock              {args.clock}",
+    setup_note = "given" if args.setup_bound is not None else "derived"
+    hold_note = "given" if args.hold_bound is not None else "derived"
+    lines = [f"corner             {args.corner}",
+             f"clock              {args.clock}",
              f"period             {period:7.3f} ns",
              f"setup uncertainty  {setup_uncertainty:7.3f} ns",
              f"hold uncertainty   {hold_uncertainty:7.3f} ns",
              f"setup allowance    {setup_allowance:7.3f} ns  largest A_MEN or A_BIST_MEN setup of {cell_names}",
              f"hold allowance     {hold_allowance:7.3f} ns  largest A_MEN or A_BIST_MEN hold of {cell_names}",
-             f"setup bound        {setup_bound:7.3f} ns  {bound_note}, "
+             f"setup bound        {setup_bound:7.3f} ns  {setup_note}, "
              f"{args.setup_cycles} periods less uncertainty and allowance give {derived_bound:.3f} ns",
-             f"hold bound         {hold_bound:7.3f} ns  "
-             f"{args.hold_cycles} period before the launching edge, plus uncertainty and allowance",
+             f"hold bound         {hold_bound:7.3f} ns  {hold_note}, "
+             f"{args.hold_cycles} period before the launching edge, plus uncertainty and allowance, "
+             f"gives {derived_hold_bound:.3f} ns",
              "",
              "Setup side: latest A_BIST_EN arrival less the earliest A_CLK arrival (ns)",
              header] + setup_lines + [

@@ -11,6 +11,7 @@ import re
 import sys
 import textwrap
 
+from macro_power import derive, signoff_window
 from power_ratios import CELL_GROUPS, NUMBER, ParseError, read_report
 from sram_power import read_liberty, unit_scale
 
@@ -210,35 +211,36 @@ def read_counted(args, results):
     return counted
 
 
-def read_ir(args):
-    with open(args.signoff_report) as report_file:
+def read_ir(args, report_path, ir_dir):
+    """Worst drop and load of each rail, and the power figures, of one sign-off run."""
+    with open(report_path) as report_file:
         report = json.load(report_file)
     ir = report.get("checks", {}).get("ir")
     if not ir or "items" not in ir:
-        raise ParseError(f"{args.signoff_report}: no IR check")
+        raise ParseError(f"{report_path}: no IR check")
 
     with open(args.def_file, "rb") as layout:
         digest = hashlib.sha256(layout.read()).hexdigest()
     analysed = [path for path, value in report.get("inputs", {}).items() if path.endswith(".def") and value == digest]
     if not analysed:
-        raise ParseError(f"{args.signoff_report}: the sign-off analysed another layout than {args.def_file}")
+        raise ParseError(f"{report_path}: the sign-off analysed another layout than {args.def_file}")
 
     rails = {}
     for rail in RAILS:
         items = [item for item in ir["items"] if item.get("name") == f"drop/{rail}"]
         if len(items) != 1:
-            raise ParseError(f"{args.signoff_report}: no IR item drop/{rail}")
+            raise ParseError(f"{report_path}: no IR item drop/{rail}")
         found = re.fullmatch(rf"{NUMBER} % \(at most {NUMBER}\), {NUMBER} mV at (\S+) \({NUMBER}, {NUMBER}\)",
                              items[0].get("text", ""))
         if not found:
-            raise ParseError(f"{args.signoff_report}: cannot read drop/{rail} '{items[0].get('text')}'")
+            raise ParseError(f"{report_path}: cannot read drop/{rail} '{items[0].get('text')}'")
         limit = float(found.group(2))
         expected = 100.0 * args.ir_limit / args.ir_load_scale
         if abs(limit - expected) > 1e-6:
-            raise ParseError(f"{args.signoff_report}: drop/{rail} limit {limit}% is not "
+            raise ParseError(f"{report_path}: drop/{rail} limit {limit}% is not "
                              f"{100.0 * args.ir_limit:g}% / {args.ir_load_scale:g}")
 
-        log_path = os.path.join(args.ir_dir, f"{rail}.log")
+        log_path = os.path.join(ir_dir, f"{rail}.log")
         with open(log_path) as log:
             log_text = log.read()
         net = re.search(r"^Net\s*:\s*(\S+)\s*$", log_text, re.M)
@@ -248,9 +250,39 @@ def read_ir(args):
             raise ParseError(f"{log_path}: no IR report of {rail}")
         if abs(1e3 * float(worst.group(1)) - float(found.group(3))) > 0.01 * float(found.group(3)) + 0.005:
             raise ParseError(f"{log_path}: worst drop {worst.group(1)} V differs from the report's {found.group(3)} mV")
-        rails[rail] = {"percent": float(found.group(1)), "power": float(power.group(1))}
+        rails[rail] = {"percent": float(found.group(1)), "limit": limit, "millivolts": float(found.group(3)),
+                       "power": float(power.group(1))}
     pads_left_out = any("pads' own current" in str(note) for note in ir.get("notes", []))
-    return rails, pads_left_out
+    figures = report.get("figures", {})
+    missing = [name for name in ("power_mw", "pad_power_mw", "macro_power_mw") if name not in figures]
+    if missing:
+        raise ParseError(f"{report_path}: no {', '.join(missing)}")
+    load = figures["power_mw"] - figures["pad_power_mw"]
+    for rail, data in rails.items():
+        if abs(1e3 * data["power"] - load) > 0.01 * load + 0.005:
+            raise ParseError(f"{report_path}: {rail} analysed {1e3 * data['power']:.3g} mW, "
+                             f"not the load of {load:.3f} mW that the power check gives")
+    return {"rails": rails, "pads_left_out": pads_left_out, "figures": figures, "report": report, "load_mw": load}
+
+
+def read_signoff(args, counted):
+    """The sign-off run at full load: its IR, window and the SRAM power it adds per macro kind."""
+    signoff = read_ir(args, args.signoff_report, args.ir_dir)
+    start, end = signoff_window(signoff["report"])
+    counted_window = counted["full_load", "typ"]["window"]
+    if abs((end - start) - 1e9 * counted_window) > 1.0:
+        raise ParseError(f"{args.signoff_report}: power window of {end - start:.0f} ns, "
+                         f"not the full_load window of {1e9 * counted_window:.0f} ns")
+    instances = os.path.join(os.path.dirname(args.signoff_report), "power", "instances.tsv")
+    _, kinds = derive(os.path.join(args.power_dir, "full_load.typ.sram"), instances)
+    figures = signoff["figures"]
+    analysed = sum(data["count"] * data["analysed_mw"] for data in kinds.values())
+    signoff.update(window=(start, end), kinds=kinds, analysed_mw=analysed,
+                   added_mw=figures["macro_power_mw"] - analysed)
+    before = None
+    if args.before_report:
+        before = read_ir(args, args.before_report, args.before_ir_dir)
+    return signoff, before
 
 
 # ==============================================================================
@@ -290,7 +322,7 @@ def title(text):
     return [text, "=" * len(text), ""]
 
 
-def write_table(args, results, srams, counted, rails, pads_left_out):
+def write_table(args, results, srams, counted, signoff, before):
     run = args.run
     windows = {workload: read_window(os.path.join(args.power_dir, f"{workload}.window.log"))
                for workload, _ in WORKLOADS}
@@ -351,6 +383,9 @@ def write_table(args, results, srams, counted, rails, pads_left_out):
     def total(workload, corner):
         return cells(workload, corner) + sram(workload, corner) + results[workload, corner][2]["Pad"]
 
+    # SRAM figures from a Liberty file made for other conditions are estimates
+    off_corner = {corner: not all(data["per_corner"] for data in srams[corner]) for corner, _ in CORNERS}
+
     out += title("3. Power")
     out += paragraph(f"The following table gives the power of run {run}, in mW. The cells column is the sum of "
                      "the clock tree, registers and logic. The SRAM column is charged from counted accesses "
@@ -361,8 +396,8 @@ def write_table(args, results, srams, counted, rails, pads_left_out):
             power = results[workload, corner][2]
             rows.append([label, corner_label, milliwatts(power["Clock"]), milliwatts(power["Sequential"]),
                          milliwatts(power["Combinational"]), milliwatts(cells(workload, corner)),
-                         milliwatts(sram(workload, corner)), milliwatts(power["Pad"]),
-                         milliwatts(total(workload, corner))])
+                         milliwatts(sram(workload, corner), off_corner[corner]), milliwatts(power["Pad"]),
+                         milliwatts(total(workload, corner), off_corner[corner])])
     out += simple_table(["Workload", "Corner", "Clock tree", "Registers", "Logic", "Cells", "SRAMs", "Pads",
                          "Total"], rows) + [""]
 
@@ -384,30 +419,73 @@ def write_table(args, results, srams, counted, rails, pads_left_out):
     # Static drop
     full_power = cells("full_load", "typ") + sram("full_load", "typ")
     scale = args.ir_load_scale
+    figures = signoff["figures"]
+    sign_cells = sum(figures[name] for name in ("clock_power_mw", "sequential_power_mw", "combinational_power_mw"))
+    start, end = signoff["window"]
     out += title("5. Static IR Drop")
-    load = "the load given below"
-    if pads_left_out:
-        load += ", which leaves out the pads' own current"
-    out += paragraph("Static drop scales with current. The sign-off analyses the core grid of the same "
-                     f"layout at {load}. Its drop is "
-                     f"therefore scaled to {scale:g} times that load, and to {scale:g} times full load of "
-                     f"section 3 at the typical corner, which is {milliwatts(full_power)} mW of "
-                     f"standard-cell and SRAM power. The limit of {100.0 * args.ir_limit:g}% per rail "
-                     "applies to the latter. The sign-off spreads its load over the chip by its own "
-                     "activity, and the last scaling assumes that spread, so the figures at full load are "
-                     f"estimates (marked {ESTIMATE}).")
-    out += paragraph(f"The following table gives the worst static drop per rail from the sign-off report "
-                     f"of run {run}.")
+    pads = ", leaving out the pads' own current" if signoff["pads_left_out"] else ""
+    out += paragraph("The sign-off analyses the static drop of the core grid at the power of its own full-load "
+                     f"run, taken over the same steady window as section 1 ({start / 1e3:.3f} to "
+                     f"{end / 1e3:.3f} us of its run) at the typical corner{pads}. Its analysis charges each "
+                     "SRAM by the duty cycles of its enables, as section 6 describes, so each macro kind is "
+                     "given the rest of its counted power per macro as a fixed addition. With it, the "
+                     "sign-off load is the standard-cell and SRAM power of full load. Static drop is "
+                     f"proportional to current, so the limit of {100.0 * args.ir_limit:g}% per rail at "
+                     f"{scale:g} times full load is {100.0 * args.ir_limit / scale:g}% at full load, which the "
+                     "sign-off judges directly.")
+    out += paragraph("The following table derives the addition of each macro kind from the counted power "
+                     "per macro at full load and the typical corner, less the power that the sign-off's "
+                     "analysis charges the same macros over the same window.")
+    rows = []
+    for cell, kind in SRAM_KINDS:
+        data = signoff["kinds"].get(cell)
+        if data is None:
+            raise ParseError(f"{args.signoff_report}: no macro of {cell} in the sign-off's power")
+        rows.append([kind, cell, f"{data['count']}", f"{data['counted_mw']:.3f}", f"{data['analysed_mw']:.3f}",
+                     f"{data['added_mw']:.3f}"])
+    out += simple_table(["Banks", "Macro", "Count", "Counted (mW)", "Analysed (mW)", "Added (mW)"], rows) + [""]
+    out += paragraph("The additions are fixed values of the sign-off configuration, and the own check "
+                     "own-macro-power fails when they drift from this derivation on the current runs. The "
+                     "following table compares the sign-off load with full load of section 3 at the typical "
+                     "corner.")
+    rows = [["standard cells", f"{sign_cells:.3f}", milliwatts(cells("full_load", "typ"))],
+            ["SRAMs, analysed", f"{signoff['analysed_mw']:.3f}",
+             milliwatts(results["full_load", "typ"][2]["Macro"])],
+            ["SRAMs, added", f"{signoff['added_mw']:.3f}",
+             milliwatts(sram("full_load", "typ") - results["full_load", "typ"][2]["Macro"])],
+            ["Sum", f"{signoff['load_mw']:.3f}", milliwatts(full_power)]]
+    out += simple_table(["Part", "Sign-off (mW)", "Full load (mW)"], rows) + [""]
+    difference = (signoff["load_mw"] - 1e3 * full_power) / (1e3 * full_power)
+    cell_difference = (sign_cells - 1e3 * cells("full_load", "typ")) / (1e3 * cells("full_load", "typ"))
+    out += paragraph(f"The sign-off load is {100.0 * abs(difference):.1f}% "
+                     f"{'above' if difference > 0 else 'below'} full load. The sign-off simulates the "
+                     "workload in a run of its own, whose standard-cell power over the window is "
+                     f"{100.0 * abs(cell_difference):.1f}% {'above' if cell_difference > 0 else 'below'} "
+                     "that of section 3.")
+    out += paragraph("The following table gives the worst static drop per rail from the sign-off report "
+                     "at full load.")
     rows = []
     for rail in RAILS:
-        data = rails[rail]
-        scaled = data["percent"] * scale
-        full = scaled * full_power / data["power"]
-        rows.append([rail, f"{1e3 * data['power']:.3g}", f"{data['percent']:.3f}%",
-                     f"{scaled:.3f}%", f"{ESTIMATE}{full:.3f}%", f"{100.0 * args.ir_limit:g}%",
-                     "pass" if full <= 100.0 * args.ir_limit else "fail"])
-    out += simple_table(["Rail", "Load (mW)", "Drop", f"At {scale:g} x load", f"At {scale:g} x full load",
-                         "Limit", "Result"], rows) + [""]
+        data = signoff["rails"][rail]
+        rows.append([rail, f"{signoff['load_mw']:.2f}", f"{data['millivolts']:.2f}", f"{data['percent']:.3f}%",
+                     f"{data['limit']:g}%", "pass" if data["percent"] <= data["limit"] else "fail"])
+    out += simple_table(["Rail", "Load (mW)", "Drop (mV)", "Drop", "Limit", "Result"], rows) + [""]
+
+    if before is not None:
+        out += paragraph(f"The sign-off of run {args.before_run} analysed the same layout at the average power of the whole "
+                         "full_load run, with the SRAMs charged by the analysis alone, and its drop was scaled "
+                         f"by hand to {scale:g} times full load. Those scaled figures assumed the spread of "
+                         f"the smaller load and were estimates (marked {ESTIMATE}). The following table "
+                         "compares them with the drop measured at full load.")
+        rows = []
+        for rail in RAILS:
+            old = before["rails"][rail]
+            scaled = old["percent"] * scale * full_power / old["power"]
+            now = signoff["rails"][rail]
+            rows.append([rail, f"{before['load_mw']:.2f}", f"{old['percent']:.3f}%",
+                         f"{ESTIMATE}{scaled:.3f}%", f"{signoff['load_mw']:.2f}", f"{now['percent']:.3f}%"])
+        out += simple_table(["Rail", "Before load (mW)", "Before drop", f"Before at {scale:g} x full load",
+                             "Measured load (mW)", "Measured drop"], rows) + [""]
 
     # SRAM power
     out += title("6. SRAM Power")
@@ -483,7 +561,8 @@ def write_table(args, results, srams, counted, rails, pads_left_out):
     else:
         other = [label for corner, label in CORNERS if not all(data["per_corner"] for data in srams[corner])]
         text = ("The SRAM Liberty files read at the " + " and ".join(other) + " corner were made for other "
-                "conditions than the cells of that corner. ")
+                "conditions than the cells of that corner, so the SRAM and total figures of section 3 at "
+                f"that corner are estimates (marked {ESTIMATE}). ")
     text += ("Each macro has a fixed energy per rising clock edge for each state of A_MEN, A_WEN and A_REN, "
              "fixed energies on its other input pins and one leakage figure")
     text += (", and no figure depends on slew or load, so the SRAM figures leave out any effect of the "
@@ -517,18 +596,24 @@ def main():
     parser.add_argument("--ir-limit", type=float, required=True)
     parser.add_argument("--ir-load-scale", type=float, required=True)
     parser.add_argument("--core-mhz", type=float, required=True)
+    parser.add_argument("--before-report", help="sign-off report of an earlier run of the same layout")
+    parser.add_argument("--before-ir-dir")
+    parser.add_argument("--before-run")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
     if not args.run.strip():
         print("power table: --run names no run", file=sys.stderr)
         return 1
+    if args.before_report and not (args.before_ir_dir and args.before_run):
+        print("power table: --before-report needs --before-ir-dir and --before-run", file=sys.stderr)
+        return 1
     try:
         results = read_power(args)
         srams = sram_libraries(results)
         counted = read_counted(args, results)
-        rails, pads_left_out = read_ir(args)
-        write_table(args, results, srams, counted, rails, pads_left_out)
+        signoff, before = read_signoff(args, counted)
+        write_table(args, results, srams, counted, signoff, before)
     except (OSError, ParseError, ValueError, KeyError, json.JSONDecodeError) as error:
         print(f"power table: {error}", file=sys.stderr)
         return 1
