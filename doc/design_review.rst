@@ -283,10 +283,10 @@ EC-2  medium   BIST entry and exit: the enables gain delay  The specification sa
                                                             settle at the macro within two periods less
                                                             the uncertainty and the largest A_MEN or
                                                             A_BIST_MEN setup (16.155 ns at slow).
-EC-3  medium   Shift with random loads depends on the       Both ports' enables are gated, so the        own scan simulation from unknown       partly closed:
-               macro's multiplexer with A_BIST_EN toggling, multiplexer sees two lows. The scan          flops, every shift edge                zero-delay only
-               and on unknown flops before shift.           simulation counts unknown enables as
-                                                            failures too.
+EC-3  medium   Shift with random loads depends on the       Both ports' enables are gated, so the        own scan simulation from unknown       closed in 1.3.1:
+               macro's multiplexer with A_BIST_EN toggling, multiplexer sees two lows. The scan          flops, every shift edge; timed scan,   scan, BIST and
+               and on unknown flops before shift.           simulation counts unknown enables as         BIST, reset and traffic runs at slow   traffic pass at
+                                                            failures too.                                and fast on the final netlist of 1.3   both corners
 EC-4  medium   A capture cycle enables the SRAMs as the     Specification 12.2 and the integration notes review of the text                     closed,
                captured state decodes, so a scan test may   say so, and that the banks are reloaded or                                          documented
                write any bank.                              tested after a scan test.
@@ -365,8 +365,8 @@ RS-3  medium   A combinational hold in the reset tree path  The hold enters thro
 RS-4  medium   The sequence held in reset by the pad would  The sequence runs during the pulse as in     bench run test=resets (first accesses) closed
                move the release and the first accesses.     release 1.1, so the release edge and the
                                                             first-access table are unchanged.
-RS-5  medium   core_rst_n, treated as asynchronous, reached core_rst_n is an input of core_clk (4.0 to  sign-off slack and sdc                 closed
-               the quiesce and reset registers within one   8.0 ns after the edge), timed for setup,
+RS-5  medium   core_rst_n, treated as asynchronous, reached core_rst_n is an input of core_clk, 4.0 to   sign-off slack and sdc                 closed
+               the quiesce and reset registers within one   8.0 ns after the edge, timed for setup,
                cycle with no hold or removal check.         hold, recovery and removal.
 RS-6  medium   An asynchronous clear of the link and ring   The pad clears the first stage only, so the  reset_transfer runs (out_valid,        closed
                domains changed out_valid and ring_out       domain reset comes from the second stage on  ring_out, mailbox and FIFO cuts)
@@ -384,4 +384,35 @@ RS-9  medium   The core reset pad's two synchronizer        The window starts at
                mean, over the port-register bound, and      their own timing passing; the frozen tree
                missed removal at slow with a 2.5 ns         cannot be rebalanced by metal alone.
                minimum.
+===== ======== ============================================ ============================================ ====================================== =================
+
+8. Timed Simulations of Release 1.3.1
+=====================================
+
+Release 1.3.1 simulates the final netlist of release 1.3 with the delays of
+the sign-off extraction at slow and fast (specification, section 12.4). The
+scan, BIST and traffic runs pass at both corners, and close EC-3. The reset
+runs found two properties of the reset assertion that the sign-off's timing
+does not see, because it leaves the clear arcs of the flops out. A query with
+those arcs timed finds their endpoints. Both need a change of the logic, which
+a release on the layout of 1.3 cannot make, so both stay open and the reset
+runs that meet them end OPEN.
+
+===== ======== ============================================ ============================================ ====================================== =================
+ID    Severity Failing case                                 Fix                                          Covered by                             State
+===== ======== ============================================ ============================================ ====================================== =================
+TS-1  medium   A core reset in mid-traffic: the clears that None on the layout of 1.3. A later change    timed reset runs core, window4,        open; the runs
+               the core reset register launches at e1 reach could first hold the enables low for one     window8 and phases at slow; the query  end OPEN at slow
+               633 endpoints after their setup for e2 at    edge, then clear, or time the clear arcs.    of the listed stages with clear arcs
+               slow (worst -3.554 ns, a bank clock gate),   At fast the same paths hold.                 timed
+               A_MEN and A_ADDR of every SRAM among them.
+               The timed runs fired setup at head_hit[20]
+               and [27] of receive FIFO 1 and at its valid
+               clock gate, short by 11 to 75 ps.
+TS-2  low      A link or ring pad that falls just before an None on the layout of 1.3. The domain ends   timed reset run phases at slow; the    open; the run ends
+               edge changes the first synchronizer stage    in reset at that edge or the next, and the   reset run's edge count accepts the     OPEN at slow
+               inside the second stage's setup window, so   release passes through both stages. A later  second edge and counts it apart
+               the second stage, which drives the domain    change could clear both stages.
+               reset, samples a changing value (fired
+               twice in 27 link assertions at slow).
 ===== ======== ============================================ ============================================ ====================================== =================

@@ -279,14 +279,22 @@ pads at full load, 8 pF on each output      83.1 mW            \-
 idle power                                  13.9%              at most 15% of full-load standard-cell power
 one port at line rate                       45.6%              at most 50% of full-load standard-cell power
 static drop, VDD and VSS, at full load      0.12% and 0.19%    2% at 1.25 times full-load power, 1.6% at full load,
-                                                               fed from five VDD and five VSS pads
+(release 1.2, at the sign-off's own load)                      fed from five VDD and five VSS pads
 =========================================== ================== =======================================================
 
 Each SRAM is charged its Liberty energy for every access and pin event that
 the workload's simulation counts in the power window. The power ratios take
-standard-cell power alone. The drop at full load is scaled from the sign-off's
-own load, and the Power document marks that scaling as an estimate. The spare
-cells of section 11 draw leakage only.
+standard-cell power alone. The spare cells of section 11 draw leakage only.
+
+From release 1.3.1 the sign-off of release 1.3 measures the static drop at full
+load itself. It takes its power over the steady window of the full_load run,
+and charges each SRAM kind the rest of its counted-access power per macro on
+top of what its analysis charges, so its load is the standard-cell and SRAM
+power of full load and its drop needs no scaling. On the layout of release
+1.3 it analysed 23.96 mW and found 0.246% on VDD and 0.399% on VSS, against the
+1.6% limit. The Power document, section 5, derives the SRAM share and gives
+the figures of the release run. The frozen sign-off configurations of releases
+1.1 and 1.2 keep their own power settings.
 
 10. Hand-Off Views
 ==================
@@ -586,6 +594,42 @@ with the own checks of each, and passes only when release 1.3 gives SIGNOFF
 PASS with every own check passing, and releases 1.1 and 1.2 end in SIGNOFF
 OPEN on their listed EC-16 items alone.
 
+13.3 Timed Simulations of Release 1.3.1
+---------------------------------------
+
+Release 1.3.1 runs the final netlist of release 1.3 with the delays of the
+sign-off extraction at slow and fast (specification, section 12.4), as own
+checks of make signoff (make own-timed and own-timed-cases). The following
+table lists the runs, which each take under half a minute at each corner.
+
+================ ====================================================================
+Run              Content
+================ ====================================================================
+scan             all chains at 25 MHz, a capture compared with the run without delays,
+                 no SRAM enable rising in shift
+bist             the whole march over the ring at 115 MHz, every SRAM check and the
+                 A_BIST_EN window at every macro
+reset_all        all three resets together at their minimum length, then the first
+                 accesses
+reset_core,      each reset alone at its minimum length in mid-traffic, then the first
+reset_link,      accesses
+reset_ring
+reset_window4,   core_rst_n changed 4.0 and 8.0 ns after the core_clk edge
+reset_window8
+reset_phases     link and ring resets at nine and three random phases of their clocks
+traffic          the testbench's full_load run with its scoreboard and the output timing
+================ ====================================================================
+
+Timing checks may fire only at the first stages of the synchronizers, which a
+query of the netlist finds (139 data and clear inputs on 136 registers). At the
+slow corner the core reset in mid-traffic fires setup at registers behind the
+core reset's clears (design review, finding TS-1), and a link reset that falls
+just before an edge fires setup at the second stage of its synchronizer
+(finding TS-2). Those runs end OPEN and do not pass. Four bad inputs show that
+each kind of run fails: a scan flop's clock 1.5 ns late at fast, A_BIST_EN
+limits raised past the margin, core_rst_n changed 0.1 ns after the edge at fast
+and core_clk cut to 6.9 ns at slow.
+
 14. Known Limitations
 =====================
 
@@ -617,6 +661,17 @@ OPEN on their listed EC-16 items alone.
 * From an unknown start the core reset is known from the second core_clk edge,
   not the first, because it waits one edge for an update between its two
   writes or for BIST leaving (specification, section 11.3).
+* At the slow corner a core reset's clears reach 633 endpoints after their
+  setup time for the second core_clk edge, the SRAM enables and addresses
+  among them, so a macro may make one more access at that edge, and unreset
+  registers behind the clears may hold unknown values until the core leaves
+  reset (design review, finding TS-1).
+* A link or ring reset pin that falls just before an edge of its clock
+  reaches the second synchronizer stage inside its setup window, so the domain
+  enters reset at that edge or the next (finding TS-2).
+* The timed simulations report timing checks without turning the checked
+  register to X, and the full_load run is judged from its first reset at
+  300 ns.
 * Every clock gate, the bank gates included, opens while scan_en is high, so
   the SRAM clocks run during scan shift. The memory enables are held low
   then, so no access takes place, but the macros' clock pins still toggle.

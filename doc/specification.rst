@@ -507,7 +507,12 @@ clock. The pad clears the synchronizer's first stage at once. In the link and
 ring domains the second stage, which drives the domain reset, takes that
 value on the first edge of the domain's clock after the pad falls, so the
 domain is in reset from that edge, whatever its flops held before, and
-assertion and release both follow the domain's clock. In the core the pad
+assertion and release both follow the domain's clock. The second stage is the
+first flop to sample the assertion. A pad that falls shortly enough before an
+edge changes the first stage inside the second stage's setup window, so the
+domain reset may follow at that edge or at the next one, and at that one edge
+it samples a changing value (design review, finding TS-2). The timed
+simulations of section 12.4 see both outcomes. In the core the pad
 clears both stages, so the reset request rises as the pad falls, and the core
 is cleared as section 11.3 gives. Each clock must run while its
 reset is low. The other clocks may stop meanwhile. A shared block whose other
@@ -591,8 +596,15 @@ started update completes both writes, so no hit mixes old and new words of one
 update, and every SRAM word written after the fall belongs to that update.
 
 BIST that is marching when the pad falls makes its last access at e1. The
-reset after e1 then clears A_BIST_EN and A_BIST_MEN in the same cycle, so the
-macro sees neither port enabled at e2. This is the one change of A_BIST_EN
+reset after e1 then clears A_BIST_EN and A_BIST_MEN in the same cycle, so at
+the typical and fast corners the macro sees neither port enabled at e2. At the
+slow corner the clears of the core reset register reach 633 endpoints after
+their setup time for e2, A_MEN and A_ADDR of every SRAM and A_BIST_DIN among
+them, by up to 3.55 ns (design review, finding TS-1). Those endpoints may take
+their old value or a changing one at e2, so a macro may make one more access
+at e2, and an unreset register or clock gate behind them may hold an unknown
+value until the core leaves reset. Every register that the core reset clears
+is in reset by e3 whatever it took at e2. This is the one change of A_BIST_EN
 outside the order of section 12.3. It comes through the reset pins after e1,
 and the project's own check own-reset-clear shows that it, and every other SRAM
 pin that the reset moves, changes after the macro's hold time for e1 at both
@@ -773,22 +785,85 @@ A core reset during a march is the one exception (section 11.3).
 After a change of A_BIST_EN launched at core_clk edge k, A_BIST_MEN is
 therefore low at the macro's edges k and k+1, and was last high at edge k-1.
 This gives A_BIST_EN the window of the following table in mode bist, where the
-largest setup and hold of the macro's A_MEN and A_BIST_MEN pins at the slow
-corner stand in for its own.
+largest setup and hold of the macro's A_MEN and A_BIST_MEN pins at each corner
+stand in for its own. Times are taken from the macro's A_CLK edge k. The fast
+column uses the kit's fast SRAM Liberty, which is characterized at -55 C
+beside the cells' -40 C.
 
-================= ============================================ ============
-Bound             Rule                                         Slow corner
-================= ============================================ ============
-latest arrival    two periods less the setup uncertainty and   16.155 ns
-                  the largest setup (2 x 8.695 - 0.261 -
-                  0.974 ns) after the macro's A_CLK edge k
-earliest arrival  one period before edge k, plus the hold      -7.738 ns
-                  uncertainty and the largest hold (-8.695 +
-                  0.050 + 0.907 ns)
-================= ============================================ ============
+================= ============================================ ========= =========
+Bound             Rule                                         Slow      Fast
+================= ============================================ ========= =========
+setup allowance   largest setup of A_MEN and A_BIST_MEN         0.974 ns  0.505 ns
+hold allowance    largest hold of A_MEN and A_BIST_MEN          0.907 ns  0.482 ns
+latest arrival    two periods (2 x 8.695 ns) less the setup    16.155 ns 16.624 ns
+                  uncertainty (0.261 ns) and the setup
+                  allowance
+earliest arrival  one period before edge k (-8.695 ns), plus   -7.738 ns -8.163 ns
+                  the hold uncertainty (0.050 ns) and the
+                  hold allowance
+================= ============================================ ========= =========
 
 The project's own check own-bist-enable times every macro's A_BIST_EN against
-this window on the final netlist and parasitics at the slow corner.
+this window on the final netlist at the slow and at the fast corner, each with
+its own Liberty and parasitics, and fails when either corner fails.
+
+12.4 Timed Simulation
+---------------------
+
+The final netlist of release 1.3 is also simulated with the delays of the
+sign-off extraction. The timer writes one delay file for each corner and mode
+(slow and fast, func, bist and shift), and the simulation reads the slow file
+at its late values and the fast file at its early values, with every setup,
+hold, recovery, removal and width check of the cell and SRAM models on. Three
+fittings are made to the kit's models before the run. The SRAM checks lose the
+conditions that the Liberty states on both events, so that each applies to the
+model's check of the same pins, which carries its own condition. The model's
+read path from A_BIST_CLK takes the values of the A_CLK path, since both pins
+of every macro hang on one clock net. In modes func and bist the scan data
+checks of the scan flops are left out, because scan_en is held low there and
+chains join flops of different clocks. Every entry of the delay file must be
+applied, but for the wires that end on a bond pad, whose model reads nothing.
+
+The following table lists the runs. Each runs at slow and at fast.
+
+============== ===== ===================================================================
+Run            Mode  Content and pass criterion
+============== ===== ===================================================================
+scan           shift all eight chains loaded and unloaded at 25 MHz with every flop
+                     toggled, then one capture and an unload equal to the same run
+                     without delays, and no rise of A_MEN or A_BIST_MEN while scan_en
+                     is high
+bist           bist  the whole march of every bank at 115 MHz, started and read over the
+                     ring; STATUS 0x0000000a and every BIST_RESULT zero; each A_BIST_EN
+                     change at every macro at least its largest enable hold after the
+                     last enabled edge and its largest enable setup before the next
+reset          func  each reset alone and all three together at their minimum length
+                     from unknown values, then the first accesses of section 11.5;
+                     core_rst_n at 4.0 and 8.0 ns after the core_clk edge; link and ring
+                     resets at random phases of their clocks
+traffic        func  the testbench's full_load run: three ports at line rate and
+                     updates over the ring, checked by its scoreboard against the
+                     reference model, with each output word 4.0 ns before and 1.0 ns
+                     after out_clk, and ring_out within 55 ns of ring_clk
+============== ===== ===================================================================
+
+A run passes when its own checks pass and no timing check fires outside the
+listed set. The listed set holds the first stages of the synchronizers and
+nothing else. A query of the final netlist finds them as the registers whose
+data or clear input comes, through buffers and pads alone, from a register of
+another clock or from an input port with no hold relation to their clock, and
+whose name is that of a synchronizer's first stage. It finds 139 such inputs
+on 136 registers. core_rst_n holds a relation to core_clk, so the core
+synchronizer is not listed. The same query names the endpoints of the two
+open findings, TS-1 (section 11.3) and TS-2 (section 11.1). A run in which
+checks fire at those endpoints and nowhere else unlisted is OPEN, which does
+not pass.
+
+Timing checks report and produce no X, since any check outside the listed
+set fails the run by itself. The full_load run is judged from the first fall
+of its reset pins at 300 ns, before which the chip holds no state that this
+specification defines. The reset runs start from unknown values everywhere,
+which covers every random start in a four-state simulation.
 
 13. Clock Gating and Power
 ==========================

@@ -79,6 +79,32 @@ The power table at the typical and slow corners is in doc/power.rst,
 generated from run R36, and the pad map in doc/pad_map.rst, which the pad map
 check found equal to that run's layout.
 
+## Release 1.3.1
+
+Release 1.3.1 adds measurements on the layout of release 1.3, whose final DEF,
+rtl/, constraints/ and patches in eco/ are unchanged.
+
+- Timed simulations (specification, section 12.4): the final netlist runs with
+  the delays of the sign-off extraction at slow and fast, every timing check
+  of the cell and SRAM models on. Scan in shift mode at 25 MHz, BIST over the
+  ring at 115 MHz with the A_BIST_EN window at every macro, seven reset cases,
+  and the testbench's full_load run with its scoreboard. Checks may fire only
+  at the first stages of the synchronizers, which a query finds. Every entry
+  of the delay files is accounted for. Four bad inputs show each kind of run
+  fail. They close EC-3.
+- The reset runs found two properties of the reset assertion that the
+  sign-off's timing leaves out with the clear arcs: at slow the core reset's
+  clears reach 633 endpoints after their setup time for the next edge (TS-1),
+  and a link or ring pin that falls just before an edge reaches the second
+  synchronizer stage inside its setup window (TS-2). Both need a change of
+  the logic; the runs that meet them end OPEN, which does not pass
+  (doc/design_review.rst, section 8).
+- Static IR drop is measured at full load: release 1.3's sign-off takes its
+  power over the steady window of the full_load run and charges the SRAMs
+  their counted-access power, so the figure needs no scaling. The frozen
+  configurations of releases 1.1 and 1.2 keep their power settings.
+- The A_BIST_EN window check runs at fast as well as at slow.
+
 ## Release 1.3
 
 Release 1.3 corrects the reset defect EC-16 of releases 1.1 and 1.2 as a
@@ -309,13 +335,17 @@ signoff/banyoles_twc.toml, signoff/banyoles_twc_eco.toml and
 signoff/banyoles_twc_reset.toml are the sign-off configurations of releases
 1.1, 1.2 and 1.3, with the same limits; the last two hold frozen tables and
 their change's targets. `make signoff` passes only when release 1.3 gives
-`SIGNOFF PASS` with every own check passing, and releases 1.1 and 1.2 end in
-`SIGNOFF OPEN` on their listed EC-16 items alone.
+`SIGNOFF PASS` with every own check passing, the timed runs passing or OPEN
+on the findings TS-1 and TS-2 alone, and releases 1.1 and 1.2 end in
+`SIGNOFF OPEN` on their listed EC-16 items alone. The timed runs of release
+1.3 read the sign-off's extraction, so they run as own checks after it
+(`own-timed` and `own-timed-cases`, in scripts/signoff/timed.mk).
 
 `make test` builds the two patched copies and the three syntheses, then runs
 two lanes side by side. The first runs the unit benches, the receive FIFO
-depth check, the SRAM power script and the release tables script on good and
-bad inputs (tests/cases), the receive FIFO miters and their failure case, the
+depth check, the SRAM power script, the release tables script and the power
+table script on good and bad inputs (tests/cases), the timed run check on
+good and bad inputs, the receive FIFO miters and their failure case, the
 patch application and its refusal of faulty patches, the sign-off command's
 lock, design and bench checks on releases 1.1 and 1.2 and its lock, design,
 bench, coverage and mutant checks on release 1.3, the reset runs in every
@@ -324,14 +354,16 @@ synthesized netlists of releases 1.3 (which must pass) and 1.2 (which must
 fail). The second runs release 1.1's placement with its constraint, macro and
 supply gate and its floorplan and scan check, the early sign-off and the pad
 map check of the placement, the equivalence of the placed netlist with the
-frozen RTL, the change of release 1.2 with its A_BIST_EN window cases, spare
+frozen RTL, the change of release 1.2 with its A_BIST_EN window cases at
+slow and fast, spare
 cell, scan and base-layer checks and equivalence, and the change of release
 1.3 with its equivalence, scan check, random-start and four-state tests on the
 final netlist, the netlist mutants that the bench leaves alive, and the hold
 check after the core reset with its failure case. CI leaves to make signoff
 the whole sign-off of each release, the own checks on the final layouts and
-views, the 100 random starts per case, and coverage and mutants of releases
-1.1 and 1.2. It ends with a line `N passed, N failed` for each lane.
+views, the timed simulations and their failing cases, which read the
+sign-off's extraction, the 100 random starts per case, and coverage and
+mutants of releases 1.1 and 1.2. It ends with a line `N passed, N failed` for each lane.
 
 ## Tools
 
