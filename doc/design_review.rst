@@ -414,5 +414,6 @@ TS-2  low      A link or ring pad that falls just before an None on the layout o
                inside the second stage's setup window, so   release passes through both stages. A later  second edge and counts it apart
                the second stage, which drives the domain    change could clear both stages.
                reset, samples a changing value (fired
-               twice in 27 link assertions at slow).
+               twice in the nine link resets of one run).
 ===== ======== ============================================ ============================================ ====================================== =================
+
