@@ -1,8 +1,8 @@
 .. ----------------------------------------------------------------------------
 .. power.rst    Chip power at each workload and corner
 .. ----------------------------------------------------------------------------
-.. Written by scripts/signoff/power_table.py (make power-table) from run R36,
-.. commit e196c40. Regenerate it from the run rather than editing it.
+.. Written by scripts/signoff/power_table.py (make power-table) from run R37,
+.. commit 9547694. Regenerate it from the run rather than editing it.
 
 ==================
 Banyoles-TWC Power
@@ -11,7 +11,7 @@ Banyoles-TWC Power
 1. Workloads
 ============
 
-The figures below belong to run R36, commit e196c40. Each of the testbench's
+The figures below belong to run R37, commit 9547694. Each of the testbench's
 three workloads runs on the routed netlist from a random start of the chip's
 registers. The activity of its steady window is dumped once and analysed at the
 typical corner (1.20 V, 25 C) and at the slow corner (1.08 V, 125 C), each with
@@ -43,7 +43,7 @@ and latches, with the internal power of their clock pins. Logic is every other
 standard cell. SRAMs are the eight macros, and pads are the pad cells with the
 8 pF board load on each output.
 
-The following table lists the clock-tree cells of run R36, commit e196c40, at
+The following table lists the clock-tree cells of run R37, commit 9547694, at
 full load and the typical corner. They add up to the clock-tree figure of
 section 3.
 
@@ -70,7 +70,7 @@ They add leakage only.
 3. Power
 ========
 
-The following table gives the power of run R36, commit e196c40, in mW. The
+The following table gives the power of run R37, commit 9547694, in mW. The
 cells column is the sum of the clock tree, registers and logic. The SRAM column
 is charged from counted accesses (section 6), and the total is the sum of
 cells, SRAMs and pads.
@@ -94,7 +94,7 @@ of full-load standard-cell power. The budgets are judged at the typical corner,
 and the slow corner is given for comparison. They take standard-cell power
 alone, so the SRAM figures do not enter them.
 
-The following table gives the ratios of run R36, commit e196c40.
+The following table gives the ratios of run R37, commit 9547694.
 
 ======================= ======= ===== ===== ======
 Ratio                   Typical Slow  Limit Result
@@ -106,23 +106,54 @@ One port over full load   45.5% 44.9%   50% pass
 5. Static IR Drop
 =================
 
-Static drop scales with current. The sign-off analyses the core grid of the
-same layout at the load given below, which leaves out the pads' own current.
-Its drop is therefore scaled to 1.25 times that load, and to 1.25 times full
-load of section 3 at the typical corner, which is 24.176 mW of standard-cell
-and SRAM power. The limit of 2% per rail applies to the latter. The sign-off
-spreads its load over the chip by its own activity, and the last scaling
-assumes that spread, so the figures at full load are estimates (marked ~).
+The sign-off analyses the static drop of the core grid at the power of its own
+full-load run, taken over the same steady window as section 1 (137.577 to
+192.577 us of its run) at the typical corner, leaving out the pads' own
+current. Its analysis charges each SRAM by the duty cycles of its enables, as
+section 6 describes, so each macro kind is given the rest of its counted power
+per macro as a fixed addition. With it, the sign-off load is the standard-cell
+and SRAM power of full load. Static drop is proportional to current, so the
+limit of 2% per rail at 1.25 times full load is 1.6% at full load, which the
+sign-off judges directly.
+
+The following table derives the addition of each macro kind from the counted
+power per macro at full load and the typical corner, less the power that the
+sign-off's analysis charges the same macros over the same window.
+
+=========== =============================== ===== ============ ============= ==========
+Banks       Macro                           Count Counted (mW) Analysed (mW) Added (mW)
+=========== =============================== ===== ============ ============= ==========
+coefficient RM_IHPSG13_1P_512x64_c2_bm_bist     4        1.302         0.371      0.931
+parameter   RM_IHPSG13_1P_256x32_c2_bm_bist     4        0.496         0.147      0.349
+=========== =============================== ===== ============ ============= ==========
+
+The additions are fixed values of the sign-off configuration, and the own check
+own-macro-power fails when they drift from this derivation on the current runs.
+The following table compares the sign-off load with full load of section 3 at
+the typical corner.
+
+=============== ============= ==============
+Part            Sign-off (mW) Full load (mW)
+=============== ============= ==============
+standard cells         16.765         16.984
+SRAMs, analysed         2.075          2.084
+SRAMs, added            5.120          5.108
+Sum                    23.960         24.176
+=============== ============= ==============
+
+The sign-off load is 0.9% below full load. The sign-off simulates the workload
+in a run of its own, whose standard-cell power over the window is 1.3% below
+that of section 3.
 
 The following table gives the worst static drop per rail from the sign-off
-report of run R36, commit e196c40.
+report at full load.
 
-==== ========= ====== ============== =================== ===== ======
-Rail Load (mW) Drop   At 1.25 x load At 1.25 x full load Limit Result
-==== ========= ====== ============== =================== ===== ======
-VDD       8.21 0.121%         0.151%             ~0.446%    2% pass
-VSS       8.21 0.190%         0.238%             ~0.701%    2% pass
-==== ========= ====== ============== =================== ===== ======
+==== ========= ========= ====== ===== ======
+Rail Load (mW) Drop (mV) Drop   Limit Result
+==== ========= ========= ====== ===== ======
+VDD      23.96      2.95 0.246%  1.6% pass
+VSS      23.96      4.79 0.399%  1.6% pass
+==== ========= ========= ====== ===== ======
 
 6. SRAM Power
 =============
@@ -141,7 +172,7 @@ product of its enables' duty cycles, taken apart, which misses most accesses
 behind a gated bank clock. On the same window at full load and the typical
 corner the analysis gives 2.084 mW for the eight macros.
 
-The following table gives the counts of run R36, commit e196c40, summed over
+The following table gives the counts of run R37, commit 9547694, summed over
 the four macros of each kind, and the SRAM power of each workload at the
 typical corner.
 
@@ -181,8 +212,8 @@ figure depends on slew or load, so the SRAM figures leave out any effect of the
 input slews and the load on A_DOUT. All of it is referred to VDD, so the array
 supply VDDARRAY has no figure of its own and its current is folded into VDD.
 
-The following table gives the data of the files read for run R36, commit
-e196c40.
+The following table gives the data of the files read for run R37, commit
+9547694.
 
 =============================== ======= ========= ========== ============
 Macro                           Corner  Read (pJ) Write (pJ) Leakage (uW)

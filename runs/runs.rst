@@ -57,6 +57,7 @@ R34   7bb9b75, release 1.2.1    sign-off    +0.469    \-         +0.077     0   
 R35   23cc648 files, reset      sign-off    +0.428    \-         +0.082     0          0         29,767      r17_release_1_3
       change of release 1.3
 R36   e196c40, release 1.3      sign-off    +0.428    \-         +0.082     0          0         29,767      r17_release_1_3
+R37   9547694, release 1.3.1    sign-off    +0.428    \-         +0.082     0          0         29,767      r18_release_1_3_1
 ===== ========================= =========== ========= ========== ========== ========== ========= =========== =====================
 
 In the WNS column, est marks the synthesis estimate of the layout and id the
@@ -80,3 +81,5 @@ with only the listed failing test_mode run and the coverage that it stops.
 R35 and R36 sign off the reset change of release 1.3 under its own
 configuration; their rows give its figures. R36 also ran releases 1.1 and
 1.2, which ended open on EC-16 as in R34.
+R37 signs off release 1.3.1 on the layout of R36, with the timed simulations
+and the IR drop measured at full load, and ran releases 1.1 and 1.2 as R36.

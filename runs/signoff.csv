@@ -57,7 +57,7 @@ banyoles_twc_reset,exceptions,19
 banyoles_twc_reset,hold_slack_ns,0.082398
 banyoles_twc_reset,max_delays_ns,8
 banyoles_twc_reset,period_ns,8.695
-banyoles_twc_reset,power_mw,41.4165
+banyoles_twc_reset,power_mw,98.7417
 banyoles_twc_reset,setup_slack_ns,0.427875
 banyoles_twc_reset,synth_cells,18103
 banyoles_twc_reset,timed_endpoints,51367

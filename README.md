@@ -12,7 +12,7 @@ the memory BIST. The chip is flat, with 77 pads.
 
 <img src="doc/images/routed.png" width="320" alt="Routed chip, release 1.3"> <img src="doc/images/reset.png" width="300" alt="Reset change of release 1.3">
 
-The pictures show the routed chip of release 1.3, drawn from run R36 by
+The pictures show the routed chip of release 1.3, drawn from run R36, whose final DEF R37 rebuilt unchanged, by
 flow/picture.tcl and flow/reset_picture.tcl and reduced by `make images`. The
 first shows the pad ring with its bond pads, the northwest keep-out, and the
 macro column of four coefficient and four parameter banks in R0/MX pairs
@@ -25,28 +25,39 @@ change of release 1.2, and doc/images/clock_tree.png the clock trees.
 
 ## Status
 
-Release 1.3 is **signed off**. Its release run R36 started from an export of
-commit e196c40 (`git archive` into an empty folder beside the customer's
+Release 1.3.1 is **signed off** by the sign-off command, with two findings of
+its timed simulations open. Its release run R37 started from an export of
+commit 9547694 (`git archive` into an empty folder beside the customer's
 locked limits, with an empty build folder and HOME) and ran `make signoff
-SIGNOFF_ARGS=--record` once, in 115 minutes, with exit 0. It built release
-1.1 from the frozen sources, with the final DEF of runs R28 to R34 (SHA-256
-e1379059...), the change of release 1.2 on it, with the final DEF of R32 to
-R34 (ef3ee888...), and the reset change of release 1.3 on that, with the final
-DEF of the trial run R35 (9875878d...). The configuration
-banyoles_twc_reset gave `SIGNOFF PASS` with 30 checks passed, and every own
-check of release 1.3 passed. The frozen configurations banyoles_twc (1.1) and
-banyoles_twc_eco (1.2) ended in `SIGNOFF OPEN` on the listed test_mode run
-of finding EC-16 and the coverage that it stops, as make signoff requires,
-and their own checks passed. `signoff run signoff/banyoles_twc_reset.toml
---release` then passed the release bars on the same build, with 31 checks
-passed, the record check among them, in 28 minutes. The run wrote the rows of
-banyoles_twc_reset into runs/signoff.csv and left those of the two frozen
-names unchanged. runs/r17_release_1_3.rst records R35 and R36. CI
-(`.ci/run`, two lanes of 11 and 20 steps) passed on a clean clone of e196c40
-with an empty HOME in 19 minutes 34 seconds.
+SIGNOFF_ARGS=--record` once, in 126 minutes, with exit 0. It built release
+1.1 from the frozen sources (final DEF SHA-256 e1379059..., as R28 to R36),
+the change of release 1.2 on it (ef3ee888..., as R32 to R36) and the reset
+change of release 1.3 on that (9875878d..., as R35 and R36). The
+configuration banyoles_twc_reset gave `SIGNOFF PASS` with 30 checks passed,
+with the IR drop now measured at full load, and every own check of release
+1.3 passed. The frozen configurations banyoles_twc (1.1) and banyoles_twc_eco
+(1.2) ended in `SIGNOFF OPEN` on the listed test_mode run of finding EC-16 and
+the coverage that it stops, as make signoff requires, and their own checks
+passed; they keep their own power settings. The run renewed the row power_mw
+of banyoles_twc_reset in runs/signoff.csv and left every other row unchanged.
+`signoff run signoff/banyoles_twc_reset.toml --release` then passed the
+release bars on the same build, with 31 checks passed, the record check among
+them, in 27 minutes.
+
+Of the 20 timed runs (ten runs at slow and fast), 16 pass. The reset runs
+core, window4, window8 and phases at slow end OPEN on the findings TS-1 (the
+core reset's clears reach 633 endpoints after their setup for the next edge
+at slow) and TS-2 (a link or ring pin falling just before an edge reaches the
+second synchronizer stage inside its setup window). They do not pass, and
+need a change of the logic that a release on this layout cannot make
+(doc/design_review.rst, section 8). runs/r18_release_1_3_1.rst records R37.
+CI (`.ci/run`, two lanes of 12 and 20 steps) passed on a clean clone of
+d7b367c, whose code equals 9547694's, with an empty HOME in 19 minutes 24
+seconds, beside a sign-off run on the same machine.
 
 The following table gives the targets against measured results of the release
-run R36 (commit e196c40), for release 1.3 unless another release is named.
+run R37 (commit 9547694), for release 1.3 and its measurements of 1.3.1 unless
+another release is named.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
@@ -64,7 +75,14 @@ run R36 (commit e196c40), for release 1.3 unless another release is named.
 | port skew, shift mode | <= 1.2 ns, aim 1.0 | 0.527 ns at slow (1.2: 0.529) | closed |
 | clock-pin slew at typical | <= 150 ps | 127.7 ps | closed |
 | DRC (main rules, density) and LVS | clean | 0 markers; LVS 24 of 24 | closed |
-| static IR drop at full load | <= 1.6% per rail | 0.19% | closed |
+| static IR drop at full load | <= 1.6% per rail | measured at 23.96 mW of cells and SRAMs: 0.246% (VDD), 0.399% (VSS); R36 scaled ~0.446% and ~0.701% | closed |
+| timed scan, slow and fast | chains, capture and SRAM enables; checks only at listed stages | pass, pass; no check fired | closed |
+| timed BIST, slow and fast | march passes, SRAM checks and A_BIST_EN window clean | pass, pass; no check fired; A_BIST_EN margins >= 14.040 ns setup, 9.642 ns hold | closed |
+| timed resets (7 cases), slow | checks only at listed stages | 3 pass; core, window4, window8 and phases OPEN on TS-1 (9 checks) and TS-2 (2 checks) | open (TS-1, TS-2) |
+| timed resets (7 cases), fast | checks only at listed stages | 7 pass | closed |
+| timed traffic (full_load), slow and fast | scoreboard passes, checks only at listed stages | pass, pass; 239 and 84 checks at listed first stages | closed |
+| timed runs fail on a bad input | each kind fails once | 4 of 4 cases fail as they must | closed |
+| A_BIST_EN window, slow and fast | inside its window | margins 12.825/8.392 ns (slow), 15.429/8.335 ns (fast) | closed |
 | throughput, three ports at line rate | >= 650 hits per 1,000 core cycles | 652 | closed |
 | clock-tree power, full load, typical | <= 5.0 mW, aim 4.5 | 4.740 mW (1.2: 4.731) | closed, aim missed |
 | standard-cell power, full load, typical | <= 17.2 mW, aim 16.7 | 16.984 mW (1.2: 16.982) | closed, aim missed |
@@ -76,7 +94,7 @@ run R36 (commit e196c40), for release 1.3 unless another release is named.
 | equivalence of the final netlist with the patched RTL | proven | EQUIVALENT, through the patched RTL's synthesis (make equivalence-reset, 18 s) | closed |
 
 The power table at the typical and slow corners is in doc/power.rst,
-generated from run R36, and the pad map in doc/pad_map.rst, which the pad map
+generated from run R37, and the pad map in doc/pad_map.rst, which the pad map
 check found equal to that run's layout.
 
 ## Release 1.3.1
