@@ -77,13 +77,14 @@ doc/images/reset.png: $(RESET_BUILD)/eco.png
 # ==============================================================================
 
 # Steps of 'make test': the patched copies and the three syntheses first, then
-# two lanes side by side, the function checks and simulations, and the layout
-# of releases 1.1, 1.2 and 1.3 with its checks. Each step is a make target of
-# its own. The frozen releases keep only their lock, design and bench checks
+# three lanes side by side: the function checks and simulations, the receive
+# FIFO miters, and the layout of releases 1.1, 1.2 and 1.3 with its checks.
+# Each step is a make target of its own. The frozen releases keep only their lock, design and bench checks
 # here; make signoff runs the rest.
 TEST_FIRST    := eco-source reset-source syntheses
-TEST_FUNCTION := unit rx-depth power-cases timed-check-cases mutant-proofs mutant-proofs-cases eco-source-cases \
+TEST_FUNCTION := unit rx-depth power-cases timed-check-cases eco-source-cases \
                  function-frozen function-reset reset-transfer reset-start-cases reset-x-cases
+TEST_PROOFS   := mutant-proofs mutant-proofs-cases
 TEST_LAYOUT   := flow-place flow-gate flow-check early pad-map-check-placed equivalence-placed \
                  flow-eco bist-enable-cases-eco spares own-scan-eco scan-sram-cases base-layers-cases equivalence-final \
                  flow-reset equivalence-reset own-scan-reset reset-start-final reset-x-final reset-mutant-cases \
@@ -97,10 +98,12 @@ test:
 	@bash scripts/run_tests.sh $(TEST_FIRST) > build/tests/first.log 2>&1; first=$$?; \
 	cat build/tests/first.log; test $$first -eq 0 || exit 1; \
 	bash scripts/run_tests.sh $(TEST_FUNCTION) > build/tests/function.log 2>&1 & function=$$!; \
+	bash scripts/run_tests.sh $(TEST_PROOFS) > build/tests/proofs.log 2>&1 & proofs=$$!; \
 	bash scripts/run_tests.sh $(TEST_LAYOUT) > build/tests/layout.log 2>&1; layout=$$?; \
-	wait $$function; function=$$?; \
-	echo "lane function:"; cat build/tests/function.log; echo "lane layout:"; cat build/tests/layout.log; \
-	test $$function -eq 0 -a $$layout -eq 0
+	wait $$function; function=$$?; wait $$proofs; proofs=$$?; \
+	echo "lane function:"; cat build/tests/function.log; echo "lane proofs:"; cat build/tests/proofs.log; \
+	echo "lane layout:"; cat build/tests/layout.log; \
+	test $$function -eq 0 -a $$proofs -eq 0 -a $$layout -eq 0
 
 unit:
 	sh tests/unit/run.sh
@@ -130,7 +133,9 @@ scan-sram-cases: $(FLOW_BUILD)/8_finish.odb $(ECO_BUILD)/src/.applied
 
 # The base-layer comparison must fail on a copy of the final GDS with a shape
 # added outside the changed layers.
-base-layers-cases: $(FLOW_BUILD)/$(DESIGN_TOP).gds $(ECO_BUILD)/$(DESIGN_TOP).gds
+# The two GDS streams are independent, so they are built side by side.
+base-layers-cases:
+	@$(MAKE) --no-print-directory -j 2 $(FLOW_BUILD)/$(DESIGN_TOP).gds $(ECO_BUILD)/$(DESIGN_TOP).gds
 	sh tests/frozen/base_layers_cases.sh $(FLOW_BUILD)/$(DESIGN_TOP).gds $(ECO_BUILD)/$(DESIGN_TOP).gds
 
 spares: $(FLOW_PLACED).odb $(ECO_FINAL).odb
