@@ -51,9 +51,11 @@ at slow) and TS-2 (a link or ring pin falling just before an edge reaches the
 second synchronizer stage inside its setup window). They do not pass, and
 need a change of the logic that a release on this layout cannot make
 (doc/design_review.rst, section 8). runs/r18_release_1_3_1.rst records R37.
-CI (`.ci/run`, two lanes of 12 and 20 steps) passed on a clean clone of
-d7b367c, whose code equals 9547694's, with an empty HOME in 19 minutes 24
-seconds, beside a sign-off run on the same machine.
+CI (`.ci/run`) passed on a clean clone of 3587fa4 (the records of R37) with an
+empty HOME in 21 minutes 34 seconds, over the 21-minute bound. Commit 9ab87eb
+then moved the receive FIFO miters into a third lane and built the two GDS
+streams of base-layers-cases side by side, and CI passed on a clean clone of
+it, with three lanes of 10, 2 and 20 steps, in 13 minutes 36 seconds.
 
 The following table gives the targets against measured results of the release
 run R37 (commit 9547694), for release 1.3 and its measurements of 1.3.1 unless
@@ -360,16 +362,16 @@ on the findings TS-1 and TS-2 alone, and releases 1.1 and 1.2 end in
 (`own-timed` and `own-timed-cases`, in scripts/signoff/timed.mk).
 
 `make test` builds the two patched copies and the three syntheses, then runs
-two lanes side by side. The first runs the unit benches, the receive FIFO
+three lanes side by side. The first runs the unit benches, the receive FIFO
 depth check, the SRAM power script, the release tables script and the power
 table script on good and bad inputs (tests/cases), the timed run check on
-good and bad inputs, the receive FIFO miters and their failure case, the
-patch application and its refusal of faulty patches, the sign-off command's
+good and bad inputs, the patch application and its refusal of faulty patches, the sign-off command's
 lock, design and bench checks on releases 1.1 and 1.2 and its lock, design,
 bench, coverage and mutant checks on release 1.3, the reset runs in every
 cycle of a transfer, and the random-start and four-state reset tests on the
 synthesized netlists of releases 1.3 (which must pass) and 1.2 (which must
-fail). The second runs release 1.1's placement with its constraint, macro and
+fail). The second runs the receive FIFO miters and their failure case. The
+third runs release 1.1's placement with its constraint, macro and
 supply gate and its floorplan and scan check, the early sign-off and the pad
 map check of the placement, the equivalence of the placed netlist with the
 frozen RTL, the change of release 1.2 with its A_BIST_EN window cases at
