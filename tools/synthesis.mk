@@ -26,6 +26,12 @@ RESET_SOURCE_STAMP ?= build/reset/src/.applied
 RESET_SYNTH_DIR   := build/reset_synth
 RESET_SYNTH_NETLIST := $(RESET_SYNTH_DIR)/$(DESIGN_TOP).v
 
+# And the reset assertion change of release 1.4.
+ASSERT_DESIGN       ?= build/assert/src/design.json
+ASSERT_SOURCE_STAMP ?= build/assert/src/.applied
+ASSERT_SYNTH_DIR    := build/assert_synth
+ASSERT_SYNTH_NETLIST := $(ASSERT_SYNTH_DIR)/$(DESIGN_TOP).v
+
 # RTL files of a design description, read when a recipe runs
 design_rtl      = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
@@ -48,13 +54,15 @@ EQUIV_WALL_S    := 3600
 # Synthesis
 # ==============================================================================
 
-.PHONY: synth eco-synth reset-synth equivalence equivalence-placed synth-force
+.PHONY: synth eco-synth reset-synth assert-synth equivalence equivalence-placed synth-force
 
 synth: $(SYNTH_NETLIST)
 
 eco-synth: $(ECO_SYNTH_NETLIST)
 
 reset-synth: $(RESET_SYNTH_NETLIST)
+
+assert-synth: $(ASSERT_SYNTH_NETLIST)
 
 synth-force:
 
@@ -78,6 +86,7 @@ endef
 $(eval $(call synth_rules,$(SYNTH_DIR),design.json,))
 $(eval $(call synth_rules,$(ECO_SYNTH_DIR),$(ECO_DESIGN),$(ECO_SOURCE_STAMP)))
 $(eval $(call synth_rules,$(RESET_SYNTH_DIR),$(RESET_DESIGN),$(RESET_SOURCE_STAMP)))
+$(eval $(call synth_rules,$(ASSERT_SYNTH_DIR),$(ASSERT_DESIGN),$(ASSERT_SOURCE_STAMP)))
 
 # ==============================================================================
 # Equivalence of the synthesized netlist with the RTL
@@ -116,6 +125,7 @@ endef
 $(eval $(call synth_equivalence,$(SYNTH_DIR)))
 $(eval $(call synth_equivalence,$(ECO_SYNTH_DIR)))
 $(eval $(call synth_equivalence,$(RESET_SYNTH_DIR)))
+$(eval $(call synth_equivalence,$(ASSERT_SYNTH_DIR)))
 
 # ==============================================================================
 # Equivalence of the placed netlist with the RTL
@@ -233,4 +243,48 @@ $(RESET_BUILD)/equivalence_reset.yaml: $(RESET_BUILD)/synth_held.v $(RESET_BUILD
 $(RESET_BUILD)/equivalence_reset.pass: $(RESET_SYNTH_DIR)/equivalence.pass $(RESET_BUILD)/equivalence_reset.yaml
 	@rm -f $@
 	cd $(EQUIV_ROOT) && eqcheck --config $(notdir $(RESET_BUILD))/equivalence_reset.yaml
+	@touch $@
+
+# ==============================================================================
+# Equivalence of the reset assertion change's final netlist, in two steps
+# ==============================================================================
+
+# As for release 1.3: the patched RTL against its own synthesis, then that
+# synthesis against the final netlist with scan_en and test_mode held low.
+ASSERT_BUILD ?= build/assert
+ASSERT_FINAL ?= $(ASSERT_BUILD)/9_assert
+
+.PHONY: equivalence-assert
+equivalence-assert: $(ASSERT_BUILD)/equivalence_assert.pass
+
+$(ASSERT_BUILD)/synth_held.v: $(ASSERT_SYNTH_NETLIST) tools/open_input_pads.py
+	@mkdir -p $(@D)
+	python3 tools/open_input_pads.py $< $@ $(HELD_PORTS)
+
+$(ASSERT_BUILD)/$(notdir $(ASSERT_FINAL))_held.v: $(ASSERT_FINAL).v tools/open_input_pads.py
+	python3 tools/open_input_pads.py $< $@ $(HELD_PORTS)
+
+$(ASSERT_BUILD)/equivalence_assert.yaml: $(ASSERT_BUILD)/synth_held.v \
+                                         $(ASSERT_BUILD)/$(notdir $(ASSERT_FINAL))_held.v tools/synthesis.mk
+	@{ \
+	  echo "input_paths:"; \
+	  echo "  - ['$(notdir $(ASSERT_BUILD))/synth_held.v', '$(notdir $(ASSERT_SYNTH_DIR))/reference.v.boxes']"; \
+	  echo "  - ['$(notdir $(ASSERT_BUILD))/$(notdir $(ASSERT_FINAL))_held.v', '$(notdir $(ASSERT_SYNTH_DIR))/reference.v.boxes']"; \
+	  echo "verilog_design1_top: '$(DESIGN_TOP)'"; \
+	  echo "verilog_design2_top: '$(DESIGN_TOP)'"; \
+	  echo "liberty_files: [$(subst $() ,$(comma) ,$(strip $(SLOW_LIBERTY)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: dont_care"; \
+	  echo "clock: [$(subst $() ,$(comma) ,$(EQUIV_CLOCKS))]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {$(subst |, ,$(subst $() ,$(comma)|,$(foreach port,$(HELD_PORTS),$(port):|0)))}"; \
+	  echo "threads: $(EQUIV_THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
+	  echo "report_json: $(notdir $(ASSERT_BUILD))/equivalence_assert.json"; \
+	  echo "log_file: $(notdir $(ASSERT_BUILD))/equivalence_assert.log"; \
+	} > $@
+
+$(ASSERT_BUILD)/equivalence_assert.pass: $(ASSERT_SYNTH_DIR)/equivalence.pass $(ASSERT_BUILD)/equivalence_assert.yaml
+	@rm -f $@
+	cd $(EQUIV_ROOT) && eqcheck --config $(notdir $(ASSERT_BUILD))/equivalence_assert.yaml
 	@touch $@

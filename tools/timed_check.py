@@ -15,12 +15,17 @@ cause. Negative-limit solutions that Poppy finds infeasible are allowed only as
 many as there are SRAMs, and only with no check made looser than its limit.
 
 Every row of the check report (-tchk_report) from --from-ns on must name a
-register of the listed set, the first stages of the synchronizers that scripts/timed/listed.tcl
-finds by their crossing. The count of each listed register and check is
-printed. A setup check at an endpoint of an open finding that the same script
-finds by query (TS-1, TS-2 of the design review) is counted apart and leaves
-the run OPEN: it does not pass, and any further row still fails it. Any other
-row, an unread line or a missing file fails the run.
+register of the listed set: the first stages of the synchronizers that
+scripts/timed/listed.tcl finds by their crossing, and, where the listed file
+has them, the registers that the clear query finds held cleared by their own
+reset (held) and the FIFO words and pipeline data without a reset (data).
+A held or data entry admits only the check kind that it names. The count of
+each listed entry and check is printed, with a total for each class. A setup
+check at an endpoint of an open finding that the same script finds by query
+(TS-1, TS-2 of the design review), or a check of the named kind at an endpoint
+of a class that the clear query reports as missing (its miss lines), is
+counted apart and leaves the run OPEN: it does not pass, and any further row
+still fails it. Any other row, an unread line or a missing file fails the run.
 """
 
 import argparse
@@ -110,18 +115,59 @@ def read_bond_pads(netlist):
     return pads
 
 
+# Check kinds of the listed file against the names in the check report
+CHECK_NAMES = {
+    'setup': ('$setup', '$setuphold'),
+    'hold': ('$hold', '$setuphold'),
+    'recovery': ('$recovery', '$recrem'),
+    'removal': ('$removal', '$recrem'),
+}
+CLASS_ORDER = ('first_stage', 'held', 'data')
+
+
+def check_names(path, number, word):
+    if word not in CHECK_NAMES:
+        sys.exit(f'timed: {path} line {number}: unknown check kind {word}')
+    return CHECK_NAMES[word]
+
+
+def instance_of(endpoint):
+    return endpoint.rsplit('/', 1)[0]
+
+
 def read_listed(path):
-    listed = set()
+    """Listed entries by instance, as (class, check names or None for any)
+    pairs, the open findings by instance, and the missing endpoints of the
+    clear query by instance, as (class, check names) pairs."""
+    listed = collections.defaultdict(list)
     misses = {}
-    for line in open(path):
+    missing = collections.defaultdict(list)
+    for number, line in enumerate(open(path), 1):
         words = line.split()
-        if words and words[0] == 'listed':
-            listed.add(words[1])
-        elif words and words[0] == 'miss':
+        if not words:
+            continue
+        if words[0] == 'listed':
+            listed[words[1]].append(('first_stage', None))
+        elif words[0] in ('held', 'data'):
+            if len(words) != 5:
+                sys.exit(f'timed: {path} line {number}: expected {words[0]} instance domain source check')
+            listed[words[1]].append((words[0], check_names(path, number, words[4])))
+        elif words[0] == 'miss' and words[1].startswith('TS-'):
             misses[words[2]] = words[1]
-    if not listed:
+        elif words[0] == 'miss':
+            if len(words) < 5:
+                sys.exit(f'timed: {path} line {number}: expected miss class endpoint domain check')
+            missing[instance_of(words[2])].append((words[1], check_names(path, number, words[4])))
+    if not any(kind == 'first_stage' for entries in listed.values() for kind, _ in entries):
         sys.exit(f'timed: {path} lists no register')
-    return listed, misses
+    return listed, misses, missing
+
+
+def match_entry(entries, check):
+    for kind, names in entries:
+        if names is None or check in names:
+            return kind
+    return None
 
 
 # ==============================================================================
@@ -163,13 +209,17 @@ CASE_SDF = """(DELAYFILE
 """
 CASE_NETLIST = "module chip;\n  bondpad_70x70 u_bond_in (.pad(in));\nendmodule\n"
 CASE_LISTED = ("listed u_core.sync.stage1$_DFF_P_ D core_clk from port in\n"
-               "miss TS-1 u_core.other$_DFF_P_ u_core.other$_DFF_P_/D slack -1.000 from u_core.reset$_DFF_P_/Q\n")
+               "miss TS-1 u_core.other$_DFF_P_ u_core.other$_DFF_P_/D slack -1.000 from u_core.reset$_DFF_P_/Q\n"
+               "held u_core.state$_DFF_PN0_ core_clk u_core.reset$_DFF_P_ setup\n"
+               "data u_core.fifo.word[0]$_DFFE_PP_ core_clk u_core.fifo.word setup\n"
+               "data u_core.fifo.word[0]$_DFFE_PP_ core_clk u_core.fifo.word hold\n"
+               "miss sram_pin u_core.u_macro/A_MEN core_clk setup slack -0.500 from u_core.reset$_DFF_P_/Q\n")
 CASE_SUMMARY = ("[sdf] {sdf} (Max, scope tb.dut): cells 2/2 matched (0 not found, 0 CELLTYPE mismatch); "
                 "IOPATH 2 (2 applied); INTERCONNECT/PORT 4 ({applied} applied, 1 unresolved); "
                 "TIMINGCHECK 2 ({checks} applied); empty selected delval components 1; negative delays clamped 0; "
                 "skipped constructs 0; parse errors 0; NTC (31.9) 0 delayed nets shifted on 0 instances "
                 "(max 0 ticks), 0 check offsets (0 looser than their own limit from sharing), 0 infeasible\n")
-CASE_ROW = "{t}\ttb.dut.{instance}\tsg13g2_sdfrbpq_1\t$setup\t{t}\t{t}\t100\t5\n"
+CASE_ROW = "{t}\ttb.dut.{instance}\tsg13g2_sdfrbpq_1\t{check}\t{t}\t{t}\t100\t5\n"
 
 
 def run_cases(folder):
@@ -183,21 +233,32 @@ def run_cases(folder):
     open(netlist, 'w').write(CASE_NETLIST)
     open(listed, 'w').write(CASE_LISTED)
     header = '\t'.join(HEADER) + '\n'
-    listed_row = CASE_ROW.format(t=5000, instance='u_core\\.sync\\.stage1\\$_DFF_P_')
-    miss_row = CASE_ROW.format(t=6000, instance='u_core.other$_DFF_P_')
-    other_row = CASE_ROW.format(t=7000, instance='u_core.data$_DFF_P_')
+    listed_row = CASE_ROW.format(t=5000, instance='u_core\\.sync\\.stage1\\$_DFF_P_', check='$setup')
+    miss_row = CASE_ROW.format(t=6000, instance='u_core.other$_DFF_P_', check='$setup')
+    other_row = CASE_ROW.format(t=7000, instance='u_core.data$_DFF_P_', check='$setup')
+    held_row = CASE_ROW.format(t=8000, instance='u_core.state$_DFF_PN0_', check='$setup')
+    held_hold_row = CASE_ROW.format(t=8000, instance='u_core.state$_DFF_PN0_', check='$hold')
+    data_row = CASE_ROW.format(t=9000, instance='u_core.fifo.word[0]$_DFFE_PP_', check='$hold')
+    sram_row = CASE_ROW.format(t=9500, instance='u_core.u_macro', check='$setup')
+    sram_hold_row = CASE_ROW.format(t=9500, instance='u_core.u_macro', check='$hold')
     cases = [
-        # name, applied wires, applied checks, not-applied warning, report rows, check count, verdict
-        ('good', 2, 2, 1, [listed_row], 1, 'PASS'),
-        ('open', 2, 2, 1, [listed_row, miss_row], 2, 'OPEN'),
-        ('unlisted', 2, 2, 1, [listed_row, other_row], 2, 'FAIL'),
-        ('unapplied_check', 2, 1, 2, [], 0, 'FAIL'),
-        ('unapplied_wire', 1, 2, 2, [], 0, 'FAIL'),
-        ('count', 2, 2, 1, [listed_row], 3, 'FAIL'),
-        ('no_summary', None, 2, 1, [], 0, 'FAIL'),
+        # name, applied wires, applied checks, not-applied warning, report rows, check count, verdict,
+        # line that the judge must print
+        ('good', 2, 2, 1, [listed_row], 1, 'PASS', 'class first_stage: 1 listed, 1 fired, 1 checks'),
+        ('open', 2, 2, 1, [listed_row, miss_row], 2, 'OPEN', None),
+        ('unlisted', 2, 2, 1, [listed_row, other_row], 2, 'FAIL', None),
+        ('unapplied_check', 2, 1, 2, [], 0, 'FAIL', None),
+        ('unapplied_wire', 1, 2, 2, [], 0, 'FAIL', None),
+        ('count', 2, 2, 1, [listed_row], 3, 'FAIL', None),
+        ('no_summary', None, 2, 1, [], 0, 'FAIL', None),
+        ('held', 2, 2, 1, [listed_row, held_row], 2, 'PASS', 'class held: 1 listed, 1 fired, 1 checks'),
+        ('data', 2, 2, 1, [data_row, data_row], 2, 'PASS', 'class data: 1 listed, 1 fired, 2 checks'),
+        ('held_kind', 2, 2, 1, [held_hold_row], 1, 'FAIL', None),
+        ('missing_class', 2, 2, 1, [listed_row, sram_row], 2, 'OPEN', 'open sram_pin u_core.u_macro $setup'),
+        ('missing_kind', 2, 2, 1, [sram_hold_row], 1, 'FAIL', None),
     ]
     failed = 0
-    for name, applied, checks, warned, rows, count, expected in cases:
+    for name, applied, checks, warned, rows, count, expected, wanted in cases:
         log = os.path.join(folder, f'{name}.log')
         report = os.path.join(folder, f'{name}.tsv')
         with open(log, 'w') as out:
@@ -212,9 +273,12 @@ def run_cases(folder):
         lines = result.stdout.strip().splitlines()
         verdict = lines[-1].split()[-1] if lines else 'none'
         good = verdict == expected and (result.returncode == 0) == (expected != 'FAIL')
-        failed += not good
-        keys = ('summaries', 'expected', 'fired at', 'violations in the log', 'open TS-', 'TIMED ')
+        keys = (wanted or 'summaries', 'expected', 'fired at', 'violations in the log', ': open ', 'TIMED ')
         reason = next((line for key in keys for line in lines if key in line), '')
+        if wanted and wanted not in reason:
+            good = False
+            reason = f'no line with "{wanted}"'
+        failed += not good
         print(f'case {name}: {"PASS" if good else "FAIL"} (verdict {verdict}, expected {expected}; {reason})')
     print('TIMED CHECK CASES PASS' if not failed else 'TIMED CHECK CASES FAIL')
     return failed == 0
@@ -237,7 +301,7 @@ def main():
     errors = []
     bond_pads = read_bond_pads(args.netlist)
     sdf = read_sdf(args.sdf, bond_pads)
-    listed, misses = read_listed(args.listed)
+    listed, misses, missing = read_listed(args.listed)
 
     # Annotation
     summaries = []
@@ -312,28 +376,46 @@ def main():
         instance = plain(fields[1])
         if instance.startswith(prefix):
             instance = instance[len(prefix):]
-        if instance in listed:
-            fired[(instance, fields[3])] += 1
+        kind = match_entry(listed.get(instance, ()), fields[3])
+        open_class = match_entry(missing.get(instance, ()), fields[3])
+        if kind is not None:
+            fired[(instance, kind, fields[3])] += 1
         elif instance in misses and fields[3] == '$setup':
             missed[(misses[instance], instance, fields[3])] += 1
+        elif open_class is not None:
+            missed[(open_class, instance, fields[3])] += 1
         else:
             errors.append(f'{fields[3]} fired at {instance} ({fields[2]}) at {fields[0]} ps, short by {fields[7]}')
     if checks_line is None:
         errors.append('no check summary in the log')
     elif checks_line != rows:
         errors.append(f'{checks_line} violations in the log, {rows} rows in the report')
-    for (instance, check), count in sorted(fired.items()):
-        print(f'timed {args.name}: listed {instance} {check} fired {count} times')
+    for (instance, kind, check), count in sorted(fired.items()):
+        print(f'timed {args.name}: listed {instance} {kind} {check} fired {count} times')
+
+    # Totals by class
+    entries = collections.Counter(kind for kinds in listed.values() for kind in set(k for k, _ in kinds))
+    for kind in CLASS_ORDER:
+        if entries[kind] == 0:
+            continue
+        firings = sum(count for (_, entry_kind, _), count in fired.items() if entry_kind == kind)
+        hit = len(set(instance for (instance, entry_kind, _) in fired if entry_kind == kind))
+        print(f'timed {args.name}: class {kind}: {entries[kind]} listed, {hit} fired, {firings} checks')
     if args.from_ns > 0:
         print(f'timed {args.name}: {early} checks fired before {args.from_ns:g} ns, the first fall of the reset pins, '
               'and are not judged')
-    print(f'timed {args.name}: {rows} checks fired, {sum(fired.values())} at listed synchronizer stages')
+    if entries['held'] + entries['data'] == 0:
+        print(f'timed {args.name}: {rows} checks fired, {sum(fired.values())} at listed synchronizer stages')
+    else:
+        print(f'timed {args.name}: {rows} checks fired, {sum(fired.values())} at listed entries')
 
     for (finding, instance, check), count in sorted(missed.items()):
         print(f'timed {args.name}: open {finding} {instance} {check} fired {count} times')
     if missed:
-        print(f'timed {args.name}: {sum(missed.values())} checks fired at the open findings '
-              f'{", ".join(sorted(set(key[0] for key in missed)))}, so the run does not pass')
+        names = sorted(set(key[0] for key in missed))
+        label = 'open findings' if all(name.startswith('TS-') for name in names) else 'open findings and classes'
+        print(f'timed {args.name}: {sum(missed.values())} checks fired at the {label} '
+              f'{", ".join(names)}, so the run does not pass')
 
     for error in errors[:40]:
         print(f'timed {args.name}: {error}')
