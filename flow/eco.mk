@@ -20,7 +20,7 @@ eco_start   := $(FLOW_BUILD)/8_finish
 # Patched sources
 # ==============================================================================
 
-eco_source_files := $(shell find rtl tb model constraints tests/gate -type f) design.json
+eco_source_files := $(shell find rtl tb model constraints tests/gate tests/timed -type f) design.json
 
 $(ECO_SOURCE)/.applied: $(eco_source_files) $(ECO_PATCHES) scripts/eco_copy.sh
 	sh scripts/eco_copy.sh $(ECO_SOURCE) $(ECO_PATCHES)

@@ -9,7 +9,7 @@
 RESET_BUILD   ?= build/reset
 RESET_SOURCE  := $(RESET_BUILD)/src
 RESET_FINAL   ?= $(RESET_BUILD)/9_reset
-RESET_PATCHES := $(ECO_PATCHES) $(filter-out $(ECO_PATCHES),$(sort $(wildcard eco/*.patch)))
+RESET_PATCHES := $(ECO_PATCHES) $(filter-out $(ECO_PATCHES),$(sort $(wildcard eco/0[4-8]_*.patch)))
 RESET_DESIGN  ?= $(RESET_SOURCE)/design.json
 RESET_SDC     := $(RESET_SOURCE)/constraints/func.sdc
 reset_start   := $(ECO_FINAL)

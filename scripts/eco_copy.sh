@@ -20,7 +20,7 @@ trap 'rm -rf "$work"' EXIT
 
 mkdir -p "$work/tests"
 cp -r rtl tb model constraints "$work/"
-cp -r tests/gate "$work/tests/"
+cp -r tests/gate tests/timed "$work/tests/"
 
 for patch in "$@"; do
   if ! patch -p1 -F0 --batch --no-backup-if-mismatch -d "$work" -i "$(pwd)/$patch" > "$work.log" 2>&1; then
