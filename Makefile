@@ -18,6 +18,9 @@ ECO_DESIGN  := $(ECO_BUILD)/src/design.json
 RESET_BUILD  := build/reset
 RESET_FINAL  := $(RESET_BUILD)/9_reset
 RESET_DESIGN := $(RESET_BUILD)/src/design.json
+ASSERT_BUILD  := build/assert
+ASSERT_FINAL  := $(ASSERT_BUILD)/9_assert
+ASSERT_DESIGN := $(ASSERT_BUILD)/src/design.json
 FLOW_FINAL   := $(RESET_FINAL)
 FINAL_BUILD  := $(RESET_BUILD)
 
@@ -28,18 +31,21 @@ include flow/flow.mk
 include flow/route.mk
 include flow/eco.mk
 include flow/reset.mk
+include flow/assert.mk
 include flow/views.mk
 include scripts/signoff/own.mk
 include scripts/signoff/macro_power.mk
 include scripts/signoff/bist_enable.mk
 include scripts/signoff/reset.mk
 include scripts/signoff/timed.mk
+include scripts/signoff/clear_query.mk
 include tests/formal/formal.mk
 
 SIGNOFF_OUT    := build/signoff
 SIGNOFF_CONFIG := signoff/banyoles_twc.toml
 SIGNOFF_ECO    := signoff/banyoles_twc_eco.toml
 SIGNOFF_RESET  := signoff/banyoles_twc_reset.toml
+SIGNOFF_ASSERT := signoff/banyoles_twc_assert.toml
 
 # ==============================================================================
 # Everything
@@ -201,6 +207,32 @@ RESET_OWN_ARGS   := OWN_DIR=build/own/banyoles_twc_reset OWN_FINAL=$(RESET_FINAL
 own-checks-reset: $(RESET_BUILD)/src/.applied
 	@$(MAKE) --no-print-directory own-checks $(RESET_OWN_ARGS) OWN_CHECKS="$(OWN_CHECKS_RESET)"
 
+# Own checks of the reset assertion change: those of release 1.3, run on its
+# final layout and patched copy with the sign-off's extraction, the clear
+# query with the change's exceptions, and the timed runs with the query's
+# listed set, of which none may end OPEN.
+OWN_CHECKS_ASSERT := $(OWN_CHECKS) macro-power base-layers bist-enable reset-start reset-x reset-transfer \
+                     reset-clear clear-query timed timed-cases
+ASSERT_SIGNOFF    := $(SIGNOFF_OUT)/banyoles_twc_assert
+ASSERT_OWN_ARGS   := OWN_DIR=build/own/banyoles_twc_assert OWN_FINAL=$(ASSERT_FINAL) \
+                     OWN_DEF=$(ASSERT_BUILD)/$(DESIGN_TOP).def OWN_GDS=$(ASSERT_BUILD)/$(DESIGN_TOP).gds \
+                     OWN_DESIGN=$(ASSERT_DESIGN) OWN_GATE_DIR=$(ASSERT_BUILD)/src/tests/gate \
+                     OWN_SIGNOFF_DIR=$(ASSERT_SIGNOFF) OWN_START_GDS=$(RESET_BUILD)/$(DESIGN_TOP).gds \
+                     RESET_COPY=$(ASSERT_BUILD)/src MACRO_POWER_CONFIG=$(SIGNOFF_ASSERT) \
+                     BIST_ENABLE_NETLIST=$(ASSERT_FINAL).v BIST_ENABLE_SDC=$(ASSERT_BUILD)/src/constraints/bist.sdc \
+                     BIST_ENABLE_SPEF=$(ASSERT_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+                     BIST_ENABLE_SPEF_FAST=$(ASSERT_SIGNOFF)/parasitics/fast_1p32V_m40C.spef \
+                     RESET_CLEAR_SPEF_slow=$(ASSERT_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+                     RESET_CLEAR_SPEF_fast=$(ASSERT_SIGNOFF)/parasitics/fast_1p32V_m40C.spef RESET_CLEAR_SETUP=yes \
+                     CLEAR_GATES=$(ASSERT_FINAL).gates \
+                     TIMED_BENCH=$(ASSERT_BUILD)/src/tests/timed TIMED_RESET_ARGS=+assert_low=2 \
+                     timed_reset_cases="all core link ring window4 window8 phases march first_write" \
+                     TIMED_LISTED_slow=build/own/banyoles_twc_assert/clear/listed_slow.txt \
+                     TIMED_LISTED_fast=build/own/banyoles_twc_assert/clear/listed_fast.txt TIMED_OPEN=none
+own-checks-assert: $(ASSERT_BUILD)/src/.applied
+	@$(MAKE) --no-print-directory own-checks $(ASSERT_OWN_ARGS) OWN_CHECKS="$(OWN_CHECKS_ASSERT)"
+own-scan-assert: $(ASSERT_FINAL).odb $(ASSERT_BUILD)/src/.applied
+	@$(MAKE) --no-print-directory own-scan $(ASSERT_OWN_ARGS)
 own-scan-reset: $(RESET_FINAL).odb $(RESET_BUILD)/src/.applied
 	@$(MAKE) --no-print-directory own-scan $(RESET_OWN_ARGS)
 

@@ -54,12 +54,15 @@ RESET_CLEAR_REGISTER := u_core.u_core_reset.reset_n_q$$_DFF_P_
 RESET_CLEAR_FREE     := u_core.u_mbist.bist_enable
 RESET_CLEAR_SDC      ?= $(RESET_COPY)/constraints/bist.sdc
 RESET_CLEAR_MARGIN   ?= 0
+RESET_CLEAR_SETUP    ?=
 
 own-reset-clear: $(foreach corner,slow fast,$(OWN_DIR)/reset_clear_$(corner).rpt)
 	@for corner in slow fast; do \
 	  tail -n 1 $(OWN_DIR)/reset_clear_$$corner.rpt; \
-	  awk -v margin=$(RESET_CLEAR_MARGIN) '/^checked/ { found = 1; if ($$8 + 0 != 0 || $$11 + 0 < margin) bad = 1 } \
-	    END { exit !(found && !bad) }' $(OWN_DIR)/reset_clear_$$corner.rpt \
+	  awk -v margin=$(RESET_CLEAR_MARGIN) '/^checked/ { found = 1; if ($$12 != "0" || $$17 + 0 < margin) bad = 1 } \
+	    /^next edges/ && "$(RESET_CLEAR_SETUP)" != "" { next_found = 1; \
+	      if (NF != 21 || $$3 + 0 == 0 || $$10 + 0 == 0 || $$18 != "0" || $$8 + 0 < margin || $$16 + 0 < margin) bad = 1 } \
+	    END { exit !(found && !bad && ("$(RESET_CLEAR_SETUP)" == "" || next_found)) }' $(OWN_DIR)/reset_clear_$$corner.rpt \
 	    || { echo "own: hold after the core reset misses at $$corner"; exit 1; }; \
 	done
 	@echo "own: every SRAM pin keeps its hold after the core reset at slow and fast"
@@ -76,6 +79,7 @@ $(OWN_DIR)/reset_clear_%.rpt: FORCE
 	CLEAR_LIBERTY="$(views_liberty_$*) $(views_bondpad_lib)" CLEAR_NETLIST=$(OWN_NETLIST) CLEAR_TOP=$(DESIGN_TOP) \
 	  CLEAR_SDC=$(RESET_CLEAR_SDC) CLEAR_SPEF=$(RESET_CLEAR_SPEF_$*) \
 	  CLEAR_REGISTER='$(RESET_CLEAR_REGISTER)' CLEAR_FREE_REGISTER=$(RESET_CLEAR_FREE) CLEAR_OUT=$@ \
+	  CLEAR_SETUP=$(RESET_CLEAR_SETUP) \
 	  $(RESET_STA) scripts/signoff/reset_clear.tcl > $(OWN_DIR)/reset_clear_$*.log 2>&1 \
 	  || { tail -20 $(OWN_DIR)/reset_clear_$*.log; exit 1; }
 	@test -s $@

@@ -106,6 +106,89 @@ foreach pin $enables {
   puts $report "enable $name [format %.4f $margin] arrival [format %.4f $arrival]"
 }
 
+# ==============================================================================
+# Setup side of the next edges (release 1.4)
+# ==============================================================================
+
+# The core reset net closes each macro's memory gate for the edge after the
+# clear, through an ordinary path that is timed with the clear arcs off.
+# A_BIST_MEN and A_BIST_EN must then settle before the following edge, the
+# first that a macro could take, less A_BIST_MEN's setup time.
+if {[info exists ::env(CLEAR_SETUP)] && $::env(CLEAR_SETUP) ne ""} {
+  set term_count 0
+  set term_worst Inf
+  set sta_preset_clear_arcs_enabled 0
+  foreach macro $macros {
+    set name [get_full_name $macro]
+    set pin [get_pins -of_objects $macro -filter "name == A_CLK"]
+    set gate ""
+    for {set hops 0} {$hops < 16 && $gate eq ""} {incr hops} {
+      set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      set cell [get_cells -of_objects $driver]
+      if {[get_property $cell ref_name] eq "sg13g2_slgcp_1"} {
+        set gate $cell
+      } else {
+        set pin [get_pins -of_objects $cell -filter "direction == input"]
+      }
+    }
+    if {$gate eq ""} {
+      error "no clock gate found in front of $name/A_CLK"
+    }
+    set enable [get_pins -of_objects $gate -filter "name == GATE"]
+    set paths [find_timing_paths -from $launch -to $enable -path_delay max]
+    if {[llength $paths] == 0} {
+      puts $report "term [get_full_name $enable] - no path from the reset register"
+      incr missing
+      continue
+    }
+    set slack [get_property [lindex $paths 0] slack]
+    set term_worst [expr {min($term_worst, $slack)}]
+    incr term_count
+    puts $report "term [get_full_name $enable] [format %.4f $slack]"
+  }
+
+  set sta_preset_clear_arcs_enabled 1
+  set memory_enables [get_pins -of_objects $macros -filter "name == A_BIST_MEN"]
+  set_multicycle_path -setup 2 -from $launch -to $memory_enables
+  set_max_delay 1000 -from $launch -to $enables
+  set setup_count 0
+  set setup_worst Inf
+  set latest [dict create]
+  foreach pin $memory_enables {
+    set name  [get_full_name $pin]
+    set paths [find_timing_paths -from $launch -to $pin -path_delay max]
+    if {[llength $paths] == 0} {
+      puts $report "setup $name - no path from the reset register"
+      incr missing
+      continue
+    }
+    set path  [lindex $paths 0]
+    set slack [get_property $path slack]
+    set point [lindex [get_property $path points] end]
+    dict set latest [string range $name 0 end-11] [expr {[get_property $point arrival] + $slack}]
+    set setup_worst [expr {min($setup_worst, $slack)}]
+    incr setup_count
+    puts $report "setup $name [format %.4f $slack]"
+  }
+  foreach pin $enables {
+    set name  [get_full_name $pin]
+    set macro [string range $name 0 end-10]
+    set paths [find_timing_paths -from $launch -to $pin -path_delay max]
+    if {[llength $paths] == 0 || ![dict exists $latest $macro]} {
+      puts $report "setup $name - no path from the reset register, or no A_BIST_MEN beside it"
+      incr missing
+      continue
+    }
+    set point  [lindex [get_property [lindex $paths 0] points] end]
+    set margin [expr {[dict get $latest $macro] - [get_property $point arrival]}]
+    set setup_worst [expr {min($setup_worst, $margin)}]
+    incr setup_count
+    puts $report "setup $name [format %.4f $margin]"
+  }
+  puts $report "next edges: $term_count memory gate terms, worst [format %.4f $term_worst] ns, $setup_count A_BIST_MEN and A_BIST_EN pins, worst [format %.4f $setup_worst] ns, $missing without a path"
+  set worst [expr {min($worst, $term_worst, $setup_worst)}]
+}
+
 puts $report "checked $checked pins with a hold check and $enable_count A_BIST_EN pins, $missing without a path, worst [format %.4f $worst] ns"
 close $report
 puts "reset clear: $checked pins with a hold check and $enable_count A_BIST_EN pins, $missing without a path, worst [format %.4f $worst] ns"

@@ -14,6 +14,13 @@ TIMED_SPEF_slow ?= $(OWN_SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef
 TIMED_SPEF_fast ?= $(OWN_SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef
 TIMED_STA       ?= sta -threads $(OWN_THREADS) -no_splash -exit
 TIMED_CORNERS   ?= slow fast
+TIMED_BENCH     ?= tests/timed
+TIMED_OPEN      ?= allowed
+
+# The listed set of each corner: the first stages that listed.tcl finds, or
+# in release 1.4 the clear query's set of that corner
+TIMED_LISTED_slow ?= $(TIMED_DIR)/listed.txt
+TIMED_LISTED_fast ?= $(TIMED_DIR)/listed.txt
 
 # The slow corner's delay file is read at its late values and the fast one's
 # at its early values.
@@ -66,7 +73,7 @@ $(TIMED_DIR)/listed.txt: $(TIMED_SPEF_slow) scripts/timed/listed.tcl
 TIMED_scan_TOP      := scan_timed_tb
 TIMED_scan_SCOPE    := scan_timed_tb.dut
 TIMED_scan_MODE     := shift
-TIMED_scan_FILES    := tests/timed/scan_timed_tb.sv
+TIMED_scan_FILES    := $(TIMED_BENCH)/scan_timed_tb.sv
 TIMED_scan_ARGS      = +flops=$$(grep -cE '^\s*sg13g2_sdf\w+\s' $(TIMED_NETLIST))
 TIMED_scan_PASS     := SCAN TIMED PASS
 TIMED_scan_COMPARE  := SCAN CAPTURE
@@ -74,28 +81,33 @@ TIMED_scan_COMPARE  := SCAN CAPTURE
 TIMED_bist_TOP      := bist_timed_tb
 TIMED_bist_SCOPE    := bist_timed_tb.dut
 TIMED_bist_MODE     := bist
-TIMED_bist_FILES    := tests/timed/bist_timed_tb.sv
+TIMED_bist_FILES    := $(TIMED_BENCH)/bist_timed_tb.sv
 TIMED_bist_ARGS      = $$($(PYTHON) tests/timed/bist_enable_limits.py $(timed_sdf) $(timed_values_$(timed_corner)))
 TIMED_bist_PASS     := BIST TIMED PASS
 
 # The reset cases of one bench. Each starts from unknown values at every flop,
-# latch and SRAM word.
-timed_reset_cases := all core link ring window4 window8 phases
+# latch and SRAM word. Release 1.4 adds a core reset in a march and one whose
+# fall puts an update's first write at e1, and its link and ring domains enter
+# reset one edge later.
+timed_reset_cases ?= all core link ring window4 window8 phases
+TIMED_RESET_ARGS  ?=
 
 $(foreach case,$(timed_reset_cases),$(eval TIMED_reset_$(case)_TOP   := reset_timed_tb))
 $(foreach case,$(timed_reset_cases),$(eval TIMED_reset_$(case)_SCOPE := reset_timed_tb.dut))
 $(foreach case,$(timed_reset_cases),$(eval TIMED_reset_$(case)_MODE  := func))
 $(foreach case,$(timed_reset_cases),$(eval TIMED_reset_$(case)_FILES := \
-  $(RESET_COPY)/model/twc_reference_pkg.sv tests/timed/reset_timed_tb.sv))
+  $(RESET_COPY)/model/twc_reference_pkg.sv $(TIMED_BENCH)/reset_timed_tb.sv))
 $(foreach case,$(timed_reset_cases),$(eval TIMED_reset_$(case)_PASS  := RESET TIMED PASS))
 
-TIMED_reset_all_ARGS     := +case=all +seed=1
-TIMED_reset_core_ARGS    := +case=core +seed=1
-TIMED_reset_link_ARGS    := +case=link +seed=1
-TIMED_reset_ring_ARGS    := +case=ring +seed=1
-TIMED_reset_window4_ARGS := +case=window +core_offset=4.0 +seed=3
-TIMED_reset_window8_ARGS := +case=window +core_offset=8.0 +seed=3
-TIMED_reset_phases_ARGS  := +case=phases +rounds=9 +seed=2
+TIMED_reset_all_ARGS         := +case=all +seed=1 $(TIMED_RESET_ARGS)
+TIMED_reset_core_ARGS        := +case=core +seed=1 $(TIMED_RESET_ARGS)
+TIMED_reset_link_ARGS        := +case=link +seed=1 $(TIMED_RESET_ARGS)
+TIMED_reset_ring_ARGS        := +case=ring +seed=1 $(TIMED_RESET_ARGS)
+TIMED_reset_window4_ARGS     := +case=window +core_offset=4.0 +seed=3 $(TIMED_RESET_ARGS)
+TIMED_reset_window8_ARGS     := +case=window +core_offset=8.0 +seed=3 $(TIMED_RESET_ARGS)
+TIMED_reset_phases_ARGS      := +case=phases +rounds=9 +seed=2 $(TIMED_RESET_ARGS)
+TIMED_reset_march_ARGS        = +case=march +seed=1 $(TIMED_RESET_ARGS) $(TIMED_bist_ARGS)
+TIMED_reset_first_write_ARGS := +case=first_write +seed=1 $(TIMED_RESET_ARGS)
 
 # The release testbench's full_load run, wrapped to time its outputs, on a
 # delay file whose port wires carry the board delay that places core_rst_n
@@ -104,7 +116,7 @@ TIMED_reset_phases_ARGS  := +case=phases +rounds=9 +seed=2
 TIMED_traffic_TOP   := traffic_top
 TIMED_traffic_SCOPE := traffic_top.bench.dut
 TIMED_traffic_MODE  := func_board
-TIMED_traffic_FILES  = $(addprefix +incdir+,$(timed_bench_inc)) $(timed_bench_files) tests/timed/traffic_top.sv
+TIMED_traffic_FILES  = $(addprefix +incdir+,$(timed_bench_inc)) $(timed_bench_files) $(TIMED_BENCH)/traffic_top.sv
 TIMED_traffic_ARGS  := +test=full_load
 TIMED_traffic_PASS  := BENCH PASS
 TIMED_traffic_FROM  := 300
@@ -120,7 +132,7 @@ $(TIMED_DIR)/sdf/%_func_board.sdf: $(TIMED_DIR)/sdf/%_func.sdf tests/timed/traff
 TIMED_RUNS := scan bist $(addprefix reset_,$(timed_reset_cases)) traffic
 
 $(foreach run,$(TIMED_RUNS),$(foreach corner,slow fast,$(eval \
-  own-timed-$(run)-$(corner): $(TIMED_DIR)/sdf/$(corner)_$(TIMED_$(run)_MODE).sdf $(TIMED_DIR)/listed.txt)))
+  own-timed-$(run)-$(corner): $(TIMED_DIR)/sdf/$(corner)_$(TIMED_$(run)_MODE).sdf $(TIMED_LISTED_$(corner)))))
 
 timed_run    = $(word 1,$(subst -, ,$*))
 timed_corner = $(word 2,$(subst -, ,$*))
@@ -142,7 +154,7 @@ own-timed-%:
 	ok=1; test $$status -eq 0 || ok=0; \
 	tail -n 5 $(TIMED_DIR)/$*/sim.log | grep -qF "$(TIMED_$(timed_run)_PASS)" || { echo "own: no \"$(TIMED_$(timed_run)_PASS)\""; ok=0; }; \
 	$(PYTHON) tools/timed_check.py --name $* --log $(TIMED_DIR)/$*/sim.log --report $(TIMED_DIR)/$*/checks.tsv \
-	  --sdf $(timed_sdf) --netlist $(TIMED_NETLIST) --listed $(TIMED_DIR)/listed.txt \
+	  --sdf $(timed_sdf) --netlist $(TIMED_NETLIST) --listed $(TIMED_LISTED_$(timed_corner)) \
 	  --scope $(TIMED_$(timed_run)_SCOPE) --from-ns $(or $(TIMED_$(timed_run)_FROM),0) \
 	  > $(TIMED_DIR)/$*/judge.log || ok=0; \
 	cat $(TIMED_DIR)/$*/judge.log; \
@@ -176,7 +188,9 @@ own-timed:
 	test $$status -eq 0 || { echo "own: a timed run failed"; exit 1; }; \
 	open=$$(cat $(foreach run,$(TIMED_RUNS),$(foreach corner,$(TIMED_CORNERS),$(TIMED_DIR)/$(run)-$(corner)/verdict)) | grep -c ' OPEN$$'); \
 	if [ $$open -eq 0 ]; then echo "own: every timed run passed"; \
-	else echo "own: $$open timed runs are OPEN on the findings TS-1 and TS-2 and do not pass; every other run passed"; fi
+	elif [ "$(TIMED_OPEN)" = allowed ]; then \
+	  echo "own: $$open timed runs are OPEN on the findings TS-1 and TS-2 and do not pass; every other run passed"; \
+	else echo "own: $$open timed runs are OPEN, and this release allows none"; exit 1; fi
 
 # ==============================================================================
 # Failing cases
@@ -206,7 +220,8 @@ TIMED_traffic_period_ARGS := $(TIMED_traffic_ARGS) +period_ns=6.9
 timed_cases := scan_late-fast bist_limits-slow reset_hold-fast traffic_period-slow
 
 $(foreach case,$(timed_cases),$(eval own-timed-$(case): \
-  $(TIMED_DIR)/sdf/$(word 2,$(subst -, ,$(case)))_$(TIMED_$(word 1,$(subst -, ,$(case)))_MODE).sdf $(TIMED_DIR)/listed.txt))
+  $(TIMED_DIR)/sdf/$(word 2,$(subst -, ,$(case)))_$(TIMED_$(word 1,$(subst -, ,$(case)))_MODE).sdf \
+  $(TIMED_LISTED_$(word 2,$(subst -, ,$(case))))))
 
 .SECONDARY: $(TIMED_DIR)/sdf/fast_shift_late.sdf
 
