@@ -54,7 +54,8 @@ SIGNOFF_ASSERT := signoff/banyoles_twc_assert.toml
 .PHONY: all test model unit rx-depth power-cases eco-source-cases scan-sram-cases base-layers-cases spares \
         bist-enable-cases-eco function function-frozen function-eco function-reset early signoff own-checks-eco \
         own-scan-eco own-checks-reset own-scan-reset reset-transfer reset-start-cases reset-x-cases reset-start-final \
-        reset-x-final reset-mutant-cases reset-clear-cases syntheses images clean
+        reset-x-final reset-mutant-cases reset-clear-cases syntheses images clean function-assert own-checks-assert \
+        own-scan-assert
 
 all: synth eco-synth reset-synth flow-place flow-gds eco-gds reset-gds flow-clocks images views pad-map-check
 
@@ -82,22 +83,25 @@ doc/images/reset.png: $(RESET_BUILD)/eco.png
 # Tests run on every landing
 # ==============================================================================
 
-# Steps of 'make test': the patched copies and the three syntheses first, then
-# three lanes side by side: the function checks and simulations, the receive
-# FIFO miters, and the layout of releases 1.1, 1.2 and 1.3 with its checks.
-# Each step is a make target of its own. The frozen releases keep only their lock, design and bench checks
-# here; make signoff runs the rest.
-TEST_FIRST    := eco-source reset-source syntheses
+# Steps of 'make test': the patched copies and the four syntheses first, then
+# three lanes side by side: the function checks and simulations of releases
+# 1.3 and 1.4, the receive FIFO miters with the frozen releases' function
+# checks, and the layout of releases 1.1 to 1.4 with its checks. Each step is
+# a make target of its own. The frozen releases keep only their lock, design
+# and bench checks here; make signoff runs the rest.
+TEST_FIRST    := eco-source reset-source assert-source syntheses
 TEST_FUNCTION := unit rx-depth power-cases timed-check-cases eco-source-cases \
-                 function-frozen function-reset reset-transfer reset-start-cases reset-x-cases
-TEST_PROOFS   := mutant-proofs mutant-proofs-cases
+                 function-reset reset-transfer reset-start-cases reset-x-cases \
+                 function-assert reset-transfer-assert reset-start-cases-assert reset-x-cases-assert
+TEST_PROOFS   := mutant-proofs mutant-proofs-cases function-frozen
 TEST_LAYOUT   := flow-place flow-gate flow-check early pad-map-check-placed equivalence-placed \
                  flow-eco bist-enable-cases-eco spares own-scan-eco scan-sram-cases base-layers-cases equivalence-final \
                  flow-reset equivalence-reset own-scan-reset reset-start-final reset-x-final reset-mutant-cases \
-                 reset-clear-cases
+                 reset-clear-cases flow-assert equivalence-assert own-scan-assert reset-start-final-assert \
+                 reset-x-final-assert reset-mutant-cases-assert reset-clear-cases-assert
 
 syntheses:
-	@$(MAKE) --no-print-directory -j 3 synth eco-synth reset-synth
+	@$(MAKE) --no-print-directory -j 4 synth eco-synth reset-synth assert-synth
 
 test:
 	@mkdir -p build/tests
@@ -165,6 +169,8 @@ function-eco: $(ECO_BUILD)/src/.applied
 
 function-reset: $(RESET_BUILD)/src/.applied
 	signoff run $(SIGNOFF_RESET) --only $(FUNCTION_CHECKS) -j 8 --out $(SIGNOFF_OUT)/function-reset
+function-assert: $(ASSERT_BUILD)/src/.applied
+	signoff run $(SIGNOFF_ASSERT) --only $(FUNCTION_CHECKS) -j 8 --out $(SIGNOFF_OUT)/function-assert
 
 early: $(FLOW_PLACED).odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_PLACED).def --out $(SIGNOFF_OUT)/early
@@ -212,7 +218,7 @@ own-checks-reset: $(RESET_BUILD)/src/.applied
 # query with the change's exceptions, and the timed runs with the query's
 # listed set, of which none may end OPEN.
 OWN_CHECKS_ASSERT := $(OWN_CHECKS) macro-power base-layers bist-enable reset-start reset-x reset-transfer \
-                     reset-clear clear-query timed timed-cases
+                     reset-clear clear-query clear-query-cases timed timed-cases
 ASSERT_SIGNOFF    := $(SIGNOFF_OUT)/banyoles_twc_assert
 ASSERT_OWN_ARGS   := OWN_DIR=build/own/banyoles_twc_assert OWN_FINAL=$(ASSERT_FINAL) \
                      OWN_DEF=$(ASSERT_BUILD)/$(DESIGN_TOP).def OWN_GDS=$(ASSERT_BUILD)/$(DESIGN_TOP).gds \
@@ -263,9 +269,11 @@ signoff_open = $(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[
 # SIGNOFF_ARGS=--record renews the three names' rows of runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-signoff: synth eco-synth reset-synth flow-gds eco-gds reset-gds views pad-map-check $(ECO_PATHS)/after_slow.spef
+signoff: synth eco-synth reset-synth assert-synth flow-gds eco-gds reset-gds assert-gds views pad-map-check \
+         $(ECO_PATHS)/after_slow.spef
 	status=0; mkdir -p build/own; \
 	$(MAKE) --no-print-directory equivalence-reset > build/own/equivalence_reset.log 2>&1 & equivalence=$$!; \
+	$(MAKE) --no-print-directory equivalence-assert > build/own/equivalence_assert.log 2>&1 & assertion=$$!; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/banyoles_twc || true; \
 	$(call signoff_open,$(SIGNOFF_OUT)/banyoles_twc) || status=1; \
 	$(MAKE) --no-print-directory own-checks OWN_DIR=build/own/banyoles_twc > build/own/banyoles_twc.log 2>&1 & own=$$!; \
@@ -278,9 +286,16 @@ signoff: synth eco-synth reset-synth flow-gds eco-gds reset-gds views pad-map-ch
 	$(call signoff_verdict,$(SIGNOFF_OUT)/banyoles_twc_reset) || status=1; \
 	wait $$own || { echo "own checks of banyoles_twc_eco failed"; status=1; }; \
 	cat build/own/banyoles_twc_eco.log; \
-	$(MAKE) --no-print-directory own-checks-reset || { echo "own checks of banyoles_twc_reset failed"; status=1; }; \
+	$(MAKE) --no-print-directory own-checks-reset > build/own/banyoles_twc_reset.log 2>&1 & own=$$!; \
+	signoff run $(SIGNOFF_ASSERT) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/banyoles_twc_assert || status=1; \
+	$(call signoff_verdict,$(SIGNOFF_OUT)/banyoles_twc_assert) || status=1; \
+	wait $$own || { echo "own checks of banyoles_twc_reset failed"; status=1; }; \
+	cat build/own/banyoles_twc_reset.log; \
+	$(MAKE) --no-print-directory own-checks-assert || { echo "own checks of banyoles_twc_assert failed"; status=1; }; \
 	wait $$equivalence || { echo "equivalence of banyoles_twc_reset failed"; status=1; }; \
 	tail -n 3 build/own/equivalence_reset.log; \
+	wait $$assertion || { echo "equivalence of banyoles_twc_assert failed"; status=1; }; \
+	tail -n 3 build/own/equivalence_assert.log; \
 	exit $$status
 
 clean:

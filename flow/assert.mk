@@ -49,9 +49,12 @@ $(ASSERT_FINAL).odb: $(ASSERT_BUILD)/9_assert.sum
 	  $(LAYOUT) -log $(ASSERT_FINAL)_finish.log flow/eco_finish.tcl > /dev/null
 	@grep -E '^(setup worst|hold worst)' $(ASSERT_FINAL)_finish.log
 
+# The stage writes the record of spare cells and the net list before the
+# database, so they are dated after it here, and the checks that read them
+# do not run again on every call.
 $(ASSERT_FINAL).def $(ASSERT_FINAL).v $(ASSERT_FINAL).spef $(ASSERT_FINAL).nets $(ASSERT_FINAL).gates: \
   $(ASSERT_FINAL).odb
-	@test -f $@
+	@test -f $@ && touch -c $@
 
 $(ASSERT_BUILD)/$(DESIGN_TOP).def: $(ASSERT_FINAL).odb
 	cp $(ASSERT_FINAL).def $@

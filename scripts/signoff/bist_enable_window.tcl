@@ -14,9 +14,11 @@ link_design $::env(BIST_ENABLE_TOP)
 
 # Mode bist holds the BIST enable register at 1 by case analysis, so its net
 # carries no arrival there. A copy of the mode's file without that one line is
-# read instead, and the run stops if the line is not found exactly once.
+# read instead, and the run stops if the line is not found exactly once. A
+# file that sources its neighbours from its own folder keeps that folder.
 set register $::env(BIST_ENABLE_REGISTER)
 set output   $::env(BIST_ENABLE_DIR)
+set folder   [file dirname [file normalize $::env(BIST_ENABLE_SDC)]]
 
 set mode [open $::env(BIST_ENABLE_SDC)]
 set kept {}
@@ -26,7 +28,7 @@ foreach line [split [read $mode] \n] {
     incr dropped
     continue
   }
-  lappend kept $line
+  lappend kept [string map [list {[file dirname [info script]]} $folder] $line]
 }
 close $mode
 if {$dropped != 1} {

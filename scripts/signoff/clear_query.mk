@@ -162,7 +162,11 @@ clear_query_summary = awk ' \
   $(foreach run,$(2),$(1)/clear_$(run).counts)
 
 .PHONY: own-clear-query
-own-clear-query: $(foreach run,$(clear_runs),$(CLEAR_DIR)/clear_$(run).rpt)
+# The runs are independent, so they run side by side.
+CLEAR_JOBS ?= 4
+
+own-clear-query:
+	@$(MAKE) --no-print-directory -j $(CLEAR_JOBS) $(foreach run,$(clear_runs),$(CLEAR_DIR)/clear_$(run).rpt)
 	@for run in $(clear_runs); do \
 	  printf "clear query %-16s %4s s  %s\n" $$run "$$(cat $(CLEAR_DIR)/clear_$$run.seconds)" \
 	    "$$(tail -n 1 $(CLEAR_DIR)/clear_$$run.rpt | sed 's/^clear query [^:]*: //')"; \

@@ -153,3 +153,65 @@ own-reset-start-frozen:
 	@grep -qE '^(core|link|ring|all) +[0-9]+ pass +[1-9]' $(OWN_DIR)/reset_start_frozen.log \
 	  || { tail -5 $(OWN_DIR)/reset_start_frozen.log; echo "own: the random start could not run"; exit 1; }
 	@echo "own: the random start fails on $(OWN_NETLIST), as the defect EC-16 gives"
+
+# ==============================================================================
+# Landing tests of release 1.4
+# ==============================================================================
+
+# The same tests on the reset assertion change, with its patched copy's tests.
+# The random start of release 1.4 must fail on release 1.3, whose link and
+# ring domains enter reset one edge early, and its four-state start on
+# release 1.2.
+ASSERT_COPY     ?= build/assert/src
+ASSERT_TEST_DIR := build/tests/assert
+
+$(ASSERT_TEST_DIR)/9_assert_%.spef: $(ASSERT_FINAL).spef
+	@mkdir -p $(@D)
+	awk -v scale=$(views_cap_scale_$*) \
+	  'NR <= 20 && $$0 == "*C_UNIT 1 PF" { print "*C_UNIT " scale " PF"; found++; next } { print } \
+	   END { if (!found) exit 1 }' $< > $@
+
+.PHONY: reset-transfer-assert reset-start-cases-assert reset-x-cases-assert reset-start-final-assert \
+        reset-x-final-assert reset-mutant-cases-assert reset-clear-cases-assert
+
+reset-transfer-assert: $(ASSERT_COPY)/.applied
+	@$(MAKE) --no-print-directory own-reset-transfer OWN_DIR=$(ASSERT_TEST_DIR) RESET_COPY=$(ASSERT_COPY) \
+	  RESET_BENCH_SEEDS=2
+
+reset-start-cases-assert: $(ASSERT_SYNTH_NETLIST) $(RESET_SYNTH_NETLIST) $(ASSERT_COPY)/.applied
+	sh tests/reset/reset_start_cases.sh $(ASSERT_COPY)/tests/gate $(ASSERT_SYNTH_NETLIST) $(RESET_SYNTH_NETLIST) \
+	  $(ASSERT_TEST_DIR)/start_cases
+
+reset-x-cases-assert: $(ASSERT_SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(ASSERT_COPY)/.applied
+	sh tests/reset/reset_x_cases.sh $(ASSERT_COPY)/tests/gate $(ASSERT_SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) \
+	  $(ASSERT_TEST_DIR)/x_cases
+
+reset-start-final-assert: $(ASSERT_FINAL).v $(ASSERT_COPY)/.applied
+	@$(MAKE) --no-print-directory own-reset-start OWN_NETLIST=$(ASSERT_FINAL).v OWN_DIR=$(ASSERT_TEST_DIR)/final \
+	  RESET_COPY=$(ASSERT_COPY) RESET_SEEDS=3
+
+reset-x-final-assert: $(ASSERT_FINAL).v $(ASSERT_COPY)/.applied
+	@$(MAKE) --no-print-directory own-reset-x OWN_NETLIST=$(ASSERT_FINAL).v OWN_DIR=$(ASSERT_TEST_DIR)/final \
+	  RESET_COPY=$(ASSERT_COPY)
+
+# Three mutants of the reset logic survive release 1.4's bench; the own tests
+# must kill each on both netlists.
+reset-mutant-cases-assert: $(ASSERT_SYNTH_NETLIST) $(ASSERT_FINAL).v $(ASSERT_COPY)/.applied
+	sh tests/reset/reset_mutant_cases_assert.sh $(ASSERT_COPY)/tests/gate $(ASSERT_SYNTH_NETLIST) $(ASSERT_FINAL).v \
+	  $(ASSERT_TEST_DIR)/mutants
+
+# The SRAM pins after the core reset and the next edges must pass on the
+# final netlist and fail with a margin of 5 ns asked for.
+reset_clear_assert = $(MAKE) --no-print-directory own-reset-clear OWN_NETLIST=$(ASSERT_FINAL).v RESET_COPY=$(ASSERT_COPY) \
+  RESET_CLEAR_SETUP=yes RESET_CLEAR_SPEF_slow=$(ASSERT_TEST_DIR)/9_assert_slow.spef \
+  RESET_CLEAR_SPEF_fast=$(ASSERT_TEST_DIR)/9_assert_fast.spef
+
+reset-clear-cases-assert: $(ASSERT_FINAL).v $(ASSERT_TEST_DIR)/9_assert_slow.spef $(ASSERT_TEST_DIR)/9_assert_fast.spef
+	@$(reset_clear_assert) OWN_DIR=$(ASSERT_TEST_DIR)/clear
+	@if $(reset_clear_assert) OWN_DIR=$(ASSERT_TEST_DIR)/clear_bad RESET_CLEAR_MARGIN=5 \
+	    > $(ASSERT_TEST_DIR)/clear_bad.log 2>&1; then \
+	  echo "reset-clear-cases-assert: the check passed with a margin of 5 ns"; exit 1; \
+	else \
+	  grep -m 1 "own: hold after" $(ASSERT_TEST_DIR)/clear_bad.log; \
+	  echo "reset-clear-cases-assert: fails with a margin of 5 ns, as it must"; \
+	fi

@@ -1,18 +1,20 @@
 #!/bin/sh
 # ----------------------------------------------------------------------------
-# reset_start_cases.sh    Random-start reset test on release 1.3 and 1.2
+# reset_start_cases.sh    Random-start reset test on a release and an earlier one
 # ----------------------------------------------------------------------------
 
-# Usage: reset_start_cases.sh GATE_DIR NETLIST_1_3 NETLIST_1_2 OUTDIR
-# The random-start runner must pass on release 1.3's netlist and must fail
-# on release 1.2's, whose synchronizers and core reset sequence have no
-# reset. Each uses the first SEEDS starts (3 unless set).
+# Usage: reset_start_cases.sh GATE_DIR NETLIST NETLIST_BEFORE OUTDIR
+# The random-start runner of a release's tests must pass on that release's
+# netlist and must fail on the earlier one: release 1.3's on release 1.2,
+# whose synchronizers and core reset sequence have no reset, and release
+# 1.4's on release 1.3, whose link and ring domains enter reset one edge
+# early. Each uses the first SEEDS starts (3 unless set).
 
 set -u
 
 gate_dir=${1:?gate folder}
-changed=${2:?netlist of release 1.3}
-frozen=${3:?netlist of release 1.2}
+changed=${2:?netlist of the release}
+frozen=${3:?netlist of the earlier release}
 outdir=${4:?output folder}
 seeds=${SEEDS:-3}
 
@@ -33,4 +35,4 @@ if [ "$status" -eq 0 ] || [ "$status" -eq 2 ] || ! grep -qE '^(core|link|ring|al
   echo "reset_start_cases: the random start does not fail on $frozen (exit $status)"
   exit 1
 fi
-echo "reset_start_cases: passes on release 1.3 and fails on release 1.2, as it must"
+echo "reset_start_cases: passes on $changed and fails on $frozen, as it must"

@@ -1,16 +1,16 @@
 #!/bin/sh
 # ----------------------------------------------------------------------------
-# reset_x_cases.sh    Four-state reset test on release 1.3 and 1.2
+# reset_x_cases.sh    Four-state reset test on a release and an earlier one
 # ----------------------------------------------------------------------------
 
-# Usage: reset_x_cases.sh GATE_DIR NETLIST_1_3 NETLIST_1_2 OUTDIR
-# The four-state start must pass on release 1.3's netlist and must fail on
-# release 1.2's.
+# Usage: reset_x_cases.sh GATE_DIR NETLIST NETLIST_BEFORE OUTDIR
+# The four-state start of a release's tests must pass on that release's
+# netlist and must fail on release 1.2's.
 
 set -u
 
 gate_dir=${1:?gate folder}
-changed=${2:?netlist of release 1.3}
+changed=${2:?netlist of the release}
 frozen=${3:?netlist of release 1.2}
 outdir=${4:?output folder}
 
@@ -30,4 +30,4 @@ if [ "$status" -ne 1 ]; then
   echo "reset_x_cases: the four-state start does not fail on $frozen (exit $status)"
   exit 1
 fi
-echo "reset_x_cases: passes on release 1.3 and fails on release 1.2, as it must"
+echo "reset_x_cases: passes on $changed and fails on $frozen, as it must"
