@@ -57,12 +57,13 @@ SIGNOFF_ASSERT := signoff/banyoles_twc_assert.toml
         reset-x-final reset-mutant-cases reset-clear-cases syntheses images clean function-assert own-checks-assert \
         own-scan-assert
 
-all: synth eco-synth reset-synth flow-place flow-gds eco-gds reset-gds flow-clocks images views pad-map-check
+all: synth eco-synth reset-synth assert-synth flow-place flow-gds eco-gds reset-gds assert-gds flow-clocks images views \
+     pad-map-check
 
 # The README's pictures: the placement of release 1.1, the final layout and
-# the two changes
+# the three changes
 images: doc/images/placed.png doc/images/routed.png doc/images/clock_tree.png doc/images/eco.png \
-        doc/images/reset.png
+        doc/images/reset.png doc/images/assert.png
 
 doc/images/placed.png: $(FLOW_BUILD)/placed.png
 	convert $< -resize 480x480 $@
@@ -77,6 +78,9 @@ doc/images/eco.png: $(ECO_BUILD)/eco.png
 	convert $< -resize 640x640 $@
 
 doc/images/reset.png: $(RESET_BUILD)/eco.png
+	convert $< -resize 640x640 $@
+
+doc/images/assert.png: $(ASSERT_BUILD)/eco.png
 	convert $< -resize 640x640 $@
 
 # ==============================================================================

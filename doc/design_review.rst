@@ -395,25 +395,123 @@ scan, BIST and traffic runs pass at both corners, and close EC-3. The reset
 runs found two properties of the reset assertion that the sign-off's timing
 does not see, because it leaves the clear arcs of the flops out. A query with
 those arcs timed finds their endpoints. Both need a change of the logic, which
-a release on the layout of 1.3 cannot make, so both stay open and the reset
-runs that meet them end OPEN.
+a release on the layout of 1.3 cannot make, so both stay open for release 1.3
+and the reset runs that meet them end OPEN. Release 1.4 makes that change
+(section 9).
 
 ===== ======== ============================================ ============================================ ====================================== =================
 ID    Severity Failing case                                 Fix                                          Covered by                             State
 ===== ======== ============================================ ============================================ ====================================== =================
-TS-1  medium   A core reset in mid-traffic: the clears that None on the layout of 1.3. A later change    timed reset runs core, window4,        open; the runs
-               the core reset register launches at e1 reach could first hold the enables low for one     window8 and phases at slow; the query  end OPEN at slow
-               633 endpoints after their setup for e2 at    edge, then clear, or time the clear arcs.    of the listed stages with clear arcs
-               slow (worst -3.554 ns, a bank clock gate),   At fast the same paths hold.                 timed
-               A_MEN and A_ADDR of every SRAM among them.
+TS-1  medium   A core reset in mid-traffic: the clears that None on the layout of 1.3. A later change    timed reset runs core, window4,        open in 1.3,
+               the core reset register launches at e1 reach could first hold the enables low for one     window8 and phases at slow; the query  whose runs end
+               633 endpoints after their setup for e2 at    edge, then clear, or time the clear arcs. At of the listed stages with clear arcs   OPEN at slow;
+               slow (worst -3.554 ns, a bank clock gate),   fast the same paths hold.                    timed                                  closed in 1.4
+               A_MEN and A_ADDR of every SRAM among them.                                                                                       (section 9)
                The timed runs fired setup at head_hit[20]
                and [27] of receive FIFO 1 and at its valid
                clock gate, short by 11 to 75 ps.
-TS-2  low      A link or ring pad that falls just before an None on the layout of 1.3. The domain ends   timed reset run phases at slow; the    open; the run ends
-               edge changes the first synchronizer stage    in reset at that edge or the next, and the   reset run's edge count accepts the     OPEN at slow
-               inside the second stage's setup window, so   release passes through both stages. A later  second edge and counts it apart
-               the second stage, which drives the domain    change could clear both stages.
-               reset, samples a changing value (fired
-               twice in the nine link resets of one run).
+TS-2  low      A link or ring pad that falls just before an None on the layout of 1.3. The domain ends   timed reset run phases at slow; the    open in 1.3,
+               edge changes the first synchronizer stage    in reset at that edge or the next, and the   reset run's edge count accepts the     whose run ends
+               inside the second stage's setup window, so   release passes through both stages. A later  second edge and counts it apart        OPEN at slow;
+               the second stage, which drives the domain    change could clear both stages.                                                     closed in 1.4
+               reset, samples a changing value (fired twice                                                                                     (section 9)
+               in the nine link resets of one run).
 ===== ======== ============================================ ============================================ ====================================== =================
 
+9. Reset Assertion Change of Release 1.4
+========================================
+
+Release 1.4 corrects TS-1 and TS-2 by a functional change on the routed
+layout of release 1.3. Its scope was reviewed first, from the specification's
+sections 10 to 14, the review table of section 8 and the query that finds the
+endpoints, against the RTL, the mode constraints and the kit's flop model,
+without running tools. That review found five faults in the first scope, each
+corrected before the plan was written (SC-1 to SC-5). The plan was then
+reviewed from the specification's sections 10 to 14 and the plan alone. That
+review worked a core reset in mid-traffic with an update's first write
+sampled at e1 (the fall 8.0 ns after e0) and with the fall 4.0 ns after e0, a
+core reset during a BIST march, each reset in every cycle of a transfer
+through each shared block, the exit from test mode with a pad low, the first
+access after each reset, a scan capture with a scan load in the reset
+registers, the new synchronizer edges, the query's classes and exceptions,
+and the timing of the new enable term. The plan held on each of these cases,
+and the review found the faults RV-1 to RV-7. The two tables below list the
+findings and the run that covers each. The runs are those of the first
+sign-off of release 1.4, R38.
+
+===== ======== ============================================ ============================================ ====================================== =================
+ID    Severity Failing case                                 Fix                                          Covered by                             State
+===== ======== ============================================ ============================================ ====================================== =================
+SC-1  high     A fix that let unreset pointers and toggles  Every register that another clock reads,     clear query class 4 at zero, slow and  closed in 1.4
+               take a changing value at the edge after the  with or without a reset, sees no clear       fast, func and func_march
+               clears: the core's clears reach the mailbox  inside its window. Only FIFO words and
+               while a response is stored, the unreset      pipeline data may remain, each group with an
+               acknowledge toggle flips while the held      assertion on its reader's state. The mailbox
+               response keeps the previous answer, and the  command and response gates are held closed.
+               ring half returns the previous command's
+               data instead of status 2.
+SC-2  high     A rule of no SRAM write after the fall       The SRAM rule of section 11.5: accesses at   timed reset run first_write at slow    closed in 1.4
+               blocks an update's first write at e1 when    e1 follow from the state before e1, and from and fast
+               core_rst_n falls 8.0 ns after e0, while the  e2 on only the due second write is enabled;
+               due second write still happens at e2, so the the memory gates close from the edge after
+               channel mixes old and new words.             the clear, which is e3 in that case.
+SC-3  medium   A static timer passes clocks through clock   A group held off at an edge by a timed term  clear query report of exceptions,      closed in 1.4
+               gates whatever their enables, so the clear   leaves the one-cycle check only by a named   their terms and two-cycle slacks at
+               paths of a group held off by a timed term    exception with its reason and term, and its  slow and fast
+               are reported, and a rule of counting only    clear paths are timed as two-cycle paths.
+               endpoints sampled while open cannot be       The term's own path stays one-cycle. No case
+               computed. The query also timed setup only.   is set on a reset. The query times setup and
+                                                            hold.
+SC-4  medium   The mode files hold the BIST enable register The query also runs in func without that     clear query in func_march; own-reset-  closed in 1.4
+               constant, so a core reset during a march is  case. own-reset-clear times the term to      clear; timed reset run march
+               never timed, and no timed run resets the     every memory gate for the edge after the
+               core in a march.                             clear and A_BIST_EN and A_BIST_MEN to the
+                                                            edge after that. A timed reset run falls
+                                                            during a march.
+SC-5  medium   The kit's scan flop model checks D at every  Such registers are their own class (7),      timed runs' firings by class; clear    closed in 1.4
+               edge whatever RESET_B holds, so a correct    found by the query and listed for the timed  query class 7
+               fix fails its timed runs on registers that   runs with their check kind.
+               the same reset holds cleared.
+===== ======== ============================================ ============================================ ====================================== =================
+
+The following table lists the findings of the review of the plan.
+
+===== ======== ============================================ ============================================ ====================================== =================
+ID    Severity Failing case                                 Fix                                          Covered by                             State
+===== ======== ============================================ ============================================ ====================================== =================
+RV-1  high     The plan's output register fix removed four  The output data registers take the transmit  clear query class 3 at zero, slow and  closed in 1.4
+               buffer stages of the transmit reset, about   test clear alone, so out_data keeps its last fast; reset tests of out_data in a
+               1.2 ns, but out_data[23] was 2.009 ns late   word through a link reset while out_valid,   link reset
+               at slow behind 13 stages along the north     whose clear meets the window, is low. The
+               edge, and nine bits were late at fast by     interface and section 11.4 say so.
+               estimate.
+RV-2  medium   The AND in each gate's enable path had no    Each AND goes to the spare group with the    sign-off setup at slow in func, bist   closed in 1.4
+               setup budget: the channel b control gate had shortest enable wire, counting the old       and shift on the GATE pins
+               0.428 ns in release 1.3, and no AND was free driver's part twice, so it stands beside a
+               beside it.                                   far driver; the channel c control gate also
+                                                            takes a spare buffer beside its driver.
+                                                            Every gate's slack is listed before and
+                                                            after.
+RV-3  low      Nothing timed the path from core_rst_n       The clear query starts also at core_rst_n,   clear query line for core_rst_n at     closed in 1.4
+               through the core synchronizer's clears to    for setup at e1 and hold at e0.              slow and fast
+               the core reset logic, which decides whether
+               the hold acts at e1.
+RV-4  low      The TS-2 rule, applied to every domain reset The rule applies to exactly the three        clear query TS-2 count of zero over    closed in 1.4
+               driver, fails or is undefined on the core    synchronizer second stages; the core         three second stages
+               reset register, whose data comes from logic  register is covered by RV-3.
+               behind a synchronizer that the pad clears by
+               design.
+RV-5  low      Three query definitions did not compute: a   Class 7 follows the reset driver's fan-out   clear query report of its definitions  closed in 1.4
+               literal same-net test for class 7, a group   through buffers, inverters, the test mux and and of that count
+               clocked by a gate without its sub-gates, and the AND cells; a group covers the gate's
+               class 7 before class 4 assumed safe.         whole fan-out through sub-gates; every
+                                                            register in classes 7 and 4 must be read in
+                                                            other clocks only by listed first stages.
+RV-6  low      Reader assertions were planned only for      Every class 6 group that the query lists     clear query class 6 count              closed in 1.4
+               class 6 groups that a timed run happens to   gets a reader assertion, seen to fail once.
+               hit.
+RV-7  low      The text changes were incomplete, and the    Sections 10.2, 11.1, 11.3, 11.4, 11.5, 12.3  reset tests written from the changed   closed in 1.4
+               plan said that CLEAR clears the receive      and 12.4 and the interface and integration   text
+               FIFO's write pointer synchronizer, which the notes change for both findings, and the
+               core reset clears.                           statement is corrected.
+===== ======== ============================================ ============================================ ====================================== =================

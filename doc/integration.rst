@@ -114,8 +114,8 @@ core_rst_n   hits in the receive FIFOs, the lane and the output FIFO are      a 
              RX_DROPPED. A command in flight ends with status 2.
 link_rst_n   link_rx, the receive FIFOs and the output FIFO are flushed,      a hit that starts at or after the eighth link edge after the
              RX_MALFORMED and RX_DROPPED cleared, out_valid is low and        rise. Beats before the third link edge are ignored and not
-             out_data zero. Hits still in the lane are counted in             counted.
-             OUT_DROPPED.
+             out_data keeps its last word (zero before release 1.4). Hits     counted.
+             still in the lane are counted in OUT_DROPPED.
 ring_rst_n   a command frame being received is lost and a response being      a command frame that starts at or after the fourth ring edge
              sent is cut. A command already passed to the core still runs,    after the rise. Its response may be status 2 while the mailbox
              and its response is lost.                                        is still clearing.
@@ -125,9 +125,10 @@ At power-up all three reset pins are held low together for at least 1.0 us
 with every clock running. After that, each domain can be reset alone. No reset
 clears the SRAMs, so after power-up the host runs the memory BIST, which
 leaves every bank at zero and gives the identity correction, and then loads
-the channels in use. From the first edge of its clock each domain is in
-reset, whatever state it powered up in, so no SRAM is enabled and no port
-takes a transfer during the power-up reset (specification, section 11.5).
+the channels in use. From the first edge of core_clk and the third edge of
+link_clk and ring_clk each domain is in reset, whatever state it powered up
+in, so no SRAM is enabled and no port takes a transfer during the power-up
+reset (specification, section 11.5).
 
 5. Register Ring
 ================
@@ -630,7 +631,63 @@ each kind of run fails: a scan flop's clock 1.5 ns late at fast, A_BIST_EN
 limits raised past the margin, core_rst_n changed 0.1 ns after the edge at fast
 and core_clk cut to 6.9 ns at slow.
 
-14. Known Limitations
+14. Reset Assertion Change of Release 1.4
+=========================================
+
+Release 1.4 closes the two findings of release 1.3's timed simulations
+(design review, findings TS-1 and TS-2) by a change in the metal layers of
+release 1.3, made on 94 spare cells of 31 groups (specification, sections 11
+and 14.9). The core reset closes 33 clock gates from the edge after its clear
+until the core leaves reset, so no clear reaches an SRAM pin, a clock gate
+enable or a register that another clock reads inside its sampling window.
+The link and ring synchronizers' first stage samples its pin, so the link and
+ring domains enter reset at the second or third edge of their clock after the
+pin falls (one edge later than in release 1.3), and no register that drives a
+domain reset samples an asynchronous change. out_data keeps its last word
+through a link reset, with out_valid low. The core_rst_n window of 4.0 to
+8.0 ns, the release edges, the minimum reset length of 1.0 us and the first
+accesses of section 4 are those of release 1.3.
+
+14.1 Verification
+-----------------
+
+The change is accepted on the following runs, beside those of release 1.3
+(section 13.1), which run again on its final netlist and patched tests.
+
+================================ =============================================================
+Run                              Pass criterion
+================================ =============================================================
+start (assertion stage)          the DEF of release 1.3 has the recorded SHA-256, and every
+                                 gate and register of the change is found by name
+sign-off frozen                  no cell added, removed, resized or moved against release
+                                 1.3, and Metal1 to Metal5 changed only on the listed nets
+make equivalence-assert          the final netlist equals the patched RTL with scan_en and
+                                 test_mode at 0, proven through the RTL's synthesis
+own clear-query                  with the clear arcs timed at slow and fast, setup and hold,
+                                 in func and in func without the BIST enable case: no late
+                                 endpoint in classes 1 to 5, no TS-2 second stage, every
+                                 exception applied with its term timed in one cycle and its
+                                 clear paths in two, and core_rst_n's path to the core reset
+                                 logic met
+own reset-clear                  the SRAM pins after the core reset as in release 1.3, and the
+                                 term at every memory gate for the edge after the clear and
+                                 A_BIST_EN and A_BIST_MEN for the edge after that
+own timed                        the 22 timed runs at slow and fast, every one passing, with
+                                 checks firing only at the listed entries
+================================ =============================================================
+
+14.2 Sources and Build
+----------------------
+
+The RTL change and the tests that hold only on it are patches in eco/ after
+those of release 1.3, which make applies to a third copy of the sources
+(build/assert/src). The patched RTL is synthesized into build/assert_synth,
+and the change is made in build/assert by a stage that starts only from
+release 1.3's final DEF. signoff/banyoles_twc_assert.toml is its sign-off
+configuration. make signoff runs the sign-off of releases 1.1, 1.2, 1.3 and
+1.4 with the own checks of each.
+
+15. Known Limitations
 =====================
 
 * The 8 pF board load is above the output pad's Liberty limits (2.63 pF and
@@ -661,14 +718,19 @@ and core_clk cut to 6.9 ns at slow.
 * From an unknown start the core reset is known from the second core_clk edge,
   not the first, because it waits one edge for an update between its two
   writes or for BIST leaving (specification, section 11.3).
-* At the slow corner a core reset's clears reach 633 endpoints after their
-  setup time for the second core_clk edge, the SRAM enables and addresses
-  among them, so a macro may make one more access at that edge, and unreset
-  registers behind the clears may hold unknown values until the core leaves
-  reset (design review, finding TS-1).
-* A link or ring reset pin that falls just before an edge of its clock
-  reaches the second synchronizer stage inside its setup window, so the domain
-  enters reset at that edge or the next (finding TS-2).
+* In release 1.3, at the slow corner, a core reset's clears reach 633
+  endpoints after their setup time for the second core_clk edge, the SRAM
+  enables and addresses among them, so a macro may make one more access at
+  that edge, and unreset registers behind the clears may hold unknown values
+  until the core leaves reset (design review, finding TS-1). Release 1.4
+  corrects this.
+* In release 1.3 a link or ring reset pin that falls just before an edge of
+  its clock reaches the second synchronizer stage inside its setup window, so
+  the domain enters reset at that edge or the next (finding TS-2). Release 1.4
+  corrects this.
+* In release 1.4 out_data keeps the last word loaded through a link reset.
+  A word loaded at the edge at which the link domain enters reset is shown
+  with out_valid low and is lost.
 * The timed simulations report timing checks without turning the checked
   register to X, and the full_load run is judged from its first reset at
   300 ns.

@@ -26,8 +26,9 @@ hit while the receive FIFO is full              hit dropped, RX_DROPPED + 1
 hit while the receive FIFO is in reset          hit refused, RX_DROPPED + 1
 (core reset)
 beats from the link edge at which the link      ignored, not counted
-domain enters reset (the first after link_rst_n
-falls) to the second link edge after it rises
+domain enters reset (the second or third after
+link_rst_n falls) to the second link edge after
+it rises
 =============================================== ==============================================================
 
 Counters saturate at 255. A port may send one hit every four link cycles, back
@@ -53,7 +54,8 @@ State                       out_data                                         out
 =========================== ================================================ ================= =================
 functional or BIST mode     stable from 4.0 ns before to 1.0 ns after each   timed as out_data link_clk inverted
                             out_clk rising edge, into 8 pF
-link domain in reset        zero                                             low               link_clk inverted
+link domain in reset        the last word loaded, which may be a word lost   low               link_clk inverted
+                            at the entry edge (zero in releases 1.1 to 1.3)
 test mode                   scan chain outputs on bits 7 to 0, zero on bits  low               low
                             23 to 8
 =========================== ================================================ ================= =================
@@ -72,10 +74,11 @@ can then write the SRAMs, so the coefficients and parameters are not kept.
 Release 1.2 needs seven core_clk edges with the resets low before test_mode
 falls.
 
-The link domain enters reset at the first link edge after link_rst_n falls,
-whatever its flops held, and leaves it at the second or third edge after the
-pin rises, as its synchronizer resolves. The ring domain does the same on
-ring_clk. core_rst_n is an input of core_clk: it must change between 4.0 and
+The link domain enters reset at the second or third link edge after
+link_rst_n falls, whatever its flops held, and leaves it at the second or
+third edge after the pin rises, as its synchronizer resolves. The ring domain
+does the same on ring_clk. In release 1.3 the domains enter reset at the first
+or second edge after the fall. core_rst_n is an input of core_clk: it must change between 4.0 and
 8.0 ns after a rising edge of core_clk at the pins, and the core is in reset
 from the first or second core_clk edge after it falls (specification, section
 11.3).

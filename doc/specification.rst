@@ -487,8 +487,9 @@ output FIFO words to link                           qualified
 mailbox request toggle to core, acknowledge to ring two-flop synchronizer
 mailbox command, data and response                  qualified, held until acknowledged
 reset handshake levels (section 11.2)               two-flop synchronizer
-link_rst_n and ring_rst_n                           reset synchronizers, the pad clearing the
-                                                    first stage alone
+link_rst_n and ring_rst_n                           reset synchronizers, the first stage sampling
+                                                    the pad (release 1.3: the pad clearing the
+                                                    first stage)
 core_rst_n                                          none: an input of core_clk (section 11.3)
 test_mode                                           static
 =================================================== ============================================
@@ -503,29 +504,32 @@ most, with a false hold path.
 ------------------
 
 Each domain has its own reset pad and a two-flop synchronizer in its own
-clock. The pad clears the synchronizer's first stage at once. In the link and
-ring domains the second stage, which drives the domain reset, takes that
-value on the first edge of the domain's clock after the pad falls, so the
-domain is in reset from that edge, whatever its flops held before, and
-assertion and release both follow the domain's clock. The second stage is the
-first flop to sample the assertion. A pad that falls shortly enough before an
-edge changes the first stage inside the second stage's setup window, so the
-domain reset may follow at that edge or at the next one, and at that one edge
-it samples a changing value (design review, finding TS-2). The timed
-simulations of section 12.4 see both outcomes. In the core the pad
-clears both stages, so the reset request rises as the pad falls, and the core
-is cleared as section 11.3 gives. Each clock must run while its
-reset is low. The other clocks may stop meanwhile. A shared block whose other
-half was stopped, for example the mailbox during a ring reset with core_clk
-held low, completes the handshake of section 11.2 once that clock runs again.
+clock. In the link and ring domains the first stage samples the pad on its
+data input like any synchronizer, and the second stage, which drives the
+domain reset, takes the first stage's value on the next edge. The domain is
+therefore in reset from the second edge of its clock after the pad falls, or
+from the third when the fall lands inside the first stage's setup window,
+whatever its flops held before, and assertion and release both follow the
+domain's clock. The flop that first samples the pad is a synchronizer first
+stage, and no register that drives a domain reset samples an asynchronous
+change. In the core the pad clears both stages, so the reset request rises as
+the pad falls, and the core is cleared as section 11.3 gives. Each clock must
+run while its reset is low. The other clocks may stop meanwhile. A shared
+block whose other half was stopped, for example the mailbox during a ring
+reset with core_clk held low, completes the handshake of section 11.2 once
+that clock runs again.
 
 In test mode each reset pad acts directly on its domain (section 12.2), and
-the pad also clears the register that drives the domain reset: the second
-synchronizer stage in the link and ring domains and the reset register of the
-core. When test_mode falls with a pad low, the domain therefore stays in reset
-with no clock edge, whatever a scan load left.
+the pad also clears the registers that drive the domain reset: both
+synchronizer stages in the link and ring domains and the reset register of
+the core. When test_mode falls with a pad low, the domain therefore stays in
+reset with no clock edge, whatever a scan load left.
 
-Releases 1.1 and 1.2 lack these clears. Their synchronizers and core reset
+Release 1.3 clears the first stage of the link and ring synchronizers with
+the pad at once. The second stage is then the first flop to sample the
+assertion, so the domain reset may follow at the first or the second edge and
+at that edge samples a changing value (design review, finding TS-2). Releases
+1.1 and 1.2 lack the clears of release 1.3. Their synchronizers and core reset
 registers have no reset, so a domain runs from whatever they hold until they
 have been clocked with the pad low (design review, finding EC-16).
 
@@ -595,20 +599,46 @@ coefficient update in its lock cycle makes no write and ends with status 2. A
 started update completes both writes, so no hit mixes old and new words of one
 update, and every SRAM word written after the fall belongs to that update.
 
-BIST that is marching when the pad falls makes its last access at e1. The
-reset after e1 then clears A_BIST_EN and A_BIST_MEN in the same cycle, so at
-the typical and fast corners the macro sees neither port enabled at e2. At the
-slow corner the clears of the core reset register reach 633 endpoints after
-their setup time for e2, A_MEN and A_ADDR of every SRAM and A_BIST_DIN among
-them, by up to 3.55 ns (design review, finding TS-1). Those endpoints may take
-their old value or a changing one at e2, so a macro may make one more access
+The clears that the core reset register launches reach some registers,
+clock gate enables and SRAM pins through the logic behind the cleared flops
+after the setup time of the next edge (up to 3.55 ns after it at the slow
+corner). The core reset net therefore also closes the clock gates of the
+following table, whose enables or groups those clears reach. Its path to each
+gate's enable is an ordinary timed path of core_clk, so every one of these
+gates is closed from the edge after the clear until the core leaves reset,
+and every clear has settled before the edge after that.
+
+=================================================== ===== =========================================
+Clock gates                                         Count Group
+=================================================== ===== =========================================
+memory gate of every bank                           8     the SRAM's A_CLK and A_BIST_CLK
+control gate of every bank channel                  3     read tracking, BIST results, capture rows
+write_sync, read_pointer, valid, head and           15    write pointer synchronizer, read pointer,
+count_core gates of each receive FIFO                     head register, counter synchronizer
+level gate of the output FIFO                       1     output level
+unit gate of the merger                             1     lane count and credit
+stage 1 and stage 3 gates of the lane               2     pipeline data of stages 1 and 3
+=================================================== ===== =========================================
+
+No SRAM is therefore clocked from the edge after the clear until the core
+leaves reset. Accesses that an SRAM samples at e1 follow from the state before
+e1, and the only access at e2 is the due second write. BIST that is marching
+when the pad falls makes its last access at e1. The reset after e1 clears
+A_BIST_EN and A_BIST_MEN, and the memory gates are closed from e2, so they
+change while no macro takes a clock edge. The registers behind the closed
+gates either are cleared by the core reset or have no reset and are written or
+cleared before they are read again (the read pointer by the receive FIFO's
+CLEAR state, the head register and the lane's stage data behind their valid
+bits). The project's own check own-reset-clear shows that every SRAM pin that
+the reset moves changes after the macro's hold time for e1 at both corners,
+and that the term reaches the memory gates before their setup time for e2.
+
+In release 1.3 the gates stay open. At the slow corner the clears reach 633
+endpoints after their setup time for e2, A_MEN and A_ADDR of every SRAM and
+A_BIST_DIN among them, by up to 3.55 ns, so a macro may make one more access
 at e2, and an unreset register or clock gate behind them may hold an unknown
-value until the core leaves reset. Every register that the core reset clears
-is in reset by e3 whatever it took at e2. This is the one change of A_BIST_EN
-outside the order of section 12.3. It comes through the reset pins after e1,
-and the project's own check own-reset-clear shows that it, and every other SRAM
-pin that the reset moves, changes after the macro's hold time for e1 at both
-corners.
+value until the core leaves reset (design review, finding TS-1). Every
+register that the core reset clears is in reset by e3 whatever it took at e2.
 
 While the request is held, the core stays in reset. When core_rst_n rises, the
 synchronizer rises on the second edge, the request count runs out, and the
@@ -627,8 +657,11 @@ core_rst_n     hits in the receive FIFOs and the lane are lost, the output FIFO 
                core register cleared. Hits that arrive at the pins meanwhile are refused and counted in
                RX_DROPPED. A command in flight ends with status 2. The phases return to zero.
 link_rst_n     link_rx, the receive FIFOs and the output FIFO are flushed and RX_MALFORMED and
-               RX_DROPPED cleared. out_valid is low. Hits still in the lane are refused by the output
-               FIFO and counted in OUT_DROPPED. Output credit returns in full once the lane is empty.
+               RX_DROPPED cleared. out_valid is low and out_data keeps the last word loaded (zero in
+               releases 1.1 to 1.3). That word may be one loaded at the edge at which the domain enters
+               reset, whose out_valid the reset clears, so it is lost. Hits still in the lane are
+               refused by the output FIFO and counted in OUT_DROPPED. Output credit returns in full once
+               the lane is empty.
 ring_rst_n     a command frame being received is lost and a response being sent is cut. A command
                already passed to the core is still executed, and its response is lost.
 ============== =========================================================================================
@@ -638,24 +671,29 @@ ring_rst_n     a command frame being received is lost and a response being sent 
 
 Each reset pin must stay low for at least 1.0 us, which is ten ring cycles. The
 longest sequence that a reset starts is the shared-block handshake with the
-ring half of the mailbox: two ring cycles to see the request, two to return its
-STOP state, and two more for its CLEAR state, six ring cycles in all. A reset
+ring half of the mailbox: up to three ring edges for the ring synchronizer to
+put the domain in reset, two ring cycles to see the request, two to return
+its STOP state, and two more for its CLEAR state, nine ring cycles in all. A
+reset
 shorter than 1.0 us is outside this specification, because the model check
 shows that a half released too early can clear while the other half still
 reads its pointers or toggles.
 
-At power-up, and whenever a pad falls, each domain is in reset from its first
-edge after the fall, whatever its flops held, except that the core waits one
-more edge for the second write of section 11.3. Accesses that an SRAM samples
-at e1 follow from the state before e1. From e2 on no SRAM is enabled except
-that second write, where an SRAM counts as enabled when the port that
-A_BIST_EN selects has its enable high, and no port of a domain in reset takes
-or gives a transfer. From an unknown start the core reset is therefore known
-from e2, not e1. Registers without a reset (FIFO words, pipeline data, and the
-pointers and toggles of the shared blocks, which CLEAR clears after the
-release) are not cleared by the reset, and nothing reads them before they are
-written or cleared. Every other register is in its reset state by the end of
-the minimum length.
+At power-up, and whenever a pad falls, the core is in reset from its first
+edge after the fall, or from the second for the second write of section 11.3,
+and the link and ring domains from their second or third edge (section 11.1),
+whatever their flops held. Accesses that an SRAM samples at e1 follow from the
+state before e1. From e2 on no SRAM is enabled except that second write, where
+an SRAM counts as enabled when the port that A_BIST_EN selects has its enable
+high, and from the edge after the clear no SRAM takes a clock edge until the
+core leaves reset. No port of a domain in reset takes or gives a transfer.
+From an unknown start the core reset is therefore known from e2, not e1.
+Registers without a reset (FIFO words, pipeline data, and the pointers and
+toggles of the shared blocks, which CLEAR clears after the release) are not
+cleared by the reset, and nothing reads them before they are written or
+cleared. Every other register is in its reset state by the end of the minimum
+length. In release 1.3 the link and ring domains are in reset from their first
+or second edge, and the sequence above takes eight ring cycles.
 
 After a reset pin rises, the following rules give the first accepted access.
 
@@ -703,9 +741,10 @@ ends on the first stage of a synchronizer.
 
 The reset pads are held high during shift and capture. Each pad then clears
 nothing: the domain flops, the synchronizer stages and the core reset
-register, which in release 1.3 also take their clear from the pads, shift and
-capture like every other flop. A pad is taken low only with the scan clock
-stopped, to reset a domain directly or to leave test mode.
+register, which from release 1.3 on also take their clear from the pads, shift
+and capture like every other flop. The core reset net is high then, so the
+clock gates of section 11.3 follow their enables. A pad is taken low only with
+the scan clock stopped, to reset a domain directly or to leave test mode.
 
 No SRAM is enabled in shift. The bank gates open on scan_en like every other
 gate, so the SRAM clocks run at the shift rate, but A_MEN and A_BIST_MEN are
@@ -781,7 +820,11 @@ The kit's SRAM Liberty gives A_BIST_EN no timing arc, so its timing follows
 from this order. The BIST enable changes only in a cycle in which the BIST
 memory enable is low and was low in the cycle before (the RTL's assertion
 a_enable_changes_quietly), and neither reaches the macro through a register.
-A core reset during a march is the one exception (section 11.3).
+A core reset during a march is the one exception. Its clears change
+A_BIST_EN and A_BIST_MEN after e1, while the memory gates are closed from e2
+until the core leaves reset, so no macro takes a clock edge while they change
+(section 11.3). In release 1.3 the gates stay open and the change may reach
+the macros after their setup time for e2.
 After a change of A_BIST_EN launched at core_clk edge k, A_BIST_MEN is
 therefore low at the macro's edges k and k+1, and was last high at edge k-1.
 This gives A_BIST_EN the window of the following table in mode bist, where the
@@ -810,8 +853,8 @@ its own Liberty and parasitics, and fails when either corner fails.
 12.4 Timed Simulation
 ---------------------
 
-The final netlist of release 1.3 is also simulated with the delays of the
-sign-off extraction. The timer writes one delay file for each corner and mode
+The final netlists of releases 1.3 and 1.4 are also simulated with the delays
+of the sign-off extraction. The timer writes one delay file for each corner and mode
 (slow and fast, func, bist and shift), and the simulation reads the slow file
 at its late values and the fast file at its early values, with every setup,
 hold, recovery, removal and width check of the cell and SRAM models on. Three
@@ -840,7 +883,13 @@ bist           bist  the whole march of every bank at 115 MHz, started and read 
 reset          func  each reset alone and all three together at their minimum length
                      from unknown values, then the first accesses of section 11.5;
                      core_rst_n at 4.0 and 8.0 ns after the core_clk edge; link and ring
-                     resets at random phases of their clocks
+                     resets at random phases of their clocks; in release 1.4 also a
+                     core reset during a BIST march at 4.0 and 8.0 ns (no SRAM clock
+                     edge from the edge after the clear until the release, A_BIST_EN
+                     and A_BIST_MEN changing away from every macro edge), and one
+                     whose fall 8.0 ns after e0 puts an update's first write at e1
+                     (its second write at e2, no other SRAM access, both segment
+                     words new afterwards)
 traffic        func  the testbench's full_load run: three ports at line rate and
                      updates over the ring, checked by its scoreboard against the
                      reference model, with each output word 4.0 ns before and 1.0 ns
@@ -848,16 +897,56 @@ traffic        func  the testbench's full_load run: three ports at line rate and
 ============== ===== ===================================================================
 
 A run passes when its own checks pass and no timing check fires outside the
-listed set. The listed set holds the first stages of the synchronizers and
-nothing else. A query of the final netlist finds them as the registers whose
-data or clear input comes, through buffers and pads alone, from a register of
-another clock or from an input port with no hold relation to their clock, and
-whose name is that of a synchronizer's first stage. It finds 139 such inputs
-on 136 registers. core_rst_n holds a relation to core_clk, so the core
-synchronizer is not listed. The same query names the endpoints of the two
-open findings, TS-1 (section 11.3) and TS-2 (section 11.1). A run in which
-checks fire at those endpoints and nowhere else unlisted is OPEN, which does
-not pass.
+listed set. In release 1.3 the listed set holds the first stages of the
+synchronizers and nothing else. A query of the final netlist finds them as the
+registers whose data or clear input comes, through buffers and pads alone,
+from a register of another clock or from an input port with no hold relation
+to their clock, and whose name is that of a synchronizer's first stage. It
+finds 139 such inputs on 136 registers. core_rst_n holds a relation to
+core_clk, so the core synchronizer is not listed. The same query names the
+endpoints of the two open findings, TS-1 (section 11.3) and TS-2 (section
+11.1). A run in which checks fire at those endpoints and nowhere else unlisted
+is OPEN, which does not pass.
+
+In release 1.4 a second query, the clear query, times the clears themselves.
+It reads the final netlist and the sign-off extraction with the flops' clear
+arcs timed, at slow and fast, for setup at the edge after the clear and hold
+at the clearing edge, in mode func and in a copy of func without the case on
+the BIST enable register, so that a core reset during a march is timed. From
+the register that drives each domain reset (the core reset register and the
+second stage of the receive, transmit and ring synchronizers) it finds every
+endpoint that a path through at least one clear arc reaches late and sorts it
+by the following classes.
+
+===== ==================================================== =================================
+Class Endpoint                                             Release 1.4
+===== ==================================================== =================================
+1     SRAM pin                                             must be none
+2     clock gate enable                                    must be none
+3     output port, or a register that drives one           must be none
+4     register read by another clock                       must be none
+5     other register with a reset                          must be none
+6     register without a reset read only in its own clock  listed, with a reader assertion
+7     register that the same reset holds cleared at that   listed
+      edge (its clear arrives, with its recovery time,
+      before the capturing edge)
+===== ==================================================== =================================
+
+Class 7 is tried before classes 4 and 5, because a register held cleared takes
+no data at that edge, and every register in both is read in another clock
+only by listed first stages. The clock gates of section 11.3 enter the query
+as named exceptions, one per gate, each with its AND cell and reason. The clear
+paths to a gate's enable through the old enable input, and to every flop and
+SRAM pin behind the gate and its sub-gates, are timed as two-cycle paths, so
+they must settle before the edge after next, while the core reset's own path
+to the gate stays an ordinary one-cycle path. No case or false path is set on
+a reset. The query also times the path from core_rst_n through the core
+synchronizer's clears to the core reset logic (setup at e1 and hold at e0),
+and requires the data input of each link and ring synchronizer's second
+stage to come from a register of its own clock that no pad clears in
+functional mode (TS-2). The listed set of a release 1.4 run is the union of
+the query's first stages and its classes 6 and 7 at that corner, and the run
+prints how often each entry fired. Every run of release 1.4 must pass.
 
 Timing checks report and produce no X, since any check outside the listed
 set fails the run by itself. The full_load run is judged from the first fall
@@ -1267,6 +1356,43 @@ routed with every other wire held, as in release 1.2, and clock nets stay held
 even where they run over a used spare. The sign-off's frozen comparison with
 release 1.2's DEF admits changes on the 44 nets of the change and on 13
 neighbours that the router moved, which the configuration names.
+
+14.9 Reset Assertion Change of Release 1.4
+------------------------------------------
+
+Release 1.4 is the routed layout of release 1.3 with the reset assertion
+change of sections 11.1 and 11.3 made on its spare cells, as a stage of the
+flow that starts only from the final DEF of release 1.3 (SHA-256
+9875878d...). No cell is added, removed, resized or moved, and only wires and
+vias on Metal1 to Metal5 change. The following table gives the connections.
+
+=================================== ==========================================================
+Pins                                New connection
+=================================== ==========================================================
+GATE of the 33 clock gates of       an AND of the old enable and the core reset term: a spare
+section 11.3                        nand2_1 and inv_2 of one group (27 gates) or a spare mux2_1
+                                    with A0 on its tie (6 gates), placed where the old enable
+                                    wire is shortest, counting the old driver's part twice
+core reset term                     13 branches, each a spare buf_2 fed from a strong buffer
+                                    (buf_4 or buf_8) of the core reset tree at most six stages
+                                    behind the test mux, through 13 more buf_2 where a branch
+                                    runs far
+enable of the channel c control     a spare buf_2 beside its nand3_1 driver, ahead of the AND,
+gate                                because no AND is free beside the driver
+RESET_B of the first stage of the   the test clear of release 1.3 that already clears the
+receive, transmit and ring          second stage (the transmit stage through two buf_2)
+synchronizers
+RESET_B of the 24 output data       the transmit test clear, in three runs of eight behind
+registers                           spare buf_2
+=================================== ==========================================================
+
+The change takes 94 spare cells (27 nand2_1, 27 inv_2, 6 mux2_1 and 34 buf_2)
+from 31 groups, which leaves 886. The changed nets are routed with every other
+wire held, as in releases 1.2 and 1.3, and clock nets, found by the timer's
+clocks at their drivers, stay held even where they run over a used spare. The
+sign-off's frozen comparison with release 1.3's DEF admits changes on the 186
+nets of the change (94 new and 92 joined or cut) and on 17 neighbours that the
+router moved, which the configuration names.
 
 15. RTL Freeze
 ==============

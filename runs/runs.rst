@@ -58,6 +58,7 @@ R35   23cc648 files, reset      sign-off    +0.428    \-         +0.082     0   
       change of release 1.3
 R36   e196c40, release 1.3      sign-off    +0.428    \-         +0.082     0          0         29,767      r17_release_1_3
 R37   9547694, release 1.3.1    sign-off    +0.428    \-         +0.082     0          0         29,767      r18_release_1_3_1
+R38   359f382, release 1.4      sign-off    +0.309    \-         +0.079     0          0         29,767      r19_release_1_4
 ===== ========================= =========== ========= ========== ========== ========== ========= =========== =====================
 
 In the WNS column, est marks the synthesis estimate of the layout and id the
@@ -83,3 +84,5 @@ configuration; their rows give its figures. R36 also ran releases 1.1 and
 1.2, which ended open on EC-16 as in R34.
 R37 signs off release 1.3.1 on the layout of R36, with the timed simulations
 and the IR drop measured at full load, and ran releases 1.1 and 1.2 as R36.
+R38 is the first sign-off of release 1.4 under its own configuration, with
+its own checks; its release run is still to come.

@@ -20,6 +20,27 @@ banyoles_twc,setup_slack_ns,0.48809
 banyoles_twc,synth_cells,18012
 banyoles_twc,timed_endpoints,51346
 banyoles_twc,wire_length_um,2.18454e+06
+banyoles_twc_assert,bench_full_load_end_ns,192577
+banyoles_twc_assert,bench_full_load_start_ns,137577
+banyoles_twc_assert,bench_hits_per_kcycle,652
+banyoles_twc_assert,bench_idle_end_ns,157577
+banyoles_twc_assert,bench_idle_start_ns,137577
+banyoles_twc_assert,bench_latency_max_link_cycles,16
+banyoles_twc_assert,bench_one_port_end_ns,169577
+banyoles_twc_assert,bench_one_port_start_ns,137577
+banyoles_twc_assert,cell_area_um2,614822
+banyoles_twc_assert,core_area_um2,2.70165e+06
+banyoles_twc_assert,die_area_um2,5.79365e+06
+banyoles_twc_assert,excepted_endpoints,6476
+banyoles_twc_assert,exceptions,19
+banyoles_twc_assert,hold_slack_ns,0.079377
+banyoles_twc_assert,max_delays_ns,8
+banyoles_twc_assert,period_ns,8.695
+banyoles_twc_assert,power_mw,98.8133
+banyoles_twc_assert,setup_slack_ns,0.30863
+banyoles_twc_assert,synth_cells,18148
+banyoles_twc_assert,timed_endpoints,51317
+banyoles_twc_assert,wire_length_um,2.20919e+06
 banyoles_twc_eco,bench_full_load_end_ns,192377
 banyoles_twc_eco,bench_full_load_start_ns,137377
 banyoles_twc_eco,bench_hits_per_kcycle,652

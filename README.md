@@ -10,6 +10,96 @@ channel's phase group. Corrected 24-bit hits leave on a forwarded clock. A
 10 MHz register ring loads coefficients during running, reads counters and runs
 the memory BIST. The chip is flat, with 77 pads.
 
+## Status
+
+Release 1.4 is built and passes the sign-off command under its own
+configuration, banyoles_twc_assert; its release run is still to come. Run R38
+(commit 359f382, runs/r19_release_1_4.rst) ran `signoff run
+signoff/banyoles_twc_assert.toml --record` on the layout that make builds from
+release 1.3's final DEF (SHA-256 9875878d...), with `SIGNOFF PASS` and 30
+checks passed, and then every own check of release 1.4 (`make
+own-checks-assert`), which all passed. The release run of release 1.4, one `make
+signoff` from an export of the release commit with an empty build folder and
+HOME followed by `--release` on release 1.4's configuration, has not been
+made yet, so the four DEF checksums and verdicts of such a run and the CI time
+of the release commit are open. Release 1.3.1 stays as released in run R37
+(below).
+
+Release 1.4 corrects the two findings that release 1.3.1's timed simulations
+left open (doc/design_review.rst, sections 8 and 9), as a functional change in
+the metal layers of release 1.3 on 94 spare cells. The core reset closes 33
+clock gates from the edge after its clear until the core leaves reset, so its
+clears reach no SRAM pin, clock gate enable, output port or register read in
+another clock inside a sampling window (TS-1). The link and ring synchronizers'
+first stage samples its pin, so the register that drives a domain reset never
+samples an asynchronous change (TS-2). out_data keeps its last word through a
+link reset.
+
+<img src="doc/images/assert.png" width="320" alt="Reset assertion change of release 1.4">
+
+The picture, drawn by flow/assert_picture.tcl from the final layout of R38 and
+reduced by `make images`, shows the 94 spare cells used in red, their new nets
+in green, the core reset tree nets that the term taps in cyan and the nets of
+the design that the change joins in yellow.
+
+The following table gives release 1.4's targets against the results of R38
+(commit 359f382); the figures of release 1.3 are those of R37.
+
+| Target | Limit | Release 1.4 (R38) | Release 1.3 (R37) | State |
+|---|---|---|---|---|
+| start of the change | release 1.3's final DEF | SHA-256 9875878d..., checked by the stage | | closed |
+| metal-only change (frozen comparison with 1.3) | no cell added, removed, resized or moved | 0, 0, 0, 0; 203 nets rerouted (94 new, 92 joined or cut, 17 neighbours); base layers equal outside Metal1 to Metal5 and Via1 to Via4 | | closed |
+| clear paths, classes 1 to 5 (SRAM pin, clock gate enable, output port, register read in another clock, other register with a reset) | 0 at slow and fast, setup and hold, func and func_march | 0 everywhere | 124, 24, 18, 18, 0 at slow setup; 9 output ports at fast setup | closed |
+| TS-2 second stages | 0 | 0 | 3 | closed |
+| core_rst_n through the core synchronizer's clears | met at e1 and e0 | +0.865 ns setup (slow), +1.403 ns hold (slow) | +0.847, +1.427 | closed |
+| held gates (33 named exceptions) | term one-cycle met; clear paths met in two cycles | term +1.730 ns setup (slow), +1.539 ns hold (fast); clear paths +4.767 / +5.788 ns setup, +0.820 ns hold | | closed |
+| timed runs (11 runs at slow and fast) | every run passes, checks only at listed entries | 22 of 22 pass | 16 of 20 (4 OPEN on TS-1, TS-2) | closed |
+| SRAM pins after the core reset | after the macro's hold at e1; memory gate term before e(c+1); A_BIST_EN and A_BIST_MEN before e(c+2) | after the hold by +2.777 ns (slow) and +1.000 ns (fast); term +2.035 ns (slow); A_BIST_EN and A_BIST_MEN +9.799 ns (slow) | +2.518, +0.855 (hold only) | closed |
+| random starts, 100 per case | every domain in reset as section 11.5 gives | 0 failing of 600 (core, link, ring, all, test-mode exit, link resets under traffic) | 0 of 400 | closed |
+| each reset in every cycle of a transfer | receive FIFOs, output FIFO, mailbox | 18 of 18 | 18 of 18 | closed |
+| setup, every mode and corner | >= 0 ns | +0.309 ns (func, slow) | +0.428 | closed |
+| hold, every mode and corner | >= 0 ns | +0.079 ns (shift, fast) | +0.082 | closed |
+| recovery and removal | >= 0 ns | recovery +0.999 ns (shift, slow), removal +0.163 ns (fast) | +1.369, +0.176 | closed |
+| port skew, shift mode | <= 1.2 ns | 0.538 ns | 0.527 | closed |
+| clock-pin slew at typical | <= 150 ps | 127.7 ps | 127.7 | closed |
+| static IR drop at full load | <= 1.6% per rail | 0.246% (VDD), 0.404% (VSS, 4.85 mV) | 0.246%, 0.399% | closed |
+| idle and one-port power | <= 15% and <= 50% of full load | 13.9%, 45.5% | 13.9%, 45.5% | closed |
+| DRC, LVS, antennas | clean | 0 markers; LVS 24 of 24; 0 nets break an antenna rule | same | closed |
+| equivalence of the final netlist with the patched RTL | proven | EQUIVALENT, through the patched RTL's synthesis | same | closed |
+| mutants | 85% and 70% | 28 of 30 and 20 of 20 caught by the bench; the two survivors are killed by the own reset tests (make reset-mutant-cases-assert, with the out_valid mutant the bench now kills) | 28 of 30 | closed |
+| release run of 1.4 | one make signoff and --release, four DEFs | not made yet | | open |
+
+## Release 1.4
+
+Release 1.4 closes the findings TS-1 and TS-2 of release 1.3.1 as a
+functional change on the routed database of release 1.3, in the metal layers
+alone. Release 1.3 stays as released: its final DEF, rtl/, constraints/, its
+patches eco/01 to eco/08 and its configuration are unchanged, and its timed
+runs stay OPEN on TS-1 and TS-2.
+
+- The core reset net closes 33 clock gates, from the edge after the clear
+  until the core leaves reset: the memory gate of every bank, so no SRAM is
+  clocked then, the control gates, the core-half gates of the receive FIFOs,
+  the output FIFO's level and dropped-word gates, the mailbox's command and
+  response gates, the merger unit gate and two lane stages (specification,
+  section 11.3). Its path to each gate is an ordinary timed path, and every
+  clear has settled before the edge after next.
+- The first stage of each link and ring synchronizer samples its pin, and
+  only the test clear clears it, so the domain enters reset at the second or
+  third edge after the pin falls (section 11.1). Release edges, the minimum
+  length and the first accesses are those of release 1.3.
+- out_data takes the transmit test clear alone and keeps its last word
+  through a link reset, with out_valid low (section 11.4, interface notes).
+- The clear query (section 12.4) times the flops' clear arcs on the final
+  netlist and sorts the late endpoints by class; classes 1 to 5 must be zero.
+  The timed runs list its first stages and held registers, and gain a core
+  reset during a BIST march and one that puts an update's first write at e1.
+- 94 spare cells of 31 groups; no cell added, removed, resized or moved
+  (section 14.9). doc/design_review.rst, section 9, gives the review of the
+  scope and of the plan.
+
+## Release 1.3.1
+
 <img src="doc/images/routed.png" width="320" alt="Routed chip, release 1.3"> <img src="doc/images/reset.png" width="300" alt="Reset change of release 1.3">
 
 The pictures show the routed chip of release 1.3, drawn from run R36, whose final DEF R37 rebuilt unchanged, by
@@ -23,10 +113,9 @@ pads, test_mode, the synchronizers, the core reset register and the update
 engine and BIST registers of the hold) in yellow. doc/images/eco.png shows the
 change of release 1.2, and doc/images/clock_tree.png the clock trees.
 
-## Status
 
-Release 1.3.1 is **signed off** by the sign-off command, with two findings of
-its timed simulations open. Its release run R37 started from an export of
+Release 1.3.1 is signed off by the sign-off command, with two findings of its
+timed simulations open, which release 1.4 closes. Its release run R37 started from an export of
 commit 9547694 (`git archive` into an empty folder beside the customer's
 locked limits, with an empty build folder and HOME) and ran `make signoff
 SIGNOFF_ARGS=--record` once, in 126 minutes, with exit 0. It built release
@@ -99,7 +188,6 @@ The power table at the typical and slow corners is in doc/power.rst,
 generated from run R37, and the pad map in doc/pad_map.rst, which the pad map
 check found equal to that run's layout.
 
-## Release 1.3.1
 
 Release 1.3.1 adds measurements on the layout of release 1.3, whose final DEF,
 rtl/, constraints/ and patches in eco/ are unchanged.
@@ -328,58 +416,64 @@ SRAM power, on the typical timing model and on the mailbox mutant.
 
 ## Use
 
-    make              # the three syntheses, releases 1.1 to 1.3 to GDS, pictures, views
+    make              # the four syntheses, releases 1.1 to 1.4 to GDS, pictures, views
     make flow-gds     # release 1.1 from the frozen RTL and scripts, into build/flow
     make eco-source   # the patches of release 1.2 applied to a copy of the sources, build/eco/src
     make flow-eco     # the metal-only change of release 1.2 on the routed database of 1.1, build/eco
-    make reset-source # every patch of eco/ applied to a second copy, build/reset/src
+    make reset-source # the patches of release 1.3 applied to a second copy, build/reset/src
     make flow-reset   # the reset change of release 1.3 on the routed database of 1.2, build/reset
     make reset-gds    # release 1.3 to the filled and sealed GDS
+    make assert-source # every patch of eco/ applied to a third copy, build/assert/src
+    make flow-assert  # the reset assertion change of release 1.4 on the routed database of 1.3, build/assert
+    make assert-gds   # release 1.4 to the filled and sealed GDS
     make views        # hand-off views of release 1.3 into build/views, with their checks
     make test         # the landing tests, as CI runs them (.ci/run)
     make model        # protocol model check (needs the Debian package rumur)
-    make signoff      # all of the above, pad map check, the three sign-offs, own checks of each
+    make signoff      # all of the above, pad map check, the four sign-offs, own checks of each
     make power-table OWN_RUN="..."   # power table of the last own checks
     make spares       # spare cell check of the placed and the changed layouts
     make mutant-proofs   # miters of the receive FIFO against MU-2 and MU-3
 
 Release 1.1 is the frozen design: rtl/, constraints/ and the layout scripts
 are those of its commit 6399713, and make builds its database in build/flow
-from them. The changes of releases 1.2 and 1.3 live apart from it. Their RTL,
-constraint and test changes are patches in eco/, which make applies with
-`patch -p1` to copies of the sources (the first three for release 1.2, all
-of them for release 1.3) and which stop the build if they need an offset or
-fuzz. Their layouts are stages on the routed database of the release before,
-each of which checks its start by the SHA-256 of its DEF.
-signoff/banyoles_twc.toml, signoff/banyoles_twc_eco.toml and
-signoff/banyoles_twc_reset.toml are the sign-off configurations of releases
-1.1, 1.2 and 1.3, with the same limits; the last two hold frozen tables and
-their change's targets. `make signoff` passes only when release 1.3 gives
-`SIGNOFF PASS` with every own check passing, the timed runs passing or OPEN
-on the findings TS-1 and TS-2 alone, and releases 1.1 and 1.2 end in
-`SIGNOFF OPEN` on their listed EC-16 items alone. The timed runs of release
-1.3 read the sign-off's extraction, so they run as own checks after it
-(`own-timed` and `own-timed-cases`, in scripts/signoff/timed.mk).
+from them. The changes of releases 1.2, 1.3 and 1.4 live apart from it. Their
+RTL, constraint and test changes are patches in eco/, which make applies with
+`patch -p1` to copies of the sources (01 to 03 for release 1.2, 01 to 08 for
+release 1.3, all of them for release 1.4) and which stop the build if they
+need an offset or fuzz. Their layouts are stages on the routed database of the
+release before, each of which checks its start by the SHA-256 of its DEF.
+signoff/banyoles_twc.toml, signoff/banyoles_twc_eco.toml,
+signoff/banyoles_twc_reset.toml and signoff/banyoles_twc_assert.toml are the
+sign-off configurations of releases 1.1, 1.2, 1.3 and 1.4, with the same
+limits; the last three hold frozen tables and their change's targets. `make
+signoff` passes only when releases 1.3 and 1.4 give `SIGNOFF PASS` with every
+own check passing, release 1.3's timed runs passing or OPEN on the findings
+TS-1 and TS-2 alone and every timed run of release 1.4 passing, and releases
+1.1 and 1.2 end in `SIGNOFF OPEN` on their listed EC-16 items alone. The timed
+runs and the clear query read the sign-off's extraction, so they run as own
+checks after it (`own-timed`, `own-timed-cases` and `own-clear-query`, in
+scripts/signoff/timed.mk and scripts/signoff/clear_query.mk).
 
-`make test` builds the two patched copies and the three syntheses, then runs
+`make test` builds the three patched copies and the four syntheses, then runs
 three lanes side by side. The first runs the unit benches, the receive FIFO
 depth check, the SRAM power script, the release tables script and the power
 table script on good and bad inputs (tests/cases), the timed run check on
 good and bad inputs, the patch application and its refusal of faulty patches, the sign-off command's
-lock, design and bench checks on releases 1.1 and 1.2 and its lock, design,
-bench, coverage and mutant checks on release 1.3, the reset runs in every
-cycle of a transfer, and the random-start and four-state reset tests on the
-synthesized netlists of releases 1.3 (which must pass) and 1.2 (which must
-fail). The second runs the receive FIFO miters and their failure case. The
-third runs release 1.1's placement with its constraint, macro and
+lock, design, bench, coverage and mutant checks on releases 1.3 and 1.4, the
+reset runs in every cycle of a transfer, and the random-start and four-state
+reset tests on the synthesized netlists of each release (which must pass) and
+an earlier one (which must fail). The second runs the receive FIFO miters and
+their failure case, and the sign-off command's lock, design and bench checks
+on releases 1.1 and 1.2. The third runs release 1.1's placement with its constraint, macro and
 supply gate and its floorplan and scan check, the early sign-off and the pad
 map check of the placement, the equivalence of the placed netlist with the
 frozen RTL, the change of release 1.2 with its A_BIST_EN window cases at
 slow and fast, spare
 cell, scan and base-layer checks and equivalence, and the change of release
-1.3 with its equivalence, scan check, random-start and four-state tests on the
-final netlist, the netlist mutants that the bench leaves alive, and the hold
-check after the core reset with its failure case. CI leaves to make signoff
+1.3 and the change of release 1.4, each with its equivalence, scan check,
+random-start and four-state tests on the final netlist, the netlist mutants
+that the bench leaves alive, and the check of the SRAM pins after the core
+reset with its failure case. CI leaves to make signoff
 the whole sign-off of each release, the own checks on the final layouts and
 views, the timed simulations and their failing cases, which read the
 sign-off's extraction, the 100 random starts per case, and coverage and
@@ -398,14 +492,14 @@ with their versions and the steps each one runs.
 | Folder | Content |
 |---|---|
 | rtl/ | SystemVerilog RTL of release 1.1, one module per file; top banyoles_twc |
-| eco/ | the changes of releases 1.2 (01 to 03) and 1.3 (04 to 08) as patches on rtl/, constraints/, tb/ and tests/gate |
+| eco/ | the changes of releases 1.2 (01 to 03), 1.3 (04 to 08) and 1.4 (09 to 14) as patches on rtl/, constraints/, tb/, tests/gate and tests/timed |
 | tb/, model/ | top-level bench, bit-exact reference model, Murphi protocol models |
 | tests/ | unit benches, elaboration test, netlist benches of the own checks, receive FIFO miters, failure cases of the project's scripts and of the reset tests |
 | constraints/ | SDC by mode (func, shift, bist) |
-| flow/ | layout stages from setup to GDS, the metal-only changes of releases 1.2 and 1.3, and the flow gate |
+| flow/ | layout stages from setup to GDS, the metal-only changes of releases 1.2, 1.3 and 1.4, and the flow gate |
 | views/ | timing and behavioural views of the bond pad (the chip's hand-off views are built into build/views) |
 | scripts/ | floorplan, flow-gate, spare cell and own sign-off checks, the patched copy, release tables |
 | tools/ | synthesis script, tool make includes, hooks and notes |
-| signoff/ | sign-off configurations of releases 1.1, 1.2 and 1.3, locked limits and open items |
+| signoff/ | sign-off configurations of releases 1.1 to 1.4, locked limits and open items |
 | doc/ | specification, interface, integration notes, design review, model check, pad map, power table |
 | runs/ | table of runs and a record of each that decided something |
