@@ -23,7 +23,10 @@ signoff` from an export of the release commit with an empty build folder and
 HOME followed by `--release` on release 1.4's configuration, has not been
 made yet, so the four DEF checksums and verdicts of such a run and the CI time
 of the release commit are open. Release 1.3.1 stays as released in run R37
-(below).
+(below). CI (`.ci/run`) passed on a clean clone of 2713b5b with an empty HOME
+in 13 minutes 53 seconds: four first steps, then three lanes of 13, 3 and 27
+steps, release 1.4's among them. An earlier run of the same commit, beside a
+sign-off run, took 21 minutes.
 
 Release 1.4 corrects the two findings that release 1.3.1's timed simulations
 left open (doc/design_review.rst, sections 8 and 9), as a functional change in
