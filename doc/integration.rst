@@ -590,10 +590,10 @@ are patches in eco/ after those of release 1.2, which make applies to a
 second copy of the sources (build/reset/src). The patched RTL is synthesized
 into build/reset_synth, the change is made in build/reset, and the views are
 built from its final layout. signoff/banyoles_twc_reset.toml is its sign-off
-configuration. make signoff runs the sign-off of releases 1.1, 1.2 and 1.3
+configuration. make signoff runs the sign-off of every release from 1.1 on
 with the own checks of each, and passes only when release 1.3 gives SIGNOFF
 PASS with every own check passing, and releases 1.1 and 1.2 end in SIGNOFF
-OPEN on their listed EC-16 items alone.
+OPEN on their listed EC-16 items alone (section 14.2 adds release 1.4).
 
 13.3 Timed Simulations of Release 1.3.1
 ---------------------------------------
@@ -685,7 +685,10 @@ those of release 1.3, which make applies to a third copy of the sources
 and the change is made in build/assert by a stage that starts only from
 release 1.3's final DEF. signoff/banyoles_twc_assert.toml is its sign-off
 configuration. make signoff runs the sign-off of releases 1.1, 1.2, 1.3 and
-1.4 with the own checks of each.
+1.4 with the own checks of each, and passes only when releases 1.3 and 1.4
+give SIGNOFF PASS with every own check passing, release 1.3's timed runs pass
+or end OPEN on TS-1 and TS-2 alone, every timed run of release 1.4 passes, and
+releases 1.1 and 1.2 end in SIGNOFF OPEN on their listed EC-16 items alone.
 
 15. Known Limitations
 =====================
