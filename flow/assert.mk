@@ -33,8 +33,8 @@ flow_inputs_9_assert := $(flow_common) flow/assert_eco.tcl flow/assert_eco_setti
 
 $(ASSERT_BUILD)/9_assert.sum: flow-force $(assert_start).odb $(ASSERT_SOURCE)/.applied
 	@mkdir -p $(@D)
-	@md5sum $(flow_inputs_9_assert) $(wildcard $(ASSERT_SOURCE)/constraints/*.sdc) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@tmp=$@.new.$$$$; md5sum $(flow_inputs_9_assert) $(wildcard $(ASSERT_SOURCE)/constraints/*.sdc) > $$tmp; \
+	  if cmp -s $$tmp $@; then rm $$tmp; else mv $$tmp $@; fi
 
 # Connections and routing of the changed nets, the routed nets spliced into
 # the start layout, then the checks and views of the result, all timed by the

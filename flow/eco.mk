@@ -37,8 +37,8 @@ flow_inputs_9_eco := $(flow_common) flow/eco.tcl flow/eco_settings.tcl flow/eco_
 
 $(ECO_BUILD)/9_eco.sum: flow-force $(eco_start).odb
 	@mkdir -p $(@D)
-	@md5sum $(flow_inputs_9_eco) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@tmp=$@.new.$$$$; md5sum $(flow_inputs_9_eco) > $$tmp; \
+	  if cmp -s $$tmp $@; then rm $$tmp; else mv $$tmp $@; fi
 
 # Connections and routing of the changed nets, the routed nets spliced into
 # the start layout, then the checks and views of the result

@@ -28,7 +28,9 @@ flow_common := flow/settings.tcl flow/open.tcl flow/query.tcl $(wildcard $(dir $
 # ==============================================================================
 
 # Each stage reruns only when the content of its inputs changes. Its sum file
-# is rewritten only then, so its date moves only then.
+# is rewritten only then, so its date moves only then. Each make writes its
+# own temporary file, so makes that run side by side (make signoff runs
+# several) never take each other's.
 flow_inputs_1_setup     := $(flow_common) flow/setup.tcl $(FLOW_NETLIST)
 flow_inputs_2_floorplan := $(flow_common) flow/floorplan.tcl $(FLOW_BUILD)/1_setup.odb
 flow_inputs_3_scan      := $(flow_common) flow/scan.tcl $(FLOW_BUILD)/2_floorplan.odb
@@ -38,8 +40,8 @@ flow_inputs_6_timing    := $(flow_common) flow/timing.tcl $(FLOW_BUILD)/5_place.
 
 $(FLOW_BUILD)/%.sum: flow-force
 	@mkdir -p $(@D)
-	@md5sum $(flow_inputs_$*) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@tmp=$@.new.$$$$; md5sum $(flow_inputs_$*) > $$tmp; \
+	  if cmp -s $$tmp $@; then rm $$tmp; else mv $$tmp $@; fi
 
 $(FLOW_BUILD)/1_setup.sum:     $(FLOW_NETLIST)
 $(FLOW_BUILD)/2_floorplan.sum: $(FLOW_BUILD)/1_setup.odb

@@ -33,8 +33,8 @@ flow_inputs_9_reset := $(flow_common) flow/reset_eco.tcl flow/reset_eco_settings
 
 $(RESET_BUILD)/9_reset.sum: flow-force $(reset_start).odb $(RESET_SOURCE)/.applied
 	@mkdir -p $(@D)
-	@md5sum $(flow_inputs_9_reset) $(wildcard $(RESET_SOURCE)/constraints/*.sdc) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@tmp=$@.new.$$$$; md5sum $(flow_inputs_9_reset) $(wildcard $(RESET_SOURCE)/constraints/*.sdc) > $$tmp; \
+	  if cmp -s $$tmp $@; then rm $$tmp; else mv $$tmp $@; fi
 
 # Connections and routing of the changed nets, the routed nets spliced into
 # the start layout, then the checks and views of the result, all timed by the
