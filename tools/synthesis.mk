@@ -67,13 +67,14 @@ assert-synth: $(ASSERT_SYNTH_NETLIST)
 synth-force:
 
 # Synthesis reruns only when the content of its inputs changes: the sum file
-# is rewritten only then, so its date moves only then.
+# is rewritten only then, so its date moves only then. Each make writes its
+# own temporary file, so makes that run side by side never take each other's.
 # $(1) output folder, $(2) design description, $(3) what makes the description
 define synth_rules
 $(1)/inputs.sum: synth-force $(3)
 	@mkdir -p $(1)
-	@md5sum $$(call design_rtl,$(2)) $(SYNTH_SCRIPT) $(SYNTH_SDC) $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@tmp=$$@.new.$$$$$$$$; md5sum $$(call design_rtl,$(2)) $(SYNTH_SCRIPT) $(SYNTH_SDC) $(2) > $$$$tmp; \
+	  if cmp -s $$$$tmp $$@; then rm $$$$tmp; else mv $$$$tmp $$@; fi
 
 $(1)/$(DESIGN_TOP).v: $(1)/inputs.sum
 	@mkdir -p $(1)
