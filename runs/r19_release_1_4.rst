@@ -1,5 +1,5 @@
 .. ----------------------------------------------------------------------------
-.. r19_release_1_4.rst    Release 1.4, reset clears and synchronizers
+.. r19_release_1_4.rst    Release 1.4: reset clears, synchronizers, release run
 .. ----------------------------------------------------------------------------
 
 ==================================================================
@@ -201,15 +201,125 @@ Each check of the change was seen to fail on a bad input, with these lines.
 * No group of class 6 was found, so no reader assertion was needed; the
   query's class 6 count is the check, and it is zero at both corners.
 
-7. Open
+7. Release Run
+==============
+
+R39 exported commit b8f9230 with git archive into an empty folder beside the
+customer's locked limits, with an empty build folder and HOME, and ran `make
+signoff SIGNOFF_ARGS=--record` once. It built the four releases, and every
+sign-off ended as make signoff requires: releases 1.1 and 1.2 in `SIGNOFF
+OPEN` on the listed test_mode run of EC-16 and the coverage that it stops,
+releases 1.3 and 1.4 in `SIGNOFF PASS` with 30 checks passed each. Every own
+check of the four releases passed, release 1.3's timed runs ended OPEN on
+exactly TS-1 and TS-2, and release 1.4's 22 timed runs and its clear query
+passed. The run still ended with exit 2 after 9,679 s, since the equivalence
+check of release 1.3 stopped before its second step:
+
+.. code-block:: text
+
+   python3 tools/open_input_pads.py build/reset_synth/banyoles_twc.v build/reset/synth_held.v scan_en test_mode
+   mv: cannot stat 'build/flow/7_hold.sum.new': No such file or directory
+   make[1]: *** [flow/flow.mk:42: build/flow/7_hold.sum] Error 1
+   equivalence of banyoles_twc_reset failed
+
+make signoff runs the two equivalence checks and the own checks as makes
+beside the main one, and each make rewrites the layout stages' sum files on
+its way to its targets. Two of them wrote the same temporary file, and one
+renamed it away before the other could. The sum rules of the layout stages,
+the changes and synthesis now write a temporary file named by the shell's
+process number and rename it atomically (commits be5b86c and be2685b). Six
+makes side by side on one sum file, 30 times over, failed 150 of 180 times
+with the old rule and never with the new. No design, constraint, script of a
+stage or configuration changed, and R38 and R39 had already built the same
+release 1.4 DEF.
+
+R40 is the release run of commit be2685b, made in the same way from a new
+export with an empty build folder and HOME. It ended with exit 0 after
+7,206 s (120 minutes). The following table gives its four layouts and
+verdicts.
+
+======= ================================================================ ======================================
+Release Final DEF, SHA-256                                               Verdict
+======= ================================================================ ======================================
+1.1     e1379059999ded8badf3ded33e2417739a05d24063c7c3f1b4f640b06e3f3d15 SIGNOFF OPEN, 27 passed, open on the
+                                                                         test_mode run and coverage (EC-16)
+1.2     ef3ee888149e1772871fc722b9873ea30754e115219bb96db24dbbc34826aa6a SIGNOFF OPEN, 28 passed, as 1.1
+1.3     9875878d680e0bfe05ea8a394029a237509d181aa412da7eb52d90806687292f SIGNOFF PASS, 30 passed
+1.4     02ee0d0086ddf6b3bb0980a08f6e5a79f2d5ae65f7090e9a55237b1ae9f9c01a SIGNOFF PASS, 30 passed
+======= ================================================================ ======================================
+
+The four DEFs equal those of R37 (1.1 to 1.3) and R38 (1.4), and R39 built
+the same four. The sign-off lines were these.
+
+.. code-block:: text
+
+   SIGNOFF OPEN banyoles_twc (not signed off): 27 passed; open: bench, coverage; not applicable: frozen, rebuilt, levels, faults, record
+   verdict of build/signoff/banyoles_twc/report.json OPEN {'bench': 'open', 'coverage': 'open'} ['run/test=test_mode'] as listed
+   SIGNOFF OPEN banyoles_twc_eco (not signed off): 28 passed; open: bench, coverage; not applicable: rebuilt, levels, faults, record
+   verdict of build/signoff/banyoles_twc_eco/report.json OPEN {'bench': 'open', 'coverage': 'open'} ['run/test=test_mode'] as listed
+   SIGNOFF PASS banyoles_twc_reset: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS banyoles_twc_assert: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Each of the 129 figures of banyoles_twc_assert's report equals R38's except
+the bench's simulation time (43.3 s against 62.1 s), and each of
+banyoles_twc_reset's equals R39's but that time. The record check did not
+apply under --record, and runs/signoff.csv came out byte-equal to the
+committed file. Every own check of the four releases passed, and both
+equivalence checks ended `Verdict: EQUIVALENT (exit 0)`. Among release 1.4's:
+
+.. code-block:: text
+
+   clear query slow_func         172 s  273 endpoints through clear arcs, 0 in classes 1 to 5, 0 TS-2 second stages, 0 exceptions with a fault, 0 pad paths missing, 0 held registers read by unlisted registers
+   clear query fast_func         179 s  0 endpoints through clear arcs, 0 in classes 1 to 5, 0 TS-2 second stages, 0 exceptions with a fault, 0 pad paths missing, 0 held registers read by unlisted registers
+   CLEAR QUERY PASS
+   CLEAR QUERY CASES PASS
+   core     100 pass    0 fail  (0.59 s mean, 0.76 s max)
+   exit     100 pass    0 fail  (0.66 s mean, 0.81 s max)
+   traffic  100 pass    0 fail  (0.72 s mean, 1.01 s max)
+   reset_x: PASS in 0 s (/work/release14b/build/assert/9_assert.v)
+   18 of 18 runs passed
+   own: every SRAM pin keeps its hold after the core reset at slow and fast
+   own: every timed run passed
+   TIMED CASES PASS
+
+(func_march gave the counts of func at both corners.) The following table
+gives the timed runs of releases 1.4 and 1.3 in R40, with the listed firings
+at slow and fast. Release 1.4's equal those of R38 (section 5), and release
+1.3's those of R37.
+
+================== ============== ============== =============================================
+Run                1.4 slow       1.4 fast       1.3 slow / fast
+================== ============== ============== =============================================
+scan               PASS, 0        PASS, 0        PASS, 0 / PASS, 0
+bist               PASS, 0        PASS, 0        PASS, 0 / PASS, 0
+reset_all          PASS, 1        PASS, 0        PASS, 1 / PASS, 0
+reset_core         PASS, 1        PASS, 0        OPEN on TS-1 (2 checks) / PASS, 0
+reset_link         PASS, 3        PASS, 0        PASS, 2 / PASS, 0
+reset_ring         PASS, 1        PASS, 0        PASS, 1 / PASS, 0
+reset_window4      PASS, 6        PASS, 0        OPEN on TS-1 (3 checks) / PASS, 0
+reset_window8      PASS, 6        PASS, 0        OPEN on TS-1 (3 checks) / PASS, 0
+reset_phases       PASS, 6        PASS, 3        OPEN on TS-1 (1) and TS-2 (2) / PASS, 1
+reset_march        PASS, 6        PASS, 0        (release 1.4 only)
+reset_first_write  PASS, 38       PASS, 0        (release 1.4 only)
+traffic            PASS, 245      PASS, 89       PASS, 239 / PASS, 84
+================== ============== ============== =============================================
+
+`signoff run signoff/banyoles_twc_assert.toml --release` then ran on the
+same build, with its own output folder and the same empty HOME, and passed the
+release bars in 879 s:
+
+.. code-block:: text
+
+   PASS  frozen       16 of 16 items passed, 146 s
+   PASS  drc          3 of 3 items passed, 791 s
+   PASS  lvs          24 of 24 items passed, 874 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS banyoles_twc_assert: 31 passed; not applicable: rebuilt, levels, faults
+
+8. Open
 =======
 
-* The release run of release 1.4 is still to be made: one make signoff from
-  an export of the release commit, beside the lock, with an empty build
-  folder and HOME, building releases 1.1 to 1.4 with their four DEF
-  checksums, then --release on banyoles_twc_assert. R38 ran release 1.4's
-  sign-off and own checks alone, on a build that had made releases 1.1 to
-  1.3 unchanged (their DEFs are those of R37).
 * The worst setup path of the design is now 0.309 ns (channel c control
   gate's enable), from 0.428 ns in release 1.3.
 * The held register class fired nowhere, so the timed runs did not exercise

@@ -59,6 +59,10 @@ R35   23cc648 files, reset      sign-off    +0.428    \-         +0.082     0   
 R36   e196c40, release 1.3      sign-off    +0.428    \-         +0.082     0          0         29,767      r17_release_1_3
 R37   9547694, release 1.3.1    sign-off    +0.428    \-         +0.082     0          0         29,767      r18_release_1_3_1
 R38   359f382, release 1.4      sign-off    +0.309    \-         +0.079     0          0         29,767      r19_release_1_4
+R39   b8f9230, release run,     sign-off    +0.309    \-         +0.079     0          0         29,767      r19_release_1_4
+      stopped (make race)
+R40   be2685b, release run      sign-off    +0.309    \-         +0.079     0          0         29,767      r19_release_1_4
+      of 1.4
 ===== ========================= =========== ========= ========== ========== ========== ========= =========== =====================
 
 In the WNS column, est marks the synthesis estimate of the layout and id the
@@ -85,4 +89,8 @@ configuration; their rows give its figures. R36 also ran releases 1.1 and
 R37 signs off release 1.3.1 on the layout of R36, with the timed simulations
 and the IR drop measured at full load, and ran releases 1.1 and 1.2 as R36.
 R38 is the first sign-off of release 1.4 under its own configuration, with
-its own checks; its release run is still to come.
+its own checks. R39 and R40 are its release runs, which built releases 1.1 to
+1.4 from an export with an empty build folder; their rows give release 1.4's
+figures. R39 ended every sign-off as required but stopped with exit 2 when
+two makes side by side took each other's temporary sum file; R40 ran on the
+fix.

@@ -12,21 +12,26 @@ the memory BIST. The chip is flat, with 77 pads.
 
 ## Status
 
-Release 1.4 is built and passes the sign-off command under its own
-configuration, banyoles_twc_assert; its release run is still to come. Run R38
-(commit 359f382, runs/r19_release_1_4.rst) ran `signoff run
-signoff/banyoles_twc_assert.toml --record` on the layout that make builds from
-release 1.3's final DEF (SHA-256 9875878d...), with `SIGNOFF PASS` and 30
-checks passed, and then every own check of release 1.4 (`make
-own-checks-assert`), which all passed. The release run of release 1.4, one `make
-signoff` from an export of the release commit with an empty build folder and
-HOME followed by `--release` on release 1.4's configuration, has not been
-made yet, so the four DEF checksums and verdicts of such a run and the CI time
-of the release commit are open. Release 1.3.1 stays as released in run R37
-(below). CI (`.ci/run`) passed on a clean clone of 2713b5b with an empty HOME
-in 13 minutes 53 seconds: four first steps, then three lanes of 13, 3 and 27
-steps, release 1.4's among them. An earlier run of the same commit, beside a
-sign-off run, took 21 minutes.
+Release 1.4 is signed off. Its release run R40 started from an export of
+commit be2685b (`git archive` into an empty folder beside the customer's
+locked limits, with an empty build folder and HOME) and ran `make signoff
+SIGNOFF_ARGS=--record` once, in 120 minutes, with exit 0. It built the four
+releases with these final DEFs (SHA-256): 1.1 e1379059..., 1.2 ef3ee888...,
+1.3 9875878d..., each as in R37, and 1.4 02ee0d00..., as in R38. Releases 1.3
+and 1.4 gave `SIGNOFF PASS` with 30 checks passed each; releases 1.1 and 1.2
+ended in `SIGNOFF OPEN` on exactly their listed test_mode run of EC-16 and the
+coverage that it stops. Every own check of the four releases passed: release
+1.4's 22 timed runs and its clear query pass, and release 1.3's timed runs end
+OPEN on exactly TS-1 and TS-2, as make signoff requires. `signoff run
+signoff/banyoles_twc_assert.toml --release` then passed the release bars on
+the same build, with 31 checks passed, the record check 23 of 23 among them,
+in 15 minutes. The first release run, R39 on commit b8f9230, ended every sign-
+off and own check as required but stopped with exit 2: two makes that make
+signoff runs side by side wrote the same temporary sum file, so release 1.3's
+equivalence check lost it; commits be5b86c and be2685b give each make its own
+(runs/r19_release_1_4.rst, section 7). CI (`.ci/run`) passed on a clean clone
+of 2713b5b with an empty HOME in 13 minutes 53 seconds: four first steps, then
+three lanes of 13, 3 and 27 steps, release 1.4's among them.
 
 Release 1.4 corrects the two findings that release 1.3.1's timed simulations
 left open (doc/design_review.rst, sections 8 and 9), as a functional change in
@@ -46,7 +51,8 @@ in green, the core reset tree nets that the term taps in cyan and the nets of
 the design that the change joins in yellow.
 
 The following table gives release 1.4's targets against the results of R38
-(commit 359f382); the figures of release 1.3 are those of R37.
+(commit 359f382), which the release run R40 (commit be2685b) repeated figure
+for figure on the same DEF; the figures of release 1.3 are those of R37.
 
 | Target | Limit | Release 1.4 (R38) | Release 1.3 (R37) | State |
 |---|---|---|---|---|
@@ -70,7 +76,7 @@ The following table gives release 1.4's targets against the results of R38
 | DRC, LVS, antennas | clean | 0 markers; LVS 24 of 24; 0 nets break an antenna rule | same | closed |
 | equivalence of the final netlist with the patched RTL | proven | EQUIVALENT, through the patched RTL's synthesis | same | closed |
 | mutants | 85% and 70% | 28 of 30 and 20 of 20 caught by the bench; the two survivors are killed by the own reset tests (make reset-mutant-cases-assert, with the out_valid mutant the bench now kills) | 28 of 30 | closed |
-| release run of 1.4 | one make signoff and --release, four DEFs | not made yet | | open |
+| release run of 1.4 | one make signoff and --release, four DEFs | R40 (be2685b): exit 0 in 120 min; DEFs e1379059..., ef3ee888..., 9875878d..., 02ee0d00...; 1.3 and 1.4 SIGNOFF PASS, 1.1 and 1.2 OPEN on EC-16 as listed; --release on 1.4: SIGNOFF PASS, 31 passed, record 23 of 23 | | closed |
 
 ## Release 1.4
 
@@ -100,6 +106,21 @@ runs stay OPEN on TS-1 and TS-2.
 - 94 spare cells of 31 groups; no cell added, removed, resized or moved
   (section 14.9). doc/design_review.rst, section 9, gives the review of the
   scope and of the plan.
+
+The following stay open in release 1.4: the aims of 4.5 mW and 16.7 mW; the
+SRAM figures rest on the kit's SRAM Liberty data, which has no slew or load
+dependence and folds the array supply into VDD; the 8 pF board load lies above
+the output pads' own Liberty limits; the test clock routes to the clock muxes
+run in functional mode; capture cycles in test mode still enable the SRAMs as
+the captured state decodes; from an all-X start the core reset is known from
+the second edge, not the first; a word loaded at the link domain's entry edge
+is shown with out_valid low and lost; the held-register class of the clear
+query fired in no timed run, so a late D at a register held in reset was not
+exercised in simulation; the bench's runs took 43 to 62 s together in R38 to
+R40, over the sign-off's 40 s guidance; and the review findings CT-2, CT-5,
+CT-7, CT-14 and RX-1 of doc/design_review.rst. TS-1 and TS-2 stay open in
+release 1.3, and EC-16 in the frozen releases 1.1 and 1.2, as make signoff
+requires.
 
 ## Release 1.3.1
 
