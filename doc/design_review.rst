@@ -437,7 +437,7 @@ registers, the new synchronizer edges, the query's classes and exceptions,
 and the timing of the new enable term. The plan held on each of these cases,
 and the review found the faults RV-1 to RV-7. The two tables below list the
 findings and the run that covers each. The runs are those of the first
-sign-off of release 1.4, R38.
+sign-off of release 1.4, R38, which its release run R40 repeated.
 
 ===== ======== ============================================ ============================================ ====================================== =================
 ID    Severity Failing case                                 Fix                                          Covered by                             State

@@ -25,13 +25,14 @@ coverage that it stops. Every own check of the four releases passed: release
 OPEN on exactly TS-1 and TS-2, as make signoff requires. `signoff run
 signoff/banyoles_twc_assert.toml --release` then passed the release bars on
 the same build, with 31 checks passed, the record check 23 of 23 among them,
-in 15 minutes. The first release run, R39 on commit b8f9230, ended every sign-
-off and own check as required but stopped with exit 2: two makes that make
-signoff runs side by side wrote the same temporary sum file, so release 1.3's
-equivalence check lost it; commits be5b86c and be2685b give each make its own
-(runs/r19_release_1_4.rst, section 7). CI (`.ci/run`) passed on a clean clone
-of 2713b5b with an empty HOME in 13 minutes 53 seconds: four first steps, then
-three lanes of 13, 3 and 27 steps, release 1.4's among them.
+in 15 minutes. The first release run, R39 on commit b8f9230, ended every
+sign-off and own check as required but stopped with exit 2: two makes that
+make signoff runs side by side wrote the same temporary sum file, so release
+1.3's equivalence check lost it; commits be5b86c and be2685b give each make
+its own (runs/r19_release_1_4.rst, section 7). CI (`.ci/run`) passed on a
+clean clone of 027b304 (the record of R40) with an empty HOME in 10 minutes 19
+seconds: four first steps, then three lanes of 13, 3 and 27 steps, release
+1.4's among them.
 
 Release 1.4 corrects the two findings that release 1.3.1's timed simulations
 left open (doc/design_review.rst, sections 8 and 9), as a functional change in
