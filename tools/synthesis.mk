@@ -32,6 +32,12 @@ ASSERT_SOURCE_STAMP ?= build/assert/src/.applied
 ASSERT_SYNTH_DIR    := build/assert_synth
 ASSERT_SYNTH_NETLIST := $(ASSERT_SYNTH_DIR)/$(DESIGN_TOP).v
 
+# And the receive counter change of release 1.5.
+COUNTS_DESIGN       ?= build/counts/src/design.json
+COUNTS_SOURCE_STAMP ?= build/counts/src/.applied
+COUNTS_SYNTH_DIR    := build/counts_synth
+COUNTS_SYNTH_NETLIST := $(COUNTS_SYNTH_DIR)/$(DESIGN_TOP).v
+
 # RTL files of a design description, read when a recipe runs
 design_rtl      = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
@@ -54,7 +60,7 @@ EQUIV_WALL_S    := 3600
 # Synthesis
 # ==============================================================================
 
-.PHONY: synth eco-synth reset-synth assert-synth equivalence equivalence-placed synth-force
+.PHONY: synth eco-synth reset-synth assert-synth counts-synth equivalence equivalence-placed synth-force
 
 synth: $(SYNTH_NETLIST)
 
@@ -63,6 +69,8 @@ eco-synth: $(ECO_SYNTH_NETLIST)
 reset-synth: $(RESET_SYNTH_NETLIST)
 
 assert-synth: $(ASSERT_SYNTH_NETLIST)
+
+counts-synth: $(COUNTS_SYNTH_NETLIST)
 
 synth-force:
 
@@ -88,6 +96,7 @@ $(eval $(call synth_rules,$(SYNTH_DIR),design.json,))
 $(eval $(call synth_rules,$(ECO_SYNTH_DIR),$(ECO_DESIGN),$(ECO_SOURCE_STAMP)))
 $(eval $(call synth_rules,$(RESET_SYNTH_DIR),$(RESET_DESIGN),$(RESET_SOURCE_STAMP)))
 $(eval $(call synth_rules,$(ASSERT_SYNTH_DIR),$(ASSERT_DESIGN),$(ASSERT_SOURCE_STAMP)))
+$(eval $(call synth_rules,$(COUNTS_SYNTH_DIR),$(COUNTS_DESIGN),$(COUNTS_SOURCE_STAMP)))
 
 # ==============================================================================
 # Equivalence of the synthesized netlist with the RTL
@@ -127,6 +136,7 @@ $(eval $(call synth_equivalence,$(SYNTH_DIR)))
 $(eval $(call synth_equivalence,$(ECO_SYNTH_DIR)))
 $(eval $(call synth_equivalence,$(RESET_SYNTH_DIR)))
 $(eval $(call synth_equivalence,$(ASSERT_SYNTH_DIR)))
+$(eval $(call synth_equivalence,$(COUNTS_SYNTH_DIR)))
 
 # ==============================================================================
 # Equivalence of the placed netlist with the RTL
@@ -288,4 +298,48 @@ $(ASSERT_BUILD)/equivalence_assert.yaml: $(ASSERT_BUILD)/synth_held.v \
 $(ASSERT_BUILD)/equivalence_assert.pass: $(ASSERT_SYNTH_DIR)/equivalence.pass $(ASSERT_BUILD)/equivalence_assert.yaml
 	@rm -f $@
 	cd $(EQUIV_ROOT) && eqcheck --config $(notdir $(ASSERT_BUILD))/equivalence_assert.yaml
+	@touch $@
+
+# ==============================================================================
+# Equivalence of the receive counter change's final netlist, in two steps
+# ==============================================================================
+
+# As for release 1.3: the patched RTL against its own synthesis, then that
+# synthesis against the final netlist with scan_en and test_mode held low.
+COUNTS_BUILD ?= build/counts
+COUNTS_FINAL ?= $(COUNTS_BUILD)/9_counts
+
+.PHONY: equivalence-counts
+equivalence-counts: $(COUNTS_BUILD)/equivalence_counts.pass
+
+$(COUNTS_BUILD)/synth_held.v: $(COUNTS_SYNTH_NETLIST) tools/open_input_pads.py
+	@mkdir -p $(@D)
+	python3 tools/open_input_pads.py $< $@ $(HELD_PORTS)
+
+$(COUNTS_BUILD)/$(notdir $(COUNTS_FINAL))_held.v: $(COUNTS_FINAL).v tools/open_input_pads.py
+	python3 tools/open_input_pads.py $< $@ $(HELD_PORTS)
+
+$(COUNTS_BUILD)/equivalence_counts.yaml: $(COUNTS_BUILD)/synth_held.v \
+                                         $(COUNTS_BUILD)/$(notdir $(COUNTS_FINAL))_held.v tools/synthesis.mk
+	@{ \
+	  echo "input_paths:"; \
+	  echo "  - ['$(notdir $(COUNTS_BUILD))/synth_held.v', '$(notdir $(COUNTS_SYNTH_DIR))/reference.v.boxes']"; \
+	  echo "  - ['$(notdir $(COUNTS_BUILD))/$(notdir $(COUNTS_FINAL))_held.v', '$(notdir $(COUNTS_SYNTH_DIR))/reference.v.boxes']"; \
+	  echo "verilog_design1_top: '$(DESIGN_TOP)'"; \
+	  echo "verilog_design2_top: '$(DESIGN_TOP)'"; \
+	  echo "liberty_files: [$(subst $() ,$(comma) ,$(strip $(SLOW_LIBERTY)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: dont_care"; \
+	  echo "clock: [$(subst $() ,$(comma) ,$(EQUIV_CLOCKS))]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {$(subst |, ,$(subst $() ,$(comma)|,$(foreach port,$(HELD_PORTS),$(port):|0)))}"; \
+	  echo "threads: $(EQUIV_THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
+	  echo "report_json: $(notdir $(COUNTS_BUILD))/equivalence_counts.json"; \
+	  echo "log_file: $(notdir $(COUNTS_BUILD))/equivalence_counts.log"; \
+	} > $@
+
+$(COUNTS_BUILD)/equivalence_counts.pass: $(COUNTS_SYNTH_DIR)/equivalence.pass $(COUNTS_BUILD)/equivalence_counts.yaml
+	@rm -f $@
+	cd $(EQUIV_ROOT) && eqcheck --config $(notdir $(COUNTS_BUILD))/equivalence_counts.yaml
 	@touch $@
