@@ -9,7 +9,7 @@
 ASSERT_BUILD   ?= build/assert
 ASSERT_SOURCE  := $(ASSERT_BUILD)/src
 ASSERT_FINAL   ?= $(ASSERT_BUILD)/9_assert
-ASSERT_PATCHES := $(RESET_PATCHES) $(filter-out $(RESET_PATCHES),$(sort $(wildcard eco/*.patch)))
+ASSERT_PATCHES := $(RESET_PATCHES) $(sort $(wildcard eco/09_*.patch eco/1[0-4]_*.patch))
 ASSERT_DESIGN  ?= $(ASSERT_SOURCE)/design.json
 ASSERT_SDC     := $(ASSERT_SOURCE)/constraints/func.sdc
 assert_start   := $(RESET_FINAL)

@@ -3,7 +3,8 @@
 # ------------------------------------------------------------------------------
 
 # Included after flow.mk and route.mk, whose FINAL_BUILD, FLOW_SDC, LAYOUT,
-# DESIGN_TOP and kit paths it uses.
+# DESIGN_TOP and kit paths it uses, and after the change whose patched
+# constraints VIEWS_SDC_DIR names.
 
 VIEWS_DIR     ?= build/views
 VIEWS_THREADS ?= 4
@@ -15,7 +16,9 @@ views_kit     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 views_macros  := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 views_modes   := func shift bist
 views_corners := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-views_sdc_dir := $(dir $(FLOW_SDC))
+# The constraints that signed off the final layout, by default the flow's
+VIEWS_SDC_DIR ?= $(dir $(FLOW_SDC))
+views_sdc_dir := $(VIEWS_SDC_DIR)
 
 # The kit's one calibrated rule set, which the flow and timing sign-off use
 views_rules   := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
