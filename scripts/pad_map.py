@@ -26,7 +26,7 @@ CLOCK_DOMAINS = {
     "link_clk": "-", "core_clk": "-", "ring_clk": "-", "out_clk": "-",
     "ring_in": "ring_clk", "ring_out": "ring_clk",
     "out_data": "out_clk", "out_valid": "out_clk",
-    "core_rst_n": "async", "link_rst_n": "async", "ring_rst_n": "async",
+    "core_rst_n": "core_clk", "link_rst_n": "async", "ring_rst_n": "async",
     "scan_en": "core_clk", "test_mode": "static",
 }
 
