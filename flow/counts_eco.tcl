@@ -321,6 +321,31 @@ proc ends_of {net prefix} {
   return $ends
 }
 
+# Registers in the fan-in of a net through logic, by name
+proc registers_behind {net} {
+  set registers {}
+  set nets [list $net]
+  set seen [dict create]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set inst [[driver_of $net] getInst]
+    if {[[$inst getMaster] findMTerm CLK] ne "NULL"} {
+      lappend registers [string map {\\ {}} [$inst getName]]
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  return $registers
+}
+
 global_route -start_incremental
 
 # ==============================================================================
@@ -341,6 +366,23 @@ foreach port $counts_ports {
   set seen     [through $seen_low sg13g2_inv_* "port $port own_reset_seen"]
   set term     [through $seen sg13g2_nand2_* "port $port own clear"]
 
+  # Its other input is the clearing term, which reads both state registers.
+  set clearing {}
+  foreach iterm [[[driver_of $term] getInst] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne $seen} {
+      lappend clearing [$iterm getNet]
+    }
+  }
+  if {[llength $clearing] != 1} {
+    error "port $port: the own-clear NAND has [llength $clearing] inputs besides own_reset_seen"
+  }
+  set behind [registers_behind [lindex $clearing 0]]
+  foreach register [list $counts_state_high $counts_state_low] {
+    if {$prefix$register ni $behind} {
+      error "port $port: the own-clear NAND's other input does not read $register"
+    }
+  }
+
   # The old term reaches the counters and their gate alone.
   set ends [ends_of $term $prefix]
   foreach end $ends {
@@ -355,7 +397,8 @@ foreach port $counts_ports {
       error "port $port: the own clear reaches $name/$pin, which is neither a counter nor the counter gate"
     }
   }
-  puts "port $port: own clear [$term getName] reaches [llength $ends] pins of the counters and their gate"
+  puts "port $port: own clear [$term getName] reads [llength $behind] registers besides own_reset_seen and reaches\
+        [llength $ends] pins of the counters and their gate"
 
   # State bits, state[0] through the inverter already on its register
   set state_high [output_net [inst_named $prefix$counts_state_high]]

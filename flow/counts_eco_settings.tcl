@@ -15,16 +15,14 @@ set counts_earlier_records {build/reset/9_reset.gates build/assert/9_assert.gate
 # ==============================================================================
 
 # Link half of each port: the register that marks an own link reset, and the
-# two state registers of its handshake
+# two state registers of its handshake. Registers that reset to 1 are held
+# inverted in flops that reset to 0, so own_reset_seen and state[0] are read
+# through the inverter on their outputs.
 set counts_ports {0 1 2}
 set counts_fifo           {u_core.g_port[%d].u_rx_fifo}
 set counts_reset_seen     {u_link_bridge.own_reset_seen$_DFFE_PN1P_}
 set counts_state_high     {u_link_bridge.state[1]$_DFF_PN0_}
 set counts_state_low      {u_link_bridge.state[0]$_DFF_PN1_}
-
-# Registers that reset to 1 are held inverted in flops that reset to 0, so
-# the outputs of own_reset_seen and state[0] are the complements.
-set counts_inverted_registers {own_reset_seen state[0]}
 
 # Ends that the own-clear term may reach: the counter registers and the
 # counter clock gate of the same port

@@ -30,10 +30,8 @@ except = [
   "_01789_", "_01900_", "_02011_", "u_core.g_port*.u_rx_fifo.u_link_bridge.state*1*",
   # tie nets of the used groups, which keep their other spare inputs
   "spare_14_low_*", "spare_23_low_*", "spare_61_low_*",
-  # neighbours with wire over a used spare cell that the router moved
-  "net226", "net5087",
 ]
-reason = "the nets of the receive counter change and their tie nets are routed anew on the signal layers, with every other wire held in place except two neighbours over used spare cells"
+reason = "the nets of the receive counter change and their tie nets are routed anew on the signal layers with every other wire held in place; the two neighbours over used spare cells, which the router was free to move, kept their wires"
 
 # ------------------------------------------------------------------------------
 # Targets of the change
@@ -62,7 +60,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 23
+max    = 21
 
 # ------------------------------------------------------------------------------
 # Core reset pad
