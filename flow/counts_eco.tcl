@@ -378,7 +378,7 @@ foreach port $counts_ports {
   }
   set behind [registers_behind [lindex $clearing 0]]
   foreach register [list $counts_state_high $counts_state_low] {
-    if {$prefix$register ni $behind} {
+    if {"$prefix$register" ni $behind} {
       error "port $port: the own-clear NAND's other input does not read $register"
     }
   }
