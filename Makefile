@@ -115,7 +115,7 @@ TEST_LAYOUT   := flow-place flow-gate flow-check early pad-map-check-placed equi
                  flow-reset equivalence-reset own-scan-reset reset-start-final reset-x-final reset-mutant-cases \
                  reset-clear-cases flow-assert equivalence-assert own-scan-assert reset-start-final-assert \
                  reset-x-final-assert reset-mutant-cases-assert reset-clear-cases-assert \
-                 flow-counts equivalence-counts own-scan-counts
+                 flow-counts equivalence-counts own-scan-counts reset-mutant-cases-counts
 
 syntheses:
 	@$(MAKE) --no-print-directory -j 5 synth eco-synth reset-synth assert-synth counts-synth

@@ -215,3 +215,19 @@ reset-clear-cases-assert: $(ASSERT_FINAL).v $(ASSERT_TEST_DIR)/9_assert_slow.spe
 	  grep -m 1 "own: hold after" $(ASSERT_TEST_DIR)/clear_bad.log; \
 	  echo "reset-clear-cases-assert: fails with a margin of 5 ns, as it must"; \
 	fi
+
+# ==============================================================================
+# Landing tests of release 1.5
+# ==============================================================================
+
+# The receive counter change leaves the reset logic of release 1.4 as it was,
+# and the bench leaves the same two mutants of it alive, which the own tests
+# must kill on release 1.5's netlists too.
+COUNTS_COPY     ?= build/counts/src
+COUNTS_TEST_DIR := build/tests/counts
+
+.PHONY: reset-mutant-cases-counts
+
+reset-mutant-cases-counts: $(COUNTS_SYNTH_NETLIST) $(COUNTS_FINAL).v $(COUNTS_COPY)/.applied
+	sh tests/reset/reset_mutant_cases_assert.sh $(COUNTS_COPY)/tests/gate $(COUNTS_SYNTH_NETLIST) $(COUNTS_FINAL).v \
+	  $(COUNTS_TEST_DIR)/mutants
