@@ -229,5 +229,5 @@ COUNTS_TEST_DIR := build/tests/counts
 .PHONY: reset-mutant-cases-counts
 
 reset-mutant-cases-counts: $(COUNTS_SYNTH_NETLIST) $(COUNTS_FINAL).v $(COUNTS_COPY)/.applied
-	sh tests/reset/reset_mutant_cases_assert.sh $(COUNTS_COPY)/tests/gate $(COUNTS_SYNTH_NETLIST) $(COUNTS_FINAL).v \
+	HOLD_CELL='sg13g2_nor4_[12]' HOLD_PIN=A sh tests/reset/reset_mutant_cases_assert.sh $(COUNTS_COPY)/tests/gate $(COUNTS_SYNTH_NETLIST) $(COUNTS_FINAL).v \
 	  $(COUNTS_TEST_DIR)/mutants

@@ -4,8 +4,9 @@
 # ----------------------------------------------------------------------------
 
 # Usage: reset_mutant_cases_assert.sh GATE_DIR SYNTH_NETLIST FINAL_NETLIST OUTDIR
-# GATE_DIR holds the netlist tests of release 1.4's patched copy. Three
-# mutants of its reset logic survive the testbench. Each is made in a copy of
+# GATE_DIR holds the netlist tests of the patched copy of release 1.4, or of
+# release 1.5, whose reset logic is the same. Three mutants of that logic
+# survive the testbench. Each is made in a copy of
 # both netlists, and the own test that reaches it must fail on every start
 # with the failure that it checks, while the netlists as built pass. Each
 # random-start case runs the first SEEDS starts (3 unless set).
@@ -13,10 +14,15 @@
 set -u
 
 gate_dir=${1:?gate folder}
-synth=${2:?synthesized netlist of release 1.4}
-final=${3:?final netlist of release 1.4}
+synth=${2:?synthesized netlist of release 1.4 or 1.5}
+final=${3:?final netlist of release 1.4 or 1.5}
 outdir=${4:?output folder}
 seeds=${SEEDS:-3}
+
+# The synthesized gate of the core reset's hold term, and its pin on
+# elapsed[0]: a nor3 in release 1.4's synthesis, a nor4 (pin A) in 1.5's
+hold_cell=${HOLD_CELL:-sg13g2_nor3_[12]}
+hold_pin=${HOLD_PIN:-B}
 
 mkdir -p "$outdir"
 
@@ -77,7 +83,7 @@ done
 # elapsed[0] held low in the hold term of the core reset register's next
 # state: a gate of the synthesized logic, and the spare multiplexer whose
 # select it is in the final netlist
-mutate "$synth" 'sg13g2_nor3_[12]' '' 'u_core.u_mbist.bist_enable' B '\u_core.u_core_reset.elapsed[0]' "1'b0" \
+mutate "$synth" "$hold_cell" '' 'u_core.u_mbist.bist_enable' "$hold_pin" '\u_core.u_core_reset.elapsed[0]' "1'b0" \
   "$outdir/hold_unbounded_synth.v"
 mutate "$final" 'sg13g2_mux2_[12]' 'spare_' '.A0(eco_core_hold_pending)' S '\u_core.u_core_reset.elapsed[0]' "1'b0" \
   "$outdir/hold_unbounded_final.v"
