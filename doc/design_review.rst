@@ -515,3 +515,59 @@ RV-7  low      The text changes were incomplete, and the    Sections 10.2, 11.1,
                FIFO's write pointer synchronizer, which the notes change for both findings, and the
                core reset clears.                           statement is corrected.
 ===== ======== ============================================ ============================================ ====================================== =================
+
+10. Receive Counter Change of Release 1.5
+=========================================
+
+A bench case written from the specification's sections 8.3 and 11.4 found the
+fault RC-1 in release 1.4: a core reset that outlasts a link reset, with hits
+refused after the link reset has ended, left RX_DROPPED and RX_MALFORMED at
+zero. Release 1.5 corrects it on the routed layout of release 1.4. The change
+was then reviewed from the specification's sections 3, 8.3, 10.2 and 11, the
+patched RTL and the stage script, by reviewers with no part in it, on a unit
+bench of link_rx and the receive FIFO at RX_DEPTH 32 and on the final
+netlist. That review worked the failing case of RC-1, a core reset alone, a
+link reset alone with beats from the first edge after the release, a second
+link reset while the link half waits in CLEAR, a link reset during LEAVE, both
+resets with the core released first, 24 gaps and phases between the last
+refused hit and the core release, line-rate traffic across the core release
+at eight phases, and every update of the core's held copy against the values
+that the counters had held. The change held on each, with no torn sample, one
+clear per link reset, and no other register that accumulates events and is
+cleared on a CLEAR condition. Each port's new cells match the RTL term over
+all 128 states of their inputs, the new term is a path of link_clk alone, and
+no crossing is added. The review found the faults RC-2 to RC-5 in the text
+and in the stage's checks. The following table lists the findings and the run
+that covers each.
+
+===== ======== ============================================ ============================================ ====================================== =================
+ID    Severity Failing case                                 Fix                                          Covered by                             State
+===== ======== ============================================ ============================================ ====================================== =================
+RC-1  high     link_rst_n falls, core_rst_n falls 11 ns     The link half clears the counters only on    bench resets run (nine hits per port,  closed in 1.5,
+               later, link_rst_n rises 1.14 us later with   the edge that enters CLEAR after its own     three malformed frames, both orders of open in 1.1 to 1.4
+               core_rst_n low, and nine hits per port       reset, and counts on every later edge in     the falls); make receive-counts-case
+               arrive before core_rst_n rises: RX_DROPPED0  CLEAR (specification, section 11.2).        fails on release 1.4
+               to 2 read 0, not 9, because the link half
+               clears its counters on every edge while it
+               waits in CLEAR for the core half.
+RC-2  low      core_clk stopped through a link reset and    None in the logic: clearing earlier would    integration notes, known limitations   documented
+               still stopped when link_rst_n rises: the     let a core half still in RUN take a torn
+               link half waits in STOP, and the hits it     sample. The specification, the interface
+               refuses then are cleared at its entry into   and the integration notes bound the
+               CLEAR when the clock returns (4 refused,     promise to a running core_clk.
+               RX_DROPPED 0, as in release 1.4).
+RC-3  low      A link reset whose rise lands in the         Section 11.5, the interface and the          text                                   closed in 1.5
+               synchronizer's setup window releases the     integration notes say that a hit at the
+               domain at the third edge, so a hit whose     third edge may be ignored.
+               first beat is at that edge is neither
+               written nor counted, against a text that
+               promised accept or count from the third
+               edge.
+RC-4  low      The text said that releases 1.1 to 1.4       Corrected to after the half's own reset.     text                                   closed in 1.5
+               clear the counters on every edge in CLEAR;
+               after a core reset alone they keep them.
+RC-5  low      The stage took the NAND of own_reset_seen    The stage also requires the NAND's other     counter stage log; make                closed in 1.5
+               that reaches only the counters without       input to come from logic that reads the      equivalence-counts
+               checking its other input, so only the        port's state registers; the equivalence
+               equivalence check would find a wrong net.    check stays the proof.
+===== ======== ============================================ ============================================ ====================================== =================

@@ -95,27 +95,33 @@ the 0.568 ns of run R32.
 ======================
 
 Each clock domain has its own active-low reset pin and a two-flop synchronizer
-in that domain, which the pin clears. A domain is in reset from the first
-edge of its clock after its pin falls, the core from the first or second
-core_clk edge, whatever the flops held. link_rst_n and ring_rst_n are
-asynchronous. core_rst_n must change between 4.0 and 8.0 ns after a rising
-edge of core_clk at the pins. Each reset pin must stay low for at least 1.0 us,
-which is ten ring cycles and covers the longest handshake that a reset starts
-(six ring cycles with the ring half of the mailbox). The following table gives
-what each reset alone does and the first access that is accepted after its
-pin rises.
+in that domain. In the link and ring domains the first stage samples the pin
+like any synchronizer, so the domain is in reset from the second edge of its
+clock after the pin falls, or from the third when the fall lands inside the
+first stage's setup window, whatever the flops held. In the core the pin
+clears both stages, and the core is in reset from the first core_clk edge
+after the fall, or from the second when the second write of a coefficient
+update is due (specification, sections 11.1 and 11.3). link_rst_n and
+ring_rst_n are asynchronous. core_rst_n must change between 4.0 and 8.0 ns
+after a rising edge of core_clk at the pins. Each reset pin must stay low for
+at least 1.0 us, which is ten ring cycles and covers the longest handshake
+that a reset starts (nine ring cycles with the ring half of the mailbox). The
+following table gives what each reset alone does and the first access that is
+accepted after its pin rises.
 
 ============ ================================================================ ===============================================================
 Reset        Effect                                                           First accepted access
 ============ ================================================================ ===============================================================
 core_rst_n   hits in the receive FIFOs, the lane and the output FIFO are      a hit that starts at or after the eighth link edge after the
              lost, every core register is cleared and the phases return to    rise, and a command frame that starts at or after the 40th ring
-             zero. Hits arriving meanwhile are refused and counted in         edge after the rise
-             RX_DROPPED. A command in flight ends with status 2.
+             zero. Hits arriving meanwhile are refused and counted in         edge after the rise. An earlier hit is accepted, or refused and
+             RX_DROPPED. A command that the reset meets between its frame's   counted in RX_DROPPED.
+             last bit and the core's answer ends with status 2.
 link_rst_n   link_rx, the receive FIFOs and the output FIFO are flushed,      a hit that starts at or after the eighth link edge after the
              RX_MALFORMED and RX_DROPPED cleared, out_valid is low and        rise. Beats before the third link edge are ignored and not
-             out_data keeps its last word (zero before release 1.4). Hits     counted.
-             still in the lane are counted in OUT_DROPPED.
+             out_data keeps its last word (zero before release 1.4). Hits     counted. A later hit that starts before the eighth edge is
+             still in the lane are counted in OUT_DROPPED.                    accepted, or refused and counted in RX_DROPPED, except that one
+                                                                              at the third edge may be ignored (specification, section 11.5).
 ring_rst_n   a command frame being received is lost and a response being      a command frame that starts at or after the fourth ring edge
              sent is cut. A command already passed to the core still runs,    after the rise. Its response may be status 2 while the mailbox
              and its response is lost.                                        is still clearing.
@@ -125,7 +131,7 @@ At power-up all three reset pins are held low together for at least 1.0 us
 with every clock running. After that, each domain can be reset alone. No reset
 clears the SRAMs, so after power-up the host runs the memory BIST, which
 leaves every bank at zero and gives the identity correction, and then loads
-the channels in use. From the first edge of core_clk and the third edge of
+the channels in use. From the second edge of core_clk and the third edge of
 link_clk and ring_clk each domain is in reset, whatever state it powered up
 in, so no SRAM is enabled and no port takes a transfer during the power-up
 reset (specification, section 11.5).
@@ -152,8 +158,13 @@ Code   Command        Action
 
 Status 0 means done and status 1 an error without effect. Status 2 means that
 the core was reset while the command was in flight, so the command may or may
-not have taken effect, and the host repeats it. The register map is given in
-the specification's register ring section.
+not have taken effect. A core reset clears COEF_STAGE0 to COEF_STAGE3 and
+CONTROL, so a COEF_UPDATE repeated alone, or one whose frame ends after the
+reset, writes zeros into both segments with status 0. After a core reset the
+host therefore writes CONTROL and the four staging registers again before any
+COEF_UPDATE, and repeats a status-2 COEF_UPDATE together with its four staging
+writes. Other commands with status 2 are repeated alone. The register map is
+given in the specification's register ring section.
 
 6. Coefficient Updates During Running
 =====================================
@@ -300,8 +311,10 @@ the figures of the release run. The frozen sign-off configurations of releases
 10. Hand-Off Views
 ==================
 
-``make views`` builds the hand-off views from the final routed database into
-build/views, and ``make signoff`` builds them before the sign-off. Each file is
+``make views`` builds the hand-off views from the final routed database of
+release 1.5 into build/views, with the constraints that sign it off (its
+patched copy's constraints), and ``make signoff`` builds them before the
+sign-off. Each file is
 written in a session of its own, and each timing model in a session that loads
 only its corner's libraries. The following table lists the views.
 
@@ -373,7 +386,8 @@ sg13g2_tielo    3
 
 Every spare input is tied low and every output is open, so the spare cells
 draw leakage only and are seen at no port. Release 1.2 uses 26 of them, in
-groups 19, 39, 40, 55 and 57 (section 12), and leaves 996. The spare flops are held in reset
+groups 19, 39, 40, 55 and 57 (section 12), release 1.3 16, release 1.4 94 and
+release 1.5 6 (sections 13 to 15), which leaves 880. The spare flops are held in reset
 and are on no scan chain, so the chains and their lengths in section 7 are
 unchanged.
 
@@ -684,13 +698,59 @@ those of release 1.3, which make applies to a third copy of the sources
 (build/assert/src). The patched RTL is synthesized into build/assert_synth,
 and the change is made in build/assert by a stage that starts only from
 release 1.3's final DEF. signoff/banyoles_twc_assert.toml is its sign-off
-configuration. make signoff runs the sign-off of releases 1.1, 1.2, 1.3 and
-1.4 with the own checks of each, and passes only when releases 1.3 and 1.4
-give SIGNOFF PASS with every own check passing, release 1.3's timed runs pass
-or end OPEN on TS-1 and TS-2 alone, every timed run of release 1.4 passes, and
-releases 1.1 and 1.2 end in SIGNOFF OPEN on their listed EC-16 items alone.
+configuration, and make signoff runs it with the own checks of section 14.1
+(section 15.2).
 
-15. Known Limitations
+15. Receive Counter Change of Release 1.5
+=========================================
+
+Release 1.5 corrects the receive counters of releases 1.1 to 1.4 (design
+review, finding RC-1) by a change in the metal layers of release 1.4, made on
+6 spare cells of 3 groups (specification, sections 11.2 and 14.10). The link
+half of each receive FIFO clears RX_MALFORMED and RX_DROPPED only on the edge
+that enters CLEAR after a link reset, so a hit refused or malformed while the
+half waits for a core reset to end is counted. In release 1.4 a link reset
+that rises while core_rst_n is low leaves both counters at zero for every hit
+of that wait. Every other behaviour at the pins is that of release 1.4.
+
+15.1 Verification
+-----------------
+
+The change is accepted on the following runs, beside those of release 1.4
+(section 14.1), which run again on its final netlist and patched tests.
+
+================================ =============================================================
+Run                              Pass criterion
+================================ =============================================================
+start (counter stage)            the DEF of release 1.4 has the recorded SHA-256, and each
+                                 port's old term is found by query and reaches only the
+                                 counter registers and their clock gate
+sign-off frozen                  no cell added, removed, resized or moved against release
+                                 1.4, and Metal1 to Metal5 changed only on the listed nets
+make equivalence-counts          the final netlist equals the patched RTL with scan_en and
+                                 test_mode at 0, proven through the RTL's synthesis
+bench, resets run                RX_DROPPED0 to 2 read 9 and RX_MALFORMED1 3 after a core
+                                 reset that outlasts a link reset, in both orders of the
+                                 falls, and after the core reset alone
+make receive-counts-case         the same run on release 1.4's RTL fails on exactly that check
+================================ =============================================================
+
+15.2 Sources and Build
+----------------------
+
+The RTL change and its bench check are patches eco/15 and eco/16 after those
+of release 1.4, which make applies to a fourth copy of the sources
+(build/counts/src). The patched RTL is synthesized into build/counts_synth,
+and the change is made in build/counts by a stage that starts only from
+release 1.4's final DEF. signoff/banyoles_twc_counts.toml is its sign-off
+configuration. make signoff runs the sign-off of releases 1.1 to 1.5 with the
+own checks of each, and passes only when releases 1.3, 1.4 and 1.5 give
+SIGNOFF PASS with every own check passing, release 1.3's timed runs pass or
+end OPEN on TS-1 and TS-2 alone, every timed run of releases 1.4 and 1.5
+passes, and releases 1.1 and 1.2 end in SIGNOFF OPEN on their listed EC-16
+items alone. The hand-off views are those of release 1.5.
+
+16. Known Limitations
 =====================
 
 * The 8 pF board load is above the output pad's Liberty limits (2.63 pF and
@@ -731,9 +791,18 @@ releases 1.1 and 1.2 end in SIGNOFF OPEN on their listed EC-16 items alone.
   its clock reaches the second synchronizer stage inside its setup window, so
   the domain enters reset at that edge or the next (finding TS-2). Release 1.4
   corrects this.
-* In release 1.4 out_data keeps the last word loaded through a link reset.
+* Since release 1.4 out_data keeps the last word loaded through a link reset.
   A word loaded at the edge at which the link domain enters reset is shown
   with out_valid low and is lost.
+* In releases 1.1 to 1.4 a link reset that rises while core_rst_n is low
+  leaves RX_MALFORMED and RX_DROPPED at zero for every hit refused or
+  malformed until the core reset ends (finding RC-1). Release 1.5 corrects
+  this.
+* core_clk may stop during a link reset (specification, section 11.1). If it
+  is still stopped when link_rst_n rises, the link half of each receive FIFO
+  waits in STOP, and the hits it refuses then are cleared from RX_DROPPED and
+  RX_MALFORMED when the clock returns and the half enters CLEAR (finding
+  RC-2). With core_clk running no count is lost.
 * The timed simulations report timing checks without turning the checked
   register to X, and the full_load run is judged from its first reset at
   300 ns.

@@ -27,8 +27,15 @@ hit while the receive FIFO is in reset          hit refused, RX_DROPPED + 1
 (core reset)
 beats from the link edge at which the link      ignored, not counted
 domain enters reset (the second or third after
-link_rst_n falls) to the second link edge after
-it rises
+link_rst_n falls) to before the third link edge
+after link_rst_n rises, and a hit that starts
+at the third edge when the rise lands inside
+the synchronizer's setup window
+other hits that start from the third to the     hit accepted, or refused and RX_DROPPED + 1
+seventh link edge after link_rst_n rises, or
+before the eighth after core_rst_n rises
+hit that starts at or after the eighth link     hit accepted, while core_clk runs
+edge after either rises
 =============================================== ==============================================================
 
 Counters saturate at 255. A port may send one hit every four link cycles, back
@@ -141,7 +148,9 @@ BIST_START during traffic                    Picks stop. Hits wait in the receiv
                                              progress. Picks resume one cycle after BIST ends.
 memory command during BIST                   Held without response until BIST ends, then executed. Its response
                                              follows its execution.
-register read or write during BIST           Executed at once.
+register read or write during BIST           Executed at once, except after a ring reset that cut a memory command
+                                             held by BIST: a command sent after that reset waits until BIST ends
+                                             and the cut command has been answered.
 BIST_START while BIST runs                   No effect, status 0.
 counter read against its increment           Returns a value that the counter held between the arrival of the
                                              command and the start of the response. A Gray-coded crossing never

@@ -117,7 +117,11 @@ write takes place at the fourth rising link edge after the edge that samples
 the first beat at the pins. RX_DEPTH is a parameter of 8, 16 or 32 entries,
 and elaboration fails for any other value, because only a power of two keeps
 one bit change per pointer step across the wrap. The chip is built with
-RX_DEPTH 32, the largest allowed depth.
+RX_DEPTH 32, the largest allowed depth. RX_DEPTH is a parameter of twc_core,
+the core inside the pad ring, whose ports are the chip's except that
+hit_data[i] and hit_frame[i] carry port i, out_clk is the transmit clock
+uninverted (the NOR of section 14.4 lies in the chip top), and scan_out[7:0]
+carries the chain outputs.
 
 The core side presents the oldest hit from a head register, which the merger
 reads and pops. A stalled port therefore holds RX_DEPTH + 1 hits, RX_DEPTH in
@@ -301,7 +305,9 @@ these is read from a register. The merger picks one eligible port per cycle,
 round robin: the search starts at the port after the one picked last. The pick
 pops the port's receive FIFO and drives the bank enables and addresses in the
 same cycle. When two ports target the same bank in one cycle, the round-robin
-order decides and the other port waits one cycle.
+order decides and the other port waits one cycle. A port whose receive FIFO
+holds a further hit presents it in the next cycle, so ports that all have hits
+waiting are picked in strict rotation.
 
 Output credit counts the hits in the lane and the words in the output FIFO. The
 merger picks only while that sum is below 16, the depth of the output FIFO, so
@@ -319,7 +325,9 @@ the chip answers with a response frame once the command has completed. The
 host sends the next command frame only after the start bit of the previous
 response has appeared on ring_out. The chip does not look at ring_in from the
 end of a command frame until the start bit of its response, so a frame sent
-earlier is not seen as a command. Both frames are sent most significant bit
+earlier is not seen as a command. The response starts five ring cycles after
+the frame's last bit, except for a memory command held by BIST and a command
+that a reset meets. Both frames are sent most significant bit
 first, as the following tables show.
 
 =========== ====== =======================================================
@@ -356,7 +364,8 @@ Code   Command        Action
 Any other opcode, an address outside the register map, a write to a read-only
 register and a memory command with address[11:10] not zero returns status 1
 and has no effect. A memory command that arrives while BIST runs is held until
-BIST has ended and is then executed. Register reads and writes proceed while
+BIST has ended and is then executed, except one with address[11:10] not zero,
+which is answered at once with status 1. Register reads and writes proceed while
 BIST runs. Status 2 means that the core was reset while the command was in
 flight, so the command may or may not have taken effect.
 
@@ -371,7 +380,9 @@ Address     Name             Acc  Reset  Content
 =========== ================ ==== ====== ===============================================================
 0x000       ID               RO   \-     0x54574301
 0x001       STATUS           RO   0      [0] BIST running, [1] BIST done, [2] BIST failed,
-                                         [3] identity: banks zeroed by a passing BIST, not written since
+                                         [3] identity: banks zeroed by a passing BIST, not written since.
+                                         BIST_START clears done, failed and identity, so STATUS reads
+                                         0x1 until BIST ends
 0x002       CONTROL          RW   4      [2:0] track_shift k
 0x003       BIST_START       WO   \-     writing 1 to bit 0 starts BIST, reads zero
 0x004       COEF_STAGE0      RW   0      segment 0 word, bits 63:32
@@ -563,7 +574,14 @@ looking at them, and resumes only after the other half has cleared. A half
 held in STOP by its own reset clears nothing until that reset is released,
 because the view of the other half taken in the first cycles of the reset can
 be stale. The minimum reset length of section 11.5 makes the view current by
-the time of the release. Toggles are
+the time of the release. The link half of a receive FIFO clears RX_MALFORMED
+and RX_DROPPED only on the edge that enters CLEAR after its own reset, also
+when a core reset overlaps the link reset, and counts on every later edge in
+CLEAR, because it waits there for as long as a core reset holds the core half
+in STOP. With core_clk running that edge comes two link edges after the
+release, before any hit can be counted. Releases 1.1 to 1.4 clear the
+counters on every edge in CLEAR after the half's own reset, so the counts
+made in that wait are lost (design review, finding RC-1). Toggles are
 held, not dropped, in STOP, because a falling toggle would read as a new request
 or acknowledge on the other side. A reset of one domain flushes every shared
 block that it touches, and no port accepts a transfer while the logic behind it
@@ -655,15 +673,21 @@ Reset          Effect
 ============== =========================================================================================
 core_rst_n     hits in the receive FIFOs and the lane are lost, the output FIFO is flushed and every
                core register cleared. Hits that arrive at the pins meanwhile are refused and counted in
-               RX_DROPPED. A command in flight ends with status 2. The phases return to zero.
+               RX_DROPPED. A command ends with status 2 when the reset reaches the mailbox between
+               the frame's last bit and the core's answer. A command answered before that ends with
+               status 0, and a frame that ends after the mailbox is back in RUN runs normally on the
+               cleared registers. The phases return to zero.
 link_rst_n     link_rx, the receive FIFOs and the output FIFO are flushed and RX_MALFORMED and
                RX_DROPPED cleared. out_valid is low and out_data keeps the last word loaded (zero in
                releases 1.1 to 1.3). That word may be one loaded at the edge at which the domain enters
                reset, whose out_valid the reset clears, so it is lost. Hits still in the lane are
                refused by the output FIFO and counted in OUT_DROPPED. Output credit returns in full once
                the lane is empty.
-ring_rst_n     a command frame being received is lost and a response being sent is cut. A command
-               already passed to the core is still executed, and its response is lost.
+ring_rst_n     a command frame being received is lost and a response being sent is cut. A frame whose
+               last bit is sampled two or more ring edges before ring_rst_n falls is executed and its
+               response lost. One whose last bit comes later may or may not be executed. A command
+               sent after the ring reset waits until the core has answered the command that the reset
+               cut, so a memory command held by BIST delays it until BIST ends (about 40 us).
 ============== =========================================================================================
 
 11.5 Minimum Length and First Access
@@ -700,13 +724,16 @@ After a reset pin rises, the following rules give the first accepted access.
 ============== ==============================================================================
 Reset          First access
 ============== ==============================================================================
-link_rst_n     link_rx ignores the pins up to the third link edge after the rise, so a hit
-               whose first beat comes earlier is lost and not counted. Hits that start at or
-               after the eighth link edge are accepted.
-core_rst_n     hits refused while the receive FIFO is in STOP or CLEAR are counted. A hit
-               that starts at or after the eighth link edge after the rise is accepted.
-               A command frame that starts at or after the 40th ring edge after the rise
-               is executed.
+link_rst_n     beats before the third link edge after link_rst_n rises are ignored and not
+               counted, and so is a hit that starts at the third edge when the rise lands
+               inside the synchronizer's setup window. A hit that starts from the third to
+               the seventh edge is otherwise accepted, or refused and counted in
+               RX_DROPPED. One that starts at or after the eighth link edge is accepted
+               while core_clk runs (section 11.2).
+core_rst_n     a hit that starts before the eighth link edge after the rise is accepted, or
+               refused and counted in RX_DROPPED. One that starts at or after the eighth is
+               accepted. A command frame that starts at or after the 40th ring edge after
+               the rise is executed.
 ring_rst_n     a command frame that starts at or after the fourth ring edge after the rise
                is received. Its response may be status 2 if the mailbox is still in CLEAR.
 ============== ==============================================================================
@@ -1394,6 +1421,39 @@ sign-off's frozen comparison with release 1.3's DEF admits changes on the 186
 nets of the change (94 new and 92 joined or cut) and on 17 neighbours that the
 router moved, which the configuration names.
 
+14.10 Receive Counter Change of Release 1.5
+-------------------------------------------
+
+Release 1.5 is the routed layout of release 1.4 with the counter clear of
+section 11.2 made on its spare cells, as a stage of the flow that starts only
+from the final DEF of release 1.4 (SHA-256 02ee0d00...). No cell is added,
+removed, resized or moved, and only wires and vias on Metal1 to Metal5 change.
+In each receive FIFO the old term, a NAND of the link half's clearing and
+own_reset_seen that is low while the half clears after its own reset, reaches
+only the counter registers and their clock gate. The following table gives
+the new connections of each port.
+
+=================================== ==========================================================
+Pins                                New connection
+=================================== ==========================================================
+A1, A2 and B1 of a spare a21oi_1    state[1], state[0] through the inverter already on its
+                                    register (which holds the complement), and the old term
+A of a spare inv_2                  the a21oi's output, high while the half clears outside
+                                    CLEAR
+every former load of the old term   the inverter's output, low on the edge that enters CLEAR
+                                    after an own link reset, and on no other edge
+=================================== ==========================================================
+
+The change takes 3 a21oi_1 and 3 inv_2 from groups 14, 23 and 61, which leaves
+880 spare cells. The pair of each port is the free one nearest the path from
+the old term's driver to its loads, counting the driver's part twice, so the
+a21oi stands near the handshake registers and the inverter drives the long
+wire. The changed nets are routed with every other wire held, as in releases
+1.2 to 1.4. The two neighbours over used spares that the router was free to
+move kept their wires. The sign-off's frozen comparison with release 1.4's
+DEF admits changes on the 21 nets of the change (6 new, 9 joined or cut and
+6 tie nets), which the configuration names.
+
 15. RTL Freeze
 ==============
 
@@ -1441,7 +1501,12 @@ The self-checking testbench runs the chip from its pins against the reference
 model. Its twelve runs are the workloads of section 13 (full load, idle, one
 port), updates, resets, BIST, errors, latency, banks, test mode and two random
 runs. The resets run ends with a ring reset during which core_clk is held low
-(section 11.1). The test mode run raises scan_en while BIST would clear a row
+(section 11.1). In release 1.5 it then runs a core reset that outlasts a link
+reset, which falls 11 ns before it or 490 ns into it, and a core reset alone.
+Nine hits per port, three of them on port 1 after malformed frames, arrive
+after the link reset has ended and before the core reset ends, and RX_DROPPED0
+to 2 must read 9 and RX_MALFORMED1 3 (section 11.2). Release 1.4 reads 0. The
+test mode run raises scan_en while BIST would clear a row
 of every bank, and then checks that the row kept its words (section 12.2). The sign-off mutant check draws 30 mutants over all modules
 and 20 in control logic. On run R22 the benches caught 28 of 30 and 20 of 20.
 
