@@ -41,6 +41,27 @@ banyoles_twc_assert,setup_slack_ns,0.30863
 banyoles_twc_assert,synth_cells,18148
 banyoles_twc_assert,timed_endpoints,51317
 banyoles_twc_assert,wire_length_um,2.20919e+06
+banyoles_twc_counts,bench_full_load_end_ns,192577
+banyoles_twc_counts,bench_full_load_start_ns,137577
+banyoles_twc_counts,bench_hits_per_kcycle,652
+banyoles_twc_counts,bench_idle_end_ns,157577
+banyoles_twc_counts,bench_idle_start_ns,137577
+banyoles_twc_counts,bench_latency_max_link_cycles,16
+banyoles_twc_counts,bench_one_port_end_ns,169577
+banyoles_twc_counts,bench_one_port_start_ns,137577
+banyoles_twc_counts,cell_area_um2,614822
+banyoles_twc_counts,core_area_um2,2.70165e+06
+banyoles_twc_counts,die_area_um2,5.79365e+06
+banyoles_twc_counts,excepted_endpoints,6476
+banyoles_twc_counts,exceptions,19
+banyoles_twc_counts,hold_slack_ns,0.079426
+banyoles_twc_counts,max_delays_ns,8
+banyoles_twc_counts,period_ns,8.695
+banyoles_twc_counts,power_mw,98.8154
+banyoles_twc_counts,setup_slack_ns,0.308759
+banyoles_twc_counts,synth_cells,18165
+banyoles_twc_counts,timed_endpoints,51317
+banyoles_twc_counts,wire_length_um,2.21122e+06
 banyoles_twc_eco,bench_full_load_end_ns,192377
 banyoles_twc_eco,bench_full_load_start_ns,137377
 banyoles_twc_eco,bench_hits_per_kcycle,652
