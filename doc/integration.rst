@@ -341,24 +341,24 @@ or fast_1p32V_m40C) are those copies. The
 models are written from the functional constraints without set_driving_cell,
 because a driving cell on a clock port would be counted into every arc.
 
-The LEF check compares the abstract with the final DEF. On run R32 the outline
-(2,407 x 2,407 um) and all 67 pins with their 77 shapes matched. The model
-check times every port through the model and through the flat netlist with
-its SPEF, at each of the three corners. The following table gives its results
-on run R32.
+The LEF check compares the abstract with the final DEF. On runs R41 and R42
+the outline (2,407 x 2,407 um) and all 67 pins with their 77 shapes matched.
+The model check times every port through the model and through the flat
+netlist with its SPEF, at each of the three corners. core_rst_n is compared
+as an input of core_clk. The following table gives its results on run R42.
 
 ======== ======= ======= =============== ==================================
 Corner   Inputs  Outputs Largest diff.   Common clock credit (outputs)
 ======== ======= ======= =============== ==================================
-slow     28      26      0.029 ns        0.255 ns, out_valid 0.374 ns
-typical  28      26      0.011 ns        0.165 ns, out_valid 0.238 ns
-fast     28      26      0.009 ns        0.112 ns, out_valid 0.159 ns
+slow     29      26      0.046 ns        0.256 ns, out_valid 0.379 ns
+typical  29      26      0.019 ns        0.166 ns, out_valid 0.241 ns
+fast     29      26      0.013 ns        0.112 ns, out_valid 0.160 ns
 ======== ======= ======= =============== ==================================
 
 The tolerance is 0.05 ns. A model cannot hold the credit for the clock path
 that launch and capture share, so its output slack is that much pessimistic
-against flat timing. The reset inputs are not compared, because their bound
-ignores clock latency while the model's recovery arcs include it. Integration
+against flat timing. link_rst_n and ring_rst_n are not compared, because
+their bound ignores clock latency while the model's recovery arcs include it. Integration
 should treat link_rst_n and ring_rst_n as asynchronous, and drive core_rst_n
 from core_clk within the window of section 4.
 

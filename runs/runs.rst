@@ -63,6 +63,9 @@ R39   b8f9230, release run,     sign-off    +0.309    \-         +0.079     0   
       stopped (make race)
 R40   be2685b, release run      sign-off    +0.309    \-         +0.079     0          0         29,767      r19_release_1_4
       of 1.4
+R41   b70352c, release 1.5      sign-off    +0.309    \-         +0.079     0          0         29,767      r20_release_1_5
+R42   e4054ad, release run      sign-off    +0.309    \-         +0.079     0          0         29,767      r20_release_1_5
+      of 1.5
 ===== ========================= =========== ========= ========== ========== ========== ========= =========== =====================
 
 In the WNS column, est marks the synthesis estimate of the layout and id the
@@ -93,4 +96,7 @@ its own checks. R39 and R40 are its release runs, which built releases 1.1 to
 1.4 from an export with an empty build folder; their rows give release 1.4's
 figures. R39 ended every sign-off as required but stopped with exit 2 when
 two makes side by side took each other's temporary sum file; R40 ran on the
-fix.
+fix. R41 is the first sign-off of release 1.5 under its own configuration,
+with its own checks, and R42 its release run, which built releases 1.1 to
+1.5 from an export with an empty build folder; their rows give release 1.5's
+figures.

@@ -12,8 +12,109 @@ the memory BIST. The chip is flat, with 77 pads.
 
 ## Status
 
-Release 1.4 is signed off. Its release run R40 started from an export of
-commit be2685b (`git archive` into an empty folder beside the customer's
+Release 1.5 is signed off, and the hand-off views that `make views` builds
+are release 1.5's. Its release run R42 started from an export of commit
+e4054ad (`git archive` into an empty folder beside the customer's locked
+limits, with an empty build folder and HOME) and ran `make signoff
+SIGNOFF_ARGS=--record` once, in 180 minutes, with exit 0. It built the five
+releases with these final DEFs (SHA-256): 1.1 e1379059..., 1.2 ef3ee888...,
+1.3 9875878d... and 1.4 02ee0d00..., each as in R40, and 1.5 937ccbef..., as
+in R41. Releases 1.3, 1.4 and 1.5 gave `SIGNOFF PASS` with 30 checks passed
+each; releases 1.1 and 1.2 ended in `SIGNOFF OPEN` on exactly their listed
+test_mode run of EC-16 and the coverage that it stops. Every own check of the
+five releases passed: the 22 timed runs and the clear query of releases 1.4
+and 1.5 pass, and release 1.3's timed runs end OPEN on exactly TS-1 and TS-2,
+as make signoff requires. `signoff run signoff/banyoles_twc_counts.toml
+--release` then passed the release bars on the same build, with 31 checks
+passed, the record check 23 of 23 among them, in 23 minutes. The views
+come from release 1.5's final layout with the constraints that signed it off,
+and their LEF check and the timing model checks at slow, typical and fast
+passed in the same run. CI (`.ci/run`) passed on a clean clone of e4054ad
+with an empty HOME in 21 minutes 15 seconds, with the release run R42 running
+beside it: five first steps, then three lanes of 15, 3 and 31 steps.
+
+Release 1.5 corrects the receive counters of release 1.4, as a functional
+change in the metal layers of release 1.4 on 6 spare cells. The link half of
+each receive FIFO clears RX_MALFORMED and RX_DROPPED only on the edge that
+enters CLEAR after a link reset. In release 1.4 it cleared them on every edge
+in CLEAR, and it waits in CLEAR for as long as a core reset lasts, so a link
+reset that rose while core_rst_n was low lost every count until the core
+reset ended (doc/design_review.rst, finding RC-1).
+
+<img src="doc/images/counts.png" width="320" alt="Receive counter change of release 1.5">
+
+The picture, drawn by flow/counts_picture.tcl from the final layout of R41
+(whose DEF R42 rebuilt unchanged) and reduced by `make images`, shows the 6 spare cells used in red, their new nets
+in green and the nets of the design that the change joins in yellow. Port 0's
+new net crosses the macro column, because its counters lie east of it and its
+handshake registers west.
+
+The following table gives release 1.5's targets against the results of R42
+(commit e4054ad), which repeated those of the first sign-off R41 figure for
+figure; the figures of release 1.4 are those of R38.
+
+| Target | Limit | Release 1.5 (R42) | Release 1.4 (R38) | State |
+|---|---|---|---|---|
+| start of the change | release 1.4's final DEF | SHA-256 02ee0d00..., checked by the stage | | closed |
+| metal-only change (frozen comparison with 1.4) | no cell added, removed, resized or moved | 0, 0, 0, 0; 21 nets rerouted (6 new, 9 joined or cut, 6 tie nets); base layers equal outside Metal1 to Metal5 and Via1 to Via4 | | closed |
+| receive counts in a core reset that outlasts a link reset | RX_DROPPED0 to 2 read 9, RX_MALFORMED1 3 | bench resets run passes (link reset falling 11 ns before or 490 ns into the core reset, and the core reset alone) | 0 and 0 (make receive-counts-case) | closed |
+| equivalence of the final netlist with the patched RTL | proven | EQUIVALENT, through the patched RTL's synthesis | same | closed |
+| hand-off views | from the signed-off layout and constraints | release 1.5's layout and constraints; LEF check 67 of 67 pins; models within 0.046 ns of flat timing (tolerance 0.05 ns) | release 1.3's layout, release 1.1's constraints | closed |
+| clear paths, classes 1 to 5 | 0 at slow and fast, setup and hold, func and func_march | 0 everywhere | 0 | closed |
+| timed runs (11 runs at slow and fast) | every run passes, checks only at listed entries | 22 of 22 pass | 22 of 22 | closed |
+| setup, every mode and corner | >= 0 ns | +0.309 ns (func, slow) | +0.309 | closed |
+| hold, every mode and corner | >= 0 ns | +0.079 ns (shift, fast) | +0.079 | closed |
+| recovery and removal | >= 0 ns | recovery +0.999 ns (shift, slow), removal +0.163 ns (fast) | same | closed |
+| port skew, shift mode | <= 1.2 ns | 0.538 ns | 0.538 | closed |
+| clock-pin slew at typical | <= 150 ps | 127.7 ps | 127.7 | closed |
+| static IR drop at full load | <= 1.6% per rail | 0.246% (VDD), 0.404% (VSS, 4.85 mV) | same | closed |
+| idle and one-port power | <= 15% and <= 50% of full load | 13.9%, 45.3% | 13.9%, 45.5% | closed |
+| DRC, LVS, antennas | clean | 0 markers; LVS 24 of 24; 0 nets break an antenna rule | same | closed |
+| mutants | 85% and 70% | 28 of 30 and 20 of 20 caught by the bench; the two survivors are killed by the own reset tests (make reset-mutant-cases-counts) | same | closed |
+| release run of 1.5 | one make signoff and --release, five DEFs | R42 (e4054ad): exit 0 in 180 min; 1.3, 1.4 and 1.5 SIGNOFF PASS, 1.1 and 1.2 OPEN on EC-16 as listed; --release on 1.5: SIGNOFF PASS, 31 passed, record 23 of 23 | | closed |
+
+## Release 1.5
+
+Release 1.5 changes the routed database of release 1.4 in the metal layers
+alone, as a stage (flow/counts_eco.tcl) that starts only from release 1.4's
+final DEF. Release 1.4 stays as released: its final DEF, its patches eco/01 to
+eco/14 and its configuration are unchanged, and make signoff still builds and
+signs it off, since release 1.5's layout starts from it.
+
+- eco/15 clears the receive counters only on the edge that enters CLEAR after
+  an own link reset (specification, section 11.2). eco/16 adds the failing
+  case to the bench's resets run, in both orders of the falls and with the
+  core reset alone; on release 1.4's RTL it fails with that check alone.
+- In each port an a21oi_1 and an inv_2 of one spare group take the loads of
+  the old own-clear term, which the stage finds by query and checks to reach
+  only the counters and their clock gate (section 14.10). 6 cells of groups
+  14, 23 and 61, 880 left; no cell added, removed, resized or moved.
+- The hand-off views, the pad map and the pictures of the final layout come
+  from release 1.5, and the views take its patched constraints, in which
+  core_rst_n is an input of core_clk. The pad map gives core_rst_n that
+  clock. doc/design_review.rst, section 10, gives the review of the change.
+
+The following stay open in release 1.5: the aims of 4.5 mW and 16.7 mW; the
+SRAM figures rest on the kit's SRAM Liberty data, which has no slew or load
+dependence and folds the array supply into VDD; the 8 pF board load lies above
+the output pads' own Liberty limits; the test clock routes to the clock muxes
+run in functional mode; capture cycles in test mode still enable the SRAMs as
+the captured state decodes; from an all-X start the core reset is known from
+the second edge, not the first; a word loaded at the link domain's entry edge
+is shown with out_valid low and lost; receive counts made while core_clk is
+held stopped through the end of a link reset are lost (finding RC-2); the
+held-register class of the clear query fired in no timed run; the timing
+models' largest difference from flat timing at slow, 0.046 ns, lies near the
+check's tolerance of 0.05 ns; the bench's runs took 45 to 65 s together, over the
+sign-off's 40 s guidance; and the review findings CT-2, CT-5, CT-7, CT-14 and
+RX-1 of doc/design_review.rst. RC-1 stays in releases 1.1 to 1.4, TS-1 and
+TS-2 in release 1.3, and EC-16 in the frozen releases 1.1 and 1.2, as make
+signoff requires.
+
+## Release 1.4
+
+Release 1.4 was signed off by its release run R40, which started from an
+export of commit be2685b (`git archive` into an empty folder beside the customer's
 locked limits, with an empty build folder and HOME) and ran `make signoff
 SIGNOFF_ARGS=--record` once, in 120 minutes, with exit 0. It built the four
 releases with these final DEFs (SHA-256): 1.1 e1379059..., 1.2 ef3ee888...,
@@ -79,8 +180,6 @@ for figure on the same DEF; the figures of release 1.3 are those of R37.
 | mutants | 85% and 70% | 28 of 30 and 20 of 20 caught by the bench; the two survivors are killed by the own reset tests (make reset-mutant-cases-assert, with the out_valid mutant the bench now kills) | 28 of 30 | closed |
 | release run of 1.4 | one make signoff and --release, four DEFs | R40 (be2685b): exit 0 in 120 min; DEFs e1379059..., ef3ee888..., 9875878d..., 02ee0d00...; 1.3 and 1.4 SIGNOFF PASS, 1.1 and 1.2 OPEN on EC-16 as listed; --release on 1.4: SIGNOFF PASS, 31 passed, record 23 of 23 | | closed |
 
-## Release 1.4
-
 Release 1.4 closes the findings TS-1 and TS-2 of release 1.3.1 as a
 functional change on the routed database of release 1.3, in the metal layers
 alone. Release 1.3 stays as released: its final DEF, rtl/, constraints/, its
@@ -118,25 +217,29 @@ the second edge, not the first; a word loaded at the link domain's entry edge
 is shown with out_valid low and lost; the held-register class of the clear
 query fired in no timed run, so a late D at a register held in reset was not
 exercised in simulation; the bench's runs took 43 to 62 s together in R38 to
-R40, over the sign-off's 40 s guidance; and the review findings CT-2, CT-5,
-CT-7, CT-14 and RX-1 of doc/design_review.rst. TS-1 and TS-2 stay open in
-release 1.3, and EC-16 in the frozen releases 1.1 and 1.2, as make signoff
-requires.
+R40, over the sign-off's 40 s guidance; the review findings CT-2, CT-5,
+CT-7, CT-14 and RX-1 of doc/design_review.rst; and RC-1, receive counts lost
+while a core reset outlasts a link reset, which release 1.5 corrects. TS-1 and
+TS-2 stay open in release 1.3, and EC-16 in the frozen releases 1.1 and 1.2,
+as make signoff requires.
 
 ## Release 1.3.1
 
-<img src="doc/images/routed.png" width="320" alt="Routed chip, release 1.3"> <img src="doc/images/reset.png" width="300" alt="Reset change of release 1.3">
+<img src="doc/images/routed.png" width="320" alt="Routed chip, release 1.5"> <img src="doc/images/reset.png" width="300" alt="Reset change of release 1.3">
 
-The pictures show the routed chip of release 1.3, drawn from run R36, whose final DEF R37 rebuilt unchanged, by
-flow/picture.tcl and flow/reset_picture.tcl and reduced by `make images`. The
-first shows the pad ring with its bond pads, the northwest keep-out, and the
-macro column of four coefficient and four parameter banks in R0/MX pairs
-with the channels between them. The second shows the reset change of release
+The pictures show the routed chip, drawn from the final layout of release 1.5
+(R41, whose DEF R42 rebuilt unchanged), and the reset change of release 1.3,
+drawn from run R36, by flow/picture.tcl and flow/reset_picture.tcl and reduced
+by `make images`. The metal-only changes of releases 1.2 to 1.5 do not show
+at this scale. The first shows the pad ring with its bond pads, the northwest
+keep-out, and the macro column of four coefficient and four parameter banks
+in R0/MX pairs with the channels between them. The second shows the reset change of release
 1.3 over the dimmed signal layers: the 16 spare cells used, in red; their new
 nets in green; and the nets of the design that the change joins (the reset
 pads, test_mode, the synchronizers, the core reset register and the update
 engine and BIST registers of the hold) in yellow. doc/images/eco.png shows the
-change of release 1.2, and doc/images/clock_tree.png the clock trees.
+change of release 1.2, and doc/images/clock_tree.png the clock trees of
+release 1.5's final layout.
 
 
 Release 1.3.1 is signed off by the sign-off command, with two findings of its
@@ -441,50 +544,56 @@ SRAM power, on the typical timing model and on the mailbox mutant.
 
 ## Use
 
-    make              # the four syntheses, releases 1.1 to 1.4 to GDS, pictures, views
+    make              # the five syntheses, releases 1.1 to 1.5 to GDS, pictures, views
     make flow-gds     # release 1.1 from the frozen RTL and scripts, into build/flow
     make eco-source   # the patches of release 1.2 applied to a copy of the sources, build/eco/src
     make flow-eco     # the metal-only change of release 1.2 on the routed database of 1.1, build/eco
     make reset-source # the patches of release 1.3 applied to a second copy, build/reset/src
     make flow-reset   # the reset change of release 1.3 on the routed database of 1.2, build/reset
     make reset-gds    # release 1.3 to the filled and sealed GDS
-    make assert-source # every patch of eco/ applied to a third copy, build/assert/src
+    make assert-source # the patches of release 1.4 applied to a third copy, build/assert/src
     make flow-assert  # the reset assertion change of release 1.4 on the routed database of 1.3, build/assert
     make assert-gds   # release 1.4 to the filled and sealed GDS
-    make views        # hand-off views of release 1.3 into build/views, with their checks
+    make counts-source # every patch of eco/ applied to a fourth copy, build/counts/src
+    make flow-counts  # the receive counter change of release 1.5 on the routed database of 1.4, build/counts
+    make counts-gds   # release 1.5 to the filled and sealed GDS
+    make views        # hand-off views of release 1.5 into build/views, with their checks
     make test         # the landing tests, as CI runs them (.ci/run)
     make model        # protocol model check (needs the Debian package rumur)
-    make signoff      # all of the above, pad map check, the four sign-offs, own checks of each
+    make signoff      # all of the above, pad map check, the five sign-offs, own checks of each
     make power-table OWN_RUN="..."   # power table of the last own checks
     make spares       # spare cell check of the placed and the changed layouts
     make mutant-proofs   # miters of the receive FIFO against MU-2 and MU-3
 
 Release 1.1 is the frozen design: rtl/, constraints/ and the layout scripts
 are those of its commit 6399713, and make builds its database in build/flow
-from them. The changes of releases 1.2, 1.3 and 1.4 live apart from it. Their
-RTL, constraint and test changes are patches in eco/, which make applies with
+from them. The changes of releases 1.2 to 1.5 live apart from it. Their RTL,
+constraint and test changes are patches in eco/, which make applies with
 `patch -p1` to copies of the sources (01 to 03 for release 1.2, 01 to 08 for
-release 1.3, all of them for release 1.4) and which stop the build if they
-need an offset or fuzz. Their layouts are stages on the routed database of the
-release before, each of which checks its start by the SHA-256 of its DEF.
-signoff/banyoles_twc.toml, signoff/banyoles_twc_eco.toml,
-signoff/banyoles_twc_reset.toml and signoff/banyoles_twc_assert.toml are the
-sign-off configurations of releases 1.1, 1.2, 1.3 and 1.4, with the same
-limits; the last three hold frozen tables and their change's targets. `make
-signoff` passes only when releases 1.3 and 1.4 give `SIGNOFF PASS` with every
-own check passing, release 1.3's timed runs passing or OPEN on the findings
-TS-1 and TS-2 alone and every timed run of release 1.4 passing, and releases
-1.1 and 1.2 end in `SIGNOFF OPEN` on their listed EC-16 items alone. The timed
+release 1.3, 01 to 14 for release 1.4, all of them for release 1.5) and which
+stop the build if they need an offset or fuzz. Their layouts are stages on
+the routed database of the release before, each of which checks its start by
+the SHA-256 of its DEF. signoff/banyoles_twc.toml, signoff/banyoles_twc_eco.toml,
+signoff/banyoles_twc_reset.toml, signoff/banyoles_twc_assert.toml and
+signoff/banyoles_twc_counts.toml are the sign-off configurations of releases
+1.1 to 1.5, with the same limits; the last four hold frozen tables and their
+change's targets. `make signoff` passes only when releases 1.3, 1.4 and 1.5
+give `SIGNOFF PASS` with every own check passing, release 1.3's timed runs
+passing or OPEN on the findings TS-1 and TS-2 alone and every timed run of
+releases 1.4 and 1.5 passing, and releases 1.1 and 1.2 end in `SIGNOFF OPEN`
+on their listed EC-16 items alone. Every release's stage and patches stay in
+the build, since each later layout starts from the one before. The timed
 runs and the clear query read the sign-off's extraction, so they run as own
 checks after it (`own-timed`, `own-timed-cases` and `own-clear-query`, in
 scripts/signoff/timed.mk and scripts/signoff/clear_query.mk).
 
-`make test` builds the three patched copies and the four syntheses, then runs
+`make test` builds the four patched copies and the five syntheses, then runs
 three lanes side by side. The first runs the unit benches, the receive FIFO
 depth check, the SRAM power script, the release tables script and the power
 table script on good and bad inputs (tests/cases), the timed run check on
 good and bad inputs, the patch application and its refusal of faulty patches, the sign-off command's
-lock, design, bench, coverage and mutant checks on releases 1.3 and 1.4, the
+lock, design, bench, coverage and mutant checks on releases 1.3, 1.4 and 1.5,
+the bench's receive counter check on release 1.4's RTL (which must fail), the
 reset runs in every cycle of a transfer, and the random-start and four-state
 reset tests on the synthesized netlists of each release (which must pass) and
 an earlier one (which must fail). The second runs the receive FIFO miters and
@@ -498,7 +607,8 @@ cell, scan and base-layer checks and equivalence, and the change of release
 1.3 and the change of release 1.4, each with its equivalence, scan check,
 random-start and four-state tests on the final netlist, the netlist mutants
 that the bench leaves alive, and the check of the SRAM pins after the core
-reset with its failure case. CI leaves to make signoff
+reset with its failure case, and the change of release 1.5 with its
+equivalence, scan check and netlist mutants. CI leaves to make signoff
 the whole sign-off of each release, the own checks on the final layouts and
 views, the timed simulations and their failing cases, which read the
 sign-off's extraction, the 100 random starts per case, and coverage and
@@ -517,14 +627,14 @@ with their versions and the steps each one runs.
 | Folder | Content |
 |---|---|
 | rtl/ | SystemVerilog RTL of release 1.1, one module per file; top banyoles_twc |
-| eco/ | the changes of releases 1.2 (01 to 03), 1.3 (04 to 08) and 1.4 (09 to 14) as patches on rtl/, constraints/, tb/, tests/gate and tests/timed |
+| eco/ | the changes of releases 1.2 (01 to 03), 1.3 (04 to 08), 1.4 (09 to 14) and 1.5 (15 and 16) as patches on rtl/, constraints/, tb/, tests/gate and tests/timed |
 | tb/, model/ | top-level bench, bit-exact reference model, Murphi protocol models |
 | tests/ | unit benches, elaboration test, netlist benches of the own checks, receive FIFO miters, failure cases of the project's scripts and of the reset tests |
 | constraints/ | SDC by mode (func, shift, bist) |
-| flow/ | layout stages from setup to GDS, the metal-only changes of releases 1.2, 1.3 and 1.4, and the flow gate |
+| flow/ | layout stages from setup to GDS, the metal-only changes of releases 1.2 to 1.5, and the flow gate |
 | views/ | timing and behavioural views of the bond pad (the chip's hand-off views are built into build/views) |
 | scripts/ | floorplan, flow-gate, spare cell and own sign-off checks, the patched copy, release tables |
 | tools/ | synthesis script, tool make includes, hooks and notes |
-| signoff/ | sign-off configurations of releases 1.1 to 1.4, locked limits and open items |
+| signoff/ | sign-off configurations of releases 1.1 to 1.5, locked limits and open items |
 | doc/ | specification, interface, integration notes, design review, model check, pad map, power table |
 | runs/ | table of runs and a record of each that decided something |
