@@ -29,9 +29,11 @@ as make signoff requires. `signoff run signoff/banyoles_twc_counts.toml
 passed, the record check 23 of 23 among them, in 23 minutes. The views
 come from release 1.5's final layout with the constraints that signed it off,
 and their LEF check and the timing model checks at slow, typical and fast
-passed in the same run. CI (`.ci/run`) passed on a clean clone of e4054ad
-with an empty HOME in 21 minutes 15 seconds, with the release run R42 running
-beside it: five first steps, then three lanes of 15, 3 and 31 steps.
+passed in the same run. CI (`.ci/run`) passed on a clean clone of 54404cb
+(the record of R42) with an empty HOME in 20 minutes 11 seconds on an
+otherwise idle machine, 11 seconds over its 20-minute aim: five first steps,
+then three lanes of 15, 3 and 31 steps. On e4054ad, with R42 running beside
+it, it took 21 minutes 15 seconds.
 
 Release 1.5 corrects the receive counters of release 1.4, as a functional
 change in the metal layers of release 1.4 on 6 spare cells. The link half of
@@ -106,7 +108,7 @@ held stopped through the end of a link reset are lost (finding RC-2); the
 held-register class of the clear query fired in no timed run; the timing
 models' largest difference from flat timing at slow, 0.046 ns, lies near the
 check's tolerance of 0.05 ns; the bench's runs took 45 to 65 s together, over the
-sign-off's 40 s guidance; and the review findings CT-2, CT-5, CT-7, CT-14 and
+sign-off's 40 s guidance; CI takes about 20 minutes, at its aim; and the review findings CT-2, CT-5, CT-7, CT-14 and
 RX-1 of doc/design_review.rst. RC-1 stays in releases 1.1 to 1.4, TS-1 and
 TS-2 in release 1.3, and EC-16 in the frozen releases 1.1 and 1.2, as make
 signoff requires.
